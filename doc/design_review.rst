@@ -1,0 +1,244 @@
+Risle-LL design review
+======================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Each
+finding below is a fault shown by a failing case. Its fix is now part of
+Risle-LL architecture, and the last column names the test or run that
+covers it. R1 to R13 came from the first review. The cycle counts in R1 and
+R2 come from small cycle models, not from the RTL. S1 to S6 came from a
+second review of the revised plan, done by reading it, with nothing run.
+
+None of the tests or runs has been run yet, so each is marked planned,
+with what it will do. Bench runs are named by their test names (for
+example ``workload``, the sustained workload). Figures from runs will be
+kept in the run records (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One channel alone streams only 2 beats in 3 host cycles (0.70
+       micropackets per link cycle) with two-entry queues.
+     - serious
+     - Three 280-bit entries per channel, with ready computed from the
+       occupancy after the current grant.
+     - Planned: bench runs ``workload`` (transmit figure 1.0) and
+       ``stream`` (one channel alone, 1,000 back-to-back beats).
+   * - R2
+     - Four channels in step make writes and drain meet on one bank, and
+       the receive FIFO overflows within 200 link cycles.
+     - serious
+     - The write always wins its bank, the drain takes a ready channel
+       whose head is in the other bank, and rseq does not advance for a
+       micropacket the FIFO cannot take.
+     - Planned: bench runs ``workload`` and ``stream`` (``host_rx_ready``
+       and ``host_wa_ready`` each held low for 256 cycles while channels
+       stream, with no loss and no far-end replay).
+   * - R3
+     - The stale entry of a finished transfer is evicted over a row that
+       the host has just rewritten, and the new context is lost.
+     - serious
+     - A context write invalidates the entry for its row without
+       write-back, a context read is served from the entry, and an entry
+       is written back and freed when its transfer completes.
+     - Planned: bench run ``scheduled`` (the reuse of row 5, with the host
+       addresses checked).
+   * - R4
+     - A scheduled transfer on channel 1 gets no addresses and no
+       completion.
+     - moderate
+     - Match on channels 1, 2 and 3, with a current-entry register for
+       each.
+     - Planned: bench run ``scheduled`` (channels 1 and 3 interleaved).
+   * - R5
+     - Register data bounded at two host periods can still be settling at
+       the earliest sampling edge, or be sampled after its hold.
+     - moderate
+     - Sample at the edge where the synchronizer's second stage rises,
+       with the data paths bounded at 952 ps. The outputs stay at 1904 ps.
+     - Planned: the 952 ps bound in timing sign-off, and bench run
+       ``registers`` (data held four host cycles at random phases).
+   * - R6
+     - Duplicates after a replay raise ERROR again, so replays go on for
+       as long as traffic lasts.
+     - serious
+     - ERROR only for a bad LCRC and only once until the expected tseq is
+       accepted, good micropackets with the wrong tseq dropped silently,
+       and the replay timer restarted when a replay starts.
+     - Planned: the message model of the protocol model check, and bench
+       run ``link_errors`` (a bad IDLE, and acknowledgments lost near the
+       far end's timeout).
+   * - R7
+     - ``rst_host_n`` alone in mid-message moves the write pointer under
+       the link side, which sends stale words past the far end's credits.
+     - serious
+     - A crossing reset, started by either port, resets all crossing
+       logic in both domains (see below).
+     - Planned: bench run ``resets`` (each reset alone in mid-traffic, and
+       an access in the first cycle after each).
+   * - R8
+     - After an even number of settings writes and a link-only reset, the
+       link side never takes the settings.
+     - serious
+     - The handshake is crossing logic, and the host side sends all link
+       settings again after each crossing reset, before the link may
+       initialize.
+     - Planned: bench run ``registers`` (settings written an even and an
+       odd number of times, then a link reset).
+   * - R9
+     - Nothing bounds the fall of ``scan_en``, so a flop can still shift at
+       the first capture pulse.
+     - moderate
+     - ``scan_en`` is free and timed against ``clk_scan`` in shift, with a
+       buffer tree, and the controller waits eight functional cycles
+       before its pulses.
+     - Planned: shift-mode timing in sign-off, the gate-level
+       shift-capture-shift run per controller, and bench run
+       ``capture``.
+   * - R10
+     - Sign-off counts the macros at about 130 mW instead of 33 mW,
+       because it adds the kit views' clock-pin power.
+     - serious
+     - Run-time copies of the macro views without internal power (see
+       below).
+     - Planned: sign-off's power and IR checks on the first placed layout.
+   * - R11
+     - With no repair cells in the estimate, the placed count lands at
+       55,000 to 62,000 cells.
+     - moderate
+     - 5,000 cells budgeted for tree and repair, the delay cells allowed
+       for hold, and ``MATCH_ENTRIES`` set from a trial placement and
+       checked after the first tree.
+     - Planned: cell counts at first synthesis, trial placement and first
+       tree.
+   * - R12
+     - Five retransmit macros (84 um) do not fit in the 72 um between the
+       keep-out and the middle of the die.
+     - moderate
+     - Two rows of three and two, or a row that reaches past the middle.
+     - Planned: the floorplan check in CI (keep-out, overlaps,
+       orientation).
+   * - R13
+     - A request for a cell limit of 50,000 and for skew and latency goals
+       in the limits.
+     - none
+     - No change. The cell count stays a ceiling, and the planned size is
+       held by our count and ``MATCH_ENTRIES``. Sign-off's skew and latency
+       cover all registers together without the macro clock pins, so a
+       script of ours measures them per domain and mode.
+     - Planned: the clock-tree script, per domain and mode.
+   * - S1
+     - A 17th transfer replaces the entry of a stalled channel, which then
+       resumes with the addresses of the new transfer.
+     - serious
+     - Replacement skips every entry named by the current-entry register
+       of a channel whose message is unfinished. At most three are held,
+       so five remain even with 8 entries.
+     - Planned: bench run ``scheduled`` (a channel stopped mid-transfer
+       while the others bring sixteen more transfers).
+   * - S2
+     - ``host_rx_ready`` or ``host_wa_ready`` registered at its pin loses
+       or repeats beats, or halves the throughput.
+     - serious
+     - Both stay unregistered. Each drives only the load enable of its
+       output register and of the skid register behind it, within the
+       475 ps input budget.
+     - Planned: host port timing in sign-off, and bench run ``stream``
+       (back-pressure on both ready inputs).
+   * - S3
+     - After a link-only reset, fresh credits let the far end overwrite
+       messages that have not drained.
+     - serious
+     - Partial messages are dropped, complete ones drain without being
+       counted as freed, and the link initializes only when no receive
+       queue holds a slot from before the reset.
+     - Planned: bench run ``resets`` (complete messages kept across a
+       link reset, with no credit overrun afterwards).
+   * - S4
+     - A running end has no response to INIT, so a reset at one end hangs
+       the link or corrupts the credits.
+     - serious
+     - A good INIT without the ready flag on a running link starts the
+       crossing reset and the recovery of a link reset (see below).
+     - Planned: the message model of the protocol model check, and bench
+       run ``resets`` (an INIT from the far end on a running link).
+   * - S5
+     - The crossing reset, asserted asynchronously, reaches the running
+       domain between edges, so its bits are reset at different edges.
+     - serious
+     - Two ordinary flops after each crossing reset synchronizer, and only
+       their output drives synchronous resets.
+     - Planned: bench run ``resets``, and the four-state reset
+       simulation.
+   * - S6
+     - A 32-bit write to an active context loses its progress, and a fetch
+       can load a mix of old and new words.
+     - serious
+     - An eight-word staging register and a commit that writes the whole
+       row and invalidates the entry in one operation, with no fetch in
+       between.
+     - Planned: bench run ``scheduled`` (a commit to a context whose
+       transfer is active).
+
+R2
+--
+
+The drain alone cannot keep up when it has to share banks with the writes,
+because the host clock is only 5% faster than the link. The write of an
+arriving micropacket therefore always takes its bank. In the same cycle the
+drain reads from the other bank, choosing round-robin among channels whose
+head slot lies there. As a backstop, ``rx_checker`` drops a micropacket
+that the receive FIFO cannot take and does not advance rseq for it, so the
+far end replays it instead of losing it.
+
+R7
+--
+
+The two reset ports are combined and asserted asynchronously into a
+crossing reset synchronizer in each domain, which is released only when
+both ports are high. The crossing reset holds both sides of both FIFOs, the
+credit and freed counts, the settings handshake and the status
+synchronizers. Sign-off does not judge reset-domain crossings, so only the
+bench runs cover this finding.
+
+R10
+---
+
+The specification gives each macro's whole power, and sign-off adds it to
+what the macro's Liberty states. The kit's placeholder views state about
+2.7 mW of clock-pin energy per clock at our rates (5.4 mW for the two-clock
+FIFO macro). A committed script therefore makes run-time copies of the five
+macro views under build/ with the internal-power groups removed and timing,
+capacitance and leakage kept, and the flow and sign-off read only these
+copies. The FIFO macros are spread along the domain boundary so that their
+power is not drawn from one spot.
+
+S3
+--
+
+After a crossing reset in which the host domain kept running, slots of
+messages without a tail are discarded. Complete messages stay and drain to
+the host, but their slots are not counted in the freed counts, which
+restart at zero along with the far end's view of our 128 slots per channel.
+The link may initialize only when all four receive queues hold no slot from
+before the reset. Slots written after the reset count normally.
+
+S4
+--
+
+An INIT with a good LCRC and the ready flag clear, received on a running
+link, makes the link domain hold the crossing reset for four link cycles.
+Both domains then recover as after a link reset, with sequence state
+cleared, partial messages dropped and the settings sent again. Each end
+sets the ready flag in its INIT only after it has received the other's
+INIT, and goes up only on a ready INIT or a good micropacket after that.
+Neither end therefore sends traffic before the other has initialized. Once
+up, an end ignores ready INITs, which the other end keeps sending for a
+round trip after it has gone up.
