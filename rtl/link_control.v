@@ -1,0 +1,57 @@
+// Link initialization state. We send INIT while down, set the ready flag once
+// a good INIT has arrived, and go up on a ready INIT or on any good non-INIT
+// while our own INITs are ready. An INIT with the ready flag clear on a running
+// link means the far end has restarted, so we ask for a crossing reset.
+module link_control (
+  input      clk,
+  input      rst,
+  input      settings_valid,
+  input      link_enable,
+  input      queues_empty,
+  input      init_received,
+  input      init_ready_received,
+  input      good_received,
+  output reg link_up,
+  output reg send_init_ready,
+  output     restart_request
+);
+
+  reg       started;
+  reg [2:0] restart_cycles;
+
+  wire restarting = restart_cycles != 3'd0;
+  wire may_start = settings_valid & link_enable & queues_empty & ~restarting;
+
+  // Ready INITs that were in flight when we went up still arrive for a round
+  // trip afterwards. They are ignored, because only a far end that has been
+  // reset sends INIT with the ready flag clear to a running link.
+  wire far_restarted = link_up & init_received & ~init_ready_received;
+
+  wire comes_up = started & (init_ready_received | (send_init_ready & good_received));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+      send_init_ready <= 1'b0;
+      link_up <= 1'b0;
+      restart_cycles <= 3'd0;
+    end else if (far_restarted) begin
+      started <= 1'b0;
+      send_init_ready <= 1'b0;
+      link_up <= 1'b0;
+      restart_cycles <= 3'd4;
+    end else begin
+      if (restarting)
+        restart_cycles <= restart_cycles - 3'd1;
+      if (may_start)
+        started <= 1'b1;
+      if (started & init_received)
+        send_init_ready <= 1'b1;
+      if (comes_up)
+        link_up <= 1'b1;
+    end
+  end
+
+  assign restart_request = restarting;
+
+endmodule
