@@ -235,11 +235,10 @@ credit arriving in the same cycle is therefore free.
 Link initialization
 ~~~~~~~~~~~~~~~~~~~
 
-While the link is down the block sends INIT, with its tail bit (the
-*ready* flag) set once it has received an INIT with a good LCRC from the
-far end. It goes up when it has received an INIT with the ready flag set,
-or any good HEADER, DATA, IDLE or ERROR once it is sending ready INITs,
-and it starts sending INIT only when all of the following hold:
+While the link is down (outside a link reset) the block sends INIT in
+every cycle. Its tail bit, the *ready* flag, says that this end may
+initialize. The flag is clear until all of the following hold, and INITs
+received before then are ignored:
 
 * both domains are out of reset and the crossing reset has ended,
 * the host side has sent every link setting across since that reset, and
@@ -247,9 +246,14 @@ and it starts sending INIT only when all of the following hold:
 * all four receive queues are empty of slots from before the reset, so
   that the far end's fresh credits do not overrun undrained data.
 
-While the link is down, INITs received before these conditions hold are
-ignored. Once up, the block ignores INITs with the ready flag set, which the
-far end keeps sending for a round trip after it has gone up itself.
+Once they hold, the block sets the ready flag as soon as it receives an
+INIT with a good LCRC from the far end. It goes up when it receives an
+INIT with the ready flag set, or any good HEADER, DATA, IDLE or ERROR,
+while it is itself sending ready INITs. Because the far end sets its flag
+only under the same conditions, neither end sends a sequenced micropacket
+before both have confirmed each other's initialization. Once up, the block
+ignores INITs with the ready flag set, which the far end keeps sending for
+a round trip after it has gone up itself.
 
 An INIT with a good LCRC and the ready flag clear, received while the link
 is up, means that the far end has lost its state, and restarts the link:
