@@ -247,9 +247,10 @@ received before then are ignored:
   that the far end's fresh credits do not overrun undrained data.
 
 Once they hold, the block sets the ready flag as soon as it receives an
-INIT with a good LCRC from the far end. It goes up when it receives an
-INIT with the ready flag set, or any good HEADER, DATA, IDLE or ERROR,
-while it is itself sending ready INITs. Because the far end sets its flag
+INIT with a good LCRC from the far end. It goes up when, with the
+conditions holding, it receives an INIT with the ready flag set, or when,
+while it is sending ready INITs, it receives any good HEADER, DATA, IDLE or
+ERROR. Because the far end sets its flag
 only under the same conditions, neither end sends a sequenced micropacket
 before both have confirmed each other's initialization. Once up, the block
 ignores INITs with the ready flag set, which the far end keeps sending for

@@ -1,0 +1,296 @@
+Risle-LL verification
+=====================
+
+The testbench drives Risle-LL only at its ports and checks it only there. It
+was written from Risle-LL interface and the reference model, without the
+RTL, so what it expects at every port comes from the specification and not
+from the design. The top module is ``risle_ll_tb`` (tb/risle_ll_tb.sv), and
+one run is selected with ``+test=NAME``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - what it does
+   * - far end (tb/far_end.sv)
+     - A complete link end on ``phy_rx_*`` and ``phy_tx_*``: its own
+       sequencing, go-back replay on a timeout (200 link cycles unless a
+       test changes it) or an ERROR, one ERROR per bad micropacket until the
+       expected tseq arrives, cumulative credits with 128 slots per channel,
+       the INIT handshake, LCRC generation and checking, and error
+       injection in both directions.
+   * - host agent (tb/host_agent.sv)
+     - Offers per-channel messages on ``host_tx_*`` and takes beats on
+       ``host_rx_*`` and addresses on ``host_wa_*`` with programmable
+       back-pressure (a percentage per cycle, or held low).
+   * - register controller (tb/reg_master.sv)
+     - A management controller asynchronous to ``clk_host``. It raises
+       ``reg_req`` at a random phase with address and data already stable,
+       holds them exactly four host cycles and then drives noise on them,
+       and runs the four-phase handshake with random delays.
+   * - scoreboard (tb/risle_ll_tb_pkg.sv)
+     - Formats, both CRCs, the expected beats in each direction, the
+       expected host addresses and completion records, and the bench's copy
+       of the context table.
+   * - reference model (model/risle_ll_model.py)
+     - Plain Python. It writes the vector files in tests/cases/ with
+       ``--vectors tests/cases`` and checks its own examples with
+       ``--self-test``.
+
+The bench runs the link clock from ``+period_ns`` (1.0 by default), the
+host clock at 0.952 ns with an unrelated phase, and ``clk_scan`` at 10 ns in
+the capture run only. It expects ``clk_link`` to be the first clock of the
+design description, since that is the period the sign-off command appends.
+``+seed=N`` changes every random choice. Each run ends with a summary of
+what passed through it and with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends it at 60 us of simulated time.
+
+At time zero every run checks the bench's own CRC and address functions
+against the reference model's vectors: every micropacket in
+lcrc_vectors.hex, every message in ecrc_vectors.hex (which includes the
+all-zero IDLE with LCRC ``16'h4E5F`` and the all-ones message with ECRC
+``16'h832B``) and every first address in st_vectors.hex. The ``stream`` run
+sends the ECRC vector messages through the block in both directions, and
+the ``scheduled`` run uses the address vectors as transfers.
+
+Checks made in every run
+------------------------
+
+The far end checks every micropacket the block sends: the LCRC, a known
+type, zero vc, tseq and ECRC fields where the format asks for zero, and
+credit_vc stepping by one per micropacket. It follows the block's transmit
+stream as sent, before any injected corruption. New tseqs must be
+consecutive, at most 255 may be beyond the far end's acknowledgment, every
+resent micropacket must equal its first transmission, and nothing may be
+resent more than 16 link cycles after the far end acknowledged it. Once a
+replay has started, no new micropacket may go out until the replay has
+reached the newest one or everything is acknowledged. An accepted
+micropacket must be the next beat taken on ``host_tx`` for its channel, with
+HEADER for a first beat, tail for a last beat and the message's ECRC on the
+tail, and a channel must never exceed its 128 credits. Every acknowledgment
+must lie inside the far end's window and no credit_count may move back.
+The block may send ERROR only after the far end has sent it a bad
+micropacket, and exactly once for each, and it must send only INIT while
+the far end is down.
+
+On the host side every beat taken on ``host_rx`` must be the next beat the
+far end sent on that channel, with the sideband that the interface rules
+give (kind, first, last, ECRC error, transfer-ID error and context) and
+zero reserved bits. A transfer-ID miss marks every beat of its message, the
+HEADER included. A completion record must follow the last data beat of its
+transfer. Addresses on ``host_wa`` must come in the order of their data
+beats with the value of the address formula. An offered beat or address
+must stay unchanged until it is taken, unless a reset or restart
+intervenes.
+
+The bench also checks the reset and handshake rules: ``phy_tx_valid`` low
+while ``rst_link_n`` is low and high from the fourth link cycle after it
+rises, ``host_tx_ready``, ``host_rx_valid`` and ``host_wa_valid`` low during
+either reset, ``reg_ack`` low during a host reset, ``reg_ack`` rising only
+while ``reg_req`` is high and falling only after it is low, ``reg_rdata``
+stable while ``reg_ack`` is high and holding the last read value in between,
+and ``scan_out`` low whenever ``scan_en`` is low.
+
+Nothing may be delivered or sent that was not given since the last reset.
+At a reset or restart the beats still in flight may be lost, but a beat
+that arrives afterwards must have been given, and a skipped beat may only
+be followed by the start of a message. A host reset forbids every beat
+given before it, and so does a link reset for everything the far end sends
+until it restarts. At the end of each run every beat given after the last
+reset must have arrived, and the block's credit_count for each channel must
+equal the number of micropackets it has accepted on that channel.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - All four channels stream in both directions (scheduled transfers on
+       channel 3) for 1,500 link cycles and then a 5,000-cycle window in
+       which both throughputs are measured. Also the acknowledgment
+       latency of every micropacket, no ERROR and no replay.
+     - R1, R2, the throughput and latency figures, activity for power
+   * - ``stream``
+     - One channel alone takes 1,000 beats offered back to back and sends
+       one micropacket per link cycle over 800 cycles. Four channels
+       stream into the block with ``host_rx_ready`` low for 256 host
+       cycles, then scheduled transfers on channels 1 and 2 with
+       ``host_wa_ready`` low for 256 cycles while channels 0 and 3 must
+       keep draining, with no far-end replay (no receive FIFO overflow).
+       The model's ECRC vectors in both directions and one bad ECRC.
+     - R1, R2, S2
+   * - ``link_errors``
+     - Bad LCRC on payload micropackets to the block (four of them across
+       the sequence wrap), bad IDLEs followed by new micropackets that the
+       block accepts before the far end's replay, an unknown type with a
+       good LCRC, bad LCRC on the block's micropackets (across its wrap and
+       on an IDLE), and acknowledgments lost just before the far end's
+       timeout. Exactly one ERROR per bad micropacket, none for duplicates,
+       and the STATUS LCRC error count.
+     - R6, sequence wrap
+   * - ``replay_credit``
+     - Replay timeouts of 300 and 150 link cycles with acknowledgments
+       frozen: the first resend must come between the timeout and 30 cycles
+       after the last acknowledgment, and the second replay exactly one
+       timeout (up to 8 cycles more) after the first. A timeout written as
+       0. A channel whose far-end slots stop draining (exactly 128 sent,
+       ``host_tx_ready`` low, the other channels keep flowing, ``CREDITS``
+       0, recovery), and a host that stops draining (the far end gets
+       exactly 128 credits).
+     - replay timer, the 255 window, credits
+   * - ``scheduled``
+     - The model's 32 address vectors as transfers, channels 1 and 3
+       interleaved, twenty transfers in turn (every parameter micropacket
+       misses), the reuse of row 5 with other transfers in between, a
+       channel stopped mid-transfer while the others bring sixteen more
+       transfers, a commit to a row whose transfer is active, two
+       transfer-ID misses, a flagged HEADER on channel 0, data beyond the
+       end of a transfer and a bad ECRC. Back-pressure on both host
+       streams. Context rows are read back through ``CONTEXT``.
+     - R3, R4, S1, S6
+   * - ``registers``
+     - Reset values, reads and writes of every register, writes ignored by
+       read-only and unmapped addresses, no ready INIT before
+       ``CONTROL.link_enable``, 160 accesses at random phases with traffic,
+       a commit read back, and settings written an even and an odd number
+       of times before a link reset, after which the measured replay
+       timeout must be the last value written.
+     - R5, R8
+   * - ``resets``
+     - ``rst_link_n`` and ``rst_host_n`` each alone in mid-traffic in both
+       directions, a register read during the link reset and in the first
+       host cycle after each reset, a request raised during a host reset
+       (never answered), complete messages held in the receive buffer
+       across a link reset (no ready INIT and no link-up until they have
+       drained, all delivered, no credit overrun after), an INIT from the
+       far end on a running link while the host drains slowly, and a far
+       end that is slow to set its ready flag. ``STATUS.link_restarts``
+       must count each crossing reset.
+     - R7, S3, S4, S5
+   * - ``capture``
+     - After a shift, two captures with both resets low, then a register
+       read and alternate captures of each domain. See below.
+     - R9 (at the ports)
+   * - ``random``
+     - 7,200 link cycles of random traffic, message lengths, back-pressure,
+       PHY gaps, far-end drain stalls, bad ECRCs and bad micropackets in
+       both directions, with beats offered to channels that are not ready.
+       Run with ``+seed=1`` and ``+seed=2``.
+     - mixed cases
+
+The known-bad rules of the protocol model check (tests/cases/
+model_variants.txt) map onto these checks as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - broken rule
+     - bench check and runs
+   * - ERROR for a good LCRC with the wrong tseq, or for a duplicate
+     - ERROR only after a bad micropacket, once (``link_errors``,
+       ``random``)
+   * - a running end ignores INIT
+     - an INIT from the far end on a running link (``resets``)
+   * - an acknowledgment leaves the replay pointer on a freed entry
+     - nothing resent after its acknowledgment (``replay_credit``,
+       ``link_errors``)
+   * - a window of 256 micropackets
+     - at most 255 beyond the acknowledgment, reached with acknowledgments
+       frozen (``replay_credit``, ``registers``)
+   * - undrained slots granted as free after initialization
+     - messages held across a link reset (``resets``)
+   * - no discard time after a reset
+     - forbidden beats and the acknowledgment window (``resets``)
+   * - running traffic does not end initialization
+     - the slow far end, which leaves the block sending ready INITs until
+       an IDLE arrives (``resets``)
+   * - replay sends the stored rseq and credit fields
+     - acknowledgment window and credit_count never moving back
+       (``link_errors``, ``random``)
+   * - timer not restarted when a replay starts, or only by the first
+       entry
+     - the second replay one timeout after the first (``replay_credit``),
+       and no replay in 6,500 cycles of ``workload``
+   * - new words ahead of replay reads
+     - no new tseq before the replay reaches the newest one
+       (``link_errors``, ``replay_credit``)
+
+Capture
+~~~~~~~
+
+In capture mode each pulse of a domain's clock must be seen at the ports.
+For the link domain the bench reads ``credit_vc`` on ``phy_tx_data``, which
+steps once per link cycle, and requires it to advance by exactly two in
+every link capture once the link domain has left reset, and not at all in a
+host capture. For the host domain it first counts, in functional mode, the
+host edges from a rising ``reg_req`` to ``reg_ack`` rising (N) and from its
+fall to ``reg_ack`` falling (M). In capture mode it raises ``reg_req``
+between patterns, and ``reg_ack`` must rise after exactly ceil(N/2) host
+captures and fall after ceil(M/2), with link captures in between changing
+nothing. On the present RTL N is 4 and M is 3, so one pulse per capture
+would need four captures for the rise and three pulses one capture for the
+fall, and both errors show. The resets are captured first, so the counts
+start from a known state also when the chains are stitched.
+
+Figures
+-------
+
+The ``workload`` run prints three figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - figure
+     - how it is measured
+   * - ``tx_mpkt_per_cycle``
+     - HEADER and DATA micropackets that the far end accepts for the first
+       time in the 5,000-cycle window, divided by 5,000. Resent
+       micropackets do not count.
+   * - ``rx_mpkt_per_cycle``
+     - HEADER and DATA micropackets that the far end sends for the first
+       time in the window, divided by 5,000. The far end sends one whenever
+       the block's credits allow, and every one must later reach the host.
+   * - ``ack_latency_cycles``
+     - The largest number of link cycles from the edge that captures a
+       micropacket at ``phy_rx_data`` to the edge that launches an rseq
+       covering it on ``phy_tx_data``, over every micropacket sent once.
+       More than 10 fails the run.
+
+The ratios are printed with six decimals by integer arithmetic, so one
+micropacket missing in the window shows as 0.999800 and nothing is rounded
+up.
+
+Results
+-------
+
+All runs were last run on the RTL of rtl/files.f, in Verilator and in the
+four-state simulator, which agree, and all pass. The workload figures are
+1.000000 in both directions and an acknowledgment latency of 5 link
+cycles. The runs also pass with seeds 1 to 5 and with randomly initialized
+state. No run has been made on a netlist yet.
+
+Not tested
+----------
+
+* ``ERRORS`` saturation, which needs 65,535 errors.
+* A commit to a row while a message of its transfer is in progress. The
+  interface leaves open how the rest of that message is delivered, so only
+  a commit between messages is tested.
+* An rseq outside the window sent to the block, and a far end that sends
+  beyond the block's credits.
+* The ``STATUS`` replay count, which is only checked to be nonzero.
+* The shift itself. The bench shifts twenty times and then resets, because
+  the chains are stitched only after placement and their contents are not
+  known to the bench.
