@@ -1,0 +1,32 @@
+# Risle-LL: build, checks and sign-off. The tool commands are in tools/tools.mk, the flow stages in flow/flow.mk.
+
+SIGNOFF_CONFIG := signoff/risle_ll.toml
+SIGNOFF_JOBS := 4
+
+.PHONY: all ci signoff-function signoff-mutants early reference-model check-design
+
+all: place
+
+include flow/flow.mk
+
+# Integration run: every step that CI takes, in order, ending with the count of steps passed and failed
+CI_STEPS := reference-model signoff-function place check-floorplan check-floorplan-fails early
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+# The reference model checks its own examples
+reference-model:
+	python3 model/risle_ll_model.py --self-test
+
+# Sign-off's function checks on the RTL and the bench: lock, design and bench
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# Mutants and coverage of the bench
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed design, in every mode and corner
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)

@@ -1,0 +1,28 @@
+# Risle-LL scan shift mode (ps, fF)
+
+set constraints_dir [file dirname [info script]]
+
+# Scan clock from the tester
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold 10 [get_clocks clk_scan]
+
+# Mode
+# The tester holds the functional clocks low while it shifts and starts them before scan_en falls, so only
+# clk_scan runs here and the controllers' own flops hold their state.
+set_case_analysis 0 [get_ports {clk_link clk_host}]
+# The tester holds scan_mode high through shift and capture. scan_en stays free, so its tree to every
+# scan-enable pin is timed against clk_scan before the first capture pulse.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers, loads and on-chip variation
+source [file join $constraints_dir environment.sdc]
+
+# Tester budgets on every other port
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival clk_scan]
+set tester_inputs [delete_from_list [all_inputs] [get_ports {clk_link clk_host clk_scan scan_mode}]]
+set_input_delay {*}$tester -max 4000 $tester_inputs
+set_input_delay {*}$tester -min 0 $tester_inputs
+set_output_delay {*}$tester -max 4000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]

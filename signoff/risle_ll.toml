@@ -1,0 +1,60 @@
+# Risle-LL sign-off configuration: the flat block as built by the flow.
+# The bump feed points are written by the power-grid step of the floorplan and committed beside this file.
+include = ["signoff/risle_ll.limits.toml", "signoff/risle_ll.power.toml"]
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/risle_ll_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/risle_ll_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/risle_ll_capture.sdc"]
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# The SRAM views have their internal power removed (scripts/macro_views.tcl), since [power.macro_mw] is each
+# macro's whole power. The kit has a typical view only, used at every corner.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+lib = { slow = "build/views/fakeram7_256x32.lib", typical = "build/views/fakeram7_256x32.lib", fast = "build/views/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
+
+# The committed feed points must be those of the current floorplan.
+[[rebuilt]]
+committed = "signoff/risle_ll.power.toml"
+built = "build/flow/power_sources.toml"
+
+# The specification gives no drivers or loads at the ports. We assume a BUFx4 driving every input and 2 fF
+# on every output, as the constraints set them (see the integration notes).
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
