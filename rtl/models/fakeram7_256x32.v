@@ -1,0 +1,23 @@
+// Simulation model of the kit's 256 x 32 SRAM: a write replaces the word
+module fakeram7_256x32 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [31:0] wd_in,
+  output reg [31:0] rd_out
+);
+
+  reg [31:0] memory [0:255];
+
+  // read data registered, held while ce_in is low
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+// Simulation model of the kit's 64 x 256 SRAM, which ships as an empty stub
+module fakeram7_64x256 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [5:0]   addr_in,
+  input      [255:0] wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] memory [0:63];
+
+  // read data registered, held while ce_in is low
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

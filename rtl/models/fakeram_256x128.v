@@ -1,0 +1,23 @@
+// Simulation model of the kit's 256 x 128 SRAM: a write replaces the word
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] memory [0:255];
+
+  // read data registered, held while ce_in is low
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
