@@ -8,9 +8,11 @@ SIGNOFF_JOBS := 4
 all: place
 
 include flow/flow.mk
+include model/model.mk
+include scripts/checks.mk
 
 # Integration run: every step that CI takes, in order, ending with the count of steps passed and failed
-CI_STEPS := reference-model signoff-function place check-floorplan check-floorplan-fails early
+CI_STEPS := reference-model signoff-function place check-floorplan check-floorplan-fails early equivalence
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -244,7 +244,10 @@ received before then are ignored:
 * the host side has sent every link setting across since that reset, and
   the link enable bit (``CONTROL.link_enable``) is set,
 * all four receive queues are empty of slots from before the reset, so
-  that the far end's fresh credits do not overrun undrained data.
+  that the far end's fresh credits do not overrun undrained data,
+* one replay timeout (``REPLAY_TIMEOUT`` link cycles) has passed since the
+  settings arrived, so that micropackets which the far end sent before it
+  heard this end's INIT have drained from the link (the discard time).
 
 Once they hold, the block sets the ready flag as soon as it receives an
 INIT with a good LCRC from the far end. It goes up when, with the

@@ -1,12 +1,15 @@
 // Link initialization state. We send INIT while down, set the ready flag once
 // a good INIT has arrived, and go up on a ready INIT or on any good non-INIT
 // while our own INITs are ready. An INIT with the ready flag clear on a running
-// link means the far end has restarted, so we ask for a crossing reset.
+// link means the far end has restarted, so we ask for a crossing reset. After
+// a reset we ignore the far end for one replay timeout, since micropackets it
+// sent before it heard our INIT are still arriving and cannot be told apart.
 module link_control (
   input      clk,
   input      rst,
   input      settings_valid,
   input      link_enable,
+  input      [15:0] replay_timeout,
   input      queues_empty,
   input      init_received,
   input      init_ready_received,
@@ -16,11 +19,13 @@ module link_control (
   output     restart_request
 );
 
-  reg       started;
-  reg [2:0] restart_cycles;
+  reg        started;
+  reg [2:0]  restart_cycles;
+  reg [15:0] discard_cycles;
+  reg        discard_done;
 
   wire restarting = restart_cycles != 3'd0;
-  wire may_start = settings_valid & link_enable & queues_empty & ~restarting;
+  wire may_start = settings_valid & link_enable & queues_empty & ~restarting & discard_done;
 
   // Ready INITs that were in flight when we went up still arrive for a round
   // trip afterwards. They are ignored, because only a far end that has been
@@ -49,6 +54,17 @@ module link_control (
         send_init_ready <= 1'b1;
       if (comes_up)
         link_up <= 1'b1;
+    end
+  end
+
+  // Discard time
+  always @(posedge clk) begin
+    if (rst) begin
+      discard_cycles <= 16'd0;
+      discard_done <= 1'b0;
+    end else if (settings_valid & ~discard_done) begin
+      discard_cycles <= discard_cycles + 16'd1;
+      discard_done <= discard_cycles >= replay_timeout;
     end
   end
 

@@ -241,6 +241,7 @@ module risle_ll (
     .rst                 (link_domain_reset),
     .settings_valid      (settings_valid),
     .link_enable         (link_settings[16]),
+    .replay_timeout      (link_settings[15:0]),
     .queues_empty        (queues_empty_link),
     .init_received       (init_received),
     .init_ready_received (init_ready_received),

@@ -1061,9 +1061,10 @@ module risle_ll_tb;
                      counted_before, status[15:8]));
 
     // the far end is slow to set its ready flag: the block sends ready INITs
-    // and must go up on the far end's first IDLE
+    // and must go up on the far end's first IDLE. The delay outlasts the
+    // block's discard time of one replay timeout after its restart.
     ready_before = dut_ready_inits;
-    far_ready_delay = 100;
+    far_ready_delay = 1300;
     all_traffic(1, 1);
     link_cycles(200);
     far_restart_request = 1;
