@@ -5,7 +5,11 @@ LAYOUT ?= laypnr
 
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_VIEWS=$(VIEWS_DIR) THREADS=$(THREADS)
+# The layout tool's tree builder spends skew on timing unless its own -max_skew bounds it. The bound leaves
+# room under the 80 ps target for the SRAM clock pins that join the tree afterwards.
+CTS_ARGS ?= -max_skew 60
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_VIEWS=$(VIEWS_DIR) THREADS=$(THREADS) CTS_ARGS="$(CTS_ARGS)"
 
 $(FLOW_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl $(MACRO_LIBS) | $(FLOW_DIR)/logs
 	$(FLOW_ENV) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_DIR)/reports SYNTH_SDC=$(SDC_FUNC) \
@@ -21,7 +25,107 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) | $(FLOW_D
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/3_place.log flow/place.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS)
+	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/4_cts.log; exit 1; }
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
+	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/5_route.log flow/route.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/5_route.log; exit 1; }
+
+# The final stage also writes 6_final.def, .v, one SPEF per corner and one SDC per mode
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/5_route.odb flow/finish.tcl $(STAGE_SCRIPTS)
+	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_finish.log flow/finish.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/6_finish.log; exit 1; }
+
+# ECO round on the final database, which it rewrites with its views. ECO_SPEF may name sign-off's parasitics.
+eco: $(FLOW_DIR)/6_final.odb
+	$(FLOW_ENV) ECO_SPEF=$(ECO_SPEF) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/7_eco.log; exit 1; }
+	$(MAKE) -f flow/flow.mk gds views FLOW_DIR=$(FLOW_DIR)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(FLOW_ENV) VIEW=abstract $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_view_abstract.log flow/views.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/6_view_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(FLOW_ENV) VIEW=$* $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_view_$*.log flow/views.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/6_view_$*.log; exit 1; }
+
 # The four tools, for the installation check in .ci/run
 .PHONY: tool-names
 tool-names:
 	@echo $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
+
+# Simulation and equivalence, for the project's own checks in scripts/checks.mk
+
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+
+# Four-state simulation on one thread: $(call simulate,TOP,ARGUMENTS). Netlists run on the kit's cell models
+# with their specify blocks off, since the checks are functional.
+simulate = $(SIMULATOR) sim --threads 1 --build-threads 4 --top $(1) $(2)
+simulate_gates = $(SIMULATOR) sim --threads 1 --build-threads 4 -nospecify --timescale 1ns/1ps --top $(1) $(2)
+
+# Equivalence of a netlist with the RTL: $(call prove_equivalence,NETLIST,FOLDER). Prints a PASS or FAIL line,
+# and only the checker's exit 0 passes.
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 300
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equivalence_libs = $(realpath $(shell echo 'source flow/settings.tcl; puts $$liberty_files' | tclsh))
+
+# The flow's synthesis writes no inner stages, and the checker needs them to follow the netlist. The same
+# script is therefore run again with them into the check's folder, which gives the same netlist from the same
+# inputs.
+hints_synthesis = THREADS=$(EQUIVALENCE_THREADS) FLOW_DIR=$(FLOW_DIR) MACRO_VIEWS=$(VIEWS_DIR) \
+	SYNTH_NETLIST=$(1)/netlist.v SYNTH_REPORTS=$(1)/reports SYNTH_SDC=$(SDC_FUNC) RTL_FILES="$(RTL_FILES)" \
+	$(SYNTHESIS) -e 'rename synthesize flow_synthesize' \
+	    'proc synthesize {args} { flow_synthesize -stages $(1) {*}$$args }' \
+	    'source tools/synth.tcl' 'write_hints $(1)'
+
+# The job. The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in
+# the real folder with its inputs one below. golden_x is dont_care because the reference holds x where st_unit
+# reads past the end of its three channel registers. control_rule is off because there are two clocks, and
+# scan is held off with its outputs taken out of both designs. The hints ask for clock_gates as_enables.
+define prove_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in/hints
+	@echo "Reference, synthesis with stages and job in $(2)"
+	@$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(equivalence_libs),--lib $(lib)) --remove-port scan_out \
+	    --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
+	    || { tail -5 $(2)/reference.log; echo "FAIL equivalence: the RTL reference was not written"; exit 1; }
+	@$(call hints_synthesis,$(2)/in/hints) > $(2)/hints.log 2>&1 \
+	    || { tail -5 $(2)/hints.log; echo "FAIL equivalence: synthesis with stages did not finish"; exit 1; }
+	tclsh scripts/remove_ports.tcl $(1) $(2)/in/netlist.v scan_out
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: $(DESIGN_TOP)" \
+	    "verilog_design2_top: $(DESIGN_TOP)" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(equivalence_libs)))]" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock_gates: as_enables" \
+	    "clock: [clk_link, clk_host]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, scan_mode: 0, clk_scan: 0}" \
+	    "hints: ['in/hints']" \
+	    "threads: $(EQUIVALENCE_THREADS)" \
+	    "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	    "report_json: report.json" \
+	    "log_file: checker.log" \
+	    > $(2)/job.yaml
+	@cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h "Verdict:" run.log | sed 's/^.*Verdict:/    /' | cut -c1-300; \
+	case $$status in \
+	    0) echo "PASS equivalence: $(1) equals the RTL" ;; \
+	    1) echo "FAIL equivalence: $(1) is not equivalent to the RTL" ;; \
+	    2) echo "FAIL equivalence: no answer within $(EQUIVALENCE_BUDGET_S) s for $(1)" ;; \
+	    *) echo "FAIL equivalence: the check could not run on $(1) (exit $$status), see $(2)/run.log" ;; \
+	esac; \
+	exit $$status
+endef
