@@ -1,0 +1,183 @@
+# Checks of our own beyond sign-off, each with a -fails target that runs it on a bad input from tests/cases
+
+DESIGN_TOP := risle_ll
+CHECKS_DIR ?= build/checks
+
+# The netlist that the gate-level checks read: the layout's netlist, placed by default, final when it exists
+CHECK_LAYOUT ?= $(FLOW_DIR)/3_place.def
+CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(basename $(CHECK_LAYOUT))).v
+
+# The latest layout with a clock tree, or none, and its extracted parasitics once routed
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/5_route.def $(FLOW_DIR)/4_cts.def))
+CLOCK_SPEF ?= $(wildcard $(patsubst %6_final.def,%6_final_slow.spef,$(filter %6_final.def,$(CLOCK_LAYOUT))) \
+                         $(patsubst %.def,%.spef,$(filter %5_route.def,$(CLOCK_LAYOUT))))
+
+OPENROAD_RUN = openroad -no_splash -no_init -threads 4 -exit
+MACRO_MODELS := $(shell cat rtl/models.f 2>/dev/null)
+
+# The kit ships RVT cell models only, so LVT and SLVT copies are made at run time under the checks folder
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS := $(strip $(foreach vt,L R SL,$(patsubst %.v,$(CHECKS_DIR)/cells/%_$(vt).v,$(notdir $(KIT_CELL_MODELS)))))
+
+# Without the kit's models the rule below would have no target, so a target that fails stands in for them
+CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
+
+.PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
+        capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails
+
+checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
+checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails
+
+$(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$< NETLIST=$@.tmp $(OPENROAD_RUN) scripts/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -5 $@.log; echo "FAIL no netlist written from $<"; exit 1; }
+	mv $@.tmp $@
+
+$(CELL_MODELS) &: $(KIT_CELL_MODELS)
+	test -n "$(KIT_CELL_MODELS)" || { echo "FAIL no cell models in the kit"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/cells
+	for model in $(KIT_CELL_MODELS); do \
+	    for vt in L R SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CHECKS_DIR)/cells/$$(basename $$model .v)_$$vt.v; \
+	    done; \
+	done
+
+# A check run on a bad input, which must fail and print lines that match every pattern:
+# $(call expect_failure,NAME,MAKE_ARGUMENTS,PATTERNS)
+define expect_failure
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) -s --no-print-directory $(2) > $(CHECKS_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep "FAIL" $(CHECKS_DIR)/$(1).log | sed 's/^/    /'; \
+	test $$status -ne 0 || { echo "FAIL $(1): the check passed a bad input"; exit 1; }; \
+	for pattern in $(3); do \
+	    grep -q -e "$$pattern" $(CHECKS_DIR)/$(1).log || { echo "FAIL $(1): no line with '$$pattern'"; exit 1; }; \
+	done
+	@echo "PASS $(1): the check rejected its bad input as it should"
+endef
+
+# Equivalence
+
+EQUIVALENCE_DIR ?= $(CHECKS_DIR)/equivalence
+
+equivalence: $(CHECK_NETLIST)
+	$(call prove_equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR))
+
+# The placed netlist with the acknowledgment register fed from a port that the check holds at 0
+equivalence-fails: $(CHECK_NETLIST)
+	sed -f tests/cases/equivalence_bad/netlist.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/equivalence_bad.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/equivalence_bad.v \
+	    || { echo "FAIL equivalence-fails: the edit of tests/cases/equivalence_bad no longer applies"; exit 1; }
+	$(call expect_failure,equivalence-fails,equivalence CHECK_NETLIST=$(CHECKS_DIR)/equivalence_bad.v \
+	    EQUIVALENCE_DIR=$(CHECKS_DIR)/equivalence_bad,"is not equivalent")
+
+# Scan shift through every chain
+
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+
+scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	NETLIST=$(CHECK_NETLIST) CHAIN_REPORT=$(SCAN_DIR)/chains.txt $(OPENROAD_RUN) scripts/scan_chains.tcl \
+	    > $(SCAN_DIR)/chains.log 2>&1; \
+	chains=$$?; \
+	grep -E "^(FAIL|PASS|chain)" $(SCAN_DIR)/chains.log; \
+	$(call simulate_gates,scan_shift_tb,tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) \
+	    $(CELL_MODELS) +chains=$(SCAN_DIR)/chains.txt) > $(SCAN_DIR)/shift.log 2>&1; \
+	shift=$$?; \
+	grep -E "FAIL|PASS scan-shift" $(SCAN_DIR)/shift.log; \
+	if [ $$chains -eq 0 ] && [ $$shift -eq 0 ] && grep -q "^PASS scan-shift" $(SCAN_DIR)/shift.log; then \
+	    echo "PASS scan-shift: $(CHECK_NETLIST)"; \
+	else \
+	    echo "FAIL scan-shift: $(CHECK_NETLIST), see $(SCAN_DIR)"; \
+	    exit 1; \
+	fi
+
+# Chain 2 has a flop whose SE is tied low, and chain 7 mixes the domains
+scan-shift-fails: $(CELL_MODELS)
+	$(call expect_failure,scan-shift-fails,scan-shift CHECK_NETLIST=tests/cases/scan_bad/risle_ll.v \
+	    SCAN_DIR=$(CHECKS_DIR)/scan_bad,"FAIL chain 2:" "FAIL chain 7: mixes")
+
+# Capture pulses of each clock controller
+
+CAPTURE_DIR ?= $(CHECKS_DIR)/capture
+CAPTURE_PROBES ?=
+
+capture-pulses: $(CHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CAPTURE_DIR)
+	$(if $(CAPTURE_PROBES),cp $(CAPTURE_PROBES) $(CAPTURE_DIR)/clock_probes.vh, \
+	    NETLIST=$(CHECK_NETLIST) CHAIN_REPORT=$(CAPTURE_DIR)/chains.txt CLOCK_PROBES=$(CAPTURE_DIR)/clock_probes.vh \
+	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(CAPTURE_DIR)/probes.log 2>&1 \
+	    || { grep "^FAIL" $(CAPTURE_DIR)/probes.log; echo "FAIL capture-pulses: no clock probes"; exit 1; })
+	$(call simulate_gates,capture_pulses_tb,+incdir+$(CAPTURE_DIR) tests/capture/capture_pulses_tb.sv \
+	    $(CHECK_NETLIST) $(MACRO_MODELS) $(CELL_MODELS)) > $(CAPTURE_DIR)/capture.log 2>&1; \
+	status=$$?; \
+	grep -v "^ " $(CAPTURE_DIR)/capture.log | grep -E "capture|pattern|FAIL"; \
+	test $$status -eq 0 && grep -q "^PASS capture-pulses" $(CAPTURE_DIR)/capture.log \
+	    || { echo "FAIL capture-pulses: $(CHECK_NETLIST), see $(CAPTURE_DIR)/capture.log"; exit 1; }
+
+# The link controller passes three pulses, and the host clock has no controller at all
+capture-pulses-fails: $(CELL_MODELS)
+	$(call expect_failure,capture-pulses-fails,capture-pulses CHECK_NETLIST=tests/cases/capture_bad/risle_ll.v \
+	    CAPTURE_PROBES=tests/cases/capture_bad/clock_probes.vh CAPTURE_DIR=$(CHECKS_DIR)/capture_bad, \
+	    "link controller output saw 3 rising edges" "host controller output high for" \
+	    "host controller output saw [0-9]* rising edges. 0 expected")
+
+# Four-state reset run, on the RTL and on the netlist
+
+RESET_DIR ?= $(CHECKS_DIR)/reset
+RESET_RTL ?= $(RTL_FILES) $(MACRO_MODELS)
+
+reset-xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(RESET_DIR)
+	$(call simulate,reset_xcheck_tb,tests/reset/reset_xcheck_tb.sv $(RESET_RTL) \
+	    $(filter %_R.v,$(CELL_MODELS))) > $(RESET_DIR)/rtl.log 2>&1; \
+	rtl=$$?; \
+	$(call simulate_gates,reset_xcheck_tb,tests/reset/reset_xcheck_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) \
+	    $(CELL_MODELS)) > $(RESET_DIR)/netlist.log 2>&1; \
+	netlist=$$?; \
+	for run in rtl netlist; do grep -E "FAIL|PASS|unknown in" $(RESET_DIR)/$$run.log | sed "s/^/$$run: /"; done; \
+	if [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ] && grep -q "^PASS" $(RESET_DIR)/rtl.log \
+	    && grep -q "^PASS" $(RESET_DIR)/netlist.log; then \
+	    echo "PASS reset-xcheck: RTL and $(CHECK_NETLIST)"; \
+	else \
+	    echo "FAIL reset-xcheck: see $(RESET_DIR)"; \
+	    exit 1; \
+	fi
+
+# reg_ack and the type field of phy_tx_data come from registers without a reset
+reset-xcheck-fails: $(CELL_MODELS)
+	$(call expect_failure,reset-xcheck-fails,reset-xcheck RESET_RTL=tests/cases/reset_bad/risle_ll.v \
+	    CHECK_NETLIST=tests/cases/reset_bad/risle_ll.v RESET_DIR=$(CHECKS_DIR)/reset_bad, \
+	    "rtl: FAIL.*reg_ack has" "rtl: FAIL.*phy_tx_data.63:0. has" "netlist: FAIL.*reg_ack has")
+
+# Clock skew and insertion delay on a layout with a tree
+
+CLOCK_SKEW_DIR ?= $(CHECKS_DIR)/clock_skew
+
+clock-skew:
+	mkdir -p $(CLOCK_SKEW_DIR)
+	failed=0; \
+	for mode in func capture; do \
+	    CLOCK_MODE=$$mode CLOCK_LAYOUT=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) $(OPENROAD_RUN) scripts/clock_skew.tcl \
+	        > $(CLOCK_SKEW_DIR)/$$mode.log 2>&1 || failed=1; \
+	    grep -E "^(FAIL|PASS|mode|$$mode)" $(CLOCK_SKEW_DIR)/$$mode.log \
+	        || { echo "FAIL clock-skew: no result in $(CLOCK_SKEW_DIR)/$$mode.log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "PASS clock-skew: $(CLOCK_LAYOUT)" || { echo "FAIL clock-skew"; exit 1; }
+
+# A link tree with one branch eight buffers deep, a host tree twenty buffers long, and no layout at all
+clock-skew-fails:
+	$(call expect_failure,clock-skew-fails,clock-skew CLOCK_LAYOUT=tests/cases/clock_skew_bad/risle_ll.v \
+	    CLOCK_SPEF= CLOCK_SKEW_DIR=$(CHECKS_DIR)/clock_skew_bad, \
+	    "func clk_link skew" "capture clk_link skew" "func clk_host insertion delay")
+	$(call expect_failure,clock-skew-fails-no-tree,clock-skew CLOCK_LAYOUT= \
+	    CLOCK_SKEW_DIR=$(CHECKS_DIR)/clock_skew_none,"FAIL clock-skew: no clock tree")
+
+# SLVT share
+
+slvt-share: $(CHECK_NETLIST)
+	tclsh scripts/vt_share.tcl $(CHECK_NETLIST)
+
+slvt-share-fails:
+	$(call expect_failure,slvt-share-fails,slvt-share CHECK_NETLIST=tests/cases/slvt_bad/netlist.v,"is over 25%")
