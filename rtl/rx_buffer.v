@@ -39,6 +39,8 @@ module rx_buffer (
   reg  [7:0]   freed_q [0:3];
   reg  [15:0]  crc_spec_q [0:3];
   reg  [15:0]  crc_taken_q [0:3];
+  reg  [7:0]   drop_q [0:3];
+  reg          xrst_q;
   reg          empty_q;
   reg  [1:0]   grant_q;
 
@@ -60,11 +62,11 @@ module rx_buffer (
   reg          read_found;
   reg  [1:0]   candidate;
   wire         read_go;
-  wire [7:0]   read_pointer;
+  wire [6:0]   read_pointer;
   wire [7:0]   read_address;
   wire [3:0]   kill;
 
-  // drain pipeline: read, data, term, offer
+  // drain pipeline: read, data, term (offered)
   reg          read_valid_q;
   reg  [1:0]   read_vc_q;
   reg          read_bank_q;
@@ -77,13 +79,7 @@ module rx_buffer (
   reg  [255:0] term_data_q;
   reg  [17:0]  term_side_q;
   reg  [15:0]  term_q;
-  reg          offer_valid_q;
-  reg  [1:0]   offer_vc_q;
-  reg          offer_first_q;
-  reg          offer_last_q;
-  reg          offer_error_q;
-  reg  [255:0] offer_data_q;
-  reg  [15:0]  offer_crc_q;
+  wire         offer_error;
 
   wire [15:0]  data_term;
   wire [15:0]  crc_before;
@@ -130,7 +126,7 @@ module rx_buffer (
   assign write_vc = write_word_q[258:257];
   assign write_pointer = tail_q[write_vc];
   assign write_occupancy = write_pointer - head_q[write_vc];
-  assign write_full = write_occupancy[7];
+  assign write_full = write_occupancy == 8'd128;
   assign write_go = write_valid_q & ~write_full & ~xrst;
   assign write_bank = write_pointer[0];
   assign write_address = {write_vc, write_pointer[6:1]};
@@ -166,7 +162,7 @@ module rx_buffer (
   end
 
   assign read_go = read_found & ~rst & ~xrst;
-  assign read_pointer = issue_q[read_vc];
+  assign read_pointer = issue_q[read_vc][6:0];
   assign read_address = {read_vc, read_pointer[6:1]};
 
   // the write owns its bank, so the address follows the write whenever one is pending
@@ -301,25 +297,10 @@ module rx_buffer (
 
   assign crc_next = crc_advanced ^ term_q;
 
-  // offer stage
-  always @(posedge clk) begin
-    if (rst) begin
-      offer_valid_q <= 1'b0;
-    end else begin
-      offer_valid_q <= term_valid_q & ~kill[term_vc_q];
-    end
-  end
+  // the term stage is the slot offered to st_unit
+  assign offer_error = term_side_q[1] & (crc_next != term_side_q[17:2]);
 
-  always @(posedge clk) begin
-    offer_vc_q    <= term_vc_q;
-    offer_first_q <= term_side_q[0];
-    offer_last_q  <= term_side_q[1];
-    offer_error_q <= term_side_q[1] & (crc_next != term_side_q[17:2]);
-    offer_data_q  <= term_data_q;
-    offer_crc_q   <= crc_next;
-  end
-
-  assign take = offer_valid_q & ~xrst & drain_accept;
+  assign take = term_valid_q & ~xrst & drain_accept;
 
   // queue state per channel
   always @(posedge clk) begin
@@ -335,15 +316,14 @@ module rx_buffer (
         crc_taken_q[channel] <= ECRC_START;
       end else if (xrst) begin
         // The partial message is cut: its slots not yet taken are dropped,
-        // complete messages stay and are drained without being counted as freed.
-        if (partial_q[channel] < tail_q[channel] - head_q[channel]) begin
-          tail_q[channel] <= tail_q[channel] - partial_q[channel];
-          old_q[channel]  <= tail_q[channel] - head_q[channel] - partial_q[channel];
-        end else begin
-          tail_q[channel] <= head_q[channel];
-          old_q[channel]  <= 8'd0;
+        // complete messages stay and are drained without being counted as
+        // freed. The amount was registered a cycle earlier; nothing moves
+        // while the crossing reset lasts, which is several cycles.
+        if (xrst_q) begin
+          tail_q[channel]    <= tail_q[channel] - drop_q[channel];
+          old_q[channel]     <= tail_q[channel] - head_q[channel] - drop_q[channel];
+          partial_q[channel] <= 8'd0;
         end
-        partial_q[channel]  <= 8'd0;
         freed_q[channel]    <= 8'd0;
         issue_q[channel]    <= head_q[channel];
         crc_spec_q[channel] <= crc_taken_q[channel];
@@ -359,9 +339,9 @@ module rx_buffer (
         end
 
         // slot taken by st_unit
-        if (take && offer_vc_q == channel[1:0]) begin
+        if (take && term_vc_q == channel[1:0]) begin
           head_q[channel]      <= head_q[channel] + 8'd1;
-          crc_taken_q[channel] <= offer_crc_q;
+          crc_taken_q[channel] <= crc_next;
           if (old_q[channel] != 8'd0) begin
             old_q[channel] <= old_q[channel] - 8'd1;
           end else begin
@@ -385,6 +365,27 @@ module rx_buffer (
     end
   end
 
+  // slots of the open message that a crossing reset would drop
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (xrst_q) begin
+        drop_q[channel] <= 8'd0;
+      end else if (partial_q[channel] < tail_q[channel] - head_q[channel]) begin
+        drop_q[channel] <= partial_q[channel];
+      end else begin
+        drop_q[channel] <= tail_q[channel] - head_q[channel];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      xrst_q <= 1'b0;
+    end else begin
+      xrst_q <= xrst;
+    end
+  end
+
   // nothing waits in any queue
   always @(posedge clk) begin
     if (rst) begin
@@ -400,12 +401,12 @@ module rx_buffer (
 
   assign freed_count = {freed_q[3], freed_q[2], freed_q[1], freed_q[0]};
   assign queues_empty = empty_q;
-  assign drain_valid = offer_valid_q & ~xrst;
-  assign drain_vc = offer_vc_q;
-  assign drain_first = offer_first_q;
-  assign drain_last = offer_last_q;
-  assign drain_ecrc_error = offer_error_q;
-  assign drain_data = offer_data_q;
-  assign drain_next_tid = term_data_q[159:128];
+  assign drain_valid = term_valid_q & ~xrst;
+  assign drain_vc = term_vc_q;
+  assign drain_first = term_side_q[0];
+  assign drain_last = term_side_q[1];
+  assign drain_ecrc_error = offer_error;
+  assign drain_data = term_data_q;
+  assign drain_next_tid = data_q[159:128];
 
 endmodule

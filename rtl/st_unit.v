@@ -109,16 +109,21 @@ module st_unit #(
   wire [INDEX_BITS-1:0]    entry;
   wire                     offered;
   wire                     st_header;
-  wire                     parameter_next;
   wire [MATCH_ENTRIES-1:0] hit_vector;
   wire                     hit;
   reg  [INDEX_BITS-1:0]    hit_index;
-  wire                     entry_updating;
   wire                     bytes_zero;
   wire                     bytes_last;
+  wire                     entry_counting;
+  wire [26:0]              entry_beats;
+
+  // counting stage
+  reg                      count_valid_q;
+  reg  [INDEX_BITS-1:0]    count_entry_q;
+  wire [31:0]              count_bytes;
+  wire [31:0]              count_delivered;
   wire                     fetch_free;
-  wire [255:0]             held_header;
-  wire [31:0]              delivered_now;
+  reg  [255:0]             held_header;
 
   reg                   accept;
   reg                   decline;
@@ -128,49 +133,47 @@ module st_unit #(
   reg                   set_state;
   reg  [2:0]            state_next;
   reg  [1:0]            push_count;
-  reg  [255:0]          push0_data;
+  wire [255:0]          push0_data;
   reg  [23:0]           push0_side;
-  reg  [255:0]          push1_data;
+  wire [255:0]          push1_data;
   reg  [23:0]           push1_side;
   reg                   push_address;
   reg                   update;
   reg                   completes;
   reg                   raise_st_error;
 
-  // counting stage
-  reg                   update_valid_q;
-  reg  [INDEX_BITS-1:0] update_entry_q;
-  reg                   update_completes_q;
-
   // first address and host_wa pipeline
-  reg                   sum_valid_q;
-  reg  [1:0]            sum_vc_q;
-  reg  [63:0]           sum_base_q;
-  reg  [63:0]           sum_buffer_q;
-  reg  [63:0]           sum_block_q;
-  reg  [31:0]           sum_offset_q;
-  reg  [63:0]           selected_base;
-  reg  [4:0]            selected_buffer_shift;
-  reg  [4:0]            selected_block_shift;
-  reg                   address1_valid_q;
-  reg  [1:0]            address1_vc_q;
-  reg                   address2_valid_q;
-  reg  [1:0]            address2_vc_q;
-  reg  [63:0]           wa_fifo_q [0:3];
-  reg  [2:0]            wa_write_q;
-  reg  [2:0]            wa_read_q;
-  reg  [2:0]            wa_reserved_q;
-  wire                  wa_fifo_empty;
-  wire                  wa_pop;
-  wire                  wa_room;
+  reg                      sum_valid_q;
+  reg  [1:0]               sum_vc_q;
+  reg  [63:0]              sum_base_q;
+  reg  [63:0]              sum_buffer_q;
+  reg  [31:0]              sum_offset_q;
+  reg  [63:0]              sum_block_q;
+  reg  [63:0]              selected_base;
+  reg  [4:0]               selected_buffer_shift;
+  reg  [4:0]               selected_block_shift;
+  wire [63:0]              first_address;
+  reg                      address_valid_q;
+  reg  [1:0]               address_vc_q;
+  reg  [63:0]              address;
+  reg  [63:0]              wa_fifo_q [0:1];
+  reg  [1:0]               wa_write_q;
+  reg  [1:0]               wa_read_q;
+  reg  [1:0]               wa_reserved_q;
+  wire                     wa_fifo_empty;
+  wire                     wa_pop;
+  wire                     wa_room;
 
-  // host_rx queue, two entries, up to two pushes a cycle
-  reg  [1:0]            queue_count_q;
-  reg  [255:0]          queue_data_q [0:1];
-  reg  [23:0]           queue_side_q [0:1];
-  wire                  queue_pop;
-  wire [1:0]            queue_base;
+  // one extra host_rx register, so that two slots can be pushed in one cycle
+  reg                   extra_full_q;
+  reg                   extra_fill_q;
+  wire [255:0]          completion_data;
+  reg  [255:0]          extra_data_q;
+  reg  [23:0]           extra_side_q;
   wire [1:0]            queue_room;
+  wire                  rx_push;
+  wire [255:0]          rx_push_data;
+  wire [23:0]           rx_push_side;
 
   // fetch request
   reg                   fetch_valid_q;
@@ -196,12 +199,20 @@ module st_unit #(
   reg  [INDEX_BITS-1:0]    pending_index;
   reg  [INDEX_BITS-1:0]    holder_index;
   reg                      holder_found;
+  reg  [INDEX_BITS-1:0]    holder_index_q;
+  reg                      holder_found_q;
   reg  [31:0]              read_word;
+  wire [INDEX_BITS-1:0]    engine_entry;
+  wire [31:0]              engine_bytes;
+  wire [31:0]              engine_delivered;
   reg                      ram_enable;
   reg                      ram_write;
   reg  [5:0]               ram_address;
   reg  [255:0]             ram_wdata;
   wire [255:0]             ram_rdata;
+  reg  [INDEX_BITS-1:0]    victim_q;
+  reg                      victim_free_q;
+  reg  [INDEX_BITS-1:0]    oldest_q;
   wire                     fetch_ok;
   wire                     fetch_load;
   wire                     fetch_evict;
@@ -242,8 +253,14 @@ module st_unit #(
   assign entry = channel_entry_q[vc];
   assign offered = drain_valid & ~channel_rewind_q[vc];
   assign st_header = drain_first & (vc != 2'd0) & drain_data[0] & ~drain_last;
-  assign parameter_next = (state == CHANNEL_HELD) | (state == CHANNEL_MISSED);
-  assign held_header = channel_header_q[(vc == 2'd0) ? 2'd1 : vc];
+
+  always @(*) begin
+    case (vc)
+      2'd2:    held_header = channel_header_q[2];
+      2'd3:    held_header = channel_header_q[3];
+      default: held_header = channel_header_q[1];
+    endcase
+  end
   // A miss in the cycle after a load may only be the load guard, and a fetch
   // then would load the transfer twice, so it waits for the next try.
   assign fetch_free = ~fetch_valid_q & ~(|entry_loaded_q);
@@ -261,11 +278,17 @@ module st_unit #(
     end
   end
 
-  // bytes left as seen after a count still in the counting stage
-  assign entry_updating = update_valid_q & (update_entry_q == entry);
-  assign bytes_zero = entry_updating ? entry_one_q[entry] : entry_zero_q[entry];
-  assign bytes_last = entry_updating ? entry_two_q[entry] : entry_one_q[entry];
-  assign delivered_now = entry_delivered_q[entry] + {31'd0, entry_updating};
+  // The entry of the offered channel. Its flags are exact; its counts lag
+  // by the one data micropacket that may still be in the counting stage.
+  assign entry_beats = entry_bytes_q[entry][31:5];
+  assign entry_counting = count_valid_q & (count_entry_q == entry);
+  assign bytes_zero = entry_zero_q[entry];
+  assign bytes_last = entry_one_q[entry];
+
+  // The first slot pushed is the held header or the offered slot; a completion
+  // record, always the second, gets its data from the counting stage.
+  assign push0_data = ((state == CHANNEL_HELD || state == CHANNEL_MISSED) && !drain_first) ? held_header : drain_data;
+  assign push1_data = drain_data;
 
   always @(*) begin
     accept = 1'b0;
@@ -276,9 +299,7 @@ module st_unit #(
     set_state = 1'b0;
     state_next = state;
     push_count = 2'd0;
-    push0_data = drain_data;
     push0_side = {10'd0, 6'd0, 1'b0, drain_last & drain_ecrc_error, KIND_MESSAGE, drain_last, drain_first, vc};
-    push1_data = drain_data;
     push1_side = push0_side;
     push_address = 1'b0;
     update = 1'b0;
@@ -304,11 +325,11 @@ module st_unit #(
       end else begin
         case (state)
           CHANNEL_HELD: begin
-            push0_data = held_header;
             push0_side = {10'd0, 6'd0, 1'b0, 1'b0, KIND_MESSAGE, 1'b0, 1'b1, vc};
             push1_side = {10'd0, drain_data[133:128], 1'b0, drain_last & drain_ecrc_error, KIND_PARAMETER, drain_last, 1'b0, vc};
             if (hit) begin
-              if (queue_room == 2'd2) begin
+              // no transfer starts while a fetch picks its victim and evicts it
+              if (queue_room == 2'd2 && engine_q != ENGINE_FETCH_WAIT && engine_q != ENGINE_FETCH_CHECK) begin
                 accept = 1'b1;
                 push_count = 2'd2;
                 start_transfer = 1'b1;
@@ -341,7 +362,6 @@ module st_unit #(
           end
           CHANNEL_MISSED: begin
             // no valid context: the whole message goes out as kind 0 with st_error
-            push0_data = held_header;
             push0_side = {10'd0, 6'd0, 1'b1, 1'b0, KIND_MESSAGE, 1'b0, 1'b1, vc};
             push1_side = {10'd0, 6'd0, 1'b1, drain_last & drain_ecrc_error, KIND_MESSAGE, drain_last, 1'b0, vc};
             if (queue_room == 2'd2) begin
@@ -358,7 +378,6 @@ module st_unit #(
             decline = 1'b1;
           end
           CHANNEL_DATA: begin
-            push1_data = {entry_tid_q[entry], delivered_now + 32'd1, 192'd0};
             push1_side = {10'd0, channel_row_q[vc], 1'b0, 1'b0, KIND_COMPLETION, 1'b1, 1'b1, vc};
             if (!channel_lost_q[vc] && !bytes_zero) begin
               push0_side = {10'd0, channel_row_q[vc], 1'b0, drain_last & drain_ecrc_error, KIND_DATA, drain_last, 1'b0, vc};
@@ -464,16 +483,14 @@ module st_unit #(
         // the entry of a fetch is held until its parameter micropacket is taken
         if (fetch_resolve && fetch_ok && fetch_vc_q == channel[1:0] && channel_state_q[channel] == CHANNEL_FETCH) begin
           channel_fetched_q[channel] <= 1'b1;
-          channel_entry_q[channel]   <= free_index;
+          channel_entry_q[channel]   <= victim_q;
+          channel_row_q[channel]     <= fetch_tid_q[5:0];
         end
 
         // A commit replaces the context under a message in progress, whose
         // later beats then find no entry.
         if (engine_q == ENGINE_COMMIT && channel_row_q[channel] == context_row) begin
-          channel_lost_q[channel] <= 1'b1;
-        end
-        if (engine_q == ENGINE_COMMIT && channel_entry_q[channel] < MATCH_ENTRIES
-            && entry_tid_q[channel_entry_q[channel]][5:0] == context_row) begin
+          channel_lost_q[channel]    <= 1'b1;
           channel_fetched_q[channel] <= 1'b0;
         end
 
@@ -529,6 +546,15 @@ module st_unit #(
   // then 32 bytes further on for every data micropacket
   // ------------------------------------------------------------------
 
+  always @(posedge clk) begin
+    if (rst) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= start_transfer;
+    end
+  end
+
+  // entry fields and shifts in the cycle of the parameter micropacket, sum in the next
   always @(*) begin
     selected_base = 64'd0;
     selected_buffer_shift = 5'd0;
@@ -543,44 +569,43 @@ module st_unit #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= start_transfer;
-    end
-  end
-
-  always @(posedge clk) begin
     sum_vc_q     <= vc;
     sum_base_q   <= selected_base;
     sum_buffer_q <= {32'd0, drain_data[127:96]} << selected_buffer_shift;
-    sum_block_q  <= {32'd0, drain_data[31:0]} << selected_block_shift;
     sum_offset_q <= drain_data[95:64];
+    sum_block_q  <= {32'd0, drain_data[31:0]} << selected_block_shift;
   end
 
-  // The address of a data micropacket is taken two cycles after the slot,
-  // by which time the first address of its message is ready.
+  assign first_address = sum_base_q + sum_buffer_q + {32'd0, sum_offset_q} + sum_block_q;
+
+  // The address of a data micropacket is taken a cycle after the slot, when
+  // the first address of its message is ready.
   always @(posedge clk) begin
     if (rst) begin
-      address1_valid_q <= 1'b0;
-      address2_valid_q <= 1'b0;
+      address_valid_q <= 1'b0;
     end else begin
-      address1_valid_q <= push_address;
-      address2_valid_q <= address1_valid_q;
+      address_valid_q <= push_address;
     end
   end
 
   always @(posedge clk) begin
-    address1_vc_q <= vc;
-    address2_vc_q <= address1_vc_q;
+    address_vc_q <= vc;
+  end
+
+  always @(*) begin
+    case (address_vc_q)
+      2'd2:    address = channel_address_q[2];
+      2'd3:    address = channel_address_q[3];
+      default: address = channel_address_q[1];
+    endcase
   end
 
   always @(posedge clk) begin
     for (channel = 1; channel < 4; channel = channel + 1) begin
       if (sum_valid_q && sum_vc_q == channel[1:0]) begin
-        channel_address_q[channel] <= sum_base_q + sum_buffer_q + sum_block_q + {32'd0, sum_offset_q};
-      end else if (address2_valid_q && address2_vc_q == channel[1:0]) begin
-        channel_address_q[channel] <= channel_address_q[channel] + 64'd32;
+        channel_address_q[channel] <= first_address;
+      end else if (address_valid_q && address_vc_q == channel[1:0]) begin
+        channel_address_q[channel] <= address + 64'd32;
       end
     end
   end
@@ -588,82 +613,94 @@ module st_unit #(
   // addresses waiting for the host_wa skid, counted from the slot on
   assign wa_fifo_empty = wa_write_q == wa_read_q;
   assign wa_pop = ~wa_fifo_empty & ~wa_skid_full_q;
-  assign wa_room = (wa_reserved_q < 3'd4) | wa_pop;
+  assign wa_room = (wa_reserved_q < 2'd2) | wa_pop;
 
   always @(posedge clk) begin
     if (rst) begin
-      wa_write_q    <= 3'd0;
-      wa_read_q     <= 3'd0;
-      wa_reserved_q <= 3'd0;
+      wa_write_q    <= 2'd0;
+      wa_read_q     <= 2'd0;
+      wa_reserved_q <= 2'd0;
     end else begin
-      if (address2_valid_q) begin
-        wa_write_q <= wa_write_q + 3'd1;
+      if (address_valid_q) begin
+        wa_write_q <= wa_write_q + 2'd1;
       end
       if (wa_pop) begin
-        wa_read_q <= wa_read_q + 3'd1;
+        wa_read_q <= wa_read_q + 2'd1;
       end
-      wa_reserved_q <= wa_reserved_q + {2'd0, push_address} - {2'd0, wa_pop};
+      wa_reserved_q <= wa_reserved_q + {1'b0, push_address} - {1'b0, wa_pop};
     end
   end
 
   always @(posedge clk) begin
-    if (address2_valid_q) begin
-      wa_fifo_q[wa_write_q[1:0]] <= channel_address_q[(address2_vc_q == 2'd0) ? 2'd1 : address2_vc_q];
+    if (address_valid_q) begin
+      wa_fifo_q[wa_write_q[0]] <= address;
     end
   end
 
   // ------------------------------------------------------------------
-  // Counting against the entry
+  // Counting stage
   // ------------------------------------------------------------------
 
   always @(posedge clk) begin
     if (rst) begin
-      update_valid_q <= 1'b0;
+      count_valid_q <= 1'b0;
     end else begin
-      update_valid_q <= update;
+      count_valid_q <= update;
     end
   end
 
   always @(posedge clk) begin
-    update_entry_q     <= entry;
-    update_completes_q <= completes;
+    count_entry_q <= entry;
   end
 
+  assign count_bytes = {entry_bytes_q[count_entry_q][31:5] - 27'd1, entry_bytes_q[count_entry_q][4:0]};
+  assign count_delivered = entry_delivered_q[count_entry_q] + 32'd1;
+
   // ------------------------------------------------------------------
-  // host_rx queue in front of the skid
+  // Extra register in front of the host_rx skid: the skid takes one slot a
+  // cycle, from the extra register first
   // ------------------------------------------------------------------
 
-  assign queue_pop = (queue_count_q != 2'd0) & ~rx_skid_full_q;
-  assign queue_base = queue_count_q - {1'b0, queue_pop};
-  assign queue_room = 2'd2 - queue_base;
+  assign queue_room = rx_skid_full_q ? {1'b0, ~extra_full_q} : (extra_full_q ? 2'd1 : 2'd2);
+  assign rx_push = ~rx_skid_full_q & (extra_full_q | (push_count != 2'd0));
+  assign completion_data = {entry_tid_q[count_entry_q], count_delivered, 192'd0};
+  assign rx_push_data = extra_full_q ? (extra_fill_q ? completion_data : extra_data_q) : push0_data;
+  assign rx_push_side = extra_full_q ? extra_side_q : push0_side;
 
   always @(posedge clk) begin
     if (rst) begin
-      queue_count_q <= 2'd0;
+      extra_full_q <= 1'b0;
+      extra_fill_q <= 1'b0;
     end else begin
-      queue_count_q <= queue_base + push_count;
+      if (extra_full_q) begin
+        extra_full_q <= rx_skid_full_q | (push_count != 2'd0);
+      end else begin
+        extra_full_q <= rx_skid_full_q ? (push_count != 2'd0) : (push_count == 2'd2);
+      end
+      extra_fill_q <= ~extra_full_q & ~rx_skid_full_q & accept & completes;
     end
   end
 
   always @(posedge clk) begin
-    if (queue_base == 2'd0) begin
-      queue_data_q[0] <= push0_data;
-      queue_side_q[0] <= push0_side;
-      queue_data_q[1] <= push1_data;
-      queue_side_q[1] <= push1_side;
-    end else if (queue_base == 2'd1) begin
-      if (queue_pop) begin
-        queue_data_q[0] <= queue_data_q[1];
-        queue_side_q[0] <= queue_side_q[1];
+    if (extra_full_q) begin
+      if (!rx_skid_full_q) begin
+        extra_data_q <= push0_data;
+        extra_side_q <= push0_side;
+      end else if (extra_fill_q) begin
+        extra_data_q <= completion_data;
       end
-      queue_data_q[1] <= push0_data;
-      queue_side_q[1] <= push0_side;
+    end else if (!rx_skid_full_q) begin
+      extra_data_q <= push1_data;
+      extra_side_q <= push1_side;
+    end else begin
+      extra_data_q <= push0_data;
+      extra_side_q <= push0_side;
     end
   end
 
   always @(posedge clk) begin
     if (!rst) begin
-      queue_overrun : assert (queue_base + push_count <= 2'd2);
+      extra_overrun : assert (push_count <= queue_room);
     end
   end
 
@@ -673,12 +710,12 @@ module st_unit #(
 
   assign start_context = context_request & ~context_done_q;
   assign fetch_ok = context_q[32] & (context_q[31:0] == fetch_tid_q);
-  assign fetch_evict = ~free_found;
-  assign fetch_load = (engine_q == ENGINE_FETCH_CHECK) & fetch_ok & free_found;
+  assign fetch_evict = ~victim_free_q;
+  assign fetch_load = (engine_q == ENGINE_FETCH_CHECK) & fetch_ok & victim_free_q;
 
   // replacement candidates: free first, else the least recently used
   always @(*) begin
-    candidate = ~(held | entry_pending_q | (start_transfer ? hit_vector : {MATCH_ENTRIES{1'b0}}));
+    candidate = ~(held | entry_pending_q);
     free_index = {INDEX_BITS{1'b0}};
     free_found = 1'b0;
     oldest_index = {INDEX_BITS{1'b0}};
@@ -713,6 +750,11 @@ module st_unit #(
     end
   end
 
+  // one entry port for write-back and register reads
+  assign engine_entry = (engine_q == ENGINE_READ_ANSWER) ? holder_index_q : writeback_entry_q;
+  assign engine_bytes = entry_bytes_q[engine_entry];
+  assign engine_delivered = entry_delivered_q[engine_entry];
+
   // a register read is served from the entry holding the row, if any
   always @(*) begin
     holder_index = {INDEX_BITS{1'b0}};
@@ -726,13 +768,16 @@ module st_unit #(
         holder_found = 1'b1;
       end
     end
+  end
+
+  always @(*) begin
     case (context_word)
       3'd0:    read_word = context_q[31:0];
       3'd1:    read_word = context_q[63:32];
       3'd2:    read_word = context_q[95:64];
       3'd3:    read_word = context_q[127:96];
-      3'd4:    read_word = holder_found ? entry_bytes_q[holder_index] : context_q[159:128];
-      3'd5:    read_word = holder_found ? entry_delivered_q[holder_index] : context_q[191:160];
+      3'd4:    read_word = holder_found_q ? engine_bytes : context_q[159:128];
+      3'd5:    read_word = holder_found_q ? engine_delivered : context_q[191:160];
       3'd6:    read_word = context_q[223:192];
       default: read_word = context_q[255:224];
     endcase
@@ -791,10 +836,21 @@ module st_unit #(
     if (engine_q == ENGINE_IDLE) begin
       writeback_entry_q <= pending_index;
     end else if (engine_q == ENGINE_FETCH_CHECK) begin
-      writeback_entry_q <= oldest_index;
+      writeback_entry_q <= oldest_q;
+    end
+    // The victim is chosen while the row is read. No entry stops being free in
+    // the meantime, and no transfer starts on one until it is evicted.
+    if (engine_q == ENGINE_FETCH_WAIT) begin
+      victim_q      <= free_index;
+      victim_free_q <= free_found;
+      oldest_q      <= oldest_index;
     end
     if (engine_q == ENGINE_WRITEBACK_WAIT || engine_q == ENGINE_FETCH_WAIT || engine_q == ENGINE_READ_WAIT) begin
       context_q <= ram_rdata;
+    end
+    if (engine_q == ENGINE_READ_WAIT) begin
+      holder_index_q <= holder_index;
+      holder_found_q <= holder_found;
     end
     if (engine_q == ENGINE_READ_ANSWER) begin
       context_rdata_q <= read_word;
@@ -823,11 +879,8 @@ module st_unit #(
   always @(*) begin
     ram_enable = 1'b0;
     ram_write = 1'b0;
-    ram_address = entry_tid_q[writeback_entry_q][5:0];
-    ram_wdata = {context_q[255:192],
-                 entry_delivered_q[writeback_entry_q],
-                 entry_bytes_q[writeback_entry_q],
-                 context_q[127:0]};
+    ram_address = context_q[5:0];
+    ram_wdata = {context_q[255:192], engine_delivered, engine_bytes, context_q[127:0]};
     case (engine_q)
       ENGINE_CLEAR: begin
         ram_enable = 1'b1;
@@ -837,6 +890,7 @@ module st_unit #(
       end
       ENGINE_WRITEBACK_READ: begin
         ram_enable = 1'b1;
+        ram_address = entry_tid_q[writeback_entry_q][5:0];
       end
       ENGINE_WRITEBACK: begin
         ram_enable = 1'b1;
@@ -902,23 +956,26 @@ module st_unit #(
         entry_pending_q[index] <= 1'b0;
         entry_loaded_q[index]  <= 1'b0;
       end else begin
-        entry_loaded_q[index] <= fetch_load && free_index == index[INDEX_BITS-1:0];
+        entry_loaded_q[index] <= fetch_load && victim_q == index[INDEX_BITS-1:0];
 
-        // count one data micropacket; the last one frees the entry
-        if (update_valid_q && update_entry_q == index[INDEX_BITS-1:0]) begin
-          entry_bytes_q[index]     <= entry_bytes_q[index] - 32'd32;
-          entry_delivered_q[index] <= entry_delivered_q[index] + 32'd1;
-          entry_zero_q[index]      <= entry_one_q[index];
-          entry_one_q[index]       <= entry_two_q[index];
-          entry_two_q[index]       <= entry_bytes_q[index][31:5] == 27'd3;
-          if (update_completes_q) begin
+        // count one data micropacket: flags now, counts a cycle later; the
+        // last one frees the entry
+        if (update && entry == index[INDEX_BITS-1:0]) begin
+          entry_zero_q[index] <= entry_one_q[index];
+          entry_one_q[index]  <= entry_two_q[index];
+          entry_two_q[index]  <= entry_counting ? (entry_beats == 27'd4) : (entry_beats == 27'd3);
+          if (completes) begin
             entry_valid_q[index]   <= 1'b0;
             entry_pending_q[index] <= 1'b1;
           end
         end
+        if (count_valid_q && count_entry_q == index[INDEX_BITS-1:0]) begin
+          entry_bytes_q[index]     <= count_bytes;
+          entry_delivered_q[index] <= count_delivered;
+        end
 
         // evicted for a fetch, written back, then free
-        if (engine_q == ENGINE_FETCH_CHECK && fetch_ok && fetch_evict && oldest_index == index[INDEX_BITS-1:0]) begin
+        if (engine_q == ENGINE_FETCH_CHECK && fetch_ok && fetch_evict && oldest_q == index[INDEX_BITS-1:0]) begin
           entry_valid_q[index]   <= 1'b0;
           entry_pending_q[index] <= 1'b1;
         end
@@ -927,7 +984,7 @@ module st_unit #(
         end
 
         // loaded from the table
-        if (fetch_load && free_index == index[INDEX_BITS-1:0]) begin
+        if (fetch_load && victim_q == index[INDEX_BITS-1:0]) begin
           entry_valid_q[index]        <= 1'b1;
           entry_tid_q[index]          <= context_q[31:0];
           entry_buffer_shift_q[index] <= context_q[44:40];
@@ -983,13 +1040,13 @@ module st_unit #(
         if (rx_skid_full_q) begin
           rx_out_side_q  <= rx_skid_side_q;
           rx_skid_full_q <= 1'b0;
-        end else if (queue_pop) begin
-          rx_out_side_q <= queue_side_q[0];
+        end else if (rx_push) begin
+          rx_out_side_q <= rx_push_side;
         end
-        rx_out_full_q  <= rx_skid_full_q | queue_pop;
-        rx_out_valid_q <= (rx_skid_full_q | queue_pop) & ~xrst;
+        rx_out_full_q  <= rx_skid_full_q | rx_push;
+        rx_out_valid_q <= (rx_skid_full_q | rx_push) & ~xrst;
       end else begin
-        if (queue_pop) begin
+        if (rx_push) begin
           rx_skid_full_q <= 1'b1;
         end
         rx_out_valid_q <= ~xrst;
@@ -1001,12 +1058,12 @@ module st_unit #(
     if (rx_out_free) begin
       if (rx_skid_full_q) begin
         rx_out_data_q <= rx_skid_data_q;
-      end else if (queue_pop) begin
-        rx_out_data_q <= queue_data_q[0];
+      end else if (rx_push) begin
+        rx_out_data_q <= rx_push_data;
       end
-    end else if (queue_pop) begin
-      rx_skid_data_q <= queue_data_q[0];
-      rx_skid_side_q <= queue_side_q[0];
+    end else if (rx_push) begin
+      rx_skid_data_q <= rx_push_data;
+      rx_skid_side_q <= rx_push_side;
     end
   end
 
@@ -1039,10 +1096,10 @@ module st_unit #(
       if (wa_skid_full_q) begin
         wa_out_addr_q <= wa_skid_addr_q;
       end else if (wa_pop) begin
-        wa_out_addr_q <= wa_fifo_q[wa_read_q[1:0]];
+        wa_out_addr_q <= wa_fifo_q[wa_read_q[0]];
       end
     end else if (wa_pop) begin
-      wa_skid_addr_q <= wa_fifo_q[wa_read_q[1:0]];
+      wa_skid_addr_q <= wa_fifo_q[wa_read_q[0]];
     end
   end
 

@@ -347,6 +347,7 @@ module far_end (
 
   function automatic void link_up(input string reason);
     far_state = LINK_UP;
+    far_up_cycle = link_cycle;
     scoreboard::epoch_link_up();
     note($sformatf("far end link up (%s)", reason));
   endfunction

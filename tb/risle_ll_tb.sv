@@ -203,6 +203,28 @@ module risle_ll_tb;
     end
   end
 
+  // Every output comes from a register of its own domain, so in functional
+  // mode it changes only at a rising edge of that domain's clock.
+  realtime link_edge_ns = 0;
+  realtime host_edge_ns = 0;
+
+  always @(posedge clk_link)
+    link_edge_ns = $realtime;
+
+  always @(posedge clk_host)
+    host_edge_ns = $realtime;
+
+  always @(phy_tx_valid or phy_tx_data)
+    if (scan_mode === 1'b0 && $realtime != link_edge_ns)
+      fail($sformatf("phy_tx outputs changed %0.3f ns after the rising edge of clk_link",
+                     $realtime - link_edge_ns));
+
+  always @(host_tx_ready or host_rx_valid or host_rx_data or host_rx_side or host_wa_valid or host_wa_addr
+           or reg_ack or reg_rdata)
+    if (scan_mode === 1'b0 && $realtime != host_edge_ns)
+      fail($sformatf("host or register outputs changed %0.3f ns after the rising edge of clk_host",
+                     $realtime - host_edge_ns));
+
   // Traffic sources
   initial forever begin
     @(posedge clk_link);
@@ -313,6 +335,15 @@ module risle_ll_tb;
     end
     if (far_state != LINK_UP || far_restarts == restarts_before)
       fail($sformatf("link not restarted and up %0d link cycles after %s", limit, what));
+  endtask
+
+  // The block sets its ready flag no sooner than one replay timeout after the
+  // settings reach the link domain (the discard time), so the far end can go up
+  // no sooner than that after the reset ends.
+  task automatic check_discard_time(input longint released, input int timeout_cycles, input string what);
+    if (far_up_cycle - released < timeout_cycles)
+      fail($sformatf("%s: link up %0d link cycles after the reset ended, inside the discard time of %0d",
+                     what, far_up_cycle - released, timeout_cycles));
   endtask
 
   task automatic bring_up(input int timeout_cycles);
@@ -475,8 +506,13 @@ module risle_ll_tb;
     link_cycles(300);
     host_rx_hold = 1;
     host_cycles(256);
+    // The four backlogs leave round-robin. A channel whose next slot lies in
+    // the bank being written loses its turn, so we allow the three others two
+    // turns and one beat more.
+    scoreboard::watch_drain(7);
     host_rx_hold = 0;
     link_cycles(600);
+    scoreboard::watch_drain(-1);
     all_traffic(0, 0);
     wait_quiet(3000, "host_rx_ready held low");
 
@@ -833,6 +869,7 @@ module risle_ll_tb;
     int stage_word;
     int restarts_before;
     int ready_before;
+    longint released;
     unmapped = '{10'h006, 10'h00F, 10'h019, 10'h01F, 10'h100, 10'h1FF};
 
     // reset values, before the link is enabled
@@ -907,7 +944,9 @@ module risle_ll_tb;
     write_register(REG_CONTROL, 1);
     restarts_before = far_restarts;
     link_reset_pulse(12);
+    released = link_cycle;
     wait_relink(restarts_before, 3000, "link reset after even writes");
+    check_discard_time(released, 250, "link reset after even writes");
     measure_replay_timeout(250, "timeout after even writes and a link reset");
     write_register(REG_REPLAY_TIMEOUT, 600);
     write_register(REG_REPLAY_TIMEOUT, 180);
@@ -915,7 +954,9 @@ module risle_ll_tb;
     write_register(REG_CONTROL, 1);
     restarts_before = far_restarts;
     link_reset_pulse(12);
+    released = link_cycle;
     wait_relink(restarts_before, 3000, "link reset after odd writes");
+    check_discard_time(released, 330, "link reset after odd writes");
     measure_replay_timeout(330, "timeout after odd writes and a link reset");
     expect_register(REG_REPLAY_TIMEOUT, 32'hFFFF, 330, "REPLAY_TIMEOUT after a link reset");
   endtask
@@ -1036,9 +1077,31 @@ module risle_ll_tb;
     far_traffic[2] = 0;
     far_traffic[3] = 0;
     wait_quiet(4000, "messages held across a link reset");
+    expect_register(REG_STATUS, 32'h0000_FF01, 32'h101, "STATUS.link_restarts after a link reset with messages held");
+
+    // addresses waiting on host_wa survive a link reset, also when
+    // host_wa_ready rises while the crossing reset holds host_wa_valid low
+    commit_context(12, scoreboard::context_words(32'h0000_0C0C, 1, 10, 6, 64'h5000_0000, 32'h1000));
+    host_wa_hold = 1;
+    scoreboard::far_st_message(3, 32'h0000_0C0C, 0, 0, 0, 8, 0);
+    link_cycles(200);
+    if (far_unacked != 0 || wa_expect.size() == 0)
+      fail($sformatf("%0d micropackets unacknowledged and %0d addresses awaited before the link reset",
+                     far_unacked, wa_expect.size()));
+    restarts_before = far_restarts;
+    rst_link_n = 0;
+    disturbance_time = $realtime;
+    scoreboard::epoch_link_reset();
+    scoreboard::keep_rx_strict();
+    link_cycles(8);
+    host_wa_hold = 0;
+    link_cycles(8);
+    #($urandom_range(900) / 1000.0);
+    rst_link_n = 1;
+    wait_relink(restarts_before, 3000, "link reset with addresses held");
+    wait_quiet(3000, "addresses held across a link reset");
 
     // an INIT from the far end on a running link, with the host draining slowly
-    expect_register(REG_STATUS, 32'h0000_FF01, 32'h101, "STATUS.link_restarts after a link reset with messages held");
     read_register(REG_STATUS, status);
     counted_before = status[15:8];
     host_rx_ready_percent = 30;
@@ -1073,7 +1136,11 @@ module risle_ll_tb;
     far_ready_delay = 0;
     if (dut_ready_inits == ready_before)
       fail("block sent no INIT with the ready flag while the far end held its flag clear");
+    // the far end's INITs with the flag clear, still in flight, must not restart the link again
+    restarts_before = far_restarts;
     link_cycles(400);
+    if (far_restarts != restarts_before)
+      fail("link restarted again after coming up with a slow far end");
     all_traffic(0, 0);
     wait_quiet(4000, "restart with a slow far end");
   endtask

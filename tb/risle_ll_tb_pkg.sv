@@ -207,6 +207,14 @@ package risle_ll_tb_pkg;
   longint last_ack_advance_cycle = 0;
   longint first_duplicate_cycle = -1;
   longint dut_replay_starts[$];
+  longint far_up_cycle = -1;
+
+  // Round-robin drain: beats of other channels delivered while a channel has
+  // a backlog. More beats outstanding than the receive FIFO and the pipeline
+  // can hold means that slots of the channel wait in the buffer.
+  localparam int DRAIN_BACKLOG = 48;
+  int drain_wait[4] = '{default: 0};
+  int drain_wait_limit = -1;
 
   // Register requests, served one at a time by the register controller
   typedef struct {
@@ -487,9 +495,29 @@ package risle_ll_tb_pkg;
         wa_expect.push_back(beat.address);
       if (side[5:4] == KIND_COMPLETION)
         completions++;
-      else
+      else begin
         rx_delivered[vc]++;
+        drain_turn(vc);
+      end
       compare_addresses();
+    endfunction
+
+    // A limit of -1 stops the check.
+    static function void watch_drain(input int limit);
+      drain_wait_limit = limit;
+      for (int vc = 0; vc < 4; vc++)
+        drain_wait[vc] = 0;
+    endfunction
+
+    static function void drain_turn(input int vc);
+      drain_wait[vc] = 0;
+      for (int other = 0; other < 4; other++)
+        if (other != vc) begin
+          drain_wait[other] = rx_expect[other].size() >= DRAIN_BACKLOG ? drain_wait[other] + 1 : 0;
+          if (drain_wait_limit >= 0 && drain_wait[other] == drain_wait_limit + 1)
+            fail($sformatf("host_rx: channel %0d waited %0d beats of other channels with %0d beats outstanding",
+                           other, drain_wait[other], rx_expect[other].size()));
+        end
     endfunction
 
     static function void host_wa_delivered(input logic [63:0] address);
