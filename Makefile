@@ -23,7 +23,7 @@ reference-model:
 
 # Sign-off's function checks on the RTL and the bench: lock, design and bench
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Mutants and coverage of the bench
 signoff-mutants:

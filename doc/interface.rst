@@ -574,7 +574,8 @@ Register map
      - ``ERRORS``
      - read
      - 0
-     - ``[15:0]`` ECRC errors, ``[31:16]`` transfer-ID misses (st_error),
+     - ``[15:0]`` ECRC errors, ``[31:16]`` messages delivered with st_error
+       set (a transfer-ID miss, or data past the end of its transfer),
        each saturating
    * - ``0x005``
      - ``CREDITS``
