@@ -37,7 +37,7 @@ module rx_buffer (
   reg  [7:0]   partial_q [0:3];
   reg  [7:0]   old_q [0:3];
   reg  [7:0]   freed_q [0:3];
-  reg  [15:0]  crc_spec_q [0:3];
+  reg  [15:0]  crc_speculative_q [0:3];
   reg  [15:0]  crc_taken_q [0:3];
   reg  [7:0]   drop_q [0:3];
   reg          xrst_q;
@@ -288,7 +288,7 @@ module rx_buffer (
   end
 
   // running ECRC, restarted at every header
-  assign crc_before = term_side_q[0] ? ECRC_START : crc_spec_q[term_vc_q];
+  assign crc_before = term_side_q[0] ? ECRC_START : crc_speculative_q[term_vc_q];
 
   ecrc_advance u_ecrc_advance (
     .state (crc_before),
@@ -312,7 +312,7 @@ module rx_buffer (
         partial_q[channel]   <= 8'd0;
         old_q[channel]       <= 8'd0;
         freed_q[channel]     <= 8'd0;
-        crc_spec_q[channel]  <= ECRC_START;
+        crc_speculative_q[channel]  <= ECRC_START;
         crc_taken_q[channel] <= ECRC_START;
       end else if (xrst) begin
         // The partial message is cut: its slots not yet taken are dropped,
@@ -326,7 +326,7 @@ module rx_buffer (
         end
         freed_q[channel]    <= 8'd0;
         issue_q[channel]    <= head_q[channel];
-        crc_spec_q[channel] <= crc_taken_q[channel];
+        crc_speculative_q[channel] <= crc_taken_q[channel];
       end else begin
         // write
         if (write_go && write_vc == channel[1:0]) begin
@@ -352,13 +352,13 @@ module rx_buffer (
         // issue pointer and speculative ECRC, or both wound back
         if (drain_rewind[channel]) begin
           issue_q[channel]    <= head_q[channel];
-          crc_spec_q[channel] <= crc_taken_q[channel];
+          crc_speculative_q[channel] <= crc_taken_q[channel];
         end else begin
           if (read_go && read_vc == channel[1:0]) begin
             issue_q[channel] <= issue_q[channel] + 8'd1;
           end
           if (term_valid_q && term_vc_q == channel[1:0]) begin
-            crc_spec_q[channel] <= crc_next;
+            crc_speculative_q[channel] <= crc_next;
           end
         end
       end

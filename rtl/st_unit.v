@@ -8,7 +8,7 @@
 // same way, so a channel waiting for a fetch or for host_wa_ready never blocks
 // the others.
 module st_unit #(
-  parameter MATCH_ENTRIES = 16
+  parameter MATCH_ENTRIES = 8
 ) (
   input          clk,
   input          rst,
