@@ -9,10 +9,10 @@ covers it. R1 to R13 came from the first review. The cycle counts in R1 and
 R2 come from small cycle models, not from the RTL. S1 to S6 came from a
 second review of the revised plan, done by reading it, with nothing run.
 
-None of the tests or runs has been run yet, so each is marked planned,
-with what it will do. Bench runs are named by their test names (for
-example ``workload``, the sustained workload). Figures from runs will be
-kept in the run records (runs/).
+Bench runs are named by their test names (for example ``workload``, the
+sustained workload); all ten pass on the RTL (sign-off's bench check). A
+cell marked planned names a check that has not run yet. Figures from
+layout runs are kept in the run records (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ kept in the run records (runs/).
      - serious
      - Three 280-bit entries per channel, with ready computed from the
        occupancy after the current grant.
-     - Planned: bench runs ``workload`` (transmit figure 1.0) and
+     - Bench runs ``workload`` (transmit figure 1.0) and
        ``stream`` (one channel alone, 1,000 back-to-back beats).
    * - R2
      - Four channels in step make writes and drain meet on one bank, and
@@ -38,7 +38,7 @@ kept in the run records (runs/).
      - The write always wins its bank, the drain takes a ready channel
        whose head is in the other bank, and rseq does not advance for a
        micropacket the FIFO cannot take.
-     - Planned: bench runs ``workload`` and ``stream`` (``host_rx_ready``
+     - Bench runs ``workload`` and ``stream`` (``host_rx_ready``
        and ``host_wa_ready`` each held low for 256 cycles while channels
        stream, with no loss and no far-end replay).
    * - R3
@@ -48,7 +48,7 @@ kept in the run records (runs/).
      - A context write invalidates the entry for its row without
        write-back, a context read is served from the entry, and an entry
        is written back and freed when its transfer completes.
-     - Planned: bench run ``scheduled`` (the reuse of row 5, with the host
+     - Bench run ``scheduled`` (the reuse of row 5, with the host
        addresses checked).
    * - R4
      - A scheduled transfer on channel 1 gets no addresses and no
@@ -56,14 +56,14 @@ kept in the run records (runs/).
      - moderate
      - Match on channels 1, 2 and 3, with a current-entry register for
        each.
-     - Planned: bench run ``scheduled`` (channels 1 and 3 interleaved).
+     - Bench run ``scheduled`` (channels 1 and 3 interleaved).
    * - R5
      - Register data bounded at two host periods can still be settling at
        the earliest sampling edge, or be sampled after its hold.
      - moderate
      - Sample at the edge where the synchronizer's second stage rises,
        with the data paths bounded at 952 ps. The outputs stay at 1904 ps.
-     - Planned: the 952 ps bound in timing sign-off, and bench run
+     - The 952 ps bound in timing sign-off, and bench run
        ``registers`` (data held four host cycles at random phases).
    * - R6
      - Duplicates after a replay raise ERROR again, so replays go on for
@@ -72,7 +72,7 @@ kept in the run records (runs/).
      - ERROR only for a bad LCRC and only once until the expected tseq is
        accepted, good micropackets with the wrong tseq dropped silently,
        and the replay timer restarted when a replay starts.
-     - Planned: the message model of the protocol model check, and bench
+     - The message model of the protocol model check, and bench
        run ``link_errors`` (a bad IDLE, and acknowledgments lost near the
        far end's timeout).
    * - R7
@@ -81,7 +81,7 @@ kept in the run records (runs/).
      - serious
      - A crossing reset, started by either port, resets all crossing
        logic in both domains (see below).
-     - Planned: bench run ``resets`` (each reset alone in mid-traffic, and
+     - Bench run ``resets`` (each reset alone in mid-traffic, and
        an access in the first cycle after each).
    * - R8
      - After an even number of settings writes and a link-only reset, the
@@ -90,7 +90,7 @@ kept in the run records (runs/).
      - The handshake is crossing logic, and the host side sends all link
        settings again after each crossing reset, before the link may
        initialize.
-     - Planned: bench run ``registers`` (settings written an even and an
+     - Bench run ``registers`` (settings written an even and an
        odd number of times, then a link reset).
    * - R9
      - Nothing bounds the fall of ``scan_en``, so a flop can still shift at
@@ -99,7 +99,7 @@ kept in the run records (runs/).
      - ``scan_en`` is free and timed against ``clk_scan`` in shift, with a
        buffer tree, and the controller waits eight functional cycles
        before its pulses.
-     - Planned: shift-mode timing in sign-off, the gate-level
+     - Shift-mode timing in sign-off, the gate-level
        shift-capture-shift run per controller, and bench run
        ``capture``.
    * - R10
@@ -108,7 +108,7 @@ kept in the run records (runs/).
      - serious
      - Run-time copies of the macro views without internal power (see
        below).
-     - Planned: sign-off's power and IR checks on the first placed layout.
+     - Sign-off's power and IR checks on the routed layout.
    * - R11
      - With no repair cells in the estimate, the placed count lands at
        55,000 to 62,000 cells.
@@ -116,14 +116,14 @@ kept in the run records (runs/).
      - 5,000 cells budgeted for tree and repair, the delay cells allowed
        for hold, and ``MATCH_ENTRIES`` set from a trial placement and
        checked after the first tree.
-     - Planned: cell counts at first synthesis, trial placement and first
+     - Cell counts at first synthesis, trial placement and first
        tree.
    * - R12
      - Five retransmit macros (84 um) do not fit in the 72 um between the
        keep-out and the middle of the die.
      - moderate
      - Two rows of three and two, or a row that reaches past the middle.
-     - Planned: the floorplan check in CI (keep-out, overlaps,
+     - The floorplan check in CI (keep-out, overlaps,
        orientation).
    * - R13
      - A request for a cell limit of 50,000 and for skew and latency goals
@@ -133,7 +133,7 @@ kept in the run records (runs/).
        held by our count and ``MATCH_ENTRIES``. Sign-off's skew and latency
        cover all registers together without the macro clock pins, so a
        script of ours measures them per domain and mode.
-     - Planned: the clock-tree script, per domain and mode.
+     - The clock-skew script, per domain and mode.
    * - S1
      - A 17th transfer replaces the entry of a stalled channel, which then
        resumes with the addresses of the new transfer.
@@ -141,7 +141,7 @@ kept in the run records (runs/).
      - Replacement skips every entry named by the current-entry register
        of a channel whose message is unfinished. At most three are held,
        so five remain even with 8 entries.
-     - Planned: bench run ``scheduled`` (a channel stopped mid-transfer
+     - Bench run ``scheduled`` (a channel stopped mid-transfer
        while the others bring sixteen more transfers).
    * - S2
      - ``host_rx_ready`` or ``host_wa_ready`` registered at its pin loses
@@ -150,7 +150,7 @@ kept in the run records (runs/).
      - Both stay unregistered. Each drives only the load enable of its
        output register and of the skid register behind it, within the
        475 ps input budget.
-     - Planned: host port timing in sign-off, and bench run ``stream``
+     - Host port timing in sign-off, and bench run ``stream``
        (back-pressure on both ready inputs).
    * - S3
      - After a link-only reset, fresh credits let the far end overwrite
@@ -159,7 +159,7 @@ kept in the run records (runs/).
      - Partial messages are dropped, complete ones drain without being
        counted as freed, and the link initializes only when no receive
        queue holds a slot from before the reset.
-     - Planned: bench run ``resets`` (complete messages kept across a
+     - Bench run ``resets`` (complete messages kept across a
        link reset, with no credit overrun afterwards).
    * - S4
      - A running end has no response to INIT, so a reset at one end hangs
@@ -167,7 +167,7 @@ kept in the run records (runs/).
      - serious
      - A good INIT without the ready flag on a running link starts the
        crossing reset and the recovery of a link reset (see below).
-     - Planned: the message model of the protocol model check, and bench
+     - The message model of the protocol model check, and bench
        run ``resets`` (an INIT from the far end on a running link).
    * - S5
      - The crossing reset, asserted asynchronously, reaches the running
@@ -175,7 +175,7 @@ kept in the run records (runs/).
      - serious
      - Two ordinary flops after each crossing reset synchronizer, and only
        their output drives synchronous resets.
-     - Planned: bench run ``resets``, and the four-state reset
+     - Bench run ``resets``, and the four-state reset
        simulation.
    * - S6
      - A 32-bit write to an active context loses its progress, and a fetch
@@ -184,7 +184,7 @@ kept in the run records (runs/).
      - An eight-word staging register and a commit that writes the whole
        row and invalidates the entry in one operation, with no fetch in
        between.
-     - Planned: bench run ``scheduled`` (a commit to a context whose
+     - Bench run ``scheduled`` (a commit to a context whose
        transfer is active).
 
 R2

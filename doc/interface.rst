@@ -480,7 +480,7 @@ same channel: kind 3, first and last set, context index, and data bits
 data micropacket that arrives when bytes left is already zero is delivered
 as kind 0 with st_error set.
 
-The block holds ``MATCH_ENTRIES`` match entries (16), each with a T-id, a
+The block holds ``MATCH_ENTRIES`` match entries (8), each with a T-id, a
 context index and the working state (next host address, bytes left,
 delivered, the shifts and the base). A parameter micropacket is matched
 against all entries in one cycle. Each channel has a current-entry

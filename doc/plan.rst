@@ -473,6 +473,12 @@ of the parameter in ``st_unit``, and the top passes no override, so
 synthesis and the bench see the same value. The counts at each step are
 kept in the run records (runs/).
 
+The first synthesis gave 61,419 cells at 16 entries and the trial placement
+69,408, well over the plan, because every ASAP7 scan flop has only an
+inverted output and brings an inverter, and the fixed part of ``st_unit``
+is about 8,900 cells. ``MATCH_ENTRIES`` is therefore 8, the end of the range
+nearest 50,000: 51,060 cells synthesized and 58,327 placed (run record 00).
+
 Clocks
 ------
 
