@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/risle_ll.toml
 SIGNOFF_JOBS := 4
 
-.PHONY: all ci signoff-function signoff-mutants early reference-model check-design
+.PHONY: all ci signoff-function signoff-mutants early reference-model
 
 all: place
 
@@ -32,3 +32,10 @@ signoff-mutants:
 # Constraints and taps on the placed design, in every mode and corner
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# The whole sign-off: every stage to GDS and the hand-off views, the command, then the project's own checks on the
+# final netlist. Runs outside CI.
+.PHONY: signoff
+signoff: views
+	$(MAKE) signoff-run
+	$(MAKE) checks CHECK_LAYOUT=$(FLOW_DIR)/6_final.def

@@ -1,4 +1,252 @@
-# Clock tree synthesis
+# Clock trees: one per fast domain from its controller, with the SRAM clock pins hung on the register tree
 
-# This stage is not written yet. It stops here so that no later step runs on a missing stage.
-error "flow/cts.tcl: the clock-tree stage is not written yet"
+source flow/settings.tcl
+set start_db $flow_dir/3_place.odb
+set both_corners 1
+source flow/setup.tcl
+read_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at about 19
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Port buffers. Timing-driven placement can merge a port's buffer into the logic behind it, while every port
+# that switches must meet a buffer first. Bare ports get one back, and all port buffers are kept from here on.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else { continue } }]
+    } else {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else { continue } }]
+    }
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        lappend port_buffers [[lindex $loads 0] getName]
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_buffer -net_name port_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+    puts "Port [$bterm getName] buffered again"
+}
+set_dont_touch $port_buffers
+
+# Controllers: the gate and the clock switch stay as synthesized, so that the capture pulses and the switch
+# between two low clocks stay as verified
+set tree_roots {}
+set gated_nets {}
+foreach gate_name {u_link_clock.u_gate.u_icg u_host_clock.u_gate.u_icg} {
+    set gate [$block findInst $gate_name]
+    set switch [clock_switch $gate]
+    set_dont_touch [list $gate_name [$switch getName]]
+    lappend tree_roots [$switch getName]
+    dict set gated_nets [$switch getName] [[$gate findITerm GCLK] getNet]
+}
+
+# SRAM clock pins come off the tree builder's view, so that it does not put them on a tree of their own
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lappend macro_clocks $iterm [[[$iterm getNet] getFirstOutput] getInst]
+        $iterm disconnect
+    }
+}
+
+# The tree builder's own bound on skew comes from the tool set-up (CTS_ARGS)
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# The switch at the top of the tree above a clock net
+proc tree_root {net} {
+    global tree_root_cache
+    set key [$net getName]
+    if {![info exists tree_root_cache($key)]} {
+        set tree_root_cache($key) ""
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[$inst getName] in $::tree_roots} {
+                set tree_root_cache($key) [$inst getName]
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set tree_root_cache($key) [tree_root [$input getNet]]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $tree_root_cache($key)
+}
+
+# Leaf nets of each tree, with the place of the buffer that drives them
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set root [tree_root $net]
+    if {$root eq ""} continue
+    dict set leaves [$net getName] [list $root {*}[[$driver getInst] getLocation]]
+}
+
+# Each SRAM clock pin joins the nearest leaf of its own domain's tree. A pin that lies farther than
+# macro_clock_reach from that leaf's buffer gets a copy of the buffer beside it, on the same parent net, so that
+# the pin is still clocked with the leaf's registers.
+set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
+set copies 0
+foreach {iterm switch} $macro_clocks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+        lassign $leaf root x y
+        if {$root ne [$switch getName]} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of the tree under [$switch getName] for [[$iterm getInst] getName]"
+    }
+    set net [$block findNet $best]
+    if {$best_distance > $reach} {
+        set leaf_buffer [[$net getFirstOutput] getInst]
+        set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$copies]
+        set net [odb::dbNet_create $block clknet_macro_$copies]
+        $net setSigType CLOCK
+        foreach input [$leaf_buffer getITerms] {
+            if {[$input isInputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
+            if {[$input isOutputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect $net }
+        }
+        $copy setLocation $pin_x $pin_y
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    $iterm connect $net
+    puts [format "Clock pin %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+              [$net getName] [ord::dbu_to_microns $best_distance] $best]
+}
+puts "Macro clock pins: [expr {[llength $macro_clocks] / 2}] on the register trees, $copies leaf buffers copied"
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_latency > $report_dir/4_cts_latency_before_repair.rpt
+report_clock_skew >> $report_dir/4_cts_latency_before_repair.rpt
+
+# Port budgets follow the mean arrival at the port registers once the tree exists, so the constraints are
+# read again before timing repair.
+set ::clock_tree_built 1
+read_modes
+
+# Scan clock balance. The tree builder stops clk_scan at the two clock switches and lets it reach them at
+# different times. In shift mode every port and crossing of the domain that is clocked late against the mean
+# would then be padded for hold, so the earlier switch's scan clock input is delayed, one buffer at a time,
+# until the mean early arrivals of the two domains' registers meet.
+proc mean_scan_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach scene {shift_slow shift_fast} {
+        foreach pin $pins {
+            with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+            if {[regexp {\(clk_scan \^\) r ([-0-9.]+):} $text -> early]} {
+                set total [expr {$total + $early}]
+                incr count
+            }
+        }
+    }
+    expr {$total / max($count, 1)}
+}
+
+# A sample of each domain's register clock pins is enough for the mean
+set domain_pins {}
+dict for {name leaf} $leaves {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+            dict lappend domain_pins [lindex $leaf 0] [get_pins [$iterm getName]]
+        }
+    }
+}
+dict for {root pins} $domain_pins {
+    set step [expr {max(1, [llength $pins] / 300)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [lindex $pins $index]
+    }
+    dict set domain_pins $root $sample
+}
+
+set_mode shift
+lassign $tree_roots link_switch host_switch
+for {set stage 0} {$stage <= $scan_balance_stages} {incr stage} {
+    estimate_parasitics -placement
+    set link_mean [mean_scan_arrival [dict get $domain_pins $link_switch]]
+    set host_mean [mean_scan_arrival [dict get $domain_pins $host_switch]]
+    puts [format "Scan clock balance %d: link %.1f ps, host %.1f ps" $stage $link_mean $host_mean]
+    if {abs($link_mean - $host_mean) < $scan_balance_tolerance || $stage == $scan_balance_stages} break
+
+    # Each of the switch's scan clock inputs gets one more buffer
+    set switch [$block findInst [expr {$link_mean < $host_mean ? $link_switch : $host_switch}]]
+    set gated_net [dict get $gated_nets [$switch getName]]
+    lassign [$switch getLocation] x y
+    unset_dont_touch [$switch getName]
+    foreach iterm [switch_clock_pins $switch [[$gated_net getFirstOutput] getInst]] {
+        if {[$iterm getNet] eq $gated_net} continue
+        insert_buffer -buffer_cell $scan_balance_cell -load_pins [get_pins [$iterm getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name scan_clock_delay -net_name scan_clock_delayed
+    }
+    set_dont_touch [$switch getName]
+}
+detailed_placement
+read_modes
+estimate_parasitics -placement
+report_scenes $report_dir/4_cts_scenes_before_repair.rpt
+
+# Setup first, then hold with the delay cells, which the platform's dont-use list bars
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_check_types -max_slew -violators > $report_dir/4_cts_electrical.rpt
+report_check_types -max_capacitance -violators >> $report_dir/4_cts_electrical.rpt
+report_check_types -max_fanout -violators >> $report_dir/4_cts_electrical.rpt
+report_scenes $report_dir/4_cts_scenes.rpt
+report_clock_latency > $report_dir/4_cts_clock.rpt
+report_clock_skew >> $report_dir/4_cts_clock.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/4_cts_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/4_cts_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/4_cts_worst.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/4_cts_worst.rpt
+report_worst_slack -max > $report_dir/4_cts_slack.rpt
+report_worst_slack -min >> $report_dir/4_cts_slack.rpt
+report_tns >> $report_dir/4_cts_slack.rpt
+report_design_area >> $report_dir/4_cts_slack.rpt
+
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def

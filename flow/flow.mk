@@ -1,5 +1,6 @@
-# Flow targets through placement. Each stage starts from the database that the stage before saved.
+# Flow targets. Each stage starts from the database that the stage before saved.
 
+TOP := risle_ll
 THREADS := 8
 FLOW_DIR ?= build/flow
 VIEWS_DIR ?= build/views
@@ -11,13 +12,21 @@ MACROS := fakeram_256x64 fakeregfile_32x46 fakeram_256x128 fakeram7_256x32 faker
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS_DIR)/$(macro).lib)
 FLOOR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES)
+STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+MODES := func shift capture
+CORNERS := slow fast
 
-.PHONY: views synth floorplan place check-floorplan check-floorplan-fails
+.PHONY: macro-views synth floorplan place cts route finish gds views eco layout-picture signoff-run
 
-views: $(MACRO_LIBS)
+macro-views: $(MACRO_LIBS)
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 $(MACRO_LIBS) &: scripts/macro_views.tcl
 	tclsh scripts/macro_views.tcl $(VIEWS_DIR)
@@ -49,3 +58,55 @@ check-floorplan-fails: | $(FLOW_DIR)/logs
 .PHONY: power-sources
 power-sources: $(FLOW_DIR)/2_floorplan.odb
 	cp $(FLOW_DIR)/power_sources.toml signoff/risle_ll.power.toml
+
+# GDS: KLayout streams the final DEF with the platform's layer map and merges the kit's cell layouts, keeping
+# the cells as instances. The SRAMs have no layout in the kit and stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# A run-time copy of the platform's KLayout technology, with every LEF named by its full path, since the
+# platform's own copy names them relative to the DEF's folder and the vias are then lost.
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)/logs
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout</base-path>|' $< > $@
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+	mv $(@:.gds=.partial.gds) $@
+
+# Hand-off views: GDS, abstract, timing models per corner, netlist, parasitics per corner, constraints per mode
+HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+views: $(HANDOFF)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.v $@
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final_$*.spef $@
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final_$*.sdc $@
+
+# Layout picture for the README and the run records
+layout-picture: runs/layout.png
+
+runs/layout.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.tcl
+	FLOW_DIR=$(FLOW_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+	    > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+
+# The whole sign-off run on the finished block, into sign-off's own folder
+signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
+	signoff run signoff/risle_ll.toml -j $(THREADS)

@@ -4,10 +4,19 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
-set_io_pin_constraint -pin_names [port_names {phy_* clk_link rst_link_n}] -region left:0-$keepout_bottom
-set_io_pin_constraint -pin_names [port_names {host_* clk_host rst_host_n}] -region right:*
+# Each fast clock enters in the middle of its domain's edge, where its controller and the root of its tree
+# stand, and the scan clock in the middle of the south edge, about as far from both controllers.
+set link_clock_y [expr {$keepout_bottom / 2.0}]
+set host_clock_y [expr {$die_height / 2.0}]
+set scan_clock_x [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names clk_link -region left:[expr {$link_clock_y - 2.0}]-[expr {$link_clock_y + 2.0}]
+set_io_pin_constraint -pin_names clk_host -region right:[expr {$host_clock_y - 2.0}]-[expr {$host_clock_y + 2.0}]
+set_io_pin_constraint -pin_names clk_scan -region bottom:[expr {$scan_clock_x - 2.0}]-[expr {$scan_clock_x + 2.0}]
+
+set_io_pin_constraint -pin_names [port_names {phy_* rst_link_n}] -region left:0-$keepout_bottom
+set_io_pin_constraint -pin_names [port_names {host_* rst_host_n}] -region right:*
 set_io_pin_constraint -pin_names [port_names {reg_*}] -region top:[expr {$middle + 2.0}]-[expr {$die_width - 2.0}]
-set_io_pin_constraint -pin_names [port_names {scan_* clk_scan}] -region bottom:*
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:*
 
 place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
     -exclude left:$keepout_bottom-$die_height -exclude top:0-$keepout_side

@@ -7,6 +7,47 @@ read_sdc constraints/risle_ll_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 buffer_ports -inputs -outputs
+
+# Each controller's gate and clock switch stand fixed beside its clock port, so that the tree starts where the
+# clock enters and the placer draws the controller's own flops there too
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set controller_inset [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+foreach {port gate_name} {clk_link u_link_clock.u_gate.u_icg clk_host u_host_clock.u_gate.u_icg} {
+    set gate [$block findInst $gate_name]
+    set cells [list $gate [clock_switch $gate]]
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width 0
+    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+    if {[$pin xMin] < [$core xMin]} {
+        set x [expr {[$core xMin] + $controller_inset}]
+    } else {
+        set x [expr {[$core xMax] - $controller_inset - $width}]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$pin_y < [$box yMin] || $pin_y >= [$box yMax] || $x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        # Step clear of the taps in the row
+        foreach tap [$block getInsts] {
+            if {[[$tap getMaster] getName] ne $tap_cell} continue
+            set tap_box [$tap getBBox]
+            if {[$tap_box yMin] != [$box yMin]} continue
+            if {[$tap_box xMin] < $x + $width && $x < [$tap_box xMax]} {
+                set x [expr {[$tap_box xMax] + $site}]
+            }
+        }
+        foreach inst $cells {
+            place_inst -name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]] \
+                -orientation [$row getOrient] -status FIRM
+            incr x [[$inst getMaster] getWidth]
+        }
+        break
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
 source flow/scan.tcl

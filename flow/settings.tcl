@@ -6,19 +6,24 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set views_dir [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/views"}]
 set report_dir $flow_dir/reports
 
-# Libraries: slow corner, LVT first, then the macros' run-time views
+# Libraries: slow corner (SS) for synthesis and placement, fast corner (FF) added from the clock tree on, LVT
+# first, then the macros' run-time views. The macros have a typical view only, which serves both corners.
 set vt_flavours {L R SL}
 set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
-set liberty_files {}
-foreach vt {LVT RVT SLVT} {
-    foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-                        OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_$group
+foreach {corner variable} {SS liberty_files FF fast_liberty_files} {
+    set $variable {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                            AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
+                            SEQ_${vt}_${corner}_nldm_220123.lib] {
+            lappend $variable $platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    foreach macro $macro_masters {
+        lappend $variable $views_dir/$macro.lib
     }
 }
-foreach macro $macro_masters {
-    lappend liberty_files $views_dir/$macro.lib
-}
+set timing_modes {func shift capture}
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_flavours {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -48,9 +53,32 @@ set pin_layers_horizontal_edges {M5 M7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set route_layer_adjustment 0.25
+set route_setup_margin 10
+set route_slew_margin 20
+set route_cap_margin 10
 
 # Scan
 set scan_chain_count 16
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set clock_wire_layer M5
+set macro_clock_reach 15.0
+set scan_balance_cell BUFx2_ASAP7_75t_R
+set scan_balance_stages 12
+set scan_balance_tolerance 8.0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 5
+
+# Finishing
+set filler_cells {}
+foreach vt $vt_flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO: only what misses is mended, so hold gets no margin of its own here
+set eco_hold_margin 0

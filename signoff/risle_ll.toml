@@ -47,6 +47,14 @@ name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
 
+# Scan flops are swapped in after the floorplan and the chains stitched after placement, so the synthesized
+# netlist has none. The scan ports are in the RTL, with scan_out tied low until the chains are stitched.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
+
 # The committed feed points must be those of the current floorplan.
 [[rebuilt]]
 committed = "signoff/risle_ll.power.toml"

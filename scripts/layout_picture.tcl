@@ -1,0 +1,17 @@
+# Picture of the final layout: cells, macros and the clock nets, without signal wires, fill and the power mesh
+
+source flow/settings.tcl
+foreach file $lef_files {
+    read_lef $file
+}
+read_def $flow_dir/6_final.def
+
+set options {}
+foreach {control value} {
+    Nets/Signal false Nets/Power false Nets/Ground false Nets/Clock true
+    {Instances/Physical/Fill cell} false {Instances/Physical/Endcap} false
+    Misc/Instances/Names false
+} {
+    lappend options -display_option [list $control $value]
+}
+save_image -width 900 {*}$options $::env(PICTURE)
