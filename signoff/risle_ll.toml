@@ -66,3 +66,9 @@ built = "build/flow/power_sources.toml"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+# The transmit sideband's upper bits are reserved by the interface and ignored.
+[[allow]]
+what = "unread_input"
+names = ["host_tx_side[4]", "host_tx_side[5]", "host_tx_side[6]", "host_tx_side[7]", "host_tx_side[8]", "host_tx_side[9]", "host_tx_side[10]", "host_tx_side[11]", "host_tx_side[12]", "host_tx_side[13]", "host_tx_side[14]", "host_tx_side[15]", "host_tx_side[16]", "host_tx_side[17]", "host_tx_side[18]", "host_tx_side[19]", "host_tx_side[20]", "host_tx_side[21]", "host_tx_side[22]", "host_tx_side[23]"]
+reason = "bits 23 to 4 of the transmit sideband are reserved and ignored (Risle-LL interface, Transmit sideband)"

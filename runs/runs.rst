@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something. Timing is the worst slack at the
+slow corner (setup) and fast corner (hold) in functional mode, from the
+router's own extraction unless sign-off is named. Cells exclude taps, fill
+and macros unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+   * - 00
+     - cell counts, MATCH_ENTRIES 16 and 8
+     - placement
+     - -62.8 ps (8 entries)
+     - -3,559 ps
+     - -
+     - -
+     - -
+     - 58,327 placed (8 entries)
+   * - 01
+     - first clock tree
+     - clock tree
+     - +3.2 ps
+     - -
+     - +5.5 ps
+     - -
+     - -
+     - 73,542
+   * - 02
+     - controllers at their ports
+     - global route
+     - +0.1 ps
+     - -
+     - +3.2 ps
+     - 0
+     - 0
+     - -
+   * - 03
+     - first final block
+     - final, GDS, views
+     - +30.7 ps
+     - 0
+     - +3.9 ps
+     - 0
+     - 0
+     - 76,335
+   * - 04
+     - far SRAM pins buffered
+     - final
+     - +51.9 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 74,931
+   * - 05
+     - port buffers, revised RTL
+     - final
+     - +37.1 ps
+     - 0
+     - +6.3 ps
+     - 0
+     - 0
+     - 71,754
+   * - 06
+     - whole sign-off on run 05
+     - sign-off
+     - met (66 of 66)
+     - 0
+     - met
+     - 0
+     - 0
+     - 71,754
+
+Run 00's placement figures are for clk_host with ideal clocks and no timing
+repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
+own timing with extracted parasitics at every corner and mode. Area of
+cells: 11,189 um2 (run 03), 11,068 um2 (run 04), 10,574 um2 (run 05).
