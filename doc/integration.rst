@@ -1,9 +1,10 @@
 Risle-LL integration notes
 ==========================
 
-Risle-LL is a flat hard block of about 50,000 cells and 24 SRAM macros in
-ASAP7, about 216 x 180 um, with the PHY on its west edge, the adapter
-fabric on its east edge, the register port on the north edge and the test
+Risle-LL is a flat hard block of 24 SRAM macros and, as built so far,
+about 58,000 to 72,000 cells in ASAP7 (run records 00 and 05), about
+225 x 188 um, with the PHY on its west edge, the adapter fabric on its
+east edge, the register port on the north edge and the test
 ports on the south edge. Its ports, formats and registers are defined in
 Risle-LL interface, and the reasons for the figures below are in Risle-LL
 architecture. These notes list what the chip has to provide and what it
@@ -154,6 +155,11 @@ the next edge. All ports of both interfaces are registered next to their
 pins, except ``host_rx_ready`` and ``host_wa_ready``. These two drive
 load enables inside the block directly and must meet the same 475 ps input
 delay.
+
+The budgets assume that each input is driven like a ``BUFx4_ASAP7_75t_R``
+output and that each output drives 2 fF at the pin, since the
+specification gives no drivers or loads. A stronger load or a weaker
+driver at the chip level eats into the same budgets.
 
 The PHY cannot stall the block, and the block does not stall the PHY.
 ``phy_tx_valid`` is high in each link cycle outside a link reset, and the
