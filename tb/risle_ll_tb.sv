@@ -241,7 +241,7 @@ module risle_ll_tb;
     end
   end
 
-  // Helpers
+  // Common tasks
 
   task automatic link_cycles(input int count);
     repeat (count) @(posedge clk_link);

@@ -119,7 +119,7 @@ OpenROAD, Verilator, KLayout, Python 3 and, for `make model`, Rumur. Only
 | `model/` | the reference model and the Murphi protocol models |
 | `constraints/` | one SDC per mode and the shared clock, port, register-port and crossing files |
 | `flow/` | the flow library, one file per stage, driven by `flow/flow.mk` |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and the scripts the flow and CI call |
 | `signoff/` | the sign-off configuration, the specification's limits, the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol model, verification, integration notes |
 | `runs/` | the table of runs, their records, report excerpts and the layout picture |
