@@ -48,7 +48,8 @@ protocol models, the reference model, the full RTL (24 macros), the bench
 and 98% of branches), constraints for the three modes, and a flow that
 reaches a routed, streamed block with hand-off views. In run 06 sign-off
 passed lock, size, placement, design, coverage, bench, lvs, drc, grid,
-macros, routing, parasitics, corners, electrical, slack and power.
+macros, routing, parasitics, corners, electrical, slack and power, and the
+equivalence check passed in run 07.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -57,10 +58,10 @@ Open (each stands in `signoff/pending` with its figure):
 - Clock-domain crossings: the `[[crossing]]` entries are not written, and
   shift mode's clocks through the controllers' switch are not yet
   understood by the crossing check.
-- Equivalence and RTL comparison of the final netlist: run 06 compared scan
-  muxes without `scan_en` held; the `[[inserted]]` entry now in the
-  configuration has not been rerun. The project's own equivalence check
-  (`make equivalence`, in CI) proves the placed netlist equal to the RTL.
+- RTL comparison of the final netlist: not rerun since run 06. The
+  equivalence of the final netlist with the synthesized one passes with
+  scan held off (run 07), and the project's own equivalence check (`make
+  equivalence`, in CI) proves the placed netlist equal to the RTL.
 - Gate-level simulation: `test=capture` fails on the final netlist
   ("scan_out not low after capture"); it passes on the RTL and on the
   synthesized netlist. The project's own capture-pulse and scan-shift
