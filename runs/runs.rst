@@ -81,6 +81,15 @@ and macros unless noted.
      - 0
      - 0
      - 71,754
+   * - 07
+     - equivalence with scan held, on run 05
+     - sign-off (equiv)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
