@@ -1185,6 +1185,9 @@ module risle_ll_tb;
     else
       link_cycles(40);
     #0.5;
+    // scan_out is gated by scan_en: low for as long as scan_en is low, whatever the chains hold
+    if (scan_out !== 16'h0000)
+      fail("scan_out not low during capture");
     scan_en = 1;
     #1;
   endtask
@@ -1224,8 +1227,6 @@ module risle_ll_tb;
     capture(1);
     if (reg_ack !== 1'b0 || host_rx_valid !== 1'b0)
       fail("host outputs active after a capture with rst_host_n low");
-    if (scan_out !== 16'h0000)
-      fail("scan_out not low after capture");
     rst_link_n = 1;
     rst_host_n = 1;
     capture(1);
