@@ -69,6 +69,19 @@ foreach inst [$block getInsts] {
 # The tree builder's own bound on skew comes from the tool set-up (CTS_ARGS)
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
+# The tree builder's buffers followed the registers' threshold voltage, which is mostly RVT once placement has
+# recovered leakage, and RVT trees missed the 350 ps of insertion from the port through the controller (453 ps
+# on clk_host). Every tree buffer goes to the clock_buffer_vt flavour of the same size.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![regexp {^(BUF[^_]*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt] || $vt eq $clock_buffer_vt} continue
+    $inst swapMaster [[ord::get_db] findMaster $stem$clock_buffer_vt]
+    incr swapped
+}
+puts "Clock buffers: $swapped swapped to the $clock_buffer_vt flavour"
+
 # The switch at the top of the tree above a clock net
 proc tree_root {net} {
     global tree_root_cache
@@ -108,25 +121,39 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Each SRAM clock pin joins the nearest leaf of its own domain's tree. A pin that lies farther than
-# macro_clock_reach from that leaf's buffer gets a copy of the buffer beside it, on the same parent net, so that
-# the pin is still clocked with the leaf's registers.
+# macro_clock_reach from that leaf's buffer gets a copy of a leaf buffer beside it, on that leaf's parent net,
+# so that the pin is still clocked with the leaf's registers. Each parent net takes one copy at most, since
+# copies spread over the die slow down the edges of every leaf that shares their parent.
+proc leaf_parent {name} {
+    set buffer [[[ord::get_db_block] findNet $name] getFirstOutput]
+    foreach input [[$buffer getInst] getITerms] {
+        if {[$input isInputSignal]} { return [[$input getNet] getName] }
+    }
+}
 set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
 set copies 0
+set parents_used {}
 foreach {iterm switch} $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
+    set ranked {}
     dict for {name leaf} $leaves {
         lassign $leaf root x y
         if {$root ne [$switch getName]} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
-        }
+        lappend ranked [list $name [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     }
-    if {$best eq ""} {
+    if {![llength $ranked]} {
         error "no leaf of the tree under [$switch getName] for [[$iterm getInst] getName]"
+    }
+    set ranked [lsort -integer -index 1 $ranked]
+    lassign [lindex $ranked 0] best best_distance
+    if {$best_distance > $reach} {
+        foreach candidate $ranked {
+            if {[leaf_parent [lindex $candidate 0]] ni $parents_used} {
+                lassign $candidate best best_distance
+                break
+            }
+        }
+        lappend parents_used [leaf_parent $best]
     }
     set net [$block findNet $best]
     if {$best_distance > $reach} {
@@ -147,6 +174,50 @@ foreach {iterm switch} $macro_clocks {
               [$net getName] [ord::dbu_to_microns $best_distance] $best]
 }
 puts "Macro clock pins: [expr {[llength $macro_clocks] / 2}] on the register trees, $copies leaf buffers copied"
+
+# Stretched and crowded leaves. The tree builder can gather a leaf's registers from a strip 40 um long, or
+# hang 48 of them on one buffer, and their clock pins then see up to 75 ps of slew at the typical corner,
+# against sign-off's 60. The registers farther than leaf_reach from their buffer, or the farther half of a leaf
+# with more than leaf_fanout of them, move to a copy of the buffer placed among them on the same parent net.
+set leaf_reach [expr {round($clock_leaf_reach * [$block getDbUnitsPerMicron])}]
+set split 0
+foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend sinks [list $iterm $sink_x $sink_y [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+    }
+    set sinks [lsort -integer -index 3 $sinks]
+    set far [lmap sink $sinks { if {[lindex $sink 3] > $leaf_reach} { set sink } else { continue } }]
+    if {[llength $sinks] > $clock_leaf_fanout && [llength $far] < [llength $sinks] / 2} {
+        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    }
+    if {[llength $far] < 2} continue
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split]
+    set copy_net [odb::dbNet_create $block clknet_split_$split]
+    $copy_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet] }
+        if {[$pin isOutputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign $sink iterm sink_x sink_y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr split
+}
+puts "Stretched leaves: $split split"
 detailed_placement
 estimate_parasitics -placement
 

@@ -56,6 +56,9 @@ buffer_scan_enable
 
 estimate_parasitics -placement
 repair_design
+# Paths from the host's ready inputs fan out to the 280-bit host receive register and its skid copy; with ideal
+# clocks the placed design is timed as the specification's placed-timing target asks, so repair here as well
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

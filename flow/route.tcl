@@ -25,8 +25,8 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
-# Sign-off's extraction gave weak delay cells on long wires about 15% more slew than these estimates, so slew
-# and load keep a margin here
+# Hold repair leaves weak delay cells on long wires into SRAM pins, and after extraction one came out at
+# 0.38 ns against the slew limit of 0.32, above these estimates. Slew and load therefore keep a margin here.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental

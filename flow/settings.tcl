@@ -67,7 +67,10 @@ set place_density 0.60
 # Clock tree
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
+set clock_buffer_vt SL
 set macro_clock_reach 15.0
+set clock_leaf_reach 18.0
+set clock_leaf_fanout 32
 set scan_balance_cell BUFx2_ASAP7_75t_R
 set scan_balance_stages 12
 set scan_balance_tolerance 8.0

@@ -14,4 +14,4 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -width 900 {*}$options $::env(PICTURE)
+save_image -width 640 {*}$options $::env(PICTURE)
