@@ -69,9 +69,9 @@ foreach inst [$block getInsts] {
 # The tree builder's own bound on skew comes from the tool set-up (CTS_ARGS)
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
-# The tree builder's buffers followed the registers' threshold voltage, which is mostly RVT once placement has
-# recovered leakage, and RVT trees missed the 350 ps of insertion from the port through the controller (453 ps
-# on clk_host). Every tree buffer goes to the clock_buffer_vt flavour of the same size.
+# The tree builder chose RVT buffers, the flavour of nearly all registers, and RVT trees missed the 350 ps of
+# insertion from the port through the controller (453 ps on clk_host). Every tree buffer goes to the
+# clock_buffer_vt flavour of the same size.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
