@@ -1,9 +1,9 @@
 Risle-LL integration notes
 ==========================
 
-Risle-LL is a flat hard block of 24 SRAM macros and, as built so far,
-about 58,000 to 72,000 cells in ASAP7 (run records 00 and 05), about
-225 x 188 um, with the PHY on its west edge, the adapter fabric on its
+Risle-LL is a flat hard block of 24 SRAM macros and 64,640 cells in
+ASAP7 as routed (taps and fill excluded, run record 10), 220.0 x 183.3 um,
+with the PHY on its west edge, the adapter fabric on its
 east edge, the register port on the north edge and the test
 ports on the south edge. Its ports, formats and registers are defined in
 Risle-LL interface, and the reasons for the figures below are in Risle-LL
@@ -39,8 +39,10 @@ The host clock must run at 1.05 GHz. Its 5% lead over the link clock is
 the only margin of the receive buffer's drain, and the block is not timed
 for a faster clock. Each functional clock passes through a clock
 controller and its tree before it reaches a register. The insertion delay
-from the port is at most 350 ps with 80 ps of skew, and the measured figure
-is in the run records. Both functional clocks must run during a capture,
+from the port is at most 350 ps with 80 ps of skew. As routed (run record
+10, slow corner, late arrivals, the same in functional and capture mode),
+``clk_link`` reaches its 2,475 clock pins between 238.4 and 273.3 ps after
+the port and ``clk_host`` its 10,107 pins between 295.8 and 332.2 ps. Both functional clocks must run during a capture,
 since the capture pulses are functional clock pulses.
 
 Resets
@@ -218,9 +220,10 @@ Power
 The block has one supply, VDD and VSS, used by both the logic and the
 macros. Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
 The grid is designed for an assumed flip-chip bump array above the block,
-with VDD and VSS bumps alternating at a 40 um pitch, each landing on an M9
-strap. A chip that feeds the block differently needs the grid checked
-again.
+with VDD and VSS bumps alternating at a 40 um pitch, each a 16 um pad over
+the M9 straps of its net (the points are in the sign-off configuration's
+power sources). A chip that feeds the block differently needs the grid
+checked again.
 
 The planned power is about 83 mW (33 mW of macros at the specification's
 figures and about 50 mW of logic), which is about 2 W/mm2. The static IR

@@ -731,11 +731,15 @@ Power grid
 ----------
 
 Rails run on M1 and M2. Straps run on M5 and M6 over the core and the
-macros, then on M7, and M8 and M9 form a coarse mesh that carries only
-power. We assume a flip-chip bump array above the block with VDD and VSS
-alternating at a 40 um pitch. Each bump is a pad on the M9 strap beneath
-it, and these points are given to sign-off as the power sources. A die of
-216 x 180 um sits under about 5 x 4 bump sites, half of them VDD.
+macros, then on M7, and M8 and M9 carry only power. We assume a
+flip-chip bump array above the block with VDD and VSS alternating at a
+40 um pitch. A die of 216 x 180 um sits under about 5 x 4 bump sites, half
+of them VDD. The first static IR run, with M8 and M9 straps every 20 and
+40 um, dropped 12.2% on VSS, most of it along the M8 straps (run record
+08). M8 and M9 are therefore covered with straps of 1.6 um at a pitch of
+5.6 um, VDD and VSS alternating, and each bump is a 16 um pad that feeds
+every M9 strap of its net beneath it at three points. These points are
+given to sign-off as the power sources.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +802,9 @@ within each domain is held to 80 ps, and the insertion delay to 350 ps,
 from the clock port through the controller to every register and macro
 clock pin. Sign-off's skew and latency figures cover all registers of
 the design together and leave out the macro clock pins, so a script of ours
-measures both per domain and per mode. Clock gates are ``clock_gate``
+measures both per domain and per mode. The tree buffers are SLVT: with
+the RVT buffers that the tree builder chose, ``clk_host`` had 453 ps of
+insertion at the slow corner, and with SLVT 332 ps (run record 10). Clock gates are ``clock_gate``
 instances around the kit's ICG cell, and synthesis may infer more of them.
 
 Scan
