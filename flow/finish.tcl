@@ -1,7 +1,7 @@
-# Fill, final checks, the final database, netlist and parasitics
+# Fill, final checks, the final database, netlist and parasitics, after the clock-leaf ECO
 
 source flow/settings.tcl
-set start_db $flow_dir/5_route.odb
+set start_db $flow_dir/5_eco.odb
 set both_corners 1
 source flow/setup.tcl
 set ::clock_tree_built 1

@@ -17,7 +17,7 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 MODES := func shift capture
 CORNERS := slow fast
 
-.PHONY: macro-views synth floorplan place cts route finish gds views eco layout-picture signoff-run
+.PHONY: macro-views synth floorplan place cts route eco-clock finish gds views eco layout-picture signoff-run
 
 macro-views: $(MACRO_LIBS)
 synth: $(FLOW_DIR)/1_synth.v
@@ -25,6 +25,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco-clock: $(FLOW_DIR)/5_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 

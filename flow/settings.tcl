@@ -7,10 +7,11 @@ set views_dir [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "b
 set report_dir $flow_dir/reports
 
 # Libraries: slow corner (SS) for synthesis and placement, fast corner (FF) added from the clock tree on, LVT
-# first, then the macros' run-time views. The macros have a typical view only, which serves both corners.
+# first, then the macros' run-time views. The macros have a typical view only, which serves every corner. The
+# typical corner (TT) serves only the clock-leaf ECO, which measures clock pin slew where sign-off limits it.
 set vt_flavours {L R SL}
 set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
-foreach {corner variable} {SS liberty_files FF fast_liberty_files} {
+foreach {corner variable} {SS liberty_files FF fast_liberty_files TT typical_liberty_files} {
     set $variable {}
     foreach vt {LVT RVT SLVT} {
         foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
@@ -71,6 +72,8 @@ set clock_buffer_vt SL
 set macro_clock_reach 15.0
 set clock_leaf_reach 18.0
 set clock_leaf_fanout 32
+# Clock pin slew that the clock-leaf ECO holds at the typical corner: sign-off's 60 ps less a margin
+set clock_pin_slew_target 55.0
 set scan_balance_cell BUFx2_ASAP7_75t_R
 set scan_balance_stages 12
 set scan_balance_tolerance 8.0

@@ -1,0 +1,147 @@
+# Clock-leaf ECO on the routed database. Sign-off holds every clock pin to 60 ps of slew at the typical
+# corner, which the flow's slow and fast corners do not show: in run 10 one leaf of 31 registers reached
+# 60.4 ps at its farthest pin. Every leaf with a clock pin over clock_pin_slew_target at the typical corner,
+# with the extracted parasitics, has the farther half of its sinks moved to a copy of its buffer placed among
+# them on the same parent net. Only the new buffers move, and only the nets whose pins changed are routed again.
+
+source flow/settings.tcl
+file mkdir $flow_dir $report_dir
+foreach file $typical_liberty_files {
+    read_liberty $file
+}
+read_db $flow_dir/5_route.odb
+source $platform_dir/setRC.tcl
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+set block [ord::get_db_block]
+
+# Functional mode. Its case analysis holds the controllers' gate enables at 1, and the timer then passes no
+# rising edge through the gates; freeing scan_mode changes no clock path.
+read_sdc constraints/risle_ll_func.sdc
+unset_case_analysis [get_ports scan_mode]
+set_propagated_clock [all_clocks]
+
+proc extract {name} {
+    global platform_dir flow_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    read_spef $flow_dir/$name.spef
+}
+
+# Clock pins of registers and macros with their slew at the typical corner, worst first
+proc clock_pin_slews {} {
+    set rows {}
+    foreach pin [get_pins -hierarchical {*/CLK */clk */wclk */rclk}] {
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} continue
+        lappend rows [list [get_full_name $pin] $slew]
+    }
+    return [lsort -real -decreasing -index 1 $rows]
+}
+
+proc report_worst {label rows count} {
+    puts "$label: worst clock pin slews at the typical corner"
+    foreach row [lrange $rows 0 [expr {$count - 1}]] {
+        lassign $row name slew
+        set net [[[ord::get_db_block] findITerm $name] getNet]
+        puts [format "  %6.1f ps  %s  (%s, %d pins)" $slew $name [$net getName] [llength [$net getITerms]]]
+    }
+}
+
+extract 5_eco_before
+set rows [clock_pin_slews]
+report_worst "Before" $rows 10
+
+# Leaf nets with a pin over the target
+set leaves {}
+foreach row $rows {
+    lassign $row name slew
+    if {$slew <= $clock_pin_slew_target} break
+    set net [[$block findITerm $name] getNet]
+    if {[$net getName] ni $leaves} { lappend leaves [$net getName] }
+}
+puts "Leaves over $clock_pin_slew_target ps: [llength $leaves]"
+
+# Split each of them
+set moved_nets {}
+set new_cells {}
+set split 0
+foreach name $leaves {
+    set net [$block findNet $name]
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend sinks [list $iterm $sink_x $sink_y [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+    }
+    set sinks [lsort -integer -index 3 $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    if {[llength $far] < 2} {
+        error "clock leaf $name has [llength $sinks] sinks, too few to split"
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_eco_$split]
+    set copy_net [odb::dbNet_create $block clknet_eco_$split]
+    $copy_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            lappend moved_nets [$pin getNet]
+        }
+        if {[$pin isOutputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign $sink iterm sink_x sink_y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend moved_nets $net $copy_net
+    lappend new_cells $copy
+    puts "Split $name: [llength $far] of [llength $sinks] sinks to [$copy getName] ([[$buffer getMaster] getName])"
+    incr split
+}
+
+if {$split > 0} {
+    # Only the new buffers are legalized; every other cell keeps its place
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst in $new_cells} continue
+        set status [$inst getPlacementStatus]
+        if {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $moved_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [llength [lsort -unique $moved_nets]] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+    extract 5_eco_after
+    set rows [clock_pin_slews]
+    report_worst "After" $rows 10
+}
+
+set worst [lindex $rows 0 1]
+puts [format "Clock leaves split: %d; worst clock pin slew at the typical corner %.1f ps (target %.1f)" \
+          $split $worst $clock_pin_slew_target]
+write_db $flow_dir/5_eco.odb
+if {$worst > $clock_pin_slew_target} {
+    error [format "clock pin slew %.1f ps is still over %.1f ps after the ECO" $worst $clock_pin_slew_target]
+}
