@@ -33,8 +33,13 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/5_route.log flow/route.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/5_route.log; exit 1; }
 
+# Clock-leaf ECO on the routed database, held to sign-off's clock pin slew at the typical corner
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco_clock.tcl $(STAGE_SCRIPTS)
+	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/5_eco_clock.log flow/eco_clock.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/5_eco_clock.log; exit 1; }
+
 # The final stage also writes 6_final.def, .v, one SPEF per corner and one SDC per mode
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/5_route.odb flow/finish.tcl $(STAGE_SCRIPTS)
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/5_eco.odb flow/finish.tcl $(STAGE_SCRIPTS)
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_finish.log flow/finish.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/6_finish.log; exit 1; }
 
