@@ -3,10 +3,12 @@ Run 06: first whole sign-off run
 
 ``signoff run signoff/risle_ll.toml -j 8`` on the layout of run 05 (RTL of
 commit 61fcd07, 16 match entries, die 225.2 x 187.7 um, 71,754 cells). The
-run took over 36 minutes; the excerpt in ``runs/signoff_excerpt.txt`` was
-taken after the drc check, before the run had printed its last checks
-(clocks, sdc, constrained, exceptions, goals and the verdict). It is not
-signed off.
+run took 77 minutes on 8 jobs, most of it in the per-port audits of the
+timing checks, and ended::
+
+    SIGNOFF FAIL risle_ll (not signed off): 21 passed; failed: gatesim, equiv, rtl, structure, crossings, ir, clocks, record; open: mutants; not applicable: frozen, antenna, levels, faults
+
+The excerpt in ``runs/signoff_excerpt.txt`` holds the report's lines.
 
 What passed
 -----------
@@ -15,7 +17,8 @@ lock, rebuilt, size, placement, design, coverage, lvs, grid, bench,
 parasitics, electrical (19 of 19), slack (66 of 66: setup and hold in
 ``func``, ``shift`` and ``capture`` at SS, TT and FF with 5% derates),
 corners, power, routing (no router violation, no open or short), macros and
-drc (15 stock rule classes not judged, as for every ASAP7 block). Slack on
+drc (15 stock rule classes not judged, as for every ASAP7 block), and
+then exceptions, constrained, sdc and goals. Slack on
 paths through the SRAMs rests on their typical-only views and is an
 estimate.
 
@@ -39,4 +42,7 @@ ir            VSS 12.166% (76.6 mV at 111.3, 15.1 um) against 2.5%; a      size 
               VDD feed point of the bump list lies on no VDD wire          run; regenerate and commit the bump list
 mutants       the run without mutants fails on the RTL as the harness      a fault of the command (pending 'tool:' row)
               writes it
+clocks        clock-pin slew at TT 64.4 ps (at most 60) at                 leaves of up to 48 SDFH clock pins; split them
+              ``u_st_unit.rx_out_full_q``, 100 of 14,077 pins over         after the tree (run 09)
+record        ``runs/signoff.csv`` has no row for risle_ll                 run once with ``--record`` and commit the row
 ============  ===========================================================  ====================================================

@@ -90,8 +90,48 @@ and macros unless noted.
      - -
      - -
      - -
+   * - 08
+     - denser M8 and M9 mesh, 8-entry RTL
+     - final, GDS
+     - +50.9 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 63,696
+   * - 09
+     - clock leaves split
+     - sign-off subsets
+     - +56.0 ps, met at sign-off
+     - 0
+     - +8.1 ps, met at sign-off
+     - 0
+     - 0
+     - 64,435
+   * - 10
+     - clean rebuild: repair at placement, SLVT tree buffers; whole sign-off (fails clock slew at TT on one pin)
+     - final, GDS, views; sign-off
+     - +41.1 ps placed (clk_host), +44.8 ps routed
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 64,640 (macros included)
+   * - 11
+     - clock-leaf ECO at the typical corner; whole sign-off: OPEN, tool rows only
+     - final, GDS, views; sign-off
+     - +44.8 ps routed; sign-off +47.5 ps
+     - 0
+     - +8.5 ps; sign-off +7.9 ps
+     - 0
+     - 0
+     - 64,641 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
 own timing with extracted parasitics at every corner and mode. Area of
-cells: 11,189 um2 (run 03), 11,068 um2 (run 04), 10,574 um2 (run 05).
+cells: 11,189 um2 (run 03), 11,068 um2 (run 04), 10,574 um2 (run 05),
+9,368 um2 (run 08), 9,471 um2 (run 09); run 10 has 22,401 um2 of instances,
+macros included. Overflow is 0 in every routed run:
+global routing reports between 379 and 1,859 gcell edges over the capacity
+that its layer adjustment leaves, all with free tracks.
