@@ -279,7 +279,12 @@ All runs were last run on the RTL of rtl/files.f, in Verilator and in the
 four-state simulator, which agree, and all pass. The workload figures are
 1.000000 in both directions and an acknowledgment latency of 5 link
 cycles. The runs also pass with seeds 1 to 5 and with randomly initialized
-state. No run has been made on a netlist yet.
+state. Sign-off's gate-level check runs the bench on the synthesized and
+the final netlists, from random and fixed start states: 20 of 20 items
+passed in run 11. The capture run checks ``scan_out`` at the end of each
+capture window, while ``scan_en`` is low. It used to check just after
+``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
+a stitched netlist could not, since it then passes each chain's last flop.
 
 Not tested
 ----------
