@@ -69,3 +69,11 @@ drc, lvs                    3 of 3 (84 of 418 windows), 7 of 7
 coverage                    99.1% of lines, 98.4% of branches
 size                        51,036 cells synthesized, 64,617 placed (sign-off's counts)
 ==========================  ==============================================================
+
+Rebuild
+-------
+
+``make gds`` in a fresh clone of commit ``86241be``, with an empty build
+folder, ran synthesis through the ECO stage and GDS in 8 min 35 s on 8
+threads, and wrote a final DEF and netlist identical byte for byte to those
+that run 11 signed.
