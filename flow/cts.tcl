@@ -4,6 +4,7 @@ source flow/settings.tcl
 set start_db $flow_dir/3_place.odb
 set both_corners 1
 source flow/setup.tcl
+source flow/clock_leaves.tcl
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -124,12 +125,6 @@ foreach pin [all_registers -clock_pins] {
 # macro_clock_reach from that leaf's buffer gets a copy of a leaf buffer beside it, on that leaf's parent net,
 # so that the pin is still clocked with the leaf's registers. Each parent net takes one copy at most, since
 # copies spread over the die slow down the edges of every leaf that shares their parent.
-proc leaf_parent {name} {
-    set buffer [[[ord::get_db_block] findNet $name] getFirstOutput]
-    foreach input [[$buffer getInst] getITerms] {
-        if {[$input isInputSignal]} { return [[$input getNet] getName] }
-    }
-}
 set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
 set copies 0
 set parents_used {}
@@ -157,14 +152,7 @@ foreach {iterm switch} $macro_clocks {
     }
     set net [$block findNet $best]
     if {$best_distance > $reach} {
-        set leaf_buffer [[$net getFirstOutput] getInst]
-        set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$copies]
-        set net [odb::dbNet_create $block clknet_macro_$copies]
-        $net setSigType CLOCK
-        foreach input [$leaf_buffer getITerms] {
-            if {[$input isInputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
-            if {[$input isOutputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect $net }
-        }
+        lassign [copy_clock_buffer [[$net getFirstOutput] getInst] clkbuf_macro_$copies clknet_macro_$copies] copy net
         $copy setLocation $pin_x $pin_y
         $copy setPlacementStatus PLACED
         incr copies
@@ -183,38 +171,14 @@ set leaf_reach [expr {round($clock_leaf_reach * [$block getDbUnitsPerMicron])}]
 set split 0
 foreach name [dict keys $leaves] {
     set net [$block findNet $name]
-    set buffer [[$net getFirstOutput] getInst]
-    lassign [$buffer getLocation] x y
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        lappend sinks [list $iterm $sink_x $sink_y [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
-    }
-    set sinks [lsort -integer -index 3 $sinks]
+    set sinks [leaf_sinks $net]
     set far [lmap sink $sinks { if {[lindex $sink 3] > $leaf_reach} { set sink } else { continue } }]
     if {[llength $sinks] > $clock_leaf_fanout && [llength $far] < [llength $sinks] / 2} {
         set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
     }
     if {[llength $far] < 2} continue
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split]
-    set copy_net [odb::dbNet_create $block clknet_split_$split]
-    $copy_net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet] }
-        if {[$pin isOutputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-        lassign $sink iterm sink_x sink_y
-        $iterm disconnect
-        $iterm connect $copy_net
-        incr sum_x $sink_x
-        incr sum_y $sink_y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
+    lassign [copy_clock_buffer [[$net getFirstOutput] getInst] clkbuf_split_$split clknet_split_$split] copy copy_net
+    move_sinks_to_copy $far $copy $copy_net
     incr split
 }
 puts "Stretched leaves: $split split"

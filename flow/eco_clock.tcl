@@ -5,6 +5,7 @@
 # them on the same parent net. Only the new buffers move, and only the nets whose pins changed are routed again.
 
 source flow/settings.tcl
+source flow/clock_leaves.tcl
 file mkdir $flow_dir $report_dir
 foreach file $typical_liberty_files {
     read_liberty $file
@@ -70,40 +71,14 @@ set split 0
 foreach name $leaves {
     set net [$block findNet $name]
     set buffer [[$net getFirstOutput] getInst]
-    lassign [$buffer getLocation] x y
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        lappend sinks [list $iterm $sink_x $sink_y [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
-    }
-    set sinks [lsort -integer -index 3 $sinks]
+    set sinks [leaf_sinks $net]
     set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
     if {[llength $far] < 2} {
         error "clock leaf $name has [llength $sinks] sinks, too few to split"
     }
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_eco_$split]
-    set copy_net [odb::dbNet_create $block clknet_eco_$split]
-    $copy_net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} {
-            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-            lappend moved_nets [$pin getNet]
-        }
-        if {[$pin isOutputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-        lassign $sink iterm sink_x sink_y
-        $iterm disconnect
-        $iterm connect $copy_net
-        incr sum_x $sink_x
-        incr sum_y $sink_y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    lappend moved_nets $net $copy_net
+    lassign [copy_clock_buffer $buffer clkbuf_eco_$split clknet_eco_$split] copy copy_net
+    move_sinks_to_copy $far $copy $copy_net
+    lappend moved_nets [clock_buffer_input_net $buffer] $net $copy_net
     lappend new_cells $copy
     puts "Split $name: [llength $far] of [llength $sinks] sinks to [$copy getName] ([[$buffer getMaster] getName])"
     incr split
@@ -125,12 +100,13 @@ if {$split > 0} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    foreach net [lsort -unique $moved_nets] {
+    set moved_nets [lsort -unique $moved_nets]
+    foreach net $moved_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO: [llength [lsort -unique $moved_nets]] nets routed again"
+    puts "ECO: [llength $moved_nets] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
     extract 5_eco_after
