@@ -25,7 +25,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) | $(FLOW_D
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/3_place.log flow/place.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_leaves.tcl $(STAGE_SCRIPTS)
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/4_cts.log; exit 1; }
 
@@ -34,7 +34,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(STAGE_SCRIPTS)
 	|| { tail -20 $(FLOW_DIR)/logs/5_route.log; exit 1; }
 
 # Clock-leaf ECO on the routed database, held to sign-off's clock pin slew at the typical corner
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco_clock.tcl $(STAGE_SCRIPTS)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco_clock.tcl flow/clock_leaves.tcl $(STAGE_SCRIPTS)
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/5_eco_clock.log flow/eco_clock.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/5_eco_clock.log; exit 1; }
 
