@@ -30,8 +30,8 @@ in CI.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 11 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 11 |
 | setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +47.5 ps, hold +7.9 ps | run 11 |
 | placed timing within about 5% of the period | met: clk_host +41.1 ps, clk_link +156.3 ps after placement, ideal clocks | run 10 |
 | skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 34.9 / 273.3 ps, clk_host 36.4 / 332.2 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 50.4 ps at TT | run 11 |
