@@ -89,3 +89,10 @@ min = 1.0
 [[goal]]
 figure = "bench_rx_mpkt_per_cycle"
 min = 1.0
+
+# Outline, fixed at RTL freeze. 52% starting utilization of 20,053 um2 (7,440 um2 of cells with their scan flops
+# and 12,613 um2 of macros) in a 1.2:1 die gives about 220 x 183 um; the bounds allow for row and site snapping.
+[[goal]]
+figure = "die_area_um2"
+min = 40000
+max = 40500
