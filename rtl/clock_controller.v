@@ -54,7 +54,27 @@ module clock_controller (
     .gated_clk   (gated_clk)
   );
 
-  assign shift = scan_mode & scan_en;
-  assign clk_out = shift ? clk_scan : gated_clk;
+  // The switch and its select are kit cells with fixed names, so that synthesis and timing repair leave the
+  // clock path as it is and the shift constraints can hold the select at its pins.
+  wire shift_n;
+
+  AND2x2_ASAP7_75t_R u_shift_select (
+    .A (scan_mode),
+    .B (scan_en),
+    .Y (shift)
+  );
+
+  INVx1_ASAP7_75t_R u_shift_invert (
+    .A (shift),
+    .Y (shift_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_switch (
+    .A1 (shift),
+    .A2 (clk_scan),
+    .B1 (shift_n),
+    .B2 (gated_clk),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -10,6 +10,9 @@ module reset_sync #(
 
   wire release_n;
   wire synchronized;
+  wire functional;
+  wire port_reset;
+  wire functional_mode;
 
   // first stage is set by the port, so its QN is an active-low reset
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
@@ -42,10 +45,28 @@ module reset_sync #(
         end
       end
 
-      assign rst = scan_mode ? ~rst_n_in : extra_q[EXTRA_STAGES-1];
+      assign functional = extra_q[EXTRA_STAGES-1];
     end else begin : g_direct
-      assign rst = scan_mode ? ~rst_n_in : synchronized;
+      assign functional = synchronized;
     end
   endgenerate
+
+  // Test-mode bypass from the port. The selection is in kit cells with fixed names, so that synthesis merges
+  // it with no other logic. The port is also masked ahead of it, because synthesis does not carry the case
+  // analysis of scan_mode through a kit cell and would otherwise time the bypass in functional mode.
+  assign port_reset = scan_mode & ~rst_n_in;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (port_reset),
+    .B1 (functional_mode),
+    .B2 (functional),
+    .Y  (rst)
+  );
 
 endmodule
