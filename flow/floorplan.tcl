@@ -187,5 +187,18 @@ source flow/pins.tcl
 source flow/scan.tcl
 swap_scan_flops
 
+# The controllers' switches and the reset bypasses are kit cells of the RTL, and repair leaves them as they are
+set test_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(link|host)_clock\.u_(switch|shift_select|shift_invert)$} [$inst getName]]
+        || [regexp {^u_(link|host)(_cross)?_reset\.u_(bypass|mode_invert)$} [$inst getName]]} {
+        lappend test_cells [$inst getName]
+    }
+}
+if {[llength $test_cells] != 14} {
+    error "found [llength $test_cells] of the 14 controller and reset bypass cells"
+}
+set_dont_touch $test_cells
+
 write_db $flow_dir/2_floorplan.odb
 write_def $flow_dir/2_floorplan.def
