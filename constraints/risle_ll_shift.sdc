@@ -15,6 +15,11 @@ set_case_analysis 0 [get_ports {clk_link clk_host}]
 # scan-enable pin is timed against clk_scan before the first capture pulse.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds scan_en high while it shifts, so each controller's switch passes clk_scan. The switch is held
+# at its own select pins rather than at scan_en, which would stop the timing of the scan-enable tree.
+set_case_analysis 1 [get_pins {u_link_clock.u_switch/A1 u_host_clock.u_switch/A1}]
+set_case_analysis 0 [get_pins {u_link_clock.u_switch/B1 u_host_clock.u_switch/B1}]
+
 # Drivers, loads and on-chip variation
 source [file join $constraints_dir environment.sdc]
 

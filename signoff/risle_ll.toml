@@ -120,12 +120,6 @@ modes = ["func"]
 reason = "a link restart asserts the crossing reset in both domains through the same reset synchronizers as the ports (interface, Link initialization); in the host domain that is a crossing from clk_link"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_link_n"]
-modes = ["func"]
-reason = "with scan_mode at 0 the link-domain reset is the synchronizer's output; the port itself is selected only in test modes (reset bypass). Synthesis merged that selection and the OR with the crossing reset into one OA222 gate on which case analysis of scan_mode does not block the port's structural path. The final netlist is equivalent to the RTL with scan_mode at 0 (equiv check)"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["scan_capture_host"]
 to = ["u_link_clock.u_capture_sync.stage1_q", "u_host_clock.u_capture_sync.stage1_q"]
