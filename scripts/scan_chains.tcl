@@ -1,8 +1,11 @@
 # Scan chains of a gate-level netlist, traced back from each scan_out port, for the shift and capture benches
+# (CHAIN_REPORT, CLOCK_PROBES) and for the hand-off (CHAIN_LIST: every chain's domain, ports and flops in order).
+# Every scan_out port must end a chain and there must be as many as the flow stitches, or nothing is written to
+# CHAIN_LIST and the script exits 1.
 
 source flow/settings.tcl
 set netlist $::env(NETLIST)
-set chain_report $::env(CHAIN_REPORT)
+set chain_report [expr {[info exists ::env(CHAIN_REPORT)] ? $::env(CHAIN_REPORT) : ""}]
 if {![file readable $netlist]} {
     puts "FAIL scan chains: cannot read $netlist"
     exit 1
@@ -131,10 +134,32 @@ proc scan_enable_reaches {net} {
     return [expr {$driver ne "" && [string match *dbBTerm* $driver] && [$driver getName] eq "scan_en"}]
 }
 
+# The bits of the scan_out ports: those that the flow stitches and any others that the netlist has
+set scan_out_bits {}
+for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
+    lappend scan_out_bits $bit
+}
+set scan_port_count [dict create scan_in 0 scan_out 0]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(scan_in|scan_out)\[([0-9]+)\]$} [$bterm getName] -> bus bit]} {
+        dict incr scan_port_count $bus
+        if {$bus eq "scan_out"} {
+            lappend scan_out_bits $bit
+        }
+    }
+}
+set scan_out_bits [lsort -integer -unique $scan_out_bits]
+foreach bus {scan_in scan_out} {
+    if {[dict get $scan_port_count $bus] != $scan_chain_count} {
+        fail "the netlist has [dict get $scan_port_count $bus] $bus ports, not $scan_chain_count"
+    }
+}
+
 # Every chain, from its output port back to its input port
 set on_chain [dict create]
 set chains {}
-for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
+set chain_flops [dict create]
+foreach bit $scan_out_bits {
     set port [$block findBTerm "scan_out\[$bit\]"]
     if {$port eq "NULL"} {
         fail "chain $bit: no port scan_out\[$bit\]"
@@ -142,14 +167,15 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
     }
     lassign [trace_back [$port getNet]] driver inversions
     if {$driver eq "" || [string match *dbBTerm* $driver]} {
-        fail "chain $bit: scan_out\[$bit\] is not driven by a gate"
+        fail "chain $bit: scan_out\[$bit\] has no chain, it is not driven by a gate"
         continue
     }
 
     # scan_out is gated by scan_en: an AND passes the chain as it is, a NAND inverts it
     set gate [$driver getInst]
     if {![regexp {^N?AND2} [master_of $gate]]} {
-        fail "chain $bit: scan_out\[$bit\] comes from [$gate getName] ([master_of $gate]), not from a gate with scan_en"
+        fail "chain $bit: scan_out\[$bit\] has no chain, it comes from [$gate getName] ([master_of $gate]),\
+              not from a gate with scan_en"
         continue
     }
     if {[string match NAND* [master_of $gate]]} {
@@ -174,7 +200,7 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
         lassign [trace_back $net] driver passed
         incr inversions $passed
         if {$driver eq ""} {
-            fail "chain $bit: undriven net [$net getName] after [llength $flops] flops"
+            fail "chain $bit: cannot be traced, undriven net [$net getName] after [llength $flops] flops"
             break
         }
         if {[string match *dbBTerm* $driver]} {
@@ -183,7 +209,8 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
         }
         set inst [$driver getInst]
         if {![is_scan_flop $inst] || [[$driver getMTerm] getName] ne "QN"} {
-            fail "chain $bit: [$inst getName] ([master_of $inst]) breaks the chain after [llength $flops] flops"
+            fail "chain $bit: cannot be traced, [$inst getName] ([master_of $inst]) breaks the chain after\
+                  [llength $flops] flops"
             break
         }
         if {[dict exists $on_chain [$inst getName]]} {
@@ -215,6 +242,10 @@ for {set bit 0} {$bit < $scan_chain_count} {incr bit} {
         continue
     }
     lappend chains [list $bit [llength $flops] [expr {$inversions % 2}] [join $domains +] [lindex $flops 0] [lindex $flops end]]
+    dict set chain_flops $bit [list $start $flops]
+}
+if {[llength $chains] != $scan_chain_count} {
+    fail "[llength $chains] chains traced, not $scan_chain_count"
 }
 
 # Every scan flop lies on exactly one chain
@@ -231,14 +262,18 @@ if {[llength $stray] > 0} {
     fail "[llength $stray] of $scan_flops scan flops are on no chain, for example [lindex $stray 0]"
 }
 
-set handle [open $chain_report w]
-puts $handle "# chain length inverts domain first_flop last_flop"
 foreach chain $chains {
-    puts $handle [join $chain " "]
     lassign $chain bit length inverts domain
     puts [format "chain %2d: %-4s %5d flops, %s" $bit $domain $length [expr {$inverts ? "inverting" : "not inverting"}]]
 }
-close $handle
+if {$chain_report ne ""} {
+    set handle [open $chain_report w]
+    puts $handle "# chain length inverts domain first_flop last_flop"
+    foreach chain $chains {
+        puts $handle [join $chain " "]
+    }
+    close $handle
+}
 
 # Probes for the capture bench: in each domain, the first flop of its first chain and the net that the clock
 # controller drives towards it, above any tree buffers
@@ -281,5 +316,32 @@ if {[info exists ::env(CLOCK_PROBES)]} {
 if {[llength $failures] > 0} {
     puts "FAIL scan chains: [llength $failures] faults in $netlist"
     exit 1
+}
+
+# The hand-off description: one line per chain, then one line per flop in shift order, from scan_in to scan_out
+if {[info exists ::env(CHAIN_LIST)]} {
+    set handle [open $::env(CHAIN_LIST) w]
+    puts $handle "# Generated file: written by scripts/scan_chains.tcl (make views, target\
+build/flow/handoff/${top}_scan_chains.txt) from the final netlist ${top}.v. Do not edit."
+    puts $handle "# $scan_chain_count scan chains of $top holding $scan_flops scan flops. All shift on clk_scan with\
+scan_mode and scan_en high;"
+    puts $handle "# each chain's flops are captured by the functional clock of its domain."
+    puts $handle "# chain N domain DOMAIN clock CLOCK length FLOPS scan_in PORT scan_out PORT inverting yes|no"
+    puts $handle "# flop N POSITION INSTANCE, POSITION 1 next to scan_in, INSTANCE as in the netlist without its\
+Verilog escape"
+    foreach chain $chains {
+        lassign $chain bit length inverts domain
+        lassign [dict get $chain_flops $bit] start flops
+        puts $handle [format "chain %d domain %s clock clk_%s length %d scan_in %s scan_out %s inverting %s" \
+                          $bit $domain $domain $length $start "scan_out\[$bit\]" [expr {$inverts ? "yes" : "no"}]]
+    }
+    foreach chain $chains {
+        set bit [lindex $chain 0]
+        set position 0
+        foreach flop [lindex [dict get $chain_flops $bit] 1] {
+            puts $handle "flop $bit [incr position] [string map {\\ {}} $flop]"
+        }
+    }
+    close $handle
 }
 puts "PASS scan chains: [llength $chains] chains hold all $scan_flops scan flops, each in one domain"
