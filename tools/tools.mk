@@ -57,6 +57,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
 	$(FLOW_ENV) VIEW=$* $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_view_$*.log flow/views.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/6_view_$*.log; exit 1; }
 
+# The final netlist with supply pins, from the final database
+$(HANDOFF_DIR)/$(TOP)_pg.v: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(FLOW_ENV) VIEW=netlist_pg $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_view_netlist_pg.log flow/views.tcl > /dev/null \
+	|| { tail -20 $(FLOW_DIR)/logs/6_view_netlist_pg.log; exit 1; }
+
 # The four tools, for the installation check in .ci/run
 .PHONY: tool-names
 tool-names:
