@@ -82,13 +82,23 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt
 	    || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
 	mv $(@:.gds=.partial.gds) $@
 
-# Hand-off views: GDS, abstract, timing models per corner, netlist, parasitics per corner, constraints per mode
-HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+# Hand-off views: GDS, DEF, abstract, timing models per corner, netlist without and with supply pins, parasitics
+# per corner, constraints per mode, the scan chains, and the checksums of them all. The abstract and the timing
+# models are also committed under views/ (make committed-views), where sign-off's rebuilt check compares them.
+HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_DIR)/$(TOP).lef \
+	$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v \
 	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-views: $(HANDOFF)
+	$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+	$(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,$(CORNERS),views/$(TOP)_$(corner).lib)
+.PHONY: handoff-sums scan-chain-description committed-views
+views: $(HANDOFF) $(HANDOFF_DIR)/SHA256SUMS
+handoff-sums: $(HANDOFF_DIR)/SHA256SUMS
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).def: $(FLOW_DIR)/6_final.def
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.odb
@@ -100,6 +110,41 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final_$*.sdc $@
+
+# Scan chain description from the final netlist: each chain's domain, clock, length, ports and flops in shift
+# order. $(call write_scan_chains,NETLIST,DESCRIPTION,LOG) fails, and leaves no description, when a chain cannot
+# be traced, a scan_out port ends no chain, or there are not 16 chains.
+SCAN_CHAINS = openroad -no_splash -no_init -exit scripts/scan_chains.tcl
+define write_scan_chains
+	mkdir -p $(dir $(2)) $(dir $(3))
+	rm -f $(2)
+	NETLIST=$(1) CHAIN_LIST=$(2).tmp $(SCAN_CHAINS) > $(3) 2>&1 \
+	    || { rm -f $(2).tmp; grep "^FAIL" $(3); echo "FAIL scan chain description: $(1), see $(3)"; exit 1; }
+	grep "^PASS" $(3)
+	mv $(2).tmp $(2)
+endef
+
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v scripts/scan_chains.tcl flow/settings.tcl
+	$(call write_scan_chains,$<,$@,$(FLOW_DIR)/logs/6_view_scan_chains.log)
+
+# The same for any netlist, for the check on a bad one (scan-chains-fails in scripts/checks.mk)
+SCAN_CHAIN_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
+SCAN_CHAIN_DESCRIPTION ?= $(FLOW_DIR)/scan_chains.txt
+scan-chain-description:
+	$(call write_scan_chains,$(SCAN_CHAIN_NETLIST),$(SCAN_CHAIN_DESCRIPTION),$(SCAN_CHAIN_DESCRIPTION:.txt=.log))
+
+# Checksums of every hand-off file, in sha256sum's format with names relative to the hand-off folder, sorted by
+# name, so that "cd build/flow/handoff && sha256sum -c SHA256SUMS" checks them
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF)
+	cd $(HANDOFF_DIR) && sha256sum $(sort $(notdir $(HANDOFF))) > SHA256SUMS.tmp
+	mv $@.tmp $@
+
+# The abstract and the timing models as committed under views/, where sign-off checks that they are rebuilt
+# byte for byte
+committed-views: $(COMMITTED_VIEWS)
+views/%: $(HANDOFF_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
 
 # Layout picture for the README and the run records
 layout-picture: runs/layout.png
