@@ -23,10 +23,12 @@ CELL_MODELS := $(strip $(foreach vt,L R SL,$(patsubst %.v,$(CHECKS_DIR)/cells/%_
 CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
-        capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails
+        capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
+        scan-chains-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
-checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails
+checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
+    scan-chains-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -97,6 +99,20 @@ scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
 scan-shift-fails: $(CELL_MODELS)
 	$(call expect_failure,scan-shift-fails,scan-shift CHECK_NETLIST=tests/cases/scan_bad/risle_ll.v \
 	    SCAN_DIR=$(CHECKS_DIR)/scan_bad,"FAIL chain 2:" "FAIL chain 7: mixes")
+
+# The hand-off scan chain description (make views) on a netlist whose chain 5 is cut by a gate and whose
+# scan_out[16] ends no chain, so that 15 chains are traced where 16 are stitched. No description may be written.
+SCAN_CHAINS_BAD_DIR ?= $(CHECKS_DIR)/scan_chains_bad
+
+scan-chains-fails:
+	rm -rf $(SCAN_CHAINS_BAD_DIR)
+	$(call expect_failure,scan-chains-fails,scan-chain-description \
+	    SCAN_CHAIN_NETLIST=tests/cases/scan_chains_bad/risle_ll.v \
+	    SCAN_CHAIN_DESCRIPTION=$(SCAN_CHAINS_BAD_DIR)/risle_ll_scan_chains.txt, \
+	    "FAIL chain 5: cannot be traced" "FAIL chain 16: scan_out.16. has no chain" "FAIL 15 chains traced" \
+	    "FAIL the netlist has 17 scan_out ports")
+	test ! -e $(SCAN_CHAINS_BAD_DIR)/risle_ll_scan_chains.txt \
+	    || { echo "FAIL scan-chains-fails: a description was written for a bad netlist"; exit 1; }
 
 # Capture pulses of each clock controller
 
