@@ -62,6 +62,20 @@ reason = "scan flops and chains are added by the layout flow, after synthesis"
 committed = "signoff/risle_ll.power.toml"
 built = "build/flow/power_sources.toml"
 
+# The hand-off abstract and timing models are committed under views/ (make committed-views) and must be those
+# that make views builds from the final database.
+[[rebuilt]]
+committed = "views/risle_ll.lef"
+built = "build/flow/handoff/risle_ll.lef"
+
+[[rebuilt]]
+committed = "views/risle_ll_slow.lib"
+built = "build/flow/handoff/risle_ll_slow.lib"
+
+[[rebuilt]]
+committed = "views/risle_ll_fast.lib"
+built = "build/flow/handoff/risle_ll_fast.lib"
+
 # The specification gives no drivers or loads at the ports. We assume a BUFx4 driving every input and 2 fF
 # on every output, as the constraints set them (see the integration notes).
 [[timing.port]]
