@@ -146,6 +146,15 @@ views/%: $(HANDOFF_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
+# Sign-off compares Liberty figures within 1% and skips comments, so the bytes are compared here
+.PHONY: check-committed-views
+check-committed-views: $(foreach view,$(COMMITTED_VIEWS),$(HANDOFF_DIR)/$(notdir $(view)))
+	@for view in $(COMMITTED_VIEWS); do \
+	    cmp -s $$view $(HANDOFF_DIR)/$$(basename $$view) \
+	        || { echo "FAIL $$view differs from $(HANDOFF_DIR)/$$(basename $$view)"; exit 1; }; \
+	done
+	@echo "PASS committed views equal the built ones byte for byte: $(COMMITTED_VIEWS)"
+
 # Layout picture for the README and the run records
 layout-picture: runs/layout.png
 
