@@ -214,6 +214,75 @@ block's routing and power straps may still pass over it, so a PLL that
 needs the layers above it clear needs a routing blockage added to the
 floorplan. The PHY pins on the west edge lie south of the square.
 
+The abstract (``risle_ll.lef``) obstructs every used layer over the whole
+block except this square, from (0, 146.664) to (36.666, 183.33) um. Inside
+it each layer is obstructed only by what the final database has there,
+clipped to the square, and the cut layers by the via cuts there. As built
+(run 11's layout, ``reports/6_abstract_keepout.rpt``, area within the
+1344.4 um2 square, overlaps counted once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - what crosses the square
+     - shapes
+     - area (um2)
+   * - M1, V1, V9
+     - nothing
+     - 0
+     - 0
+   * - M2
+     - signal wire ends and their vias, within 5.3 um of the east edge
+     - 27
+     - 0.42
+   * - V2 to V4
+     - signal via cuts
+     - 14, 23, 33
+     - 0.005, 0.010, 0.019
+   * - M3, M4
+     - signal wires and vias
+     - 73, 110
+     - 3.44, 5.16
+   * - M5
+     - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
+     - 217
+     - 67.0
+   * - V5
+     - strap via cuts (182) and signal via cuts (17)
+     - 199
+     - 1.27
+   * - M6
+     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
+     - 221
+     - 132.8
+   * - V6
+     - strap via cuts (276) and signal via cuts (21)
+     - 297
+     - 0.30
+   * - M7
+     - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
+     - 137
+     - 141.9
+   * - V7
+     - M7 to M8 strap via cuts
+     - 6216
+     - 6.35
+   * - M8
+     - VDD and VSS mesh straps (7 + 6) and strap vias
+     - 142
+     - 634.8
+   * - V8
+     - M8 to M9 strap via cuts
+     - 14700
+     - 23.5
+   * - M9
+     - VDD and VSS mesh straps (6 + 7) and strap vias
+     - 97
+     - 641.9
+
+No cell, pin, implant, blockage or fill lies in the square.
+
 Power
 -----
 
@@ -234,8 +303,12 @@ add to it, so the chip's budget must leave 2.5% for the block.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from a clean checkout into build/.
-None of them is committed.
+``make views`` builds the hand-off views from the final database into
+build/flow/handoff/, with ``SHA256SUMS`` over all of them (names relative to
+that folder, so ``sha256sum -c SHA256SUMS`` checks them there). The
+abstract and the two Liberty models are also committed under views/, each
+with a first line that names it generated; sign-off's ``rebuilt`` check and
+``make check-committed-views`` compare them with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +317,20 @@ None of them is committed.
      - contents
    * - GDS
      - the routed block merged with the kit's cells and macros
+   * - DEF
+     - the final layout
    * - LEF
-     - outline, pins with their layers, and obstructions
+     - outline, pins with their layers, and obstructions, with the PLL
+       keep-out cut out as above
    * - Liberty
      - timing of the block's ports at the sign-off corners
    * - netlist
-     - the routed Verilog netlist, with scan chains and macros
+     - the routed Verilog netlist, with scan chains and macros, without
+       (``risle_ll.v``) and with (``risle_ll_pg.v``) supply pins; neither
+       holds the tap or filler cells
+   * - scan chains
+     - ``risle_ll_scan_chains.txt``: each chain's domain, clock, length,
+       scan ports and inversion, then its flops in shift order
    * - SPEF
      - parasitics extracted from the routed block
    * - SDC
