@@ -24,11 +24,11 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
         capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
-        scan-chains-fails
+        scan-chains-fails model-figures model-figures-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
-    scan-chains-fails
+    scan-chains-fails model-figures-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -197,3 +197,30 @@ slvt-share: $(CHECK_NETLIST)
 
 slvt-share-fails:
 	$(call expect_failure,slvt-share-fails,slvt-share CHECK_NETLIST=tests/cases/slvt_bad/netlist.v,"is over 25%")
+
+# Figures of the committed timing models for the integration notes (doc/model_figures.rst, a generated file that
+# doc/integration.rst includes): per interface group and corner, the worst setup and hold of the inputs and the
+# largest and smallest clock-to-output of the outputs. Nothing is written when a model is missing or not understood.
+
+MODEL_FIGURES_SLOW ?= views/$(DESIGN_TOP)_slow.lib
+MODEL_FIGURES_FAST ?= views/$(DESIGN_TOP)_fast.lib
+MODEL_FIGURES ?= doc/model_figures.rst
+
+model-figures:
+	python3 scripts/model_figures.py $(MODEL_FIGURES_SLOW) $(MODEL_FIGURES_FAST) --out $(MODEL_FIGURES)
+
+# A slow model whose PHY outputs have no arcs, with a port in no group and two groups the script does not read,
+# beside a fast model that does not exist
+MODEL_FIGURES_BAD_DIR ?= $(CHECKS_DIR)/model_figures_bad
+
+model-figures-fails:
+	rm -rf $(MODEL_FIGURES_BAD_DIR)
+	$(call expect_failure,model-figures-fails,model-figures \
+	    MODEL_FIGURES_SLOW=tests/cases/model_figures_bad/risle_ll_bad.lib \
+	    MODEL_FIGURES_FAST=tests/cases/model_figures_bad/missing.lib \
+	    MODEL_FIGURES=$(MODEL_FIGURES_BAD_DIR)/model_figures.rst, \
+	    "FAIL .*missing.lib: no such file" "FAIL .*unparsed group internal_power" \
+	    "FAIL .*timing_type 'falling_edge'" "FAIL .*port dbg_probe (output) falls in no group" \
+	    "FAIL .*group PHY outputs (1 port) has no arcs")
+	test ! -e $(MODEL_FIGURES_BAD_DIR)/model_figures.rst \
+	    || { echo "FAIL model-figures-fails: figures were written from a bad model"; exit 1; }
