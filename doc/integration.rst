@@ -1,15 +1,312 @@
 Risle-LL integration notes
 ==========================
 
-Risle-LL is a flat hard block of 24 SRAM macros and 64,640 cells in
-ASAP7 as routed (taps and fill excluded, run record 10), 220.0 x 183.3 um,
-with the PHY on its west edge, the adapter fabric on its
-east edge, the register port on the north edge and the test
-ports on the south edge. Its ports, formats and registers are defined in
-Risle-LL interface, and the reasons for the figures below are in Risle-LL
-architecture. These notes list what the chip has to provide and what it
-gets. The final outline, insertion delays and power are recorded in the run
-records (runs/) and replace the planned figures given here.
+.. Figures of the current build, which is run 11. Each is defined here once, so that the release run can replace
+   them in one place. The source of each is named in the comment above it.
+
+.. run of every figure below
+.. |run| replace:: run 11
+
+.. cells without taps and fill, macros included (run record 11, routed block table)
+.. |cells| replace:: 64,641
+.. die area (sign-off figure die_area_um2 of run 11)
+.. |die_area| replace:: 40,332 um2
+.. instance area, macros included (reports/6_final_slack.rpt)
+.. |instance_area| replace:: 22,402 um2
+
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 11; pin counts run record 10)
+.. |link_insertion| replace:: 238.4 to 273.3 ps
+.. |link_skew| replace:: 34.9 ps
+.. |link_pins| replace:: 2,475
+.. |host_insertion| replace:: 295.8 to 332.2 ps
+.. |host_skew| replace:: 36.4 ps
+.. |host_pins| replace:: 10,107
+.. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
+.. |link_mean_slow| replace:: 227.7
+.. |link_mean_fast| replace:: 137.5
+.. |host_mean_slow| replace:: 282.8
+.. |host_mean_fast| replace:: 177.0
+.. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
+.. |link_fast_range| replace:: 131.7 to 158.5 ps
+.. |host_fast_range| replace:: 167.0 to 192.3 ps
+.. worst clock pin slew at TT (sign-off clocks check, run record 11)
+.. |clock_slew| replace:: 50.4 ps
+
+.. sign-off slack, worst over modes and corners (run record 11)
+.. |setup_slack| replace:: +47.5 ps
+.. |hold_slack| replace:: +7.9 ps
+
+.. sign-off power and ir (run record 11)
+.. |power| replace:: 74.0 mW
+.. |macro_power| replace:: 37.6 mW
+.. |leakage| replace:: 3.7 mW
+.. |current| replace:: 117 mA
+.. |ir_vdd| replace:: 2.06% (13.0 mV)
+.. |ir_vss| replace:: 1.63% (10.3 mV)
+
+Risle-LL is the micropacket link layer and scheduled-transfer engine of the
+host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
+The PHY connects on its west edge, the adapter fabric on its east edge, the
+management controller on the north edge and the tester on the south edge.
+Its ports, formats and registers are defined in Risle-LL interface, and the
+reasons for the sizes and budgets below are in Risle-LL architecture. Every
+figure of the layout in these notes is from |run|, the current build, and
+will be replaced by the figures of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 219.996 x 183.33 um (|die_area|), origin at the southwest corner
+   * - cells
+     - |cells| (taps and fill excluded, macros included), |instance_area| of
+       instances, |run|
+   * - supplies
+     - ``VDD`` and ``VSS``, 0.63 V at the slow corner, 0.77 V at the fast
+       corner
+   * - signal layers
+     - M1 to M7, with M8 and M9 carrying the power mesh only
+   * - PLL keep-out
+     - (0, 146.664) to (36.666, 183.33) um, see PLL keep-out
+   * - modes
+     - ``func``, ``shift`` and ``capture``, each with its own SDC
+
+Pin map
+-------
+
+Pins sit on the edges named below, each a rectangle at the die boundary,
+0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5 and
+0.032 x 0.069 um on M7. The positions are distances along the edge from
+the south (west and east edges) or from the west (north and south edges),
+taken from the abstract of |run|. The pin placer chose the slot of each
+pin, so no bus is in bit order except ``reg_addr``, whose bits rise from
+west to east. The abstract and the DEF give the exact position of
+each bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers (pins)
+     - position (um)
+   * - ``clk_link``
+     - west
+     - M4
+     - 71.3
+   * - ``rst_link_n``
+     - west
+     - M4
+     - 66.7
+   * - ``phy_rx_data[319:0]``
+     - west
+     - M4 (193), M6 (127)
+     - 16.2 to 83.7
+   * - ``phy_rx_valid``
+     - west
+     - M4
+     - 93.8
+   * - ``phy_tx_valid``
+     - west
+     - M6
+     - 101.6
+   * - ``phy_tx_data[319:0]``
+     - west
+     - M4 (185), M6 (135)
+     - 114.0 to 146.6
+   * - ``clk_host``
+     - east
+     - M4
+     - 89.7
+   * - ``rst_host_n``
+     - east
+     - M4
+     - 64.8
+   * - ``host_rx_data[255:0]``
+     - east
+     - M4 (154), M6 (102)
+     - 2.6 to 91.0
+   * - ``host_rx_valid``, ``host_rx_side[23:0]``, ``host_rx_ready``
+     - east
+     - M4 (16), M6 (10)
+     - 49.7 to 54.8
+   * - ``host_wa_valid``, ``host_wa_addr[63:0]``, ``host_wa_ready``
+     - east
+     - M4 (40), M6 (26)
+     - 91.9 to 101.8
+   * - ``host_tx_data[255:0]``
+     - east
+     - M4 (154), M6 (102)
+     - 132.9 to 171.3
+   * - ``host_tx_valid``, ``host_tx_side[3:0]``, ``host_tx_ready[3:0]``
+     - east
+     - M4 (6), M6 (3)
+     - 135.2 to 157.7
+   * - ``host_tx_side[23:4]`` (reserved, not read)
+     - east
+     - M4 (14), M6 (6)
+     - bits 10 to 15 at 0.8 to 1.2, the rest at 181.7 to 182.5
+   * - ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_ack``
+     - north
+     - M5 (7), M7 (6)
+     - 112.0 to 113.7
+   * - ``reg_wdata[31:0]``
+     - north
+     - M5 (20), M7 (12)
+     - 113.1 to 144.2
+   * - ``reg_rdata[31:0]``
+     - north
+     - M5 (19), M7 (13)
+     - 112.6 to 142.4
+   * - ``scan_mode``, ``scan_en``, ``scan_capture_host``
+     - south
+     - M7
+     - 38.8 to 39.4
+   * - ``scan_out[15:0]``
+     - south
+     - M5 (10), M7 (6)
+     - 58.3 to 60.4
+   * - ``clk_scan``
+     - south
+     - M5
+     - 108.0
+   * - ``scan_in[15:0]``
+     - south
+     - M5 (12), M7 (4)
+     - bits 0 to 3 and 10 to 15 at 0.8 to 1.4, bits 4 to 9 at 218.8 to 219.2
+
+The placer constraints behind this map are the floorplan's. The PHY pins
+stay south of the keep-out and the register port stays on the east half of
+the north edge. ``clk_host`` and ``clk_scan`` enter at the middle of their
+edges and ``clk_link`` at the middle of the west edge below the keep-out,
+where each clock controller stands. The edges hold 644 (west), 635 (east), 77 (north)
+and 36 (south) pins.
+
+Interface budgets
+-----------------
+
+The PHY and host interfaces are synchronous to their clocks. Their budgets
+count from the mean arrival of that clock at the block's registers, not
+from the clock pin, so the chip's clock distribution must balance the PHY's
+and the fabric's clocks against that arrival (see Clocks). The register
+port, the resets and ``scan_capture_host`` are asynchronous and are bounded
+inside the block without reference to a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - what the chip must meet
+   * - ``phy_*``
+     - ``clk_link``
+     - 0 to 350 ps
+     - 0 to 350 ps
+     - inputs valid by 350 ps after the edge and held to the next edge,
+       outputs valid from 650 ps after the edge to the next edge
+   * - ``host_*``
+     - ``clk_host``
+     - 0 to 475 ps
+     - 0 to 475 ps
+     - inputs valid by 475 ps after the edge and held to the next edge,
+       outputs valid from 477 ps after the edge to the next edge
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_req``
+     - none
+     - 952 ps inside the block
+     -
+     - the register port protocol (see Register port)
+   * - ``reg_ack``, ``reg_rdata``
+     - none
+     -
+     - 1904 ps inside the block
+     - the register port protocol
+   * - ``rst_link_n``, ``rst_host_n``, ``scan_capture_host``
+     - none
+     - 952 ps inside the block
+     -
+     - no hold relation, see Resets and Scan and capture
+   * - ``scan_*`` and every other port, in shift
+     - ``clk_scan``
+     - 0 to 4 ns
+     - 0 to 4 ns
+     - the tester's timing
+
+``host_rx_ready`` and ``host_wa_ready`` are the only interface inputs that
+are not registered at their pins. Each drives the load enables of an output
+register and its skid register, so the pair must meet the same 475 ps
+input delay as the rest. Every other PHY and host port is registered next
+to its pin.
+
+The budgets assume that each input is driven like a ``BUFx4_ASAP7_75t_R``
+output and that each output drives 2 fF, since the specification gives no
+drivers or loads. A stronger load or a weaker driver uses up the same
+budget. The constraints apply 5% on-chip variation to cells and wires and
+3% setup uncertainty (30 ps on ``clk_link``, 29 ps on ``clk_host``, 300 ps
+on ``clk_scan``) and 10 ps hold uncertainty. Sign-off met every budget in
+every mode and corner in |run|, with |setup_slack| of setup and
+|hold_slack| of hold slack at worst.
+
+Timing models against the budgets
+---------------------------------
+
+.. include:: model_figures.rst
+
+The models time every port from the clock edge at the block's clock pin,
+while the budgets count from the mean clock arrival at the registers. To
+read a model figure against a budget, convert the budget to the clock pin
+with the mean arrival ``L`` of that clock and corner from the table below.
+A model setup must not exceed the period less ``L`` and the maximum input
+delay, a model hold must not exceed ``L``, the largest clock-to-output must
+not exceed ``L`` plus the period less the maximum output delay, and the
+smallest clock-to-output must be at least ``L``. Clock uncertainty is left
+out of these limits, which follow from the mean arrivals of |run|.
+
+.. limits derived from the mean arrivals above: period - L - input delay, L, L to L + period - output delay
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface, corner
+     - ``L`` (ps)
+     - setup at most
+     - hold at most
+     - clock-to-output
+   * - PHY, slow
+     - |link_mean_slow|
+     - 422.3
+     - 227.7
+     - 227.7 to 877.7
+   * - PHY, fast
+     - |link_mean_fast|
+     - 512.5
+     - 137.5
+     - 137.5 to 787.5
+   * - host, slow
+     - |host_mean_slow|
+     - 194.2
+     - 282.8
+     - 282.8 to 759.8
+   * - host, fast
+     - |host_mean_fast|
+     - 300.0
+     - 177.0
+     - 177.0 to 654.0
+
+All PHY and host figures of the models fall within these limits, except the largest
+clock-to-output of the host outputs at the slow corner taken over the
+whole table. That figure lies at the table's largest load (92 fF) and
+slowest clock slew (about 320 ps), far from the budget's 2 fF, while the
+largest figure with no load outside the block meets the limit with room to
+spare. A chip that loads the host outputs heavily must check them with the
+models rather than with the budget. The register port and reset inputs
+appear in the models only as setup against ``clk_host`` (and ``clk_link``
+for the resets), with no hold, because their constraints are bounds
+without a clock and with hold cut. These arcs are not budgets at the pins,
+and the controller must meet the register port protocol instead.
 
 Clocks
 ------
@@ -18,43 +315,79 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
+     - period
      - source
-     - notes
+     - setup, hold uncertainty
+     - used in
    * - ``clk_link``
-     - 1.0 GHz
+     - 1000 ps
      - PHY transmit PLL
-     - the clock of the PHY's 320-bit interface in both directions
+     - 30 ps, 10 ps
+     - ``func``, ``capture``
    * - ``clk_host``
-     - 1.05 GHz
-     - adapter fabric PLL
-     - asynchronous to ``clk_link``, with no phase or frequency relation
-       assumed
+     - 952 ps (1.05 GHz)
+     - adapter fabric PLL, asynchronous to ``clk_link``
+     - 29 ps, 10 ps
+     - ``func``, ``capture``
    * - ``clk_scan``
-     - 100 MHz
+     - 10 ns
      - tester
-     - used only while ``scan_mode`` is high
+     - 300 ps, 10 ps
+     - ``shift``
 
 The host clock must run at 1.05 GHz. Its 5% lead over the link clock is
 the only margin of the receive buffer's drain, and the block is not timed
-for a faster clock. Each functional clock passes through a clock
-controller and its tree before it reaches a register. The insertion delay
-from the port is at most 350 ps with 80 ps of skew. As routed (run record
-10, slow corner, late arrivals, the same in functional and capture mode),
-``clk_link`` reaches its 2,475 clock pins between 238.4 and 273.3 ps after
-the port and ``clk_host`` its 10,107 pins between 295.8 and 332.2 ps. Both functional clocks must run during a capture,
-since the capture pulses are functional clock pulses.
+for a faster host clock. Each functional clock passes through its clock
+controller and its own tree. The specification allows 350 ps of insertion
+and 80 ps of skew per domain in functional and capture mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - clock pins
+     - insertion, slow (late)
+     - skew, slow
+     - mean arrival, slow / fast
+     - insertion, fast
+   * - ``clk_link``
+     - |link_pins|
+     - |link_insertion|
+     - |link_skew|
+     - |link_mean_slow| / |link_mean_fast| ps
+     - |link_fast_range|
+   * - ``clk_host``
+     - |host_pins|
+     - |host_insertion|
+     - |host_skew|
+     - |host_mean_slow| / |host_mean_fast| ps
+     - |host_fast_range|
+
+All figures are from |run| and identical in ``func`` and ``capture`` mode.
+Insertion and skew at the slow corner are the project's own measure from
+the clock port through the controller to every register and macro clock
+pin, at the late arrival. The mean arrival and the fast-corner range are
+the flow's clock report, midway between early and late arrival, over the
+registers and macros without the controllers' own flops. The worst clock
+pin slew is |clock_slew| at the typical corner. The models carry the same
+trees as clock tree paths (Timing models against the budgets).
+
+During a capture both functional clocks must run at their full rate,
+because the capture pulses are functional clock pulses that the selected
+controller lets through. In shift the tester holds ``clk_link`` and
+``clk_host`` low and runs ``clk_scan``. It starts both functional clocks
+before ``scan_en`` falls.
 
 Resets
 ------
 
-``rst_link_n`` and ``rst_host_n`` are active low and may be asserted at any
+``rst_link_n`` and ``rst_host_n`` are active low and can be asserted at any
 time without regard to the clocks. Each must be held low for at least four
-cycles of its own clock, with that clock running. Inside the block each
-domain leaves reset on the second rising edge of its clock after its port
-rises, and the logic that crosses between the domains leaves two edges
-later, once both ports are high. The two ports may be released in any
-order.
+cycles of its own clock, with that clock running. Each domain leaves reset
+on the second rising edge of its clock after its port rises, and the logic
+that crosses between the domains leaves two edges later, once both ports
+are high. The two ports may be released in any order. With ``scan_mode``
+high the reset synchronizers are bypassed and the ports act directly.
 
 .. list-table::
    :header-rows: 1
@@ -67,114 +400,76 @@ order.
      - write the contexts and settings, then set ``CONTROL.link_enable``
    * - ``rst_link_n`` alone
      - the link goes down and unacknowledged micropackets are lost,
-       registers and contexts are kept, complete received messages still
-       reach the host
-     - nothing, the link comes up again with the kept settings once the
-       host has taken the messages kept from before the reset
+       registers and contexts are kept, and complete received messages
+       still reach the host
+     - nothing, since the link comes up again with the kept settings once
+       the host has taken the messages kept from before the reset
    * - ``rst_host_n`` alone
-     - all registers return to reset values, the receive buffer is
+     - all registers return to their reset values, the receive buffer is
        emptied, and the link goes down
      - write the contexts and settings again, then set
        ``CONTROL.link_enable``
 
-A far end that restarts sends INIT, and the block then goes through the
-same recovery as after a pulse on ``rst_link_n``. ``STATUS.link_restarts``
-counts these events. Messages cut by a reset are dropped in both
-directions and micropackets not yet acknowledged are lost, so the layer
-above must be able to resend them. The full outcome of each case is in
-Risle-LL interface, section Clocks and resets.
-
-The management controller must hold ``reg_req`` low while ``rst_host_n``
-is low. An access in the first host cycle after a reset ends is answered
-normally. With ``scan_mode`` high the reset synchronizers are bypassed and
-the reset ports act directly.
+A far end that restarts sends INIT, and the block then recovers as after
+a pulse on ``rst_link_n`` (``STATUS.link_restarts`` counts these events).
+Messages cut by a reset are dropped in both directions, so the layer above
+must be able to resend them. The full outcome of each case is in Risle-LL
+interface, section Clocks and resets.
 
 Register port
 -------------
 
-The register port is asynchronous to both clocks of the block. The
-controller follows a four-phase handshake:
+The register port is asynchronous to both clocks. The management
+controller drives a four-phase handshake, which Risle-LL interface, section
+Register port, defines with the register map.
 
 #. Drive ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raise
    ``reg_req``.
-#. Hold the three inputs unchanged for at least four host periods
-   (3.81 ns) from the rise of ``reg_req`` at the pin.
+#. Hold the three inputs for at least four host periods (3.81 ns) from the
+   rise of ``reg_req`` at the pin.
 #. Wait for ``reg_ack`` to rise, then sample ``reg_rdata`` no sooner than
-   952 ps after that rise.
+   952 ps later.
 #. Lower ``reg_req``. The block lowers ``reg_ack`` once it sees the fall.
 #. Start the next request only after ``reg_ack`` has fallen.
 
-.. list-table::
-   :header-rows: 1
+The inputs must be stable at the pins before ``reg_req`` rises there, so
+the wiring from the controller must not let the data arrive after the
+request. ``reg_rdata`` can settle up to 952 ps after ``reg_ack`` rises at
+the pin, because its path to the pins may take 1904 ps while that of
+``reg_ack`` takes almost nothing. The controller must hold ``reg_req`` low
+while ``rst_host_n`` is low.
 
-   * - path
-     - bound inside the block
-   * - ``reg_write``, ``reg_addr``, ``reg_wdata`` to their sampling registers
-     - 952 ps
-   * - ``reg_ack``, ``reg_rdata`` from their registers to the pins
-     - 1904 ps
+Scan and capture
+----------------
 
-``reg_req`` goes only to its synchronizer. The inputs must be stable at
-the pins before ``reg_req`` rises there, so the wiring between the
-controller and the block must not let the data arrive after the request.
-The block samples the inputs one to three host cycles after the request
-arrives. ``reg_rdata`` is loaded one host cycle before ``reg_ack`` rises,
-but its path to the pins may take up to 1904 ps while that of ``reg_ack``
-takes almost nothing. It can therefore settle up to 952 ps after
-``reg_ack`` rises at the pin, which is why the controller waits that long
-before it samples.
-
-PHY and host interfaces
------------------------
-
-Both interfaces are synchronous to their clock, and their budgets count
-from the mean arrival of that clock at the block's port registers, not
-from the clock pin. That arrival lies up to 350 ps after the clock pin,
-and the chip's clock distribution must balance the PHY's and the fabric's
-clocks against it.
+The block has full scan with 16 chains, none of which mixes the two
+domains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and all
+chains shift on ``clk_scan`` with ``scan_mode`` and ``scan_en`` high. The
+hand-off scan chain description of |run| lists them, with their flops in
+shift order.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``phy_*``
-     - ``clk_link``
-     - 0 to 350 ps
-     - 0 to 350 ps
-   * - ``host_*``
-     - ``clk_host``
-     - 0 to 475 ps
-     - 0 to 475 ps
+   * - chains
+     - domain (capture clock)
+     - length (flops)
+     - inverting
+   * - 0, 10, 12
+     - link (``clk_link``)
+     - 818 each
+     - no
+   * - 1, 2, 4, 5, 7, 8, 9, 13, 14
+     - host (``clk_host``)
+     - 776 each
+     - no
+   * - 3, 6, 11, 15
+     - host (``clk_host``)
+     - 775 each
+     - yes
 
-An input must be valid at the pin no later than its maximum input delay
-after the edge, and it may change right at the next edge. An output is
-valid at the pin no later than the period minus its output delay after the
-edge (650 ps on the link side, 477 ps on the host side) and holds until
-the next edge. All ports of both interfaces are registered next to their
-pins, except ``host_rx_ready`` and ``host_wa_ready``. These two drive
-load enables inside the block directly and must meet the same 475 ps input
-delay.
-
-The budgets assume that each input is driven like a ``BUFx4_ASAP7_75t_R``
-output and that each output drives 2 fF at the pin, since the
-specification gives no drivers or loads. A stronger load or a weaker
-driver at the chip level eats into the same budgets.
-
-The PHY cannot stall the block, and the block does not stall the PHY.
-``phy_tx_valid`` is high in each link cycle outside a link reset, and the
-block takes a micropacket in every cycle in which ``phy_rx_valid`` is high.
-
-Scan
-----
-
-The block has sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-No chain mixes the two domains. The chain lengths and the domain of each
-chain are known after stitching and are recorded in the run records.
-``scan_out`` is low outside shift. All test ports are on the south edge and
-are timed against ``clk_scan`` with 4 ns input and output budgets.
+That is 2,454 link and 10,084 host scan flops, 12,538 in all (|run|).
+``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +477,7 @@ are timed against ``clk_scan`` with 4 ns input and output budgets.
    * - mode
      - ``scan_mode``
      - ``scan_en``
-     - clocks
+     - clocks running
    * - functional
      - 0
      - 0
@@ -194,31 +489,95 @@ are timed against ``clk_scan`` with 4 ns input and output budgets.
    * - capture
      - 1
      - 0
-     - ``clk_link`` or ``clk_host``, chosen by ``scan_capture_host``
+     - ``clk_link`` and ``clk_host``
+
+The tester runs each capture in this order:
+
+#. Set ``scan_capture_host`` before the pattern (1 captures the host
+   domain, 0 the link domain) and hold it to the end of the pattern.
+#. Shift the pattern in with ``scan_mode`` and ``scan_en`` high.
+#. Start ``clk_link`` and ``clk_host``, then lower ``scan_en`` with
+   ``scan_mode`` still high.
+#. The selected controller takes up to three cycles of its clock to see the
+   fall, waits eight cycles for the fall to reach every scan-enable pin,
+   then passes exactly two functional clock pulses. The other controller
+   passes none.
+#. Keep ``scan_en`` low for at least 13 functional cycles (13 ns), which
+   two ``clk_scan`` periods cover, then raise it and shift the result out.
 
 In functional operation the chip must hold ``scan_mode`` and ``scan_en``
-low. A capture pulses one domain, the host domain with
-``scan_capture_host`` high and the link domain with it low. After
-``scan_en`` falls, the selected controller takes up to three cycles to see
-the fall, waits eight cycles and passes two pulses, so the tester must keep
-``scan_en`` low for at least 13 functional cycles (13 ns). Two scan clock
-periods cover this.
+low. The capture sequence is defined in Risle-LL interface, section Scan
+and test ports.
+
+Power
+-----
+
+The block has one supply for logic and macros. Sign-off measured these
+figures on the workload run at the slow corner (0.63 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - power
+     - current
+     - static IR drop (limit 2.5%)
+   * - ``VDD``
+     - |power| (macros |macro_power|, leakage |leakage|)
+     - about |current|
+     - |ir_vdd|
+   * - ``VSS``
+     - return of the same
+     - about |current|
+     - |ir_vss|
+
+The figures are from |run|, and the current is the power divided by 0.63 V.
+The IR drop limit is the block's share only. The package, the bumps and any
+chip-level grid add to it, so the chip's budget must leave 2.5% per rail to
+the block.
+
+The grid assumes a flip-chip bump array above the block on a 40 um pitch,
+with columns alternating between ``VSS`` and ``VDD`` and no bump over the
+keep-out. Each bump is a 16 um pad that feeds every M9 strap of its net
+within 8 um of its centre, at its centre row and 6 um above and below. The
+IR figures rest on exactly these feed points. A chip that feeds the block
+differently must have the grid checked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump centres, x (um)
+     - bump centres, y (um)
+     - bumps
+     - feed points on M9
+   * - ``VDD``
+     - 60, 140
+     - 20, 60, 100, 140, 180
+     - 10
+     - 84
+   * - ``VSS``
+     - 20, 100, 180
+     - 20, 60, 100, 140, 180, without (20, 140) and (20, 180) over the
+       keep-out
+     - 13
+     - 105
 
 PLL keep-out
 ------------
 
 A square at the northwest corner of the block, with a side of one fifth of
-the block height (about 36 um), is left free for the PHY reference PLL.
-The floorplan keeps the block's cells, macros and pins out of it. The
-block's routing and power straps may still pass over it, so a PLL that
-needs the layers above it clear needs a routing blockage added to the
-floorplan. The PHY pins on the west edge lie south of the square.
+the block height, is left free for the PHY reference PLL. The floorplan
+keeps the block's cells, macros and pins out of it. The block's routing and
+power straps may still pass over it, so a PLL that needs the layers above
+it clear needs a routing blockage added to the floorplan. The PHY pins on
+the west edge lie south of the square.
 
 The abstract (``risle_ll.lef``) obstructs every used layer over the whole
 block except this square, from (0, 146.664) to (36.666, 183.33) um. Inside
 it each layer is obstructed only by what the final database has there,
 clipped to the square, and the cut layers by the via cuts there. As built
-(run 11's layout, ``reports/6_abstract_keepout.rpt``, area within the
+(|run|'s layout, ``reports/6_abstract_keepout.rpt``, area within the
 1344.4 um2 square, overlaps counted once):
 
 .. list-table::
@@ -283,23 +642,6 @@ clipped to the square, and the cut layers by the via cuts there. As built
 
 No cell, pin, implant, blockage or fill lies in the square.
 
-Power
------
-
-The block has one supply, VDD and VSS, used by both the logic and the
-macros. Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
-The grid is designed for an assumed flip-chip bump array above the block,
-with VDD and VSS bumps alternating at a 40 um pitch, each a 16 um pad over
-the M9 straps of its net (the points are in the sign-off configuration's
-power sources). A chip that feeds the block differently needs the grid
-checked again.
-
-The planned power is about 83 mW (33 mW of macros at the specification's
-figures and about 50 mW of logic), which is about 2 W/mm2. The static IR
-drop limit of 2.5% per rail at the slow corner (0.63 V) is the block's
-share only. The drops of the package, the bumps and any chip-level grid
-add to it, so the chip's budget must leave 2.5% for the block.
-
 Hand-off views
 --------------
 
@@ -307,7 +649,7 @@ Hand-off views
 build/flow/handoff/, with ``SHA256SUMS`` over all of them (names relative to
 that folder, so ``sha256sum -c SHA256SUMS`` checks them there). The
 abstract and the two Liberty models are also committed under views/, each
-with a first line that names it generated; sign-off's ``rebuilt`` check and
+with a first line that names it generated. Sign-off's ``rebuilt`` check and
 ``make check-committed-views`` compare them with the built ones.
 
 .. list-table::
@@ -323,23 +665,74 @@ with a first line that names it generated; sign-off's ``rebuilt`` check and
      - outline, pins with their layers, and obstructions, with the PLL
        keep-out cut out as above
    * - Liberty
-     - timing of the block's ports at the sign-off corners
+     - timing of the block's ports at the slow and fast corners, extracted
+       in functional mode
    * - netlist
      - the routed Verilog netlist, with scan chains and macros, without
-       (``risle_ll.v``) and with (``risle_ll_pg.v``) supply pins; neither
-       holds the tap or filler cells
+       (``risle_ll.v``) and with (``risle_ll_pg.v``) supply pins. Neither
+       holds the tap or filler cells.
    * - scan chains
-     - ``risle_ll_scan_chains.txt``: each chain's domain, clock, length,
+     - ``risle_ll_scan_chains.txt``, with each chain's domain, clock, length,
        scan ports and inversion, then its flops in shift order
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, one file per corner
    * - SDC
      - the constraints of the three modes (``func``, ``shift``,
        ``capture``), in ps
 
-The kit's SRAM macros come with typical-only timing models. Timing through
-a macro at SS and FF is taken from those models with a 10% derate, and
-macro power rests on the specification's assumed figures. Figures in the
-views that rest on these models, including the block's Liberty timing and
-its power, are estimates. Whether a set of views comes from a signed-off
-database is stated in the run records.
+The slow and fast SPEF come from one extraction, because the flow's RC
+rules are the same at both corners, so the two files are identical. The
+views in build/ and views/ are those of |run|. The RTL has changed since
+(the clock controllers' switch and the reset bypasses became kit cells), so
+the release run replaces every view and every figure marked |run| in these
+notes. Whether a set of views comes from a signed-off database is stated in
+the run records.
+
+Estimates
+---------
+
+The kit's SRAM macros come with typical timing views only. The flow and
+sign-off use them at every corner, with twice the on-chip variation of the
+cells (10% instead of 5%), so every figure that rests on a path through a
+macro is an estimate. This covers the block's Liberty timing of those
+paths and the sign-off slack.
+
+Macro power is the specification's assumed figure for each instance,
+because the kit's placeholder views overstate it, and the flow's copies of
+those views drop their internal power. The power and IR figures above are
+therefore estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - power each
+     - total
+   * - ``fakeram_256x128``
+     - 4
+     - 3 mW
+     - 12 mW
+   * - ``fakeram_256x64``
+     - 5
+     - 2 mW
+     - 10 mW
+   * - ``fakeram7_64x256``
+     - 1
+     - 2 mW
+     - 2 mW
+   * - ``fakeram7_256x32``
+     - 2
+     - 1 mW
+     - 2 mW
+   * - ``fakeregfile_32x46``
+     - 12
+     - 0.6 mW
+     - 7.2 mW
+   * - all macros
+     - 24
+     -
+     - 33.2 mW
+
+Sign-off counts |macro_power| for the macros in |run|, which is these
+33.2 mW plus what the macro views still state, such as leakage.
