@@ -83,24 +83,24 @@ foreach inst [$block getInsts] {
 }
 puts "Clock buffers: $swapped swapped to the $clock_buffer_vt flavour"
 
-# The switch at the top of the tree above a clock net
+# The switch at the top of the tree above a clock net, and whether a clock gate lies between. Only tree buffers
+# and gates are followed, each through its clock input, so that a gate's enable logic is never taken for a
+# branch of the tree.
 proc tree_root {net} {
     global tree_root_cache
     set key [$net getName]
     if {![info exists tree_root_cache($key)]} {
-        set tree_root_cache($key) ""
+        set tree_root_cache($key) {"" 0}
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
             set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
             if {[$inst getName] in $::tree_roots} {
-                set tree_root_cache($key) [$inst getName]
-            } else {
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                        set tree_root_cache($key) [tree_root [$input getNet]]
-                        break
-                    }
-                }
+                set tree_root_cache($key) [list [$inst getName] 0]
+            } elseif {[string match ICG* $master]} {
+                set tree_root_cache($key) [list [lindex [tree_root [[$inst findITerm CLK] getNet]] 0] 1]
+            } elseif {[string match BUF* $master]} {
+                set tree_root_cache($key) [tree_root [clock_buffer_input_net $inst]]
             }
         }
     }
@@ -116,12 +116,12 @@ foreach pin [all_registers -clock_pins] {
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set root [tree_root $net]
+    lassign [tree_root $net] root gated
     if {$root eq ""} continue
-    dict set leaves [$net getName] [list $root {*}[[$driver getInst] getLocation]]
+    dict set leaves [$net getName] [list $root {*}[[$driver getInst] getLocation] $gated]
 }
 
-# Each SRAM clock pin joins the nearest leaf of its own domain's tree. A pin that lies farther than
+# Each SRAM clock pin joins the nearest ungated leaf of its own domain's tree. A pin that lies farther than
 # macro_clock_reach from that leaf's buffer gets a copy of a leaf buffer beside it, on that leaf's parent net,
 # so that the pin is still clocked with the leaf's registers. Each parent net takes one copy at most, since
 # copies spread over the die slow down the edges of every leaf that shares their parent.
@@ -132,8 +132,8 @@ foreach {iterm switch} $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set ranked {}
     dict for {name leaf} $leaves {
-        lassign $leaf root x y
-        if {$root ne [$switch getName]} continue
+        lassign $leaf root x y gated
+        if {$root ne [$switch getName] || $gated} continue
         lappend ranked [list $name [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     }
     if {![llength $ranked]} {
