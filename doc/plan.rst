@@ -22,7 +22,7 @@ registers, down to the bit, is defined in Risle-LL interface. This document
 explains how the block does it and why its sizes are what they are.
 
 The block is built flat as one level, ``risle_ll``, in ASAP7. At about
-50,000 cells and 24 SRAM macros a hierarchy would only add views, budgets and
+57,000 placed cells and 24 SRAM macros a hierarchy would only add views, budgets and
 a flat-timing step, and the two clock domains already split the die into a
 west half on the link clock and an east half on the host clock.
 
@@ -92,7 +92,13 @@ and the repair cells of the layout make up the rest of the cells.
      - none
      - 5,000
 
-The estimates add up to 50,000 cells as placed. The count synchronizers
+The estimates add up to 50,000 cells as placed, which was the size first
+planned. The block as built is about 57,000 placed cells at the smallest
+accepted ``MATCH_ENTRIES`` (see Sizing parameter), so that figure is the
+planned size from here on. The difference comes from two things the
+estimates left out: every ASAP7 scan flop has only an inverted output and
+brings an inverter, and the fixed part of ``st_unit`` is about 8,900 cells
+before any match entry. The count synchronizers
 (``u_credit_sync``, ``u_freed_sync`` and ``u_status_sync``, module
 ``count_sync``) and the settings handshake (``u_settings_sync``) are counted
 with the crossing FIFOs. SRAMs, clock gates and synchronizers are used only
@@ -478,6 +484,9 @@ The first synthesis gave 61,419 cells at 16 entries and the trial placement
 inverted output and brings an inverter, and the fixed part of ``st_unit``
 is about 8,900 cells. ``MATCH_ENTRIES`` is therefore 8, the end of the range
 nearest 50,000: 51,060 cells synthesized and 58,327 placed (run record 00).
+With the test multiplexers of the clock and reset paths as kit cells the
+block is 49,560 cells synthesized and 57,154 placed (macros included, taps
+excluded, run record 12).
 
 Clocks
 ------
