@@ -23,9 +23,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Register enables become clock gates of the kit
-set_clock_gating -cells ICGx1_ASAP7_75t_L
-
 # The macros stay instances of their Liberty cells, also where a simulation model of the same name is among the sources
 read_rtl -top $top {*}[concat {*}[lmap macro $macro_masters { list -blackbox $macro }]] {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
