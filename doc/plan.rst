@@ -485,7 +485,7 @@ inverted output and brings an inverter, and the fixed part of ``st_unit``
 is about 8,900 cells. ``MATCH_ENTRIES`` is therefore 8, the end of the range
 nearest 50,000: 51,060 cells synthesized and 58,327 placed (run record 00).
 With the test multiplexers of the clock and reset paths as kit cells the
-block is 49,560 cells synthesized and 57,154 placed (macros included, taps
+block is 50,183 cells synthesized and 57,390 placed (macros included, taps
 excluded, run record 12).
 
 Clocks
@@ -814,7 +814,9 @@ the design together and leave out the macro clock pins, so a script of ours
 measures both per domain and per mode. The tree buffers are SLVT: with
 the RVT buffers that the tree builder chose, ``clk_host`` had 453 ps of
 insertion at the slow corner, and with SLVT 332 ps (run record 10). Clock gates are ``clock_gate``
-instances around the kit's ICG cell, and synthesis may infer more of them.
+instances around the kit's ICG cell. Synthesis infers no others, because
+inferred gates would have their test enable tied low and stop the scan
+chains of their registers.
 
 Scan
 ----
