@@ -61,12 +61,13 @@ power-sources: $(FLOW_DIR)/2_floorplan.odb
 	cp $(FLOW_DIR)/power_sources.toml signoff/risle_ll.power.toml
 
 # GDS: KLayout streams the final DEF with the platform's layer map and merges the kit's cell layouts, keeping
-# the cells as instances. The SRAMs have no layout in the kit and stay empty cells.
+# the cells as instances. The SRAMs have no layout in the kit and stay empty cells here, and only the hand-off
+# GDS below fills them.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
 # A run-time copy of the platform's KLayout technology, with every LEF named by its full path, since the
 # platform's own copy names them relative to the DEF's folder and the vias are then lost.
@@ -95,9 +96,22 @@ COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,$(CORNERS),views/$(TOP)_$(c
 views: $(HANDOFF) $(HANDOFF_DIR)/SHA256SUMS
 handoff-sums: $(HANDOFF_DIR)/SHA256SUMS
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# The hand-off GDS is the final GDS with each SRAM cell filled from the kit's LEF abstract, on the layers of the
+# layer map in klayout.lyt. Sign-off keeps reading 6_final.gds. $(call write_handoff_gds,FINAL_GDS,MACRO_LEFS,
+# HANDOFF_GDS,LOG) fails, and leaves no GDS, when a macro cell is missing or already has shapes, or a macro LEF is
+# missing, has no shapes or has a layer that the map lacks.
+PYTHON_EXE ?= python3
+HANDOFF_GDS = $(PYTHON_EXE) scripts/handoff_gds.py --top $(TOP) --technology $(FLOW_DIR)/klayout.lyt \
+	--tech-lef $(TECH_LEF)
+define write_handoff_gds
+	mkdir -p $(dir $(3)) $(dir $(4))
+	$(HANDOFF_GDS) --out $(3) $(1) $(2) > $(4) 2>&1 \
+	    || { grep "^FAIL" $(4); echo "FAIL hand-off GDS: $(1), see $(4)"; exit 1; }
+	grep "^PASS" $(4)
+endef
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/klayout.lyt scripts/handoff_gds.py
+	$(call write_handoff_gds,$<,$(MACRO_LEFS),$@,$(FLOW_DIR)/logs/6_handoff_gds.log)
 $(HANDOFF_DIR)/$(TOP).def: $(FLOW_DIR)/6_final.def
 	mkdir -p $(@D)
 	cp $< $@
@@ -132,6 +146,14 @@ SCAN_CHAIN_NETLIST ?= $(HANDOFF_DIR)/$(TOP).v
 SCAN_CHAIN_DESCRIPTION ?= $(FLOW_DIR)/scan_chains.txt
 scan-chain-description:
 	$(call write_scan_chains,$(SCAN_CHAIN_NETLIST),$(SCAN_CHAIN_DESCRIPTION),$(SCAN_CHAIN_DESCRIPTION:.txt=.log))
+
+# The same for any GDS and macro LEFs, for the check on bad ones (handoff-gds-fails in scripts/checks.mk)
+HANDOFF_GDS_INPUT ?= $(FLOW_DIR)/6_final.gds
+HANDOFF_GDS_LEFS ?= $(MACRO_LEFS)
+HANDOFF_GDS_OUTPUT ?= $(FLOW_DIR)/handoff_gds/$(TOP).gds
+.PHONY: handoff-gds-file
+handoff-gds-file: $(FLOW_DIR)/klayout.lyt
+	$(call write_handoff_gds,$(HANDOFF_GDS_INPUT),$(HANDOFF_GDS_LEFS),$(HANDOFF_GDS_OUTPUT),$(HANDOFF_GDS_OUTPUT:.gds=.log))
 
 # Checksums of every hand-off file, in sha256sum's format with names relative to the hand-off folder, sorted by
 # name, so that "cd build/flow/handoff && sha256sum -c SHA256SUMS" checks them
