@@ -24,11 +24,11 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
         capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
-        scan-chains-fails model-figures model-figures-fails
+        scan-chains-fails model-figures model-figures-fails handoff-gds-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
-    scan-chains-fails model-figures-fails
+    scan-chains-fails model-figures-fails handoff-gds-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -224,3 +224,21 @@ model-figures-fails:
 	    "FAIL .*group PHY outputs (1 port) has no arcs")
 	test ! -e $(MODEL_FIGURES_BAD_DIR)/model_figures.rst \
 	    || { echo "FAIL model-figures-fails: figures were written from a bad model"; exit 1; }
+
+# Hand-off GDS on a final GDS without the fakeregfile_32x46 cell and with a shape in fakeram7_256x32, beside a macro
+# LEF with a pin on a layer outside the layer map, one with no shapes and one that does not exist. No GDS may be
+# written.
+HANDOFF_GDS_BAD_DIR ?= $(CHECKS_DIR)/handoff_gds_bad
+HANDOFF_GDS_BAD_LEFS := tests/cases/handoff_gds_bad/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+    tests/cases/handoff_gds_bad/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+    tests/cases/handoff_gds_bad/fakeram7_64x256.lef
+
+handoff-gds-fails:
+	rm -rf $(HANDOFF_GDS_BAD_DIR)
+	$(call expect_failure,handoff-gds-fails,handoff-gds-file HANDOFF_GDS_INPUT=tests/cases/handoff_gds_bad/final.txt \
+	    HANDOFF_GDS_LEFS="$(HANDOFF_GDS_BAD_LEFS)" HANDOFF_GDS_OUTPUT=$(HANDOFF_GDS_BAD_DIR)/$(DESIGN_TOP).gds, \
+	    "FAIL .*macro cell fakeregfile_32x46 is missing" "FAIL .*macro cell fakeram7_256x32 already has shapes" \
+	    "FAIL .*LEF layer Pad has no GDS layer" "FAIL .*macro fakeram_256x128 has no shapes" \
+	    "FAIL .*fakeram7_64x256.lef: no such macro LEF" "FAIL cells left empty under risle_ll")
+	test ! -e $(HANDOFF_GDS_BAD_DIR)/$(DESIGN_TOP).gds \
+	    || { echo "FAIL handoff-gds-fails: a GDS was written from bad inputs"; exit 1; }
