@@ -23,7 +23,8 @@ CELL_MODELS := $(strip $(foreach vt,L R SL,$(patsubst %.v,$(CHECKS_DIR)/cells/%_
 CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
-        capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails
+        capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
+        hold-classes hold-classes-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails
@@ -181,3 +182,30 @@ slvt-share: $(CHECK_NETLIST)
 
 slvt-share-fails:
 	$(call expect_failure,slvt-share-fails,slvt-share CHECK_NETLIST=tests/cases/slvt_bad/netlist.v,"is over 25%")
+
+# Hold cells of the final layout by path class, stage and mode, for the run records. It reads the stage layouts
+# only for the stage of each cell, and the final parasitics and constraints for the mode.
+
+HOLD_LAYOUT ?= $(FLOW_DIR)/6_final.def
+HOLD_STAGES ?= place:$(FLOW_DIR)/3_place.def tree:$(FLOW_DIR)/4_cts.def route:$(FLOW_DIR)/5_route.def
+HOLD_SPEF ?= $(FLOW_DIR)/6_final_slow.spef
+HOLD_SDC ?= $(FLOW_DIR)/6_final
+HOLD_REPORT ?= $(CHECKS_DIR)/hold_classes.rpt
+
+hold-classes:
+	mkdir -p $(dir $(HOLD_REPORT))
+	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_STAGES="$(HOLD_STAGES)" HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) \
+	    HOLD_REPORT=$(HOLD_REPORT) $(OPENROAD_RUN) scripts/hold_classes.tcl > $(HOLD_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; \
+	grep -E "^FAIL|^PASS" $(HOLD_REPORT:.rpt=.log) | head -20; \
+	test $$status -eq 0 && grep -q "^PASS hold-classes" $(HOLD_REPORT:.rpt=.log) && cat $(HOLD_REPORT) \
+	    || { echo "FAIL hold-classes: $(HOLD_LAYOUT), see $(HOLD_REPORT:.rpt=.log)"; exit 1; }
+
+# A netlist with a hold cell that feeds nothing, and a layout that is not there
+hold-classes-fails:
+	$(call expect_failure,hold-classes-fails,hold-classes HOLD_LAYOUT=tests/cases/hold_classes_bad/risle_ll.v \
+	    HOLD_REPORT=$(CHECKS_DIR)/hold_classes_bad/hold_classes.rpt, \
+	    "FAIL hold-classes: hold2 (HB1xp67_ASAP7_75t_R) is unclassified: feeds no register" "1 of 3 hold cells unclassified")
+	$(call expect_failure,hold-classes-fails-missing,hold-classes HOLD_LAYOUT=tests/cases/hold_classes_bad/missing.def \
+	    HOLD_REPORT=$(CHECKS_DIR)/hold_classes_missing/hold_classes.rpt, \
+	    "FAIL hold-classes: input file 'tests/cases/hold_classes_bad/missing.def' is missing")
