@@ -1,11 +1,4 @@
-# Hold cells of a layout by path class, stage and mode. A hold cell is an instance that hold repair named
-# hold<N>, or one of the delay cells of settings.tcl's hold_cells; both counts are given. Each is followed
-# forward through any cells that are not registers or macros to the pins it feeds, and back through the same to
-# the registers and ports that launch through it. The class, first that applies: scan shift (an SI pin), SRAM
-# inputs (a macro input), scan enable (an SE pin), crossings (a register pin of one functional domain launched
-# from the other), port paths (an output port, or launched from input ports alone), functional (launched from
-# registers of the capturing register's own domain). The mode is the one with the least hold slack at the
-# cell's endpoints, both corners taken together, from the timing graph with the final parasitics.
+# Hold cells of a layout by path class, stage and mode
 
 proc fail {text} {
     puts "FAIL hold-classes: $text"
@@ -104,7 +97,8 @@ proc endpoints {net through visited} {
     return $found
 }
 
-# Class of a cell from the pins it feeds and the launch points behind it, or nothing
+# Class of a cell from the pins it feeds and the launch points behind it, or nothing. The first class that
+# applies wins, and a crossing is a register pin of one functional domain launched from the other.
 proc classify {ends sources} {
     set kinds [lsort -unique [lmap end $ends { lindex $end 0 }]]
     set registers [lsearch -all -inline -not -glob $sources port:*]
@@ -151,7 +145,7 @@ proc launches {net} {
     set launch_cache($key) [lsort -unique $found]
 }
 
-# Hold cells, by name and by master
+# Hold cells, by the repair's names (hold<N>) and by the delay masters of hold_cells
 set by_name {}
 set by_master {}
 foreach inst [$block getInsts] {
@@ -204,7 +198,7 @@ dict for {label file} $stage_files {
 }
 set stages [concat [dict keys $stage_files] eco]
 
-# Mode: least hold slack over each cell's endpoints, per mode, at both corners
+# Mode: the one with the least hold slack over each cell's endpoints, both corners taken together
 foreach mode {func shift capture} sdc $mode_sdcs {
     set_mode $mode
     define_scene ${mode}_slow -mode $mode -liberty $liberty_files
