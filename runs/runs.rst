@@ -126,6 +126,15 @@ and macros unless noted.
      - 0
      - 0
      - 64,641 (macros included)
+   * - 12
+     - test multiplexers as kit cells, SRAM clocks on ungated leaves, no inferred clock gates; whole sign-off: OPEN, mutants only
+     - final, GDS, views; sign-off
+     - +50.3 ps placed (clk_host), +33.5 ps routed; sign-off +35.0 ps
+     - 0
+     - +6.0 ps; sign-off +2.3 ps (shift, FF)
+     - 0
+     - 0
+     - 61,858 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
