@@ -1,48 +1,48 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of the current build, which is run 11. Each is defined here once, so that the release run can replace
-   them in one place. The source of each is named in the comment above it.
+.. Figures of run 12, the closing sign-off run. Each is defined here once, with its source in the comment above
+   it.
 
 .. run of every figure below
-.. |run| replace:: run 11
+.. |run| replace:: run 12
 
-.. cells without taps and fill, macros included (run record 11, routed block table)
-.. |cells| replace:: 64,641
-.. die area (sign-off figure die_area_um2 of run 11)
-.. |die_area| replace:: 40,332 um2
+.. cells without taps and fill, macros included (run record 12, flow figures)
+.. |cells| replace:: 61,858
+.. die area (sign-off figure die_area_um2 of run 12)
+.. |die_area| replace:: 40,213 um2
 .. instance area, macros included (reports/6_final_slack.rpt)
-.. |instance_area| replace:: 22,402 um2
+.. |instance_area| replace:: 22,124 um2
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 11; pin counts run record 10)
-.. |link_insertion| replace:: 238.4 to 273.3 ps
-.. |link_skew| replace:: 34.9 ps
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 12)
+.. |link_insertion| replace:: 199.7 to 250.6 ps
+.. |link_skew| replace:: 50.9 ps
 .. |link_pins| replace:: 2,475
-.. |host_insertion| replace:: 295.8 to 332.2 ps
-.. |host_skew| replace:: 36.4 ps
+.. |host_insertion| replace:: 260.4 to 298.6 ps
+.. |host_skew| replace:: 38.1 ps
 .. |host_pins| replace:: 10,107
 .. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 227.7
-.. |link_mean_fast| replace:: 137.5
-.. |host_mean_slow| replace:: 282.8
-.. |host_mean_fast| replace:: 177.0
+.. |link_mean_slow| replace:: 191.0
+.. |link_mean_fast| replace:: 114.9
+.. |host_mean_slow| replace:: 246.3
+.. |host_mean_fast| replace:: 156.1
 .. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 131.7 to 158.5 ps
-.. |host_fast_range| replace:: 167.0 to 192.3 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 11)
-.. |clock_slew| replace:: 50.4 ps
+.. |link_fast_range| replace:: 108.3 to 137.0 ps
+.. |host_fast_range| replace:: 149.1 to 175.3 ps
+.. worst clock pin slew at TT (sign-off clocks check, run record 12)
+.. |clock_slew| replace:: 52.7 ps
 
-.. sign-off slack, worst over modes and corners (run record 11)
-.. |setup_slack| replace:: +47.5 ps
-.. |hold_slack| replace:: +7.9 ps
+.. sign-off slack, worst over modes and corners (run record 12)
+.. |setup_slack| replace:: +35.0 ps
+.. |hold_slack| replace:: +2.3 ps
 
-.. sign-off power and ir (run record 11)
-.. |power| replace:: 74.0 mW
-.. |macro_power| replace:: 37.6 mW
-.. |leakage| replace:: 3.7 mW
-.. |current| replace:: 117 mA
-.. |ir_vdd| replace:: 2.06% (13.0 mV)
-.. |ir_vss| replace:: 1.63% (10.3 mV)
+.. sign-off power and ir (run record 12)
+.. |power| replace:: 71.0 mW
+.. |macro_power| replace:: 37.5 mW
+.. |leakage| replace:: 3.5 mW
+.. |current| replace:: 113 mA
+.. |ir_vdd| replace:: 1.84% (11.6 mV)
+.. |ir_vss| replace:: 1.48% (9.3 mV)
 
 Risle-LL is the micropacket link layer and scheduled-transfer engine of the
 host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
@@ -50,8 +50,8 @@ The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the current build, and
-will be replaced by the figures of the release run.
+figure of the layout in these notes is from |run|, the closing sign-off
+run of the block as released.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ will be replaced by the figures of the release run.
    * - item
      - value
    * - outline
-     - 219.996 x 183.33 um (|die_area|), origin at the southwest corner
+     - 219.672 x 183.060 um (|die_area|), origin at the southwest corner
    * - cells
      - |cells| (taps and fill excluded, macros included), |instance_area| of
        instances, |run|
@@ -69,7 +69,7 @@ will be replaced by the figures of the release run.
    * - signal layers
      - M1 to M7, with M8 and M9 carrying the power mesh only
    * - PLL keep-out
-     - (0, 146.664) to (36.666, 183.33) um, see PLL keep-out
+     - (0, 146.448) to (36.612, 183.060) um, see PLL keep-out
    * - modes
      - ``func``, ``shift`` and ``capture``, each with its own SDC
 
@@ -95,87 +95,87 @@ each bit.
    * - ``clk_link``
      - west
      - M4
-     - 71.3
+     - 71.2
    * - ``rst_link_n``
      - west
      - M4
-     - 66.7
+     - 78.1
    * - ``phy_rx_data[319:0]``
      - west
-     - M4 (193), M6 (127)
-     - 16.2 to 83.7
+     - M4 (185), M6 (135)
+     - 16.1 to 85.6
    * - ``phy_rx_valid``
      - west
-     - M4
-     - 93.8
+     - M6
+     - 91.9
    * - ``phy_tx_valid``
      - west
-     - M6
-     - 101.6
+     - M4
+     - 92.1
    * - ``phy_tx_data[319:0]``
      - west
-     - M4 (185), M6 (135)
-     - 114.0 to 146.6
+     - M4 (186), M6 (134)
+     - 112.7 to 146.4
    * - ``clk_host``
      - east
      - M4
-     - 89.7
+     - 89.6
    * - ``rst_host_n``
      - east
      - M4
-     - 64.8
+     - 77.6
    * - ``host_rx_data[255:0]``
      - east
-     - M4 (154), M6 (102)
-     - 2.6 to 91.0
+     - M4 (157), M6 (99)
+     - 2.4 to 88.4
    * - ``host_rx_valid``, ``host_rx_side[23:0]``, ``host_rx_ready``
      - east
-     - M4 (16), M6 (10)
-     - 49.7 to 54.8
+     - M4 (17), M6 (9)
+     - 48.7 to 57.4
    * - ``host_wa_valid``, ``host_wa_addr[63:0]``, ``host_wa_ready``
      - east
-     - M4 (40), M6 (26)
-     - 91.9 to 101.8
+     - M4 (46), M6 (20)
+     - 89.7 to 100.6
    * - ``host_tx_data[255:0]``
      - east
-     - M4 (154), M6 (102)
-     - 132.9 to 171.3
+     - M4 (150), M6 (106)
+     - 130.8 to 170.0
    * - ``host_tx_valid``, ``host_tx_side[3:0]``, ``host_tx_ready[3:0]``
      - east
-     - M4 (6), M6 (3)
-     - 135.2 to 157.7
+     - M4 (7), M6 (2)
+     - 123.2 to 124.9 and 169.3 to 169.3
    * - ``host_tx_side[23:4]`` (reserved, not read)
      - east
-     - M4 (14), M6 (6)
-     - bits 10 to 15 at 0.8 to 1.2, the rest at 181.7 to 182.5
+     - M4 (13), M6 (7)
+     - 0.8 to 1.8 and 182.1 to 182.2
    * - ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_ack``
      - north
-     - M5 (7), M7 (6)
-     - 112.0 to 113.7
+     - M5 (6), M7 (7)
+     - 111.9 to 116.0
    * - ``reg_wdata[31:0]``
      - north
-     - M5 (20), M7 (12)
-     - 113.1 to 144.2
+     - M5 (19), M7 (13)
+     - 114.3 to 116.0
    * - ``reg_rdata[31:0]``
      - north
      - M5 (19), M7 (13)
-     - 112.6 to 142.4
+     - 112.4 to 114.2
    * - ``scan_mode``, ``scan_en``, ``scan_capture_host``
      - south
-     - M7
-     - 38.8 to 39.4
+     - M5 (1), M7 (2)
+     - 32.4 to 33.7
    * - ``scan_out[15:0]``
      - south
-     - M5 (10), M7 (6)
-     - 58.3 to 60.4
+     - M5 (9), M7 (7)
+     - 57.8 to 59.8
    * - ``clk_scan``
      - south
      - M5
-     - 108.0
+     - 107.9
    * - ``scan_in[15:0]``
      - south
-     - M5 (12), M7 (4)
-     - bits 0 to 3 and 10 to 15 at 0.8 to 1.4, bits 4 to 9 at 218.8 to 219.2
+     - M5 (10), M7 (6)
+     - 0.8 to 1.4 and 218.3 to 218.9
 
 The placer constraints behind this map are the floorplan's. The PHY pins
 stay south of the keep-out and the register port stays on the east half of
@@ -277,32 +277,37 @@ out of these limits, which follow from the mean arrivals of |run|.
      - clock-to-output
    * - PHY, slow
      - |link_mean_slow|
-     - 422.3
-     - 227.7
-     - 227.7 to 877.7
+     - 459.0
+     - 191.0
+     - 191.0 to 841.0
    * - PHY, fast
      - |link_mean_fast|
-     - 512.5
-     - 137.5
-     - 137.5 to 787.5
+     - 535.1
+     - 114.9
+     - 114.9 to 764.9
    * - host, slow
      - |host_mean_slow|
-     - 194.2
-     - 282.8
-     - 282.8 to 759.8
+     - 230.7
+     - 246.3
+     - 246.3 to 723.3
    * - host, fast
      - |host_mean_fast|
-     - 300.0
-     - 177.0
-     - 177.0 to 654.0
+     - 320.9
+     - 156.1
+     - 156.1 to 633.1
 
-All PHY and host figures of the models fall within these limits, except the largest
-clock-to-output of the host outputs at the slow corner taken over the
-whole table. That figure lies at the table's largest load (92 fF) and
-slowest clock slew (about 320 ps), far from the budget's 2 fF, while the
-largest figure with no load outside the block meets the limit with room to
-spare. A chip that loads the host outputs heavily must check them with the
-models rather than with the budget. The register port and reset inputs
+All PHY and host figures of the models fall within these limits, except
+two host figures at the slow corner that are taken over the whole table.
+The host input setup of 235.2 ps (``host_rx_ready``) lies at the table's
+slowest input transition (about 320 ps), while at the transition of the
+assumed ``BUFx4_ASAP7_75t_R`` driver it is about 152 ps and sign-off met
+that path with |setup_slack| of slack. The largest host clock-to-output of
+838.5 ps lies at the table's largest load (92 fF) and slowest clock slew,
+far from the budget's 2 fF, while the largest figure with no load outside
+the block (545.4 ps) meets the limit. A chip that drives the host inputs
+slowly or loads the host outputs heavily must check them with the models
+rather than with the budgets. Host input hold at the slow corner (233.7 ps
+against 246.3 ps) has the least room of all. The register port and reset inputs
 appear in the models only as setup against ``clk_host`` (and ``clk_link``
 for the resets), with no hold, because their constraints are bounds
 without a clock and with hold cut. These arcs are not budgets at the pins,
@@ -574,11 +579,11 @@ it clear needs a routing blockage added to the floorplan. The PHY pins on
 the west edge lie south of the square.
 
 The abstract (``risle_ll.lef``) obstructs every used layer over the whole
-block except this square, from (0, 146.664) to (36.666, 183.33) um. Inside
+block except this square, from (0, 146.448) to (36.612, 183.060) um. Inside
 it each layer is obstructed only by what the final database has there,
 clipped to the square, and the cut layers by the via cuts there. As built
 (|run|'s layout, ``reports/6_abstract_keepout.rpt``, area within the
-1344.4 um2 square, overlaps counted once):
+1340.4 um2 square, overlaps counted once):
 
 .. list-table::
    :header-rows: 1
@@ -592,55 +597,57 @@ clipped to the square, and the cut layers by the via cuts there. As built
      - 0
      - 0
    * - M2
-     - signal wire ends and their vias, within 5.3 um of the east edge
-     - 27
-     - 0.42
+     - signal wires and their vias
+     - 36
+     - 1.00
    * - V2 to V4
      - signal via cuts
-     - 14, 23, 33
-     - 0.005, 0.010, 0.019
+     - 18, 28, 34
+     - 0.006, 0.012, 0.020
    * - M3, M4
      - signal wires and vias
-     - 73, 110
-     - 3.44, 5.16
+     - 90, 119
+     - 2.32, 9.49
    * - M5
      - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
-     - 217
-     - 67.0
+     - 227
+     - 70.3
    * - V5
-     - strap via cuts (182) and signal via cuts (17)
-     - 199
+     - strap via cuts (182) and signal via cuts (19)
+     - 201
      - 1.27
    * - M6
-     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
-     - 221
-     - 132.8
+     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias, and the edge of the pin ``phy_tx_data[245]``
+     - 217
+     - 132.5
    * - V6
-     - strap via cuts (276) and signal via cuts (21)
-     - 297
+     - strap via cuts (276) and signal via cuts (14)
+     - 290
      - 0.30
    * - M7
      - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
-     - 137
-     - 141.9
+     - 126
+     - 138.6
    * - V7
      - M7 to M8 strap via cuts
-     - 6216
-     - 6.35
+     - 6258
+     - 6.41
    * - M8
      - VDD and VSS mesh straps (7 + 6) and strap vias
      - 142
-     - 634.8
+     - 640.6
    * - V8
      - M8 to M9 strap via cuts
-     - 14700
-     - 23.5
+     - 14868
+     - 23.8
    * - M9
      - VDD and VSS mesh straps (6 + 7) and strap vias
      - 97
-     - 641.9
+     - 644.5
 
-No cell, pin, implant, blockage or fill lies in the square.
+No cell, implant, blockage or fill lies in the square. The M6 pin of
+``phy_tx_data[245]``, the northernmost PHY pin, ends 0.001 um2 inside its
+south edge, so the abstract obstructs that sliver too.
 
 Hand-off views
 --------------
@@ -658,7 +665,8 @@ with a first line that names it generated. Sign-off's ``rebuilt`` check and
    * - view
      - contents
    * - GDS
-     - the routed block merged with the kit's cells and macros
+     - the routed block merged with the kit's cells, and the SRAMs drawn from
+       their LEF abstracts (below)
    * - DEF
      - the final layout
    * - LEF
@@ -682,11 +690,20 @@ with a first line that names it generated. Sign-off's ``rebuilt`` check and
 
 The slow and fast SPEF come from one extraction, because the flow's RC
 rules are the same at both corners, so the two files are identical. The
-views in build/ and views/ are those of |run|. The RTL has changed since
-(the clock controllers' switch and the reset bypasses became kit cells), so
-the release run replaces every view and every figure marked |run| in these
-notes. Whether a set of views comes from a signed-off database is stated in
-the run records.
+committed views are those of |run|.
+
+The kit has no layout for the SRAMs, so the hand-off GDS builds each SRAM
+cell from the kit's LEF abstract, while sign-off reads the GDS with empty
+SRAM cells. Each pin rectangle is on the pin layer of the platform's layer
+map (M4 pins on 40/251), with its name as a text on 40/2, and the outline
+is a box on 100/0, the boundary layer of the standard cells. The
+obstructions go on the drawing layers M1 to M4 (19/0, 20/0, 30/0, 40/0),
+because the layer map has no obstruction purpose. In these LEFs each
+obstruction covers the whole macro, so every SRAM shows as solid metal on
+M1 to M4 with its M4 pins inside. The cells serve for viewing, for the
+outline and as blockage at the chip level. A DRC or LVS run on the hand-off
+GDS would see all pins of a macro shorted on M4, so such a run must treat
+the SRAMs as black boxes or use the macros' real layouts.
 
 Estimates
 ---------

@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``9b9a530da3bb52c3``
+     - ``2ef20c4361e6529d``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``486b55dd21f0b5d3``
+     - ``d80afffca028e978``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 232.5 (``phy_rx_data[119]``)
-     - 105.2 (``phy_rx_data[39]``)
-     - 91.5 (``phy_rx_data[200]``)
-     - 74.6 (``phy_rx_data[32]``)
+     - 122.5 (``phy_rx_data[67]``)
+     - 124.0 (``phy_rx_data[9]``)
+     - 42.2 (``phy_rx_data[127]``)
+     - 79.7 (``phy_rx_data[26]``)
    * - host inputs
      - ``clk_host``
-     - 141.9 (``host_wa_ready``)
-     - 208.4 (``host_rx_ready``)
-     - 86.3 (``host_rx_ready``)
-     - 127.5 (``host_tx_data[163]``)
+     - 235.2 (``host_rx_ready``)
+     - 233.7 (``host_tx_valid``)
+     - 139.1 (``host_rx_ready``)
+     - 143.1 (``host_tx_side[2]``)
    * - register port inputs
      - ``clk_host``
-     - 213.3 (``reg_addr[9]``)
+     - 233.0 (``reg_addr[2]``)
      - none in the model
-     - 81.5 (``reg_addr[9]``)
+     - 91.3 (``reg_addr[2]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 477.7 (``rst_host_n``)
+     - 247.2 (``rst_host_n``)
      - none in the model
-     - 190.0 (``rst_host_n``)
+     - 93.6 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 701.5 (``rst_link_n``)
+     - 303.4 (``rst_host_n``)
      - none in the model
-     - 363.5 (``rst_link_n``)
+     - 136.4 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 765.6 (``phy_tx_data[192]``)
-     - 465.1 (``phy_tx_data[192]``)
-     - 330.3 (``phy_tx_data[319]``)
-     - 370.1 (``phy_tx_data[192]``)
-     - 243.1 (``phy_tx_data[192]``)
-     - 187.7 (``phy_tx_data[319]``)
+     - 757.0 (``phy_tx_data[49]``)
+     - 456.1 (``phy_tx_data[222]``)
+     - 325.1 (``phy_tx_data[153]``)
+     - 360.4 (``phy_tx_data[222]``)
+     - 233.8 (``phy_tx_data[222]``)
+     - 177.2 (``phy_tx_data[153]``)
    * - host outputs
      - ``clk_host``
-     - 891.3 (``host_rx_data[30]``)
-     - 599.0 (``host_rx_data[145]``)
-     - 378.8 (``host_wa_addr[4]``)
-     - 570.3 (``host_rx_data[37]``)
-     - 358.2 (``host_rx_side[13]``)
-     - 222.2 (``host_wa_addr[4]``)
+     - 838.5 (``host_rx_data[185]``)
+     - 545.4 (``host_rx_data[140]``)
+     - 351.0 (``host_wa_addr[46]``)
+     - 610.6 (``host_rx_data[39]``)
+     - 345.1 (``host_rx_data[157]``)
+     - 204.1 (``host_wa_addr[40]``)
    * - register port outputs
      - ``clk_host``
-     - 866.8 (``reg_rdata[21]``)
-     - 558.2 (``reg_rdata[8]``)
-     - 422.8 (``reg_rdata[17]``)
-     - 470.7 (``reg_rdata[9]``)
-     - 302.0 (``reg_rdata[21]``)
-     - 244.8 (``reg_rdata[17]``)
+     - 1032.3 (``reg_rdata[13]``)
+     - 731.6 (``reg_rdata[20]``)
+     - 410.3 (``reg_ack``)
+     - 498.5 (``reg_rdata[13]``)
+     - 370.4 (``reg_rdata[20]``)
+     - 242.4 (``reg_ack``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 236.3 to 347.0
-     - 876.6
-     - 146.9 to 224.4
-     - 515.7
+     - 217.1 to 318.9
+     - 889.5
+     - 140.3 to 207.7
+     - 514.7
    * - ``clk_link``
-     - 173.8 to 290.3
-     - 869.3
-     - 107.3 to 189.7
-     - 471.8
+     - 156.7 to 266.3
+     - 887.0
+     - 98.2 to 166.3
+     - 490.3
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.
