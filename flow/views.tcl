@@ -1,10 +1,7 @@
-# Hand-off views of the final block: the abstract (VIEW=abstract), the timing model of one corner (VIEW=slow or
-# VIEW=fast), or the netlist with supply pins (VIEW=netlist_pg). Each corner gets a session of its own, because a
-# model written with both corners loaded takes the slow clock-to-output for the fast one and hides hold misses
-# at the chip level.
-#
-# The abstract and the timing models are committed under views/, so each file begins with a line that says so,
-# put in here and not by hand, and nothing in them names a date, a path or a host.
+# Hand-off views: the abstract, one timing model a session, or the netlist with supply pins (VIEW)
+
+# A model written with both corners loaded takes the slow clock-to-output for the fast one and hides hold misses
+# at the chip level, so each corner has its own session. The committed views get their generated-file line here.
 
 source flow/settings.tcl
 set view $::env(VIEW)
@@ -24,11 +21,13 @@ foreach file $libraries {
 read_db $flow_dir/6_final.odb
 set block [ord::get_db_block]
 
-# Writes a file with the generated-file line first, then the tool's own text
+# Writes a file with the generated-file line first, then the tool's own text. The writer's own line naming
+# itself is left out, so that the committed views name no tool.
 proc write_with_header {path header body} {
     set handle [open $path.tmp w]
     fconfigure $handle -translation lf
     puts $handle $header
+    regsub -all -line {^(#|/\*) generated-by: [^\n]*\n} $body {} body
     puts -nonewline $handle $body
     close $handle
     file rename -force $path.tmp $path
@@ -41,7 +40,6 @@ proc read_text {path} {
     return $text
 }
 
-# ---------------------------------------------------------------------------------------------------------------
 # Abstract. The tool's -bloat_occupied_layers covers every used layer with one rectangle over the whole die. The
 # PLL keep-out square at the northwest corner (flow/floorplan.tcl) is then cut out of each of them, and inside it
 # each layer is obstructed only by what the block has there: power straps and their vias, signal wires and their
