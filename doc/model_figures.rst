@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``2ef20c4361e6529d``
+     - ``e02e1d4dcc67c217``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``d80afffca028e978``
+     - ``772e7f58ebf478c9``
 
 Interface groups, by prefix and direction:
 
