@@ -34,8 +34,10 @@ early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The whole sign-off: every stage to GDS and the hand-off views, the command, then the project's own checks on the
-# final netlist. Runs outside CI.
+# placed design and the final netlist. Runs outside CI.
 .PHONY: signoff
 signoff: views
-	$(MAKE) signoff-run
-	$(MAKE) checks CHECK_LAYOUT=$(FLOW_DIR)/6_final.def
+	$(MAKE) signoff-run; signoff=$$?; \
+	$(MAKE) check-floorplan; floorplan=$$?; \
+	$(MAKE) checks CHECK_LAYOUT=$(FLOW_DIR)/6_final.def; checks=$$?; \
+	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0
