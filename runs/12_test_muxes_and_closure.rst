@@ -153,3 +153,19 @@ slvt-share.
 Not checked here: the hand-off GDS with the SRAM abstracts was built by
 ``make views`` but is not what sign-off reads, and the scan chain
 description was checked only for structure (16 chains, every flop once).
+
+Found after the run
+-------------------
+
+CI on a fresh clone of ``97ba9d2`` failed the floorplan check on this
+layout::
+
+    FAIL keep-out 36.6 um square is empty: {phy_tx_data[245]}
+
+The pin placer may put a pin's slot right at the end of its region, and the
+region of the PHY pins ended exactly at the keep-out's south edge, so the
+M6 shape of ``phy_tx_data[245]`` (146.432 to 146.464 um) reached 16 nm into
+the square (146.448 um). Sign-off's placement check does not look at the
+keep-out. The PHY pins now stop 1 um short of the square, and the north
+edge's exclusion grows by the same margin (run record 13). Run 12 is
+therefore not the layout that is handed off.
