@@ -190,9 +190,18 @@ proc source_ports {net {depth 0}} {
 proc fanout_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
             lappend nets {*}[fanout_nets [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^INV} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            foreach second [[[$inst findITerm Y] getNet] getITerms] {
+                set pair [$second getInst]
+                if {[$second isInputSignal] && [regexp {^INV} [[$pair getMaster] getName]]} {
+                    lappend nets {*}[fanout_nets [[$pair findITerm Y] getNet]]
+                }
+            }
         }
     }
     return $nets
