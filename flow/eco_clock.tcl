@@ -64,6 +64,21 @@ foreach row $rows {
 }
 puts "Leaves over $clock_pin_slew_target ps: [llength $leaves]"
 
+# Clock arrival at every sink of those leaves before the split, with estimated wires like the sizing below
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set arrival_before {}
+foreach name $leaves {
+    foreach sink [leaf_sinks [$block findNet $name]] {
+        set pin [get_pins [[lindex $sink 0] getName]]
+        dict set arrival_before [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+}
+
+proc copy_sink_pins {copy_net} {
+    lmap iterm [$copy_net getITerms] { if {[$iterm isInputSignal]} { get_pins [$iterm getName] } else continue }
+}
+
 # Split each of them
 set moved_nets {}
 set new_cells {}
@@ -73,6 +88,13 @@ foreach name $leaves {
     set buffer [[$net getFirstOutput] getInst]
     set sinks [leaf_sinks $net]
     set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+    # SRAM clock pins load a leaf heavily, so on such a leaf all registers move to the copy and the SRAMs keep
+    # the buffer. Halving the leaf left 64.5 ps on a leaf with two SRAMs.
+    set registers [lmap sink $sinks { if {[[[lindex $sink 0] getInst] isBlock]} continue; set sink }]
+    if {[llength $registers] < [llength $sinks]} {
+        set far $registers
+    }
     if {[llength $far] < 2} {
         error "clock leaf $name has [llength $sinks] sinks, too few to split"
     }
@@ -82,6 +104,45 @@ foreach name $leaves {
     lappend new_cells $copy
     puts "Split $name: [llength $far] of [llength $sinks] sinks to [$copy getName] ([[$buffer getMaster] getName])"
     incr split
+}
+
+# A copy drives fewer sinks over shorter wires than its leaf did, so its registers would see their clock early
+# and lose setup on port paths (-4.6 ps into u_st_unit.rx_out_data_q[19] with a copy of the leaf's own size).
+# Each copy takes the size among the clock buffers of its flavour that brings its sinks' mean arrival nearest
+# to where it was, within the slew target.
+set candidates {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp "^BUFx\\d+f?_ASAP7_75t_$clock_buffer_vt\$" [$master getName]]} { lappend candidates $master }
+    }
+}
+foreach copy $new_cells {
+    set copy_net [[$copy findITerm Y] getNet]
+    set pins [copy_sink_pins $copy_net]
+    set before 0.0
+    foreach pin $pins { set before [expr {$before + [dict get $arrival_before [get_full_name $pin]]}] }
+    set before [expr {$before / [llength $pins]}]
+    set best ""
+    foreach master $candidates {
+        $copy swapMaster $master
+        estimate_parasitics -placement
+        set after 0.0
+        set worst_slew 0.0
+        foreach pin $pins {
+            set after [expr {$after + [get_property $pin arrival_max_rise]}]
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+        }
+        set shift [expr {abs($after / [llength $pins] - $before)}]
+        if {$worst_slew <= $clock_pin_slew_target && ($best eq "" || $shift < [lindex $best 1])} {
+            set best [list $master $shift]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock buffer keeps [$copy getName]'s sinks under $clock_pin_slew_target ps"
+    }
+    $copy swapMaster [lindex $best 0]
+    puts [format "Copy %s: %s, mean arrival %.1f ps from before the split" [$copy getName] \
+              [[lindex $best 0] getName] [lindex $best 1]]
 }
 
 if {$split > 0} {
