@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``e02e1d4dcc67c217``
+     - ``2fc9257e471beb4b``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``772e7f58ebf478c9``
+     - ``64adcd2aee0007ae``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 122.5 (``phy_rx_data[67]``)
-     - 124.0 (``phy_rx_data[9]``)
-     - 42.2 (``phy_rx_data[127]``)
-     - 79.7 (``phy_rx_data[26]``)
+     - 220.6 (``phy_rx_data[122]``)
+     - 65.2 (``phy_rx_data[76]``)
+     - 107.6 (``phy_rx_data[134]``)
+     - 48.8 (``phy_rx_data[76]``)
    * - host inputs
      - ``clk_host``
-     - 235.2 (``host_rx_ready``)
-     - 233.7 (``host_tx_valid``)
-     - 139.1 (``host_rx_ready``)
-     - 143.1 (``host_tx_side[2]``)
+     - 255.7 (``host_rx_ready``)
+     - 195.2 (``host_tx_side[1]``)
+     - 143.8 (``host_rx_ready``)
+     - 129.0 (``host_tx_side[1]``)
    * - register port inputs
      - ``clk_host``
-     - 233.0 (``reg_addr[2]``)
+     - 195.5 (``reg_wdata[27]``)
      - none in the model
-     - 91.3 (``reg_addr[2]``)
+     - 74.2 (``reg_wdata[27]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 247.2 (``rst_host_n``)
+     - 192.0 (``rst_host_n``)
      - none in the model
-     - 93.6 (``rst_host_n``)
+     - 69.3 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 303.4 (``rst_host_n``)
+     - 338.6 (``rst_host_n``)
      - none in the model
-     - 136.4 (``rst_host_n``)
+     - 153.9 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 757.0 (``phy_tx_data[49]``)
-     - 456.1 (``phy_tx_data[222]``)
-     - 325.1 (``phy_tx_data[153]``)
-     - 360.4 (``phy_tx_data[222]``)
-     - 233.8 (``phy_tx_data[222]``)
-     - 177.2 (``phy_tx_data[153]``)
+     - 706.8 (``phy_tx_data[150]``)
+     - 406.9 (``phy_tx_data[150]``)
+     - 287.2 (``phy_tx_data[38]``)
+     - 338.3 (``phy_tx_data[199]``)
+     - 211.2 (``phy_tx_data[150]``)
+     - 157.2 (``phy_tx_data[38]``)
    * - host outputs
      - ``clk_host``
-     - 838.5 (``host_rx_data[185]``)
-     - 545.4 (``host_rx_data[140]``)
-     - 351.0 (``host_wa_addr[46]``)
-     - 610.6 (``host_rx_data[39]``)
-     - 345.1 (``host_rx_data[157]``)
-     - 204.1 (``host_wa_addr[40]``)
+     - 839.6 (``host_rx_data[80]``)
+     - 553.3 (``host_rx_data[138]``)
+     - 341.7 (``host_rx_data[102]``)
+     - 479.8 (``host_rx_data[223]``)
+     - 329.7 (``host_rx_data[129]``)
+     - 200.6 (``host_wa_addr[5]``)
    * - register port outputs
      - ``clk_host``
-     - 1032.3 (``reg_rdata[13]``)
-     - 731.6 (``reg_rdata[20]``)
-     - 410.3 (``reg_ack``)
-     - 498.5 (``reg_rdata[13]``)
-     - 370.4 (``reg_rdata[20]``)
-     - 242.4 (``reg_ack``)
+     - 1029.5 (``reg_rdata[8]``)
+     - 739.3 (``reg_rdata[8]``)
+     - 415.9 (``reg_rdata[0]``)
+     - 583.2 (``reg_ack``)
+     - 377.8 (``reg_rdata[8]``)
+     - 244.7 (``reg_rdata[0]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 217.1 to 318.9
-     - 889.5
-     - 140.3 to 207.7
-     - 514.7
+     - 213.0 to 313.6
+     - 874.3
+     - 137.9 to 202.1
+     - 513.5
    * - ``clk_link``
-     - 156.7 to 266.3
-     - 887.0
-     - 98.2 to 166.3
-     - 490.3
+     - 142.4 to 276.4
+     - 869.3
+     - 87.3 to 189.8
+     - 471.5
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.
