@@ -135,6 +135,15 @@ and macros unless noted.
      - 0
      - 0
      - 61,858 (macros included)
+   * - 13
+     - PHY pins clear of the keep-out, clock-leaf copies sized; whole sign-off: OPEN, mutants only
+     - final, GDS, views; sign-off
+     - +72.9 ps placed (clk_host), +16.0 ps routed; sign-off +17.5 ps
+     - 0
+     - +4.4 ps; sign-off +4.5 ps
+     - 0
+     - 0
+     - 62,613 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
