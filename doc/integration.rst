@@ -1,48 +1,48 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 12, the closing sign-off run. Each is defined here once, with its source in the comment above
+.. Figures of run 13, the closing sign-off run. Each is defined here once, with its source in the comment above
    it.
 
 .. run of every figure below
-.. |run| replace:: run 12
+.. |run| replace:: run 13
 
-.. cells without taps and fill, macros included (run record 12, flow figures)
-.. |cells| replace:: 61,858
-.. die area (sign-off figure die_area_um2 of run 12)
+.. cells without taps and fill, macros included (run record 13, flow figures)
+.. |cells| replace:: 62,613
+.. die area (sign-off figure die_area_um2 of run 13)
 .. |die_area| replace:: 40,213 um2
 .. instance area, macros included (reports/6_final_slack.rpt)
-.. |instance_area| replace:: 22,124 um2
+.. |instance_area| replace:: 22,177 um2
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 12)
-.. |link_insertion| replace:: 199.7 to 250.6 ps
-.. |link_skew| replace:: 50.9 ps
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 13)
+.. |link_insertion| replace:: 191.7 to 260.3 ps
+.. |link_skew| replace:: 68.6 ps
 .. |link_pins| replace:: 2,475
-.. |host_insertion| replace:: 260.4 to 298.6 ps
-.. |host_skew| replace:: 38.1 ps
+.. |host_insertion| replace:: 258.6 to 296.4 ps
+.. |host_skew| replace:: 37.8 ps
 .. |host_pins| replace:: 10,107
 .. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 191.0
-.. |link_mean_fast| replace:: 114.9
-.. |host_mean_slow| replace:: 246.3
-.. |host_mean_fast| replace:: 156.1
+.. |link_mean_slow| replace:: 182.8
+.. |link_mean_fast| replace:: 108.5
+.. |host_mean_slow| replace:: 243.6
+.. |host_mean_fast| replace:: 153.4
 .. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 108.3 to 137.0 ps
-.. |host_fast_range| replace:: 149.1 to 175.3 ps
+.. |link_fast_range| replace:: 98.7 to 152.2 ps
+.. |host_fast_range| replace:: 147.2 to 170.7 ps
 .. worst clock pin slew at TT (sign-off clocks check, run record 12)
-.. |clock_slew| replace:: 52.7 ps
+.. |clock_slew| replace:: 49.5 ps
 
-.. sign-off slack, worst over modes and corners (run record 12)
-.. |setup_slack| replace:: +35.0 ps
-.. |hold_slack| replace:: +2.3 ps
+.. sign-off slack, worst over modes and corners (run record 13)
+.. |setup_slack| replace:: +17.5 ps
+.. |hold_slack| replace:: +4.5 ps
 
-.. sign-off power and ir (run record 12)
-.. |power| replace:: 71.0 mW
-.. |macro_power| replace:: 37.5 mW
-.. |leakage| replace:: 3.5 mW
+.. sign-off power and ir (run record 13)
+.. |power| replace:: 71.5 mW
+.. |macro_power| replace:: 37.6 mW
+.. |leakage| replace:: 3.6 mW
 .. |current| replace:: 113 mA
-.. |ir_vdd| replace:: 1.84% (11.6 mV)
-.. |ir_vss| replace:: 1.48% (9.3 mV)
+.. |ir_vdd| replace:: 1.87% (11.8 mV)
+.. |ir_vss| replace:: 1.60% (10.1 mV)
 
 Risle-LL is the micropacket link layer and scheduled-transfer engine of the
 host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
@@ -99,23 +99,23 @@ each bit.
    * - ``rst_link_n``
      - west
      - M4
-     - 78.1
+     - 77.8
    * - ``phy_rx_data[319:0]``
      - west
-     - M4 (185), M6 (135)
-     - 16.1 to 85.6
+     - M4 (178), M6 (142)
+     - 15.9 to 85.4
    * - ``phy_rx_valid``
      - west
-     - M6
-     - 91.9
+     - M4
+     - 91.0
    * - ``phy_tx_valid``
      - west
      - M4
-     - 92.1
+     - 91.5
    * - ``phy_tx_data[319:0]``
      - west
-     - M4 (186), M6 (134)
-     - 112.7 to 146.4
+     - M4 (183), M6 (137)
+     - 112.7 to 145.4
    * - ``clk_host``
      - east
      - M4
@@ -123,27 +123,27 @@ each bit.
    * - ``rst_host_n``
      - east
      - M4
-     - 77.6
+     - 77.4
    * - ``host_rx_data[255:0]``
      - east
-     - M4 (157), M6 (99)
-     - 2.4 to 88.4
+     - M4 (151), M6 (105)
+     - 2.5 to 89.2
    * - ``host_rx_valid``, ``host_rx_side[23:0]``, ``host_rx_ready``
      - east
-     - M4 (17), M6 (9)
-     - 48.7 to 57.4
+     - M4 (16), M6 (10)
+     - 48.9 to 57.9
    * - ``host_wa_valid``, ``host_wa_addr[63:0]``, ``host_wa_ready``
      - east
-     - M4 (46), M6 (20)
-     - 89.7 to 100.6
+     - M4 (40), M6 (26)
+     - 90.5 to 102.0
    * - ``host_tx_data[255:0]``
      - east
-     - M4 (150), M6 (106)
-     - 130.8 to 170.0
+     - M4 (152), M6 (104)
+     - 130.7 to 170.5
    * - ``host_tx_valid``, ``host_tx_side[3:0]``, ``host_tx_ready[3:0]``
      - east
      - M4 (7), M6 (2)
-     - 123.2 to 124.9 and 169.3 to 169.3
+     - 122.1 to 124.4 and 170.3 to 170.3
    * - ``host_tx_side[23:4]`` (reserved, not read)
      - east
      - M4 (13), M6 (7)
@@ -162,12 +162,12 @@ each bit.
      - 112.4 to 114.2
    * - ``scan_mode``, ``scan_en``, ``scan_capture_host``
      - south
-     - M5 (1), M7 (2)
-     - 32.4 to 33.7
+     - M5 (2), M7 (1)
+     - 32.5 to 33.6
    * - ``scan_out[15:0]``
      - south
-     - M5 (9), M7 (7)
-     - 57.8 to 59.8
+     - M5 (10), M7 (6)
+     - 58.3 to 60.3
    * - ``clk_scan``
      - south
      - M5
@@ -178,7 +178,7 @@ each bit.
      - 0.8 to 1.4 and 218.3 to 218.9
 
 The placer constraints behind this map are the floorplan's. The PHY pins
-stay south of the keep-out and the register port stays on the east half of
+stay 1 um south of the keep-out and the register port stays on the east half of
 the north edge. ``clk_host`` and ``clk_scan`` enter at the middle of their
 edges and ``clk_link`` at the middle of the west edge below the keep-out,
 where each clock controller stands. The edges hold 644 (west), 635 (east), 77 (north)
@@ -277,37 +277,38 @@ out of these limits, which follow from the mean arrivals of |run|.
      - clock-to-output
    * - PHY, slow
      - |link_mean_slow|
-     - 459.0
-     - 191.0
-     - 191.0 to 841.0
+     - 467.2
+     - 182.8
+     - 182.8 to 832.8
    * - PHY, fast
      - |link_mean_fast|
-     - 535.1
-     - 114.9
-     - 114.9 to 764.9
+     - 541.5
+     - 108.5
+     - 108.5 to 758.5
    * - host, slow
      - |host_mean_slow|
-     - 230.7
-     - 246.3
-     - 246.3 to 723.3
+     - 233.4
+     - 243.6
+     - 243.6 to 720.6
    * - host, fast
      - |host_mean_fast|
-     - 320.9
-     - 156.1
-     - 156.1 to 633.1
+     - 323.6
+     - 153.4
+     - 153.4 to 630.4
 
 All PHY and host figures of the models fall within these limits, except
 two host figures at the slow corner that are taken over the whole table.
-The host input setup of 235.2 ps (``host_rx_ready``) lies at the table's
+The host input setup of 255.7 ps (``host_rx_ready``) lies at the table's
 slowest input transition (about 320 ps), while at the transition of the
-assumed ``BUFx4_ASAP7_75t_R`` driver it is about 152 ps and sign-off met
-that path with |setup_slack| of slack. The largest host clock-to-output of
-838.5 ps lies at the table's largest load (92 fF) and slowest clock slew,
-far from the budget's 2 fF, while the largest figure with no load outside
-the block (545.4 ps) meets the limit. A chip that drives the host inputs
-slowly or loads the host outputs heavily must check them with the models
-rather than with the budgets. Host input hold at the slow corner (233.7 ps
-against 246.3 ps) has the least room of all. The register port and reset inputs
+assumed ``BUFx4_ASAP7_75t_R`` driver it is about 175 ps and sign-off met
+that path with slack to spare. The largest host clock-to-output of 839.6 ps
+lies at the table's largest load (92 fF) and slowest clock slew, far from
+the budget's 2 fF, while the largest figure with no load outside the block
+(553.3 ps) meets the limit. A chip that drives the host inputs slowly or
+loads the host outputs heavily must check them with the models rather than
+with the budgets. The PHY input hold at the fast corner (48.8 ps against
+108.5 ps) and the host input hold at the fast corner (129.0 ps against
+153.4 ps) have the least room of the hold figures. The register port and reset inputs
 appear in the models only as setup against ``clk_host`` (and ``clk_link``
 for the resets), with no hold, because their constraints are bounds
 without a clock and with hold cut. These arcs are not budgets at the pins,
@@ -598,36 +599,36 @@ clipped to the square, and the cut layers by the via cuts there. As built
      - 0
    * - M2
      - signal wires and their vias
-     - 36
-     - 1.00
+     - 60
+     - 1.28
    * - V2 to V4
      - signal via cuts
-     - 18, 28, 34
-     - 0.006, 0.012, 0.020
+     - 31, 26, 35
+     - 0.010, 0.011, 0.020
    * - M3, M4
      - signal wires and vias
-     - 90, 119
-     - 2.32, 9.49
+     - 110, 118
+     - 4.02, 12.19
    * - M5
      - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
-     - 227
-     - 70.3
+     - 195
+     - 67.7
    * - V5
-     - strap via cuts (182) and signal via cuts (19)
-     - 201
-     - 1.27
+     - strap via cuts (182) and signal via cuts (7)
+     - 189
+     - 1.26
    * - M6
-     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias, and the edge of the pin ``phy_tx_data[245]``
-     - 217
-     - 132.5
+     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
+     - 202
+     - 131.6
    * - V6
-     - strap via cuts (276) and signal via cuts (14)
-     - 290
+     - strap via cuts (276) and signal via cuts (20)
+     - 296
      - 0.30
    * - M7
      - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
-     - 126
-     - 138.6
+     - 136
+     - 141.5
    * - V7
      - M7 to M8 strap via cuts
      - 6258
@@ -645,9 +646,7 @@ clipped to the square, and the cut layers by the via cuts there. As built
      - 97
      - 644.5
 
-No cell, implant, blockage or fill lies in the square. The M6 pin of
-``phy_tx_data[245]``, the northernmost PHY pin, ends 0.001 um2 inside its
-south edge, so the abstract obstructs that sliver too.
+No cell, pin, implant, blockage or fill lies in the square.
 
 Hand-off views
 --------------

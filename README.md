@@ -14,13 +14,13 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**: the last whole `signoff run` (run 12)
+The design is **not signed off**: the last whole `signoff run` (run 13)
 ended SIGNOFF OPEN, with 28 checks passed and one open, mutants, under a
 `tool:` row of `signoff/pending` (a fault of the command's mutant
-harness). All figures below come from run 12: the block built by the flow
-of commit `bb8ed8d` from the RTL of commit `eba9cbd` (8 match entries),
-judged with the sign-off configuration of `cc9b36f`. Later commits change
-documents, records and the hand-off GDS script only.
+harness). All figures below come from run 13: the block built by the flow
+of commit `5df6b0e` from the RTL of commit `eba9cbd` (8 match entries),
+judged with the sign-off configuration and committed views of `f802042`.
+Later commits change documents, records and the tools' README only.
 
 **The RTL is frozen at commit `eba9cbd`.** That commit made the clock
 controllers' switch and the reset bypasses instantiated kit cells, because
@@ -36,24 +36,24 @@ their power is the specification's assumed figure per instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 12 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 12 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +35.0 ps (*estimate* on paths through the SRAMs), hold +2.3 ps (shift mode, FF, a `scan_in` port path; +5.6 ps in functional mode) | run 12 |
-| placed timing within about 5% of the period | met: clk_host +50.3 ps, clk_link +88.0 ps after placement, ideal clocks | run 12 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 50.9 / 250.6 ps, clk_host 38.1 / 298.6 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 52.7 ps at TT | run 12 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | run 12 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | run 12 |
-| SLVT at most 25% of cells | 4.4% of cells (`make slvt-share`) | run 12 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan` | run 12 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 12 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.84% (11.6 mV), VSS 1.48% (9.3 mV) | run 12 |
-| power | *estimate*: 71.0 mW on the workload run at SS (macros 37.5 mW, clock 8.2 mW, leakage 3.5 mW) | run 12 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 12 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 12 |
-| final netlist equal to the RTL | rtl 7 of 7 (343 of 40,940 points rest on random runs), equiv 6 of 6 | run 12 |
-| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, run 12 |
-| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 12 |
-| size | 50,183 cells synthesized, 57,390 placed, 61,858 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 12 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 13 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 13 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +17.5 ps (*estimate* on paths through the SRAMs), hold +4.5 ps (FF, functional and shift mode) | run 13 |
+| placed timing within about 5% of the period | met: clk_host +72.9 ps, clk_link +137.5 ps after placement, ideal clocks | run 13 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 68.6 / 260.3 ps, clk_host 37.8 / 296.4 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 49.5 ps at TT | run 13 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | run 13 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | run 13 |
+| SLVT at most 25% of cells | 6.0% of cells (`make slvt-share`) | run 13 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 13 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 13 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.87% (11.8 mV), VSS 1.60% (10.1 mV) | run 13 |
+| power | *estimate*: 71.5 mW on the workload run at SS (macros 37.6 mW, clock 8.0 mW, leakage 3.6 mW) | run 13 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 13 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 13 |
+| final netlist equal to the RTL | rtl 7 of 7 (349 of 40,940 points rest on random runs), equiv 6 of 6 | run 13 |
+| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, run 13 |
+| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 13 |
+| size | 50,183 cells synthesized, 57,367 placed, 62,613 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 13 |
 
 ## Status
 
@@ -62,36 +62,37 @@ models, the reference model, the full RTL (24 macros, frozen), the bench
 (ten runs, 1.0 micropacket per link cycle each way, coverage 99.1% of
 lines and 98.3% of branches), constraints for the three modes, and a flow
 that builds a routed, streamed block with hand-off views from an empty
-build folder. In run 12 sign-off passed lock, rebuilt, size, placement,
+build folder. In run 13 sign-off passed lock, rebuilt, size, placement,
 structure, design, equiv, grid, lvs, crossings, bench, coverage, power,
 rtl, electrical, parasitics, corners, slack, routing, gatesim, ir, macros,
 drc, exceptions, clocks, constrained, sdc and goals; the project's own
 checks (equivalence, scan shift, capture pulses, four-state reset, clock
-skew and insertion, SLVT share) pass on the final netlist.
+skew and insertion, SLVT share) pass on the final netlist, and the
+floorplan and scan check passes on the placed design.
 
 Open (it stands in `signoff/pending`):
 
 - Mutants: a fault of the `signoff` command. Its mutant harness writes a
   negative part-select offset that Verilator reads as zero, so the run
   without mutants fails. A `tool:` row, seen again with signoff 1.6d in
-  run 12. On a scratch copy with the affected line rewritten, 27 of 30 and
+  runs 12 and 13. On a scratch copy with the affected line rewritten, 27 of 30 and
   17 of 20 mutants were caught (run 07).
 
 Weaknesses, listed:
 
-- 343 of 40,940 compare points of the rtl check rest on random runs, not
+- 349 of 40,940 compare points of the rtl check rest on random runs, not
   on a proof.
 - Setup slack, power and IR drop are estimates where they touch the SRAMs
   (typical-only timing views, assumed macro power).
-- Hold margin is thin: +2.3 ps on a `scan_in` port path in shift mode at
-  FF, +5.6 ps in functional mode. Flat timing at the chip level can read a
-  few picoseconds worse than the block alone.
+- Margins are thin: setup +17.5 ps on a host input path, hold +4.5 ps at
+  FF. Flat timing at the chip level can read a few picoseconds worse than
+  the block alone.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
   stability, which rest on the bench.
-- Hold repair adds 3,525 cells, most of them on port paths (1,666) and SRAM
-  inputs (1,314); neither class was fixed at its cause (run record 12).
+- Hold repair adds 4,180 cells, most of them on port paths (1,890) and SRAM
+  inputs (1,678); neither class was fixed at its cause (run record 13).
 
 ## Building and testing
 
