@@ -144,6 +144,15 @@ and macros unless noted.
      - 0
      - 0
      - 62,613 (macros included)
+   * - 14
+     - release 1.0: ``make signoff`` on a fresh clone of ``fd27fc3``, OPEN on mutants only, figures equal to run 13
+     - final, GDS, views; sign-off; own checks
+     - sign-off +17.5 ps
+     - 0
+     - sign-off +4.5 ps
+     - 0
+     - 0
+     - 62,613 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
