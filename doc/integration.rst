@@ -1,11 +1,11 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 13, the closing sign-off run. Each is defined here once, with its source in the comment above
+.. Figures of run 13, the closing sign-off run, which the release run (run 14) repeated with equal figures. Each is defined here once, with its source in the comment above
    it.
 
 .. run of every figure below
-.. |run| replace:: run 13
+.. |run| replace:: the release run (run 14, equal to run 13)
 
 .. cells without taps and fill, macros included (run record 13, flow figures)
 .. |cells| replace:: 62,613
@@ -50,8 +50,8 @@ The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the closing sign-off
-run of the block as released.
+figure of the layout in these notes is from |run|, the block as
+released.
 
 .. list-table::
    :header-rows: 1

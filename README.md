@@ -14,10 +14,13 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
+Release 1.0 is commit `fd27fc3` (see Release 1.0 below).
+
 The design is **not signed off**: the last whole `signoff run` (run 13)
 ended SIGNOFF OPEN, with 28 checks passed and one open, mutants, under a
 `tool:` row of `signoff/pending` (a fault of the command's mutant
-harness). All figures below come from run 13: the block built by the flow
+harness); the release run (run 14) repeated it with equal figures. All
+figures below come from runs 13 and 14, which are equal: the block built by the flow
 of commit `5df6b0e` from the RTL of commit `eba9cbd` (8 match entries),
 judged with the sign-off configuration and committed views of `f802042`.
 Later commits change documents, records and the tools' README only.
@@ -36,24 +39,24 @@ their power is the specification's assumed figure per instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 13 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 13 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +17.5 ps (*estimate* on paths through the SRAMs), hold +4.5 ps (FF, functional and shift mode) | run 13 |
-| placed timing within about 5% of the period | met: clk_host +72.9 ps, clk_link +137.5 ps after placement, ideal clocks | run 13 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 68.6 / 260.3 ps, clk_host 37.8 / 296.4 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 49.5 ps at TT | run 13 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | run 13 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | run 13 |
-| SLVT at most 25% of cells | 6.0% of cells (`make slvt-share`) | run 13 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 13 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 13 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.87% (11.8 mV), VSS 1.60% (10.1 mV) | run 13 |
-| power | *estimate*: 71.5 mW on the workload run at SS (macros 37.6 mW, clock 8.0 mW, leakage 3.6 mW) | run 13 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 13 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 13 |
-| final netlist equal to the RTL | rtl 7 of 7 (349 of 40,940 points rest on random runs), equiv 6 of 6 | run 13 |
-| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, run 13 |
-| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 13 |
-| size | 50,183 cells synthesized, 57,367 placed, 62,613 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 13 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of runs 13 and 14 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of runs 13 and 14 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +17.5 ps (*estimate* on paths through the SRAMs), hold +4.5 ps (FF, functional and shift mode) | runs 13 and 14 |
+| placed timing within about 5% of the period | met: clk_host +72.9 ps, clk_link +137.5 ps after placement, ideal clocks | runs 13 and 14 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 68.6 / 260.3 ps, clk_host 37.8 / 296.4 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 49.5 ps at TT | runs 13 and 14 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | runs 13 and 14 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | runs 13 and 14 |
+| SLVT at most 25% of cells | 6.0% of cells (`make slvt-share`) | runs 13 and 14 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | runs 13 and 14 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | runs 13 and 14 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.87% (11.8 mV), VSS 1.60% (10.1 mV) | runs 13 and 14 |
+| power | *estimate*: 71.5 mW on the workload run at SS (macros 37.6 mW, clock 8.0 mW, leakage 3.6 mW) | runs 13 and 14 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | runs 13 and 14 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | runs 13 and 14 |
+| final netlist equal to the RTL | rtl 7 of 7 (349 of 40,940 points rest on random runs), equiv 6 of 6 | runs 13 and 14 |
+| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, runs 13 and 14 |
+| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, runs 13 and 14 |
+| size | 50,183 cells synthesized, 57,367 placed, 62,613 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | runs 13 and 14 |
 
 ## Status
 
@@ -93,6 +96,38 @@ Weaknesses, listed:
   stability, which rest on the bench.
 - Hold repair adds 4,180 cells, most of them on port paths (1,890) and SRAM
   inputs (1,678); neither class was fixed at its cause (run record 13).
+
+## Release 1.0
+
+Version 1.0 of Risle-LL is commit `fd27fc3`, handed to chip integration
+with the views that `make views` builds from it. The release run (run 14,
+`make signoff` on a fresh clone of that commit with an empty build folder,
+64 minutes on 8 threads) ended SIGNOFF OPEN on mutants alone, and its `record` check found every figure within 2% of run 13 (all were equal), with figures equal to those of run 13, which this README
+gives.
+
+- Signed off: nothing is signed off as a whole, since the verdict is OPEN.
+  Every check but mutants passes, crossings in all three modes among them,
+  and so do the project's own checks and the floorplan check.
+- Open: mutants, under a `tool:` row of `signoff/pending`. The command's
+  mutant harness rewrites a part-select with a negative offset that
+  Verilator reads as zero, so its run without mutants fails. Stand-in: on a
+  scratch copy with that line rewritten, 27 of 30 and 17 of 20 mutants were
+  caught (run 07); the bench and coverage pass on the RTL.
+- Weaknesses: the five listed under Status above (rtl points on random
+  runs, SRAM-based estimates, thin setup and hold margins, what sign-off
+  does not judge about resets and Gray codes, hold repair not fixed at its
+  cause).
+- Views: GDS (the SRAMs drawn from their LEF abstracts), DEF, netlist with
+  and without supply pins, abstract LEF with the PLL keep-out cut out,
+  Liberty and SPEF at the slow and fast corners, the SDC of each mode and
+  the scan chain description. The integration notes (`doc/integration.rst`)
+  give the pin map, budgets, clocks, scan, power and keep-out.
+- Rebuild and check: `make views`, then `cd build/flow/handoff && sha256sum
+  -c SHA256SUMS`, and compare `SHA256SUMS` with the release record (run
+  record 14). `make check-committed-views` compares the committed abstract
+  and timing models byte for byte with the built ones. The release run's
+  views and final DEF and netlist equal run 13's byte for byte, and CI
+  passed 7 of 7 on a fresh clone of the release commit in 12 min 37 s.
 
 ## Building and testing
 
