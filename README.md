@@ -146,7 +146,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds every stage to GDS and the hand-off views, runs the whole `signoff` and the project's own checks on the final netlist |
+| `make signoff` | rebuilds every stage to GDS and the hand-off views, runs the whole `signoff`, the floorplan check on the placed design and the project's own checks on the final netlist |
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
 | `make views` | the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
