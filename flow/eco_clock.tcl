@@ -65,18 +65,16 @@ foreach row $rows {
 puts "Leaves over $clock_pin_slew_target ps: [llength $leaves]"
 
 # Clock arrival at every sink of those leaves before the split, with estimated wires like the sizing below
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 set arrival_before {}
-foreach name $leaves {
-    foreach sink [leaf_sinks [$block findNet $name]] {
-        set pin [get_pins [[lindex $sink 0] getName]]
-        dict set arrival_before [get_full_name $pin] [get_property $pin arrival_max_rise]
+if {[llength $leaves]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    foreach name $leaves {
+        foreach sink [leaf_sinks [$block findNet $name]] {
+            set pin [get_pins [[lindex $sink 0] getName]]
+            dict set arrival_before [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
     }
-}
-
-proc copy_sink_pins {copy_net} {
-    lmap iterm [$copy_net getITerms] { if {[$iterm isInputSignal]} { get_pins [$iterm getName] } else continue }
 }
 
 # Split each of them
@@ -117,8 +115,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 foreach copy $new_cells {
-    set copy_net [[$copy findITerm Y] getNet]
-    set pins [copy_sink_pins $copy_net]
+    set pins [lmap sink [leaf_sinks [[$copy findITerm Y] getNet]] { get_pins [[lindex $sink 0] getName] }]
     set before 0.0
     foreach pin $pins { set before [expr {$before + [dict get $arrival_before [get_full_name $pin]]}] }
     set before [expr {$before / [llength $pins]}]
