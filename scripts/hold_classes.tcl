@@ -119,9 +119,19 @@ proc classify {ends sources} {
     }
     return ""
 }
-proc unclassified {name ends sources} {
-    puts "FAIL hold-classes: $name ([master_of [dict get $::cells $name]]) is unclassified: feeds [expr {[llength $ends]
-        ? "[lsort -unique [lmap end $ends { lindex $end 0 }]] pins, launched from {$sources}" : "no register, macro or port"}]"
+
+# Records a cell's class from the pins it feeds and where its paths start, or prints it and counts it unclassified
+proc assign_class {name ends} {
+    set sources [dict get $::sources_of $name]
+    set class [classify $ends $sources]
+    if {$class eq ""} {
+        puts "FAIL hold-classes: $name ([master_of [dict get $::cells $name]]) is unclassified: feeds [expr {[llength $ends]
+            ? "[lsort -unique [lmap end $ends { lindex $end 0 }]] pins, launched from {$sources}" : "no register, macro or port"}]"
+        incr ::unclassified
+        return 0
+    }
+    dict set ::class_of $name $class
+    return 1
 }
 
 # Launch points of a net: link and host registers and macros, input ports as port:NAME; tie cells give nothing
@@ -174,13 +184,7 @@ dict for {name inst} $cells {
         lappend via_gates $name
         continue
     }
-    set class [classify $direct [dict get $sources_of $name]]
-    if {$class eq ""} {
-        unclassified $name $direct [dict get $sources_of $name]
-        incr unclassified
-        continue
-    }
-    dict set class_of $name $class
+    if {![assign_class $name $direct]} continue
     dict set ends_of $name [lsort -unique [lmap end $direct { list [lindex $end 0] [lindex $end 1] }]]
 }
 if {$unclassified} { fail "$unclassified of [dict size $cells] hold cells unclassified in $HOLD_LAYOUT" }
@@ -256,13 +260,7 @@ foreach name $via_gates {
             }
         }
     }
-    set class [classify $ends [dict get $sources_of $name]]
-    if {$class eq ""} {
-        unclassified $name $ends [dict get $sources_of $name]
-        incr unclassified
-        continue
-    }
-    dict set class_of $name $class
+    if {![assign_class $name $ends]} continue
     dict set ends_of $name [lmap end $ends { lrange $end 0 1 }]
     dict set least_of $name $least
 }
