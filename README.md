@@ -23,7 +23,10 @@ harness); the release run (run 14) repeated it with equal figures. All
 figures below come from runs 13 and 14, which are equal: the block built by the flow
 of commit `5df6b0e` from the RTL of commit `eba9cbd` (8 match entries),
 judged with the sign-off configuration and committed views of `f802042`.
-Later commits change documents, records and the tools' README only.
+Later commits change documents, records and the tools' README, and
+rewrite parts of the clock-leaf ECO stage and the hold-class report without
+a change in behaviour (on run 13's layout the ECO writes the same database
+byte for byte and the report is unchanged).
 
 **The RTL is frozen at commit `eba9cbd`.** That commit made the clock
 controllers' switch and the reset bypasses instantiated kit cells, because
