@@ -36,7 +36,8 @@ review finding or a failing test.
 
 ## Targets and results
 
-Rows marked *estimate* rest on the SRAM macros' views: their timing views
+Runs 13 and 14 are the layout built by the flow of `5df6b0e`; run 14 is
+the release run of commit `fd27fc3`. Rows marked *estimate* rest on the SRAM macros' views: their timing views
 are typical only and are used at every corner with a doubled derate, and
 their power is the specification's assumed figure per instance.
 
@@ -59,6 +60,7 @@ their power is the specification's assumed figure per instance.
 | final netlist equal to the RTL | rtl 7 of 7 (349 of 40,940 points rest on random runs), equiv 6 of 6 | runs 13 and 14 |
 | 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, runs 13 and 14 |
 | two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, runs 13 and 14 |
+| bench strong enough to catch mutants (sign-off's mutants check) | **open** (`tool:` row): the command's harness fails its own run without mutants; stand-in on a scratch copy 27 of 30 and 17 of 20 caught | runs 13 and 14 (stand-in run 07) |
 | size | 50,183 cells synthesized, 57,367 placed, 62,613 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | runs 13 and 14 |
 
 ## Status
