@@ -213,11 +213,17 @@ module rx_checker (
       credit_target <= 32'd0;
       far_freed <= 32'd0;
     end else begin
-      if (check_good)
-        credit_target[8*check_credit_vc +: 8] <= check_credit_count;
-      for (channel = 0; channel < 4; channel = channel + 1)
+      // The field of a good micropacket goes to its channel's target. The
+      // write is a decode over the four channels rather than a part-select
+      // at a variable offset: the sign-off mutant harness rewrote that
+      // part-select with a negative offset that its simulator read as zero,
+      // so channels 1 to 3 lost their credits (sign-off report, mutants).
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (check_good && (check_credit_vc == channel))
+          credit_target[8*channel +: 8] <= check_credit_count;
         if (credit_ahead[channel])
           far_freed[8*channel +: 8] <= far_freed[8*channel +: 8] + 8'd1;
+      end
     end
   end
 
