@@ -139,3 +139,38 @@ define prove_equivalence
 	esac; \
 	exit $$status
 endef
+
+# Equivalence of two synthesized netlists, register by register: $(call prove_netlists_equal,GOLDEN,CANDIDATE,FOLDER).
+# It shows that an RTL change is neutral: both netlists come from the same synthesis script, which keeps every
+# register and its name, so the registers are paired one to one and compared from the first clock tick. Scan is
+# held off as in the RTL check, and the SRAMs are compared at their pins through their Liberty views.
+define prove_netlists_equal
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp $(1) $(3)/in/golden.v
+	cp $(2) $(3)/in/candidate.v
+	@printf '%s\n' \
+	    "input_paths: [in/golden.v, in/candidate.v]" \
+	    "verilog_design1_top: $(DESIGN_TOP)" \
+	    "verilog_design2_top: $(DESIGN_TOP)" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(equivalence_libs)))]" \
+	    "registers: paired" \
+	    "mode: strict" \
+	    "clock: [clk_link, clk_host]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, scan_mode: 0, clk_scan: 0}" \
+	    "threads: $(EQUIVALENCE_THREADS)" \
+	    "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	    "report_json: report.json" \
+	    "log_file: checker.log" \
+	    > $(3)/job.yaml
+	@cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h "Verdict:" run.log | sed 's/^.*Verdict:/    /' | cut -c1-300; \
+	case $$status in \
+	    0) echo "PASS netlist equivalence: $(2) equals $(1)" ;; \
+	    1) echo "FAIL netlist equivalence: $(2) is not equivalent to $(1)" ;; \
+	    2) echo "FAIL netlist equivalence: no answer within $(EQUIVALENCE_BUDGET_S) s" ;; \
+	    *) echo "FAIL netlist equivalence: the check could not run (exit $$status), see $(3)/run.log" ;; \
+	esac; \
+	exit $$status
+endef
