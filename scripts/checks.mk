@@ -74,6 +74,32 @@ equivalence-fails: $(CHECK_NETLIST)
 	$(call expect_failure,equivalence-fails,equivalence CHECK_NETLIST=$(CHECKS_DIR)/equivalence_bad.v \
 	    EQUIVALENCE_DIR=$(CHECKS_DIR)/equivalence_bad,"is not equivalent")
 
+# An RTL change shown neutral: the RTL of an earlier commit and the current RTL are synthesized by the same
+# script, and the two netlists are proved equal register by register. Run on demand for an RTL change.
+RTL_CHANGE_BASE ?= fd27fc3
+RTL_CHANGE_DIR ?= $(CHECKS_DIR)/rtl_change
+RTL_CHANGE_NETLIST ?= $(FLOW_DIR)/1_synth.v
+RTL_CHANGE_PROOF ?= proof
+
+.PHONY: rtl-change-equivalence rtl-change-equivalence-fails
+$(RTL_CHANGE_DIR)/base.v:
+	rm -rf $(RTL_CHANGE_DIR)/base && mkdir -p $(RTL_CHANGE_DIR)/base
+	git archive $(RTL_CHANGE_BASE) rtl | tar -x -C $(RTL_CHANGE_DIR)/base
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(RTL_CHANGE_DIR)/base/flow \
+	    RTL_FILES="$(addprefix $(RTL_CHANGE_DIR)/base/,$(RTL_FILES))"
+	cp $(RTL_CHANGE_DIR)/base/flow/1_synth.v $@
+
+rtl-change-equivalence: $(RTL_CHANGE_DIR)/base.v $(RTL_CHANGE_NETLIST)
+	$(call prove_netlists_equal,$(RTL_CHANGE_DIR)/base.v,$(RTL_CHANGE_NETLIST),$(RTL_CHANGE_DIR)/$(RTL_CHANGE_PROOF))
+
+# The current netlist with the acknowledgment register fed from a port that the check holds at 0
+rtl-change-equivalence-fails: $(RTL_CHANGE_DIR)/base.v $(RTL_CHANGE_NETLIST)
+	sed -f tests/cases/equivalence_bad/netlist.sed $(RTL_CHANGE_NETLIST) > $(RTL_CHANGE_DIR)/bad.v
+	! cmp -s $(RTL_CHANGE_NETLIST) $(RTL_CHANGE_DIR)/bad.v \
+	    || { echo "FAIL rtl-change-equivalence-fails: the edit of tests/cases/equivalence_bad no longer applies"; exit 1; }
+	$(call expect_failure,rtl-change-equivalence-fails,rtl-change-equivalence \
+	    RTL_CHANGE_NETLIST=$(RTL_CHANGE_DIR)/bad.v RTL_CHANGE_PROOF=proof_bad,"is not equivalent")
+
 # Scan shift through every chain
 
 SCAN_DIR ?= $(CHECKS_DIR)/scan
