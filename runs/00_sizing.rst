@@ -32,8 +32,8 @@ when routed; that figure has not been measured yet. The size stays an open item
 of the plan's estimate, not of a limit: the specification's ceiling is
 100,000 cells.
 
-Placed timing at 8 entries (run ``build/lead/m8``, slow corner, ideal
-clocks, no timing repair in the placement stage): ``clk_link`` +131 ps,
+Placed timing at 8 entries (the placement run with ``MATCH_ENTRIES`` set to
+8, slow corner, ideal clocks, no timing repair in the placement stage): ``clk_link`` +131 ps,
 ``clk_host`` -62.8 ps. The host path runs from ``host_rx_ready`` (475 ps
 input delay) through an unrepaired buffer chain to the load enables of the
 280-bit host receive register; the clock-tree stage's repair closes it on
