@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``2fc9257e471beb4b``
+     - ``68506db41ded2e55``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``64adcd2aee0007ae``
+     - ``14f2ae8681d0d0ac``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 220.6 (``phy_rx_data[122]``)
-     - 65.2 (``phy_rx_data[76]``)
-     - 107.6 (``phy_rx_data[134]``)
-     - 48.8 (``phy_rx_data[76]``)
+     - 114.6 (``phy_rx_data[210]``)
+     - 119.3 (``phy_rx_data[26]``)
+     - 58.8 (``phy_rx_data[210]``)
+     - 70.7 (``phy_rx_valid``)
    * - host inputs
      - ``clk_host``
-     - 255.7 (``host_rx_ready``)
-     - 195.2 (``host_tx_side[1]``)
-     - 143.8 (``host_rx_ready``)
-     - 129.0 (``host_tx_side[1]``)
+     - 216.1 (``host_rx_ready``)
+     - 206.7 (``host_tx_side[2]``)
+     - 127.8 (``host_rx_ready``)
+     - 135.7 (``host_tx_side[2]``)
    * - register port inputs
      - ``clk_host``
-     - 195.5 (``reg_wdata[27]``)
+     - 198.7 (``reg_wdata[7]``)
      - none in the model
-     - 74.2 (``reg_wdata[27]``)
+     - 70.0 (``reg_wdata[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 192.0 (``rst_host_n``)
+     - 495.9 (``rst_host_n``)
      - none in the model
-     - 69.3 (``rst_host_n``)
+     - 196.8 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 338.6 (``rst_host_n``)
+     - 522.1 (``rst_host_n``)
      - none in the model
-     - 153.9 (``rst_host_n``)
+     - 229.5 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 706.8 (``phy_tx_data[150]``)
-     - 406.9 (``phy_tx_data[150]``)
-     - 287.2 (``phy_tx_data[38]``)
-     - 338.3 (``phy_tx_data[199]``)
-     - 211.2 (``phy_tx_data[150]``)
-     - 157.2 (``phy_tx_data[38]``)
+     - 744.8 (``phy_tx_data[273]``)
+     - 444.0 (``phy_tx_data[273]``)
+     - 309.6 (``phy_tx_data[314]``)
+     - 354.1 (``phy_tx_data[236]``)
+     - 222.7 (``phy_tx_data[138]``)
+     - 168.5 (``phy_tx_data[314]``)
    * - host outputs
      - ``clk_host``
-     - 839.6 (``host_rx_data[80]``)
-     - 553.3 (``host_rx_data[138]``)
-     - 341.7 (``host_rx_data[102]``)
-     - 479.8 (``host_rx_data[223]``)
-     - 329.7 (``host_rx_data[129]``)
-     - 200.6 (``host_wa_addr[5]``)
+     - 836.5 (``host_rx_data[27]``)
+     - 556.0 (``host_rx_data[216]``)
+     - 353.1 (``host_wa_addr[45]``)
+     - 552.8 (``host_rx_data[33]``)
+     - 334.4 (``host_rx_data[216]``)
+     - 209.6 (``host_wa_addr[45]``)
    * - register port outputs
      - ``clk_host``
-     - 1029.5 (``reg_rdata[8]``)
-     - 739.3 (``reg_rdata[8]``)
-     - 415.9 (``reg_rdata[0]``)
-     - 583.2 (``reg_ack``)
-     - 377.8 (``reg_rdata[8]``)
-     - 244.7 (``reg_rdata[0]``)
+     - 1028.3 (``reg_rdata[5]``)
+     - 730.3 (``reg_rdata[5]``)
+     - 440.1 (``reg_ack``)
+     - 506.7 (``reg_rdata[5]``)
+     - 379.6 (``reg_rdata[5]``)
+     - 261.4 (``reg_rdata[11]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 213.0 to 313.6
-     - 874.3
-     - 137.9 to 202.1
-     - 513.5
+     - 212.2 to 324.7
+     - 889.4
+     - 130.0 to 217.5
+     - 516.3
    * - ``clk_link``
-     - 142.4 to 276.4
-     - 869.3
-     - 87.3 to 189.8
-     - 471.5
+     - 138.1 to 256.9
+     - 820.5
+     - 85.1 to 181.7
+     - 441.6
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.
