@@ -145,8 +145,10 @@ Runs
        timeout (up to 8 cycles more) after the first. A timeout written as
        0. A channel whose far-end slots stop draining (exactly 128 sent,
        ``host_tx_ready`` low, the other channels keep flowing, ``CREDITS``
-       0, recovery), and a host that stops draining (the far end gets
-       exactly 128 credits).
+       0, recovery), and a host that stops draining. The far end must then
+       have exactly 128 micropackets outstanding on every channel, all
+       acknowledged, and get no credit back until the host resumes, and the
+       512 held slots must drain without a far-end replay.
      - replay timer, the 255 window, credits
    * - ``scheduled``
      - The model's 32 address vectors as transfers, channels 1 and 3
@@ -156,8 +158,12 @@ Runs
        transfers, a commit to a row whose transfer is active, two
        transfer-ID misses, a flagged HEADER on channel 0, data beyond the
        end of a transfer and a bad ECRC. Back-pressure on both host
-       streams. Context rows are read back through ``CONTEXT``.
-     - R3, R4, S1, S6
+       streams. Context rows are read back through ``CONTEXT``, also while
+       fetches and write-backs are under way. Data beyond the end of
+       transfers on channels 1 and 2, where channel 2 pauses after two such
+       beats while a channel 0 message is delivered. ``ERRORS`` must then
+       count every message with st_error once.
+     - R3, R4, S1, S6, ``ERRORS``
    * - ``registers``
      - Reset values, reads and writes of every register, writes ignored by
        read-only and unmapped addresses, no ready INIT before
@@ -175,8 +181,11 @@ Runs
        drained, all delivered, no credit overrun after), an INIT from the
        far end on a running link while the host drains slowly, and a far
        end that is slow to set its ready flag. ``STATUS.link_restarts``
-       must count each crossing reset.
-     - R7, S3, S4, S5
+       must count each crossing reset. A context read is the first access
+       after the request held across a host reset. Sixteen link resets are
+       released at phases spread over both clocks, and after each of them
+       the link must stay down for the discard time of one replay timeout.
+     - R7, S3, S4, S5, discard time
    * - ``capture``
      - After a shift, two captures with both resets low, then a register
        read and alternate captures of each domain. See below.
@@ -286,6 +295,16 @@ capture window, while ``scan_en`` is low. It used to check just after
 ``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
 a stitched netlist could not, since it then passes each chain's last flop.
 
+Sign-off's mutant check catches 29 of the 30 mutants drawn over all modules
+and 17 of the 20 in control logic (run record 15). Two survivors need a state that the
+ports cannot bring about in functional operation, a receive queue beyond
+128 slots and a full receive FIFO (see below). One changes the reset value
+of the register block's context write flag, which every request loads
+before it is used. The last makes the register block ask again for a
+context read or commit that the busy context table answered late. The
+repeat reads the same row, or writes the same staged words, before
+``reg_ack`` rises.
+
 Not tested
 ----------
 
@@ -294,7 +313,13 @@ Not tested
   interface leaves open how the rest of that message is delivered, so only
   a commit between messages is tested.
 * An rseq outside the window sent to the block, and a far end that sends
-  beyond the block's credits.
+  beyond the block's credits. Under the credit rule no receive queue holds
+  more than 128 slots, and ``replay_credit`` fills all four to exactly 128.
+* A full receive FIFO. The receive buffer takes a word from it in every
+  cycle of the faster host clock, so it cannot fill in functional operation
+  at the stated clocks, and the dropped micropacket that the interface
+  defines for that case is never seen. ``stream`` and ``replay_credit``
+  check instead that the far end never has to replay.
 * The ``STATUS`` replay count, which is only checked to be nonzero.
 * The shift itself. The bench shifts twenty times and then resets, because
   the chains are stitched only after placement and their contents are not

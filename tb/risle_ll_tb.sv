@@ -673,8 +673,9 @@ module risle_ll_tb;
 
   task automatic test_replay_credit();
     int received_before;
+    int replays_before;
     longint first_received;
-    logic [7:0] freed_before;
+    logic [7:0] freed_before [4];
     bring_up(300);
 
     // replay timeout
@@ -728,20 +729,32 @@ module risle_ll_tb;
     link_cycles(64);
     expect_register(REG_CREDITS, '1, 32'h8080_8080, "CREDITS with the link idle");
 
-    // the host stops draining channel 1: the far end gets exactly 128 credits
+    // With the host stopped the far end gets exactly 128 credits on every
+    // channel. The 512 held slots then drain, and a micropacket refused on the
+    // way in would show as a far-end replay.
+    replays_before = far_replays;
     host_rx_hold = 1;
-    for (int message = 0; message < 40; message++)
-      scoreboard::far_message(1, 5, 0);
-    link_cycles(400);
-    freed_before = dut_freed_seen[1];
-    if (far_outstanding[1] != SLOTS || far_unacked != 0)
-      fail($sformatf("far end has %0d micropackets outstanding on channel 1 and %0d unacknowledged, expected 128 and 0",
-                     far_outstanding[1], far_unacked));
+    for (int vc = 0; vc < 4; vc++)
+      for (int message = 0; message < 30; message++)
+        scoreboard::far_message(vc, 5, 0);
+    link_cycles(700);
+    for (int vc = 0; vc < 4; vc++) begin
+      freed_before[vc] = dut_freed_seen[vc];
+      if (far_outstanding[vc] != SLOTS)
+        fail($sformatf("far end has %0d micropackets outstanding on channel %0d, expected 128",
+                       far_outstanding[vc], vc));
+    end
+    if (far_unacked != 0)
+      fail($sformatf("far end has %0d micropackets unacknowledged with the receive buffer full", far_unacked));
     link_cycles(200);
-    if (dut_freed_seen[1] != freed_before)
-      fail("block returned credits for channel 1 while the host drained nothing");
+    for (int vc = 0; vc < 4; vc++)
+      if (dut_freed_seen[vc] != freed_before[vc])
+        fail($sformatf("block returned credits for channel %0d while the host drained nothing", vc));
     host_rx_hold = 0;
-    wait_quiet(3000, "receive credits");
+    wait_quiet(4000, "receive credits");
+    if (far_replays != replays_before)
+      fail($sformatf("%0d far-end replays while the receive buffer filled and drained",
+                     far_replays - replays_before));
   endtask
 
   task automatic st_transfer(input int row, input logic [31:0] tid, input logic [63:0] base,
@@ -824,6 +837,9 @@ module risle_ll_tb;
       st_transfer(10 + transfer, 32'h0004_0000 + 10 + transfer, 64'h30_0000 * transfer, 8, 6, 32'h10000);
       scoreboard::far_st_message(2 + transfer % 2, 32'h0004_0000 + 10 + transfer, 0, 0, 0, 2, 0);
     end
+    // idle rows read while the table is busy
+    check_context(1);
+    check_context(3);
     while (far_queue[2].size() + far_queue[3].size() + scoreboard::undelivered(1, 2) + scoreboard::undelivered(1, 3) > 0
            && link_cycle < 200000)
       link_cycles(1);
@@ -859,6 +875,26 @@ module risle_ll_tb;
     check_context(62);
     check_context(63);
     expect_register(REG_ERRORS, 32'h0000_FFFF, ecrc_errors_sent, "ERRORS ECRC count");
+
+    // Data past the end of transfers on channels 1 and 2. Channel 2 pauses
+    // after two beats past the end while a message on channel 0 is delivered,
+    // and its message must still count once in ERRORS.
+    st_transfer(20, 32'h0000_0214, 64'h5_0000, 9, 6, 32);
+    st_transfer(21, 32'h0000_0315, 64'h6_0000, 9, 6, 32);
+    scoreboard::far_st_message(1, 32'h0000_0214, 0, 0, 0, 4, 0);
+    wait_quiet(2000, "data past the end on channel 1");
+    far_pause_after[2] = 5;
+    scoreboard::far_st_message(2, 32'h0000_0315, 0, 0, 0, 6, 0);
+    while (far_queue[2].size() > 3 || scoreboard::undelivered(1, 2) > 0)
+      link_cycles(1);
+    scoreboard::far_message(0, 1, 0);
+    while (far_queue[0].size() + scoreboard::undelivered(1, 0) > 0)
+      link_cycles(1);
+    far_pause_after[2] = -1;
+    wait_quiet(2000, "data past the end on channel 2");
+    check_context(20);
+    check_context(21);
+    expect_register(REG_ERRORS, 32'hFFFF_0000, st_error_messages_sent << 16, "ERRORS messages with st_error");
     host_rx_ready_percent = 100;
     host_wa_ready_percent = 100;
   endtask
@@ -987,6 +1023,7 @@ module risle_ll_tb;
     int restarts_before;
     int counted_before;
     int ready_before;
+    longint released;
     bring_up(1024);
     message_max = 6;
 
@@ -1040,6 +1077,9 @@ module risle_ll_tb;
     u_reg.lower_request();
     host_cycles(4);
     u_reg.release_port();
+    // a context read as the first access taken
+    read_register(REG_CONTEXT + 10'(12 * 8 + 4), value);
+    expect_register(REG_CONTEXT + 10'(12 * 8 + 4), '1, value, "CONTEXT read again after a host reset");
     expect_register(REG_ID, '1, ID_VALUE, "ID after a request held across a host reset");
     write_register(REG_CONTROL, 1);
     wait_relink(restarts_before, 3000, "host reset with a request held");
@@ -1143,6 +1183,23 @@ module risle_ll_tb;
       fail("link restarted again after coming up with a slow far end");
     all_traffic(0, 0);
     wait_quiet(4000, "restart with a slow far end");
+
+    // Link resets released at phases spread over both clocks. How the two
+    // domains leave the crossing reset depends on the phase, and the link
+    // must stay down for the discard time after every one of them.
+    write_register(REG_REPLAY_TIMEOUT, 100);
+    for (int episode = 0; episode < 16; episode++) begin
+      restarts_before = far_restarts;
+      rst_link_n = 0;
+      disturbance_time = $realtime;
+      scoreboard::epoch_link_reset();
+      link_cycles(6);
+      #(((episode * 389) % 1000) / 1000.0);
+      rst_link_n = 1;
+      released = link_cycle;
+      wait_relink(restarts_before, 1000, $sformatf("link reset %0d of the phase sweep", episode));
+      check_discard_time(released, 100, $sformatf("link reset %0d of the phase sweep", episode));
+    end
   endtask
 
   // Capture mode: each pattern pulses one domain twice.

@@ -153,6 +153,7 @@ package risle_ll_tb_pkg;
   int tx_streak[4] = '{default: '0};
   int tx_streak_max[4] = '{default: '0};
   int unsigned st_misses_sent = 0;
+  int unsigned st_error_messages_sent = 0;
 
   // Epoch state for resets and restarts
   bit tx_transition = 0;
@@ -310,6 +311,7 @@ package risle_ll_tb_pkg;
     static function void far_send(input int vc, input logic [255:0] beats[$], input bit bad_ecrc);
       logic [15:0] crc;
       bit scheduled;
+      bit st_error_counted;
       crc = 16'hFFFF;
       foreach (beats[index])
         crc = ecrc_step(crc, beats[index]);
@@ -322,6 +324,7 @@ package risle_ll_tb_pkg;
       end
       if (bad_ecrc)
         ecrc_errors_sent++;
+      st_error_counted = 0;
       foreach (beats[index]) begin
         far_beat_t item;
         beat_t beat;
@@ -373,6 +376,11 @@ package risle_ll_tb_pkg;
               item.completion.side_mask = '1;
             end
           end
+        end
+        // ERRORS counts a message once, however many of its beats are marked
+        if (st_error && !st_error_counted) begin
+          st_error_messages_sent++;
+          st_error_counted = 1;
         end
         beat.data = beats[index];
         beat.side = rx_side(vc, first, last, kind, last && bad_ecrc, st_error, row);
