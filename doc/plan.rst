@@ -486,7 +486,8 @@ is about 8,900 cells. ``MATCH_ENTRIES`` is therefore 8, the end of the range
 nearest 50,000: 51,060 cells synthesized and 58,327 placed (run record 00).
 With the test multiplexers of the clock and reset paths as kit cells the
 block is 50,183 cells synthesized and 57,390 placed (macros included, taps
-excluded, run record 12).
+excluded, run record 12). With the credit-target write as a decode it is
+50,082 synthesized, 57,484 placed and 61,868 routed (run record 15).
 
 Clocks
 ------

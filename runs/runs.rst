@@ -153,6 +153,15 @@ and macros unless noted.
      - 0
      - 0
      - 62,613 (macros included)
+   * - 15
+     - credit-target write as a decode, rebuilt from an empty build folder; whole sign-off: PASS
+     - final, GDS, views; sign-off; own checks
+     - +25.3 ps placed (clk_host), +41.4 ps routed; sign-off +43.9 ps
+     - 0
+     - +6.7 ps; sign-off +6.6 ps
+     - 0
+     - 0
+     - 61,868 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
