@@ -1,48 +1,47 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 13, the closing sign-off run, which the release run (run 14) repeated with equal figures. Each is defined here once, with its source in the comment above
-   it.
+.. Figures of run 15, the closing sign-off run of release 1.1. Each is defined here once, with its source in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: the release run (run 14, equal to run 13)
+.. |run| replace:: run 15
 
-.. cells without taps and fill, macros included (run record 13, flow figures)
-.. |cells| replace:: 62,613
-.. die area (sign-off figure die_area_um2 of run 13)
+.. cells without taps and fill, macros included (run record 15, flow figures)
+.. |cells| replace:: 61,868
+.. die area (sign-off figure die_area_um2 of run 15)
 .. |die_area| replace:: 40,213 um2
-.. instance area, macros included (reports/6_final_slack.rpt)
-.. |instance_area| replace:: 22,177 um2
+.. instance area, macros included (reports/6_final_cells.rpt, total less fill)
+.. |instance_area| replace:: 22,172 um2
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 13)
-.. |link_insertion| replace:: 191.7 to 260.3 ps
-.. |link_skew| replace:: 68.6 ps
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 15)
+.. |link_insertion| replace:: 186.1 to 235.7 ps
+.. |link_skew| replace:: 49.6 ps
 .. |link_pins| replace:: 2,475
-.. |host_insertion| replace:: 258.6 to 296.4 ps
-.. |host_skew| replace:: 37.8 ps
+.. |host_insertion| replace:: 265.8 to 304.5 ps
+.. |host_skew| replace:: 38.7 ps
 .. |host_pins| replace:: 10,107
 .. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 182.8
-.. |link_mean_fast| replace:: 108.5
-.. |host_mean_slow| replace:: 243.6
-.. |host_mean_fast| replace:: 153.4
+.. |link_mean_slow| replace:: 179.7
+.. |link_mean_fast| replace:: 105.4
+.. |host_mean_slow| replace:: 253.8
+.. |host_mean_fast| replace:: 163.0
 .. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 98.7 to 152.2 ps
-.. |host_fast_range| replace:: 147.2 to 170.7 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 12)
-.. |clock_slew| replace:: 49.5 ps
+.. |link_fast_range| replace:: 95.5 to 143.1 ps
+.. |host_fast_range| replace:: 154.4 to 182.0 ps
+.. worst clock pin slew at TT (sign-off clocks check, run record 15)
+.. |clock_slew| replace:: 48.6 ps
 
-.. sign-off slack, worst over modes and corners (run record 13)
-.. |setup_slack| replace:: +17.5 ps
-.. |hold_slack| replace:: +4.5 ps
+.. sign-off slack, worst over modes and corners (run record 15)
+.. |setup_slack| replace:: +43.9 ps
+.. |hold_slack| replace:: +6.6 ps
 
-.. sign-off power and ir (run record 13)
-.. |power| replace:: 71.5 mW
+.. sign-off power and ir (run record 15)
+.. |power| replace:: 74.7 mW
 .. |macro_power| replace:: 37.6 mW
 .. |leakage| replace:: 3.6 mW
-.. |current| replace:: 113 mA
-.. |ir_vdd| replace:: 1.87% (11.8 mV)
-.. |ir_vss| replace:: 1.60% (10.1 mV)
+.. |current| replace:: 119 mA
+.. |ir_vdd| replace:: 2.36% (14.8 mV)
+.. |ir_vss| replace:: 1.74% (11.0 mV)
 
 Risle-LL is the micropacket link layer and scheduled-transfer engine of the
 host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
@@ -81,9 +80,9 @@ Pins sit on the edges named below, each a rectangle at the die boundary,
 0.032 x 0.069 um on M7. The positions are distances along the edge from
 the south (west and east edges) or from the west (north and south edges),
 taken from the abstract of |run|. The pin placer chose the slot of each
-pin, so no bus is in bit order except ``reg_addr``, whose bits rise from
-west to east. The abstract and the DEF give the exact position of
-each bit.
+pin from the placement, so no bus is in bit order and the slots move
+whenever the placement does. The abstract and the DEF give the exact
+position of each bit.
 
 .. list-table::
    :header-rows: 1
@@ -98,24 +97,24 @@ each bit.
      - 71.2
    * - ``rst_link_n``
      - west
-     - M4
-     - 77.8
+     - M6
+     - 78.9
    * - ``phy_rx_data[319:0]``
      - west
-     - M4 (178), M6 (142)
-     - 15.9 to 85.4
+     - M4 (184), M6 (136)
+     - 16.1 to 85.9
    * - ``phy_rx_valid``
      - west
      - M4
-     - 91.0
+     - 94.7
    * - ``phy_tx_valid``
      - west
      - M4
-     - 91.5
+     - 93.6
    * - ``phy_tx_data[319:0]``
      - west
-     - M4 (183), M6 (137)
-     - 112.7 to 145.4
+     - M4 (186), M6 (134)
+     - 113.2 to 145.4
    * - ``clk_host``
      - east
      - M4
@@ -123,51 +122,51 @@ each bit.
    * - ``rst_host_n``
      - east
      - M4
-     - 77.4
+     - 76.6
    * - ``host_rx_data[255:0]``
      - east
-     - M4 (151), M6 (105)
-     - 2.5 to 89.2
+     - M4 (146), M6 (110)
+     - 2.3 to 79.8
    * - ``host_rx_valid``, ``host_rx_side[23:0]``, ``host_rx_ready``
      - east
      - M4 (16), M6 (10)
-     - 48.9 to 57.9
+     - 51.2 to 59.6
    * - ``host_wa_valid``, ``host_wa_addr[63:0]``, ``host_wa_ready``
      - east
-     - M4 (40), M6 (26)
-     - 90.5 to 102.0
+     - M4 (37), M6 (29)
+     - 89.8 to 99.7
    * - ``host_tx_data[255:0]``
      - east
-     - M4 (152), M6 (104)
-     - 130.7 to 170.5
+     - M4 (153), M6 (103)
+     - 131.1 to 170.2
    * - ``host_tx_valid``, ``host_tx_side[3:0]``, ``host_tx_ready[3:0]``
      - east
      - M4 (7), M6 (2)
-     - 122.1 to 124.4 and 170.3 to 170.3
+     - 124.8 to 127.3 and 169.1
    * - ``host_tx_side[23:4]`` (reserved, not read)
      - east
      - M4 (13), M6 (7)
      - 0.8 to 1.8 and 182.1 to 182.2
    * - ``reg_req``, ``reg_write``, ``reg_addr[9:0]``, ``reg_ack``
      - north
-     - M5 (6), M7 (7)
-     - 111.9 to 116.0
+     - M5 (8), M7 (5)
+     - 111.9 to 114.3
    * - ``reg_wdata[31:0]``
      - north
-     - M5 (19), M7 (13)
-     - 114.3 to 116.0
+     - M5 (22), M7 (10)
+     - 112.7 to 133.5
    * - ``reg_rdata[31:0]``
      - north
-     - M5 (19), M7 (13)
-     - 112.4 to 114.2
+     - M5 (18), M7 (14)
+     - 112.4 to 133.6
    * - ``scan_mode``, ``scan_en``, ``scan_capture_host``
      - south
      - M5 (2), M7 (1)
-     - 32.5 to 33.6
+     - 31.6 to 32.5
    * - ``scan_out[15:0]``
      - south
-     - M5 (10), M7 (6)
-     - 58.3 to 60.3
+     - M5 (5), M7 (11)
+     - 58.4 to 60.4
    * - ``clk_scan``
      - south
      - M5
@@ -277,38 +276,36 @@ out of these limits, which follow from the mean arrivals of |run|.
      - clock-to-output
    * - PHY, slow
      - |link_mean_slow|
-     - 467.2
-     - 182.8
-     - 182.8 to 832.8
+     - 470.3
+     - 179.7
+     - 179.7 to 829.7
    * - PHY, fast
      - |link_mean_fast|
-     - 541.5
-     - 108.5
-     - 108.5 to 758.5
+     - 544.6
+     - 105.4
+     - 105.4 to 755.4
    * - host, slow
      - |host_mean_slow|
-     - 233.4
-     - 243.6
-     - 243.6 to 720.6
+     - 223.2
+     - 253.8
+     - 253.8 to 730.8
    * - host, fast
      - |host_mean_fast|
-     - 323.6
-     - 153.4
-     - 153.4 to 630.4
+     - 314.0
+     - 163.0
+     - 163.0 to 640.0
 
 All PHY and host figures of the models fall within these limits, except
-two host figures at the slow corner that are taken over the whole table.
-The host input setup of 255.7 ps (``host_rx_ready``) lies at the table's
-slowest input transition (about 320 ps), while at the transition of the
-assumed ``BUFx4_ASAP7_75t_R`` driver it is about 175 ps and sign-off met
-that path with slack to spare. The largest host clock-to-output of 839.6 ps
-lies at the table's largest load (92 fF) and slowest clock slew, far from
-the budget's 2 fF, while the largest figure with no load outside the block
-(553.3 ps) meets the limit. A chip that drives the host inputs slowly or
-loads the host outputs heavily must check them with the models rather than
-with the budgets. The PHY input hold at the fast corner (48.8 ps against
-108.5 ps) and the host input hold at the fast corner (129.0 ps against
-153.4 ps) have the least room of the hold figures. The register port and reset inputs
+the largest host clock-to-output at the slow corner, which is taken over
+the whole table. That figure (836.5 ps) lies at the table's largest load
+(92 fF) and slowest clock slew, far from the budget's 2 fF, while the
+largest figure with no load outside the block (556.0 ps) meets the limit.
+A chip that loads the host outputs heavily must check them with the models
+rather than with the budgets. The host input setup of 216.1 ps
+(``host_rx_ready``) is within 7 ps of its limit, and the PHY input hold at
+the fast corner (70.7 ps against 105.4 ps) and the host input hold at the
+fast corner (135.7 ps against 163.0 ps) have the least room of the hold
+figures. The register port and reset inputs
 appear in the models only as setup against ``clk_host`` (and ``clk_link``
 for the resets), with no hold, because their constraints are bounds
 without a clock and with hold cut. These arcs are not budgets at the pins,
@@ -599,36 +596,36 @@ clipped to the square, and the cut layers by the via cuts there. As built
      - 0
    * - M2
      - signal wires and their vias
-     - 60
-     - 1.28
+     - 26
+     - 0.33
    * - V2 to V4
      - signal via cuts
-     - 31, 26, 35
-     - 0.010, 0.011, 0.020
+     - 13, 26, 35
+     - 0.004, 0.011, 0.020
    * - M3, M4
      - signal wires and vias
-     - 110, 118
-     - 4.02, 12.19
+     - 76, 122
+     - 3.01, 7.40
    * - M5
      - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
-     - 195
-     - 67.7
+     - 201
+     - 68.8
    * - V5
-     - strap via cuts (182) and signal via cuts (7)
-     - 189
-     - 1.26
+     - strap via cuts (182) and signal via cuts (9)
+     - 191
+     - 1.27
    * - M6
      - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
-     - 202
-     - 131.6
+     - 225
+     - 133.7
    * - V6
-     - strap via cuts (276) and signal via cuts (20)
-     - 296
-     - 0.30
+     - strap via cuts (276) and signal via cuts (30)
+     - 306
+     - 0.31
    * - M7
      - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
-     - 136
-     - 141.5
+     - 156
+     - 145.8
    * - V7
      - M7 to M8 strap via cuts
      - 6258
@@ -752,3 +749,52 @@ therefore estimates too.
 
 Sign-off counts |macro_power| for the macros in |run|, which is these
 33.2 mW plus what the macro views still state, such as leakage.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 has the same ports, function, registers, clocks, modes,
+outline, keep-out and power feed points as release 1.0. One register
+write in the receive checker was rewritten as a decode over the four
+channels, which synthesizes to a netlist proved equal register by register
+to that of release 1.0. The block was then built again from an empty build
+folder, so every view is new, and the integrator must take all of them
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (run 14)
+     - release 1.1 (|run|)
+   * - pin positions
+     - as in its abstract
+     - 1,329 of the 1,394 pins moved along their edges (half of them by
+       under 1 um, the farthest by 58 um), 648 of them to the other layer
+       of their edge (Pin map)
+   * - PHY input hold, fast (model)
+     - 48.8 ps
+     - 70.7 ps, against a limit of 105.4 ps
+   * - host input setup, slow (model)
+     - 255.7 ps, over its limit at the table's slowest transition
+     - 216.1 ps, within its limit of 223.2 ps
+   * - reset input setup, slow (model, ``rst_host_n``)
+     - 192.0 ps (``clk_host``), 338.6 ps (``clk_link``)
+     - 495.9 ps (``clk_host``), 522.1 ps (``clk_link``), within the 952 ps
+       bound inside the block
+   * - clock mean arrival, slow and fast
+     - ``clk_link`` 182.8 / 108.5 ps, ``clk_host`` 243.6 / 153.4 ps
+     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
+       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+   * - sign-off slack, setup and hold
+     - +17.5 and +4.5 ps
+     - |setup_slack| and |hold_slack|
+   * - power and IR drop on ``VDD``
+     - 71.5 mW, 1.87%
+     - |power|, |ir_vdd|
+
+The chip's clock distribution must be balanced again against the new mean
+arrivals, and its routing to the block's pins taken again from the new
+abstract. Power and IR drop rose because the new clock tree has larger leaf
+buffers (clock power 11.8 mW against 8.0 mW). The drop stays within the
+block's 2.5% share.
