@@ -14,101 +14,125 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.0 is commit `fd27fc3` (see Release 1.0 below).
+Release 1.1 is the commit that brought this section (see Release 1.1
+below). Release 1.0 is commit `fd27fc3`.
 
-The design is **not signed off**: the last whole `signoff run` (run 13)
-ended SIGNOFF OPEN, with 28 checks passed and one open, mutants, under a
-`tool:` row of `signoff/pending` (a fault of the command's mutant
-harness); the release run (run 14) repeated it with equal figures. All
-figures below come from runs 13 and 14, which are equal: the block built by the flow
-of commit `5df6b0e` from the RTL of commit `eba9cbd` (8 match entries),
-judged with the sign-off configuration and committed views of `f802042`.
-Later commits change documents, records and the tools' README, and
-rewrite parts of the clock-leaf ECO stage and the hold-class report without
-a change in behaviour (on run 13's layout the ECO writes the same database
-byte for byte and the report is unchanged).
+The whole `signoff run --record` of run 15 ended **SIGNOFF PASS** with 29
+checks passed, and the project's own checks and the floorplan check pass
+on the same layout. The block counts as signed off only once the release
+run of 1.1 (`make signoff` on a fresh clone of the release commit) passes
+as well; it is recorded under Release 1.1. All figures below come from run 15: the
+block built from an empty build folder by the flow of commit `e91d12a`
+(RTL, synthesis and layout scripts), judged with the sign-off
+configuration and committed views of `528d54f`. Later commits change the
+bench (three added checks, mutants 29 of 30 and 17 of 20 on an `--only`
+run), documents and records, not the layout.
 
-**The RTL is frozen at commit `eba9cbd`.** That commit made the clock
-controllers' switch and the reset bypasses instantiated kit cells, because
-synthesis had merged a bypass with other logic where case analysis could
-not block it. From here an RTL change needs a reason from a report, a
-review finding or a failing test.
+**The RTL is frozen at commit `e91d12a`.** That commit rewrote one
+register write in the receive checker (`credit_target`, a part-select at a
+variable offset) as a decode over the four channels, because sign-off's
+mutant harness misread the part-select and its run without mutants failed
+(sign-off report of runs 13 and 14). The two synthesized netlists are
+proved equal register by register (`make rtl-change-equivalence`). From
+here an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
-Runs 13 and 14 are the layout built by the flow of `5df6b0e`; run 14 is
-the release run of commit `fd27fc3`. Rows marked *estimate* rest on the SRAM macros' views: their timing views
-are typical only and are used at every corner with a doubled derate, and
-their power is the specification's assumed figure per instance.
+Run 15 is the layout built by the flow of `e91d12a`. Rows marked
+*estimate* rest on the SRAM macros' views: their timing views are typical
+only and are used at every corner with a doubled derate, and their power is
+the specification's assumed figure per instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of runs 13 and 14 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of runs 13 and 14 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +17.5 ps (*estimate* on paths through the SRAMs), hold +4.5 ps (FF, functional and shift mode) | runs 13 and 14 |
-| placed timing within about 5% of the period | met: clk_host +72.9 ps, clk_link +137.5 ps after placement, ideal clocks | runs 13 and 14 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 68.6 / 260.3 ps, clk_host 37.8 / 296.4 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 49.5 ps at TT | runs 13 and 14 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | runs 13 and 14 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | runs 13 and 14 |
-| SLVT at most 25% of cells | 6.0% of cells (`make slvt-share`) | runs 13 and 14 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | runs 13 and 14 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | runs 13 and 14 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.87% (11.8 mV), VSS 1.60% (10.1 mV) | runs 13 and 14 |
-| power | *estimate*: 71.5 mW on the workload run at SS (macros 37.6 mW, clock 8.0 mW, leakage 3.6 mW) | runs 13 and 14 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | runs 13 and 14 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | runs 13 and 14 |
-| final netlist equal to the RTL | rtl 7 of 7 (349 of 40,940 points rest on random runs), equiv 6 of 6 | runs 13 and 14 |
-| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift`, runs 13 and 14 |
-| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, runs 13 and 14 |
-| bench strong enough to catch mutants (sign-off's mutants check) | **open** (`tool:` row): the command's harness fails its own run without mutants; stand-in on a scratch copy 27 of 30 and 17 of 20 caught | runs 13 and 14 (stand-in run 07) |
-| size | 50,183 cells synthesized, 57,367 placed, 62,613 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | runs 13 and 14 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 15 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 15 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +43.9 ps (*estimate* on paths through the SRAMs), hold +6.6 ps (FF, all three modes) | run 15 |
+| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report) | run 15 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 49.6 / 235.7 ps, clk_host 38.7 / 304.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 48.6 ps at TT | run 15 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | run 15 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | run 15 |
+| SLVT at most 25% of cells | 4.6% of cells (`make slvt-share`) | run 15 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 15 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 15 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 2.36% (14.8 mV), VSS 1.74% (11.0 mV) | run 15 |
+| power | *estimate*: 74.7 mW on the workload run at SS (macros 37.6 mW, clock 11.8 mW, leakage 3.6 mW) | run 15 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 15 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 15 |
+| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | run 15 |
+| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift` on run 15's netlist |
+| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 15 |
+| bench strong enough to catch mutants (sign-off's mutants check) | met: 27 of 30 (bar 26) and 16 of 20 (bar 14) in run 15; with the bench of `70cce56`, 29 of 30 and 17 of 20 on an `--only` run; 4 survivors listed in the verification notes | run 15, run record 15 |
+| size | 50,082 cells synthesized, 57,484 placed, 61,868 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 15 |
 
 ## Status
 
 Closed: the specification and interface, the review table, the protocol
 models, the reference model, the full RTL (24 macros, frozen), the bench
-(ten runs, 1.0 micropacket per link cycle each way, coverage 99.1% of
-lines and 98.3% of branches), constraints for the three modes, and a flow
+(ten runs, 1.0 micropacket per link cycle each way, coverage 99.29% of
+lines and 98.53% of branches), constraints for the three modes, and a flow
 that builds a routed, streamed block with hand-off views from an empty
-build folder. In run 13 sign-off passed lock, rebuilt, size, placement,
-structure, design, equiv, grid, lvs, crossings, bench, coverage, power,
-rtl, electrical, parasitics, corners, slack, routing, gatesim, ir, macros,
-drc, exceptions, clocks, constrained, sdc and goals; the project's own
-checks (equivalence, scan shift, capture pulses, four-state reset, clock
-skew and insertion, SLVT share) pass on the final netlist, and the
-floorplan and scan check passes on the placed design.
-
-Open (it stands in `signoff/pending`):
-
-- Mutants: a fault of the `signoff` command. Its mutant harness writes a
-  negative part-select offset that Verilator reads as zero, so the run
-  without mutants fails. A `tool:` row, seen again with signoff 1.6d in
-  runs 12 and 13. On a scratch copy with the affected line rewritten, 27 of 30 and
-  17 of 20 mutants were caught (run 07).
+build folder. Run 15 passed every check of sign-off (lock, rebuilt,
+design, size, structure, grid, bench, placement, equiv, lvs, crossings,
+coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
+power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc and
+goals); the project's own checks (equivalence, scan shift, capture pulses,
+four-state reset, clock skew and insertion, SLVT share) pass on the final
+netlist, and the floorplan and scan check passes on the placed design.
+`signoff/pending` is empty and was removed.
 
 Weaknesses, listed:
 
-- 349 of 40,940 compare points of the rtl check rest on random runs, not
+- Four mutants survive the bench (run record 15): one is equivalent, two
+  need a state that the ports cannot bring about in functional operation
+  (a full receive FIFO, a receive queue beyond 128 slots), and one repeats
+  a context access with the same effect. Each has its closest check.
+- 348 of 40,940 compare points of the rtl check rest on random runs, not
   on a proof.
 - Setup slack, power and IR drop are estimates where they touch the SRAMs
   (typical-only timing views, assumed macro power).
-- Margins are thin: setup +17.5 ps on a host input path, hold +4.5 ps at
-  FF. Flat timing at the chip level can read a few picoseconds worse than
-  the block alone.
+- Hold margin is thin: +6.6 ps at FF. Flat timing at the chip level can
+  read a few picoseconds worse than the block alone.
+- The IR drop on VDD rose to 2.36% of the 2.5% share and power to 74.7 mW,
+  against 1.87% and 71.5 mW in run 13. The tree builder formed larger
+  leaves on the new placement (about 45 sinks against 26 on `clk_host`),
+  the leaf split stage halved 226 of them with copies of their BUFx16f
+  buffers, and clock power rose from 8.0 to 11.8 mW. Leaf size was not
+  bounded in this release.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
   stability, which rest on the bench.
-- Hold repair adds 4,180 cells, most of them on port paths (1,890) and SRAM
-  inputs (1,678); neither class was fixed at its cause (run record 13).
+- Hold repair adds 3,811 cells, most of them on port paths (1,533) and SRAM
+  inputs (1,549); neither class was fixed at its cause (run record 15).
+- The clock-leaf ECO still sizes a copy by its sinks' mean arrival. On run
+  15's layout no leaf needed a split, so this was not exercised.
+
+## Release 1.1
+
+Release 1.1 is the release 1.0 block with the receive checker's
+credit-target write rewritten (frozen RTL above), so that sign-off's
+mutant check can run, and with three more checks in the bench. It changes
+no target, limit, port or function. Because the block was built again from
+an empty build folder, every hand-off view is new: pin positions, timing
+models, clock arrivals and power moved (integration notes, Changes from
+release 1.0).
+
+The release run, `make signoff` on a fresh clone of the release commit
+with an empty build folder, is recorded in run record 16 with its verdict,
+the own checks, the views' checksums and the build time.
 
 ## Release 1.0
+
+Release 1.0 can be rebuilt from its commit: `git checkout fd27fc3`, then
+`make views` (or `make signoff`) with an empty build folder. Its figures are
+in run records 13 and 14.
 
 Version 1.0 of Risle-LL is commit `fd27fc3`, handed to chip integration
 with the views that `make views` builds from it. The release run (run 14,
 `make signoff` on a fresh clone of that commit with an empty build folder,
-64 minutes on 8 threads) ended SIGNOFF OPEN on mutants alone, and its `record` check found every figure within 2% of run 13 (all were equal), with figures equal to those of run 13, which this README
-gives.
+64 minutes on 8 threads) ended SIGNOFF OPEN on mutants alone, and its `record` check found every figure within 2% of run 13 (all were equal), with figures equal to those of run 13.
 
 - Signed off: nothing is signed off as a whole, since the verdict is OPEN.
   Every check but mutants passes, crossings in all three modes among them,
@@ -118,10 +142,9 @@ gives.
   Verilator reads as zero, so its run without mutants fails. Stand-in: on a
   scratch copy with that line rewritten, 27 of 30 and 17 of 20 mutants were
   caught (run 07); the bench and coverage pass on the RTL.
-- Weaknesses: the five listed under Status above (rtl points on random
-  runs, SRAM-based estimates, thin setup and hold margins, what sign-off
-  does not judge about resets and Gray codes, hold repair not fixed at its
-  cause).
+- Weaknesses: rtl points on random runs, SRAM-based estimates, thin setup
+  and hold margins (+17.5 and +4.5 ps), what sign-off does not judge about
+  resets and Gray codes, and hold repair not fixed at its cause.
 - Views: GDS (the SRAMs drawn from their LEF abstracts), DEF, netlist with
   and without supply pins, abstract LEF with the PLL keep-out cut out,
   Liberty and SPEF at the slow and fast corners, the SDC of each mode and
@@ -155,6 +178,7 @@ Other targets:
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
 | `make views` | the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
+| `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
 | `make hold-classes` | hold cells of the final layout by path class, stage and mode (`build/checks/hold_classes.rpt`) |
 | `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones |
 | `make model-figures` | `doc/model_figures.rst` from the committed timing models |
@@ -182,7 +206,7 @@ OpenROAD, Verilator, KLayout, Python 3 and, for `make model`, Rumur. Only
 | `constraints/` | one SDC per mode and the shared clock, port, register-port and crossing files |
 | `flow/` | the flow library, one file per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks and the scripts the flow and CI call |
-| `signoff/` | the sign-off configuration, the specification's limits, the pending list |
+| `signoff/` | the sign-off configuration, the specification's limits, and the pending list when an item is open |
 | `views/` | the hand-off abstract and timing models, generated by `make committed-views` and held equal to the build by sign-off's rebuilt check |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol model, verification, integration notes |
 | `runs/` | the table of runs, their records, report excerpts, the layout picture, and `signoff.csv` (written by `signoff run --record`) |
