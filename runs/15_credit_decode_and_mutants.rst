@@ -146,7 +146,7 @@ figure                         run 13                     run 15
 =============================  =========================  =========================
 synthesized cells              50,183                     50,082
 placed cells                   57,367                     57,484
-placed slack, ideal clocks     +72.9 ps host, +137.5 link  +25.3 ps host, +154.0 link
+placed slack, ideal clocks     host +72.9, link +137.5    host +25.3, link +154.0
 routed cells                   62,613                     61,868
 router setup / hold, func      +16.0 / +4.4 ps            +41.4 / +6.7 ps
 clock leaves, ``clk_host``     about 26 sinks, 11 split   about 45 sinks, 226 split
@@ -198,25 +198,25 @@ the pending row to go::
 
 ``signoff/pending`` held no other row, so it was removed.
 
-==========================  ==============================  ==============================
-check                       run 13                          run 15
-==========================  ==============================  ==============================
-verdict                     OPEN, 28 passed, mutants open   PASS, 29 passed
-mutants                     harness fails its clean run     27 of 30, 16 of 20
-slack                       +17.5 / +4.5 ps (66 of 66)      +43.9 / +6.6 ps (66 of 66)
-worst setup                 ``host_rx_ready`` into          ``host_rx_ready`` into
-                            ``u_st_unit.rx_out_data_q[19]`` ``u_st_unit.rx_out_data_q[148]``
-worst hold                  func and shift FF, an SI pin    FF in all modes, an SI pin in
-                            in the transfer unit            the link sequencer
-clocks                      21 of 21, 49.5 ps at TT         21 of 21, 48.6 ps at TT
-ir                          VDD 1.87% (11.8 mV), VSS 1.60%  VDD 2.36% (14.8 mV), VSS 1.74%
-                            (10.1 mV)                       (11.0 mV)
-power                       71.5 mW (macros 37.6, clock     74.7 mW (macros 37.6, clock
-                            8.0, leakage 3.6)               11.8, leakage 3.6)
-rtl                         349 of 40,940 on random runs    348 of 40,940 on random runs
-wire length                 723,184 um                      710,756 um
-crossings                   14 of 14                        14 of 14
-==========================  ==============================  ==============================
+==========================  ==================================  ==================================
+check                       run 13                              run 15
+==========================  ==================================  ==================================
+verdict                     OPEN, 28 passed, mutants open       PASS, 29 passed
+mutants                     harness fails its clean run         27 of 30, 16 of 20
+slack                       +17.5 / +4.5 ps (66 of 66)          +43.9 / +6.6 ps (66 of 66)
+worst setup                 ``host_rx_ready`` into              ``host_rx_ready`` into
+                            ``u_st_unit.rx_out_data_q[19]``     ``u_st_unit.rx_out_data_q[148]``
+worst hold                  func and shift FF, an SI pin        FF in all modes, an SI pin in
+                            in the transfer unit                the link sequencer
+clocks                      21 of 21, 49.5 ps at TT             21 of 21, 48.6 ps at TT
+ir                          VDD 1.87% (11.8 mV), VSS 1.60%      VDD 2.36% (14.8 mV), VSS 1.74%
+                            (10.1 mV)                           (11.0 mV)
+power                       71.5 mW (macros 37.6, clock         74.7 mW (macros 37.6, clock
+                            8.0, leakage 3.6)                   11.8, leakage 3.6)
+rtl                         349 of 40,940 on random runs        348 of 40,940 on random runs
+wire length                 723,184 um                          710,756 um
+crossings                   14 of 14                            14 of 14
+==========================  ==================================  ==================================
 
 Every target holds. Setup, hold, ``clk_link`` skew and insertion, SLVT
 share and the hold cell count are better than in run 13. ``clk_host``
@@ -224,8 +224,9 @@ insertion (+8.1 ps) and skew (+0.9 ps), power (+3.3 mW) and the VDD drop
 (+0.49 points, now 0.14 points under the 2.5% share) are worse. The drop's
 worst point is ``clkbuf_split_108`` at (216.4, 25.7) um, a split leaf
 buffer at the east edge, 76 um east of the last VDD bump column (x = 140
-um). The larger clock leaves above raised clock power from 8.0 to 11.8 mW. Bounding the tree
-builder's leaf size was not tried in this job.
+um). The larger clock leaves above raised clock power from 8.0 to
+11.8 mW. Bounding the tree builder's leaf size was not tried for this
+release.
 
 The project's own checks pass on the final netlist (``make checks
 CHECK_LAYOUT=build/flow/6_final.def``: equivalence, scan shift of 16 chains

@@ -162,6 +162,15 @@ and macros unless noted.
      - 0
      - 0
      - 61,868 (macros included)
+   * - 16
+     - release 1.1: ``make signoff`` on a fresh clone of ``ba5967b``, PASS, figures equal to run 15
+     - final, GDS, views; sign-off; own checks
+     - sign-off +43.9 ps
+     - 0
+     - sign-off +6.6 ps
+     - 0
+     - 0
+     - 61,868 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
