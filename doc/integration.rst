@@ -1,10 +1,11 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 15, the closing sign-off run of release 1.1. Each is defined here once, with its source in the comment above it.
+.. Figures of run 15, the closing sign-off run, which the release run of 1.1 (run 16) repeated with equal figures. Each is defined here once, with its
+   source in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: run 15
+.. |run| replace:: the release run (run 16, equal to run 15)
 
 .. cells without taps and fill, macros included (run record 15, flow figures)
 .. |cells| replace:: 61,868
