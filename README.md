@@ -14,19 +14,19 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.1 is the commit that brought this section (see Release 1.1
-below). Release 1.0 is commit `fd27fc3`.
+Release 1.1 is commit `ba5967b` (see Release 1.1 below). Release 1.0 is
+commit `fd27fc3`.
 
-The whole `signoff run --record` of run 15 ended **SIGNOFF PASS** with 29
-checks passed, and the project's own checks and the floorplan check pass
-on the same layout. The block counts as signed off only once the release
-run of 1.1 (`make signoff` on a fresh clone of the release commit) passes
-as well; it is recorded under Release 1.1. All figures below come from run 15: the
-block built from an empty build folder by the flow of commit `e91d12a`
-(RTL, synthesis and layout scripts), judged with the sign-off
-configuration and committed views of `528d54f`. Later commits change the
-bench (three added checks, mutants 29 of 30 and 17 of 20 on an `--only`
-run), documents and records, not the layout.
+**Release 1.1 is signed off.** Its release run (run 16, `make signoff` on a
+fresh clone of `ba5967b` with an empty build folder) ended SIGNOFF PASS
+with 30 checks passed, and the floorplan check and every own check passed.
+Its `record` check found every figure equal to those that run 15, the
+whole `signoff run --record` on the same layout, had recorded. All figures
+below come from runs 15 and 16: the block built from an empty build folder
+by the flow of commit `e91d12a` (RTL, synthesis and layout scripts). Run
+16 judged it with the configuration, views and bench of `ba5967b`. Commits
+after `ba5967b` change only the release record, this README and the
+integration notes.
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
@@ -39,32 +39,33 @@ failing test.
 
 ## Targets and results
 
-Run 15 is the layout built by the flow of `e91d12a`. Rows marked
+Runs 15 and 16 are the layout built by the flow of `e91d12a`; run 16 is
+the release run of commit `ba5967b`. Rows marked
 *estimate* rest on the SRAM macros' views: their timing views are typical
 only and are used at every corner with a doubled derate, and their power is
 the specification's assumed figure per instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 15 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 15 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +43.9 ps (*estimate* on paths through the SRAMs), hold +6.6 ps (FF, all three modes) | run 15 |
-| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report) | run 15 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 49.6 / 235.7 ps, clk_host 38.7 / 304.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 48.6 ps at TT | run 15 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | run 15 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | run 15 |
-| SLVT at most 25% of cells | 4.6% of cells (`make slvt-share`) | run 15 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 15 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 15 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 2.36% (14.8 mV), VSS 1.74% (11.0 mV) | run 15 |
-| power | *estimate*: 74.7 mW on the workload run at SS (macros 37.6 mW, clock 11.8 mW, leakage 3.6 mW) | run 15 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 15 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 15 |
-| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | run 15 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of runs 15 and 16 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of runs 15 and 16 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +43.9 ps (*estimate* on paths through the SRAMs), hold +6.6 ps (FF, all three modes) | runs 15 and 16 |
+| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report) | runs 15 and 16 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 49.6 / 235.7 ps, clk_host 38.7 / 304.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 48.6 ps at TT | runs 15 and 16 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | runs 15 and 16 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | runs 15 and 16 |
+| SLVT at most 25% of cells | 4.6% of cells (`make slvt-share`) | runs 15 and 16 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | runs 15 and 16 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | runs 15 and 16 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 2.36% (14.8 mV), VSS 1.74% (11.0 mV) | runs 15 and 16 |
+| power | *estimate*: 74.7 mW on the workload run at SS (macros 37.6 mW, clock 11.8 mW, leakage 3.6 mW) | runs 15 and 16 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | runs 15 and 16 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | runs 15 and 16 |
+| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | runs 15 and 16 |
 | 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift` on run 15's netlist |
 | two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 15 |
-| bench strong enough to catch mutants (sign-off's mutants check) | met: 27 of 30 (bar 26) and 16 of 20 (bar 14) in run 15; with the bench of `70cce56`, 29 of 30 and 17 of 20 on an `--only` run; 4 survivors listed in the verification notes | run 15, run record 15 |
-| size | 50,082 cells synthesized, 57,484 placed, 61,868 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 15 |
+| bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes (run 15, with the bench before its three new checks: 27 and 16) | run 16 |
+| size | 50,082 cells synthesized, 57,484 placed, 61,868 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | runs 15 and 16 |
 
 ## Status
 
@@ -73,7 +74,7 @@ models, the reference model, the full RTL (24 macros, frozen), the bench
 (ten runs, 1.0 micropacket per link cycle each way, coverage 99.29% of
 lines and 98.53% of branches), constraints for the three modes, and a flow
 that builds a routed, streamed block with hand-off views from an empty
-build folder. Run 15 passed every check of sign-off (lock, rebuilt,
+build folder. Runs 15 and 16 passed every check of sign-off (lock, rebuilt,
 design, size, structure, grid, bench, placement, equiv, lvs, crossings,
 coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
 power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc and
@@ -111,17 +112,38 @@ Weaknesses, listed:
 
 ## Release 1.1
 
-Release 1.1 is the release 1.0 block with the receive checker's
-credit-target write rewritten (frozen RTL above), so that sign-off's
-mutant check can run, and with three more checks in the bench. It changes
-no target, limit, port or function. Because the block was built again from
-an empty build folder, every hand-off view is new: pin positions, timing
-models, clock arrivals and power moved (integration notes, Changes from
-release 1.0).
+Version 1.1 of Risle-LL is commit `ba5967b`, handed to chip integration
+with the views that `make views` builds from it. It is the release 1.0
+block with the receive checker's credit-target write rewritten as a decode
+over the four channels, so that sign-off's mutant check can run (frozen
+RTL above), and with three more checks in the bench. It changes no target,
+limit, port or function. Because the block was built again from an empty
+build folder, every hand-off view is new: pin positions, timing models,
+clock arrivals and power moved (integration notes, Changes from release
+1.0).
 
-The release run, `make signoff` on a fresh clone of the release commit
-with an empty build folder, is recorded in run record 16 with its verdict,
-the own checks, the views' checksums and the build time.
+- Verdict: the release run (run 16, `make signoff` on a fresh clone of
+  `ba5967b` with an empty build folder, 92 minutes on 8 threads) ended
+  SIGNOFF PASS with 30 checks passed, `lock` and `record` (18 of 18, all
+  equal to run 15) among them. The floorplan check and the project's own
+  checks passed on the same layout. Release 1.1 is signed off.
+- Against release 1.0: mutants now pass (29 of 30, 17 of 20); setup slack
+  +43.9 ps (was +17.5), hold +6.6 ps (was +4.5), 3,811 hold cells (was
+  4,180); power 74.7 mW (was 71.5) and IR drop on VDD 2.36% (was 1.87%),
+  both estimates, with the cause under Status.
+- Weaknesses: the eight listed under Status above.
+- Views: GDS (the SRAMs drawn from their LEF abstracts), DEF, netlist with
+  and without supply pins, abstract LEF with the PLL keep-out cut out,
+  Liberty and SPEF at the slow and fast corners, the SDC of each mode and
+  the scan chain description. The integration notes (`doc/integration.rst`)
+  give the pin map, budgets, clocks, scan, power and keep-out.
+- Rebuild and check: `make views`, then `cd build/flow/handoff && sha256sum
+  -c SHA256SUMS`, and compare `SHA256SUMS` with the release record (run
+  record 16). `make check-committed-views` compares the committed abstract
+  and timing models byte for byte with the built ones. The release run's
+  synthesized netlist, final DEF and netlist and every hand-off file equal
+  run 15's byte for byte, and CI passed 7 of 7 on a fresh clone of the
+  release commit in 21 min 54 s.
 
 ## Release 1.0
 
