@@ -6,9 +6,9 @@ from a fresh clone of that commit, beside the project's working folder so
 that the locked limits could be compared, with an empty build folder, by
 ``make signoff`` (every stage to GDS, the hand-off views, the whole
 ``signoff run`` without ``--record``, the floorplan check and the project's
-own checks), on 8 threads. It started at 01:47, two hours into the session
-(the release commit needed run 15 first), and the build reached the
-hand-off views in 8 min 30 s.
+own checks), on 8 threads. It started at 01:47, once run 15 had recorded the
+figures that it compares with, and the build reached the hand-off views
+in 8 min 30 s.
 
 Verdict
 -------
