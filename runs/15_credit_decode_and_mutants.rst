@@ -228,6 +228,18 @@ um). The larger clock leaves above raised clock power from 8.0 to
 11.8 mW. Bounding the tree builder's leaf size was not tried for this
 release.
 
+After the release run we tried the cause on run 15's placement, in a
+build folder of its own and outside the release: the tree builder's
+clusters bounded at 30 sinks (``CTS_ARGS="-max_skew 60
+-sink_clustering_size 30"``, from the tree stage on). The leaves came out
+as in run 13 (mostly 30 sinks on ``BUFx10``, 11 split instead of 226, 525
+tree buffers instead of 644), but the router's setup slack fell from
++41.4 to +22.3 ps at the final stage (+3.2 ps after the tree, against
++45.7), hold went from +6.7 to +7.0 ps, and timing repair added 946 more
+buffers. Clock power and IR drop were not measured on that layout. Leaf
+size therefore trades clock power and drop against setup margin, and the
+release keeps the tree builder's own choice.
+
 The project's own checks pass on the final netlist (``make checks
 CHECK_LAYOUT=build/flow/6_final.def``: equivalence, scan shift of 16 chains
 and 12,538 flops, capture pulses, four-state reset, clock skew, SLVT 4.6%),

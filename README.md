@@ -99,8 +99,10 @@ Weaknesses, listed:
   against 1.87% and 71.5 mW in run 13. The tree builder formed larger
   leaves on the new placement (about 45 sinks against 26 on `clk_host`),
   the leaf split stage halved 226 of them with copies of their BUFx16f
-  buffers, and clock power rose from 8.0 to 11.8 mW. Leaf size was not
-  bounded in this release.
+  buffers, and clock power rose from 8.0 to 11.8 mW. A trial with leaves
+  bounded at 30 sinks gave run 13's tree back but cost 19 ps of setup
+  slack at the router (run record 15), so the release keeps the larger
+  leaves.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
