@@ -25,8 +25,8 @@ whole `signoff run --record` on the same layout, had recorded. All figures
 below come from runs 15 and 16: the block built from an empty build folder
 by the flow of commit `e91d12a` (RTL, synthesis and layout scripts). Run
 16 judged it with the configuration, views and bench of `ba5967b`. Commits
-after `ba5967b` change only the release record, this README and the
-integration notes.
+after `ba5967b` change only run records, this README, the integration
+notes and the tools' README.
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
