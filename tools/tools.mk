@@ -95,6 +95,21 @@ hints_synthesis = THREADS=$(EQUIVALENCE_THREADS) FLOW_DIR=$(FLOW_DIR) MACRO_VIEW
 	    'proc synthesize {args} { flow_synthesize -stages $(1) {*}$$args }' \
 	    'source tools/synth.tcl' 'write_hints $(1)'
 
+# Runs the job file of FOLDER and prints its verdict: $(call run_equivalence_job,FOLDER,CHECK,CANDIDATE,GOLDEN).
+# The checker refuses paths through a symbolic link, so it runs in the real folder. Only its exit 0 passes.
+define run_equivalence_job
+	@cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h "Verdict:" run.log | sed 's/^.*Verdict:/    /' | cut -c1-300; \
+	case $$status in \
+	    0) echo "PASS $(2): $(3) equals $(4)" ;; \
+	    1) echo "FAIL $(2): $(3) is not equivalent to $(4)" ;; \
+	    2) echo "FAIL $(2): no answer within $(EQUIVALENCE_BUDGET_S) s for $(3)" ;; \
+	    *) echo "FAIL $(2): the check could not run on $(3) (exit $$status), see $(1)/run.log" ;; \
+	esac; \
+	exit $$status
+endef
+
 # The job. The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in
 # the real folder with its inputs one below. golden_x is dont_care because the reference holds x where st_unit
 # reads past the end of its three channel registers. control_rule is off because there are two clocks, and
@@ -128,16 +143,7 @@ define prove_equivalence
 	    "report_json: report.json" \
 	    "log_file: checker.log" \
 	    > $(2)/job.yaml
-	@cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
-	status=$$?; \
-	grep -h "Verdict:" run.log | sed 's/^.*Verdict:/    /' | cut -c1-300; \
-	case $$status in \
-	    0) echo "PASS equivalence: $(1) equals the RTL" ;; \
-	    1) echo "FAIL equivalence: $(1) is not equivalent to the RTL" ;; \
-	    2) echo "FAIL equivalence: no answer within $(EQUIVALENCE_BUDGET_S) s for $(1)" ;; \
-	    *) echo "FAIL equivalence: the check could not run on $(1) (exit $$status), see $(2)/run.log" ;; \
-	esac; \
-	exit $$status
+	$(call run_equivalence_job,$(2),equivalence,$(1),the RTL)
 endef
 
 # Equivalence of two synthesized netlists, register by register: $(call prove_netlists_equal,GOLDEN,CANDIDATE,FOLDER).
@@ -163,14 +169,5 @@ define prove_netlists_equal
 	    "report_json: report.json" \
 	    "log_file: checker.log" \
 	    > $(3)/job.yaml
-	@cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
-	status=$$?; \
-	grep -h "Verdict:" run.log | sed 's/^.*Verdict:/    /' | cut -c1-300; \
-	case $$status in \
-	    0) echo "PASS netlist equivalence: $(2) equals $(1)" ;; \
-	    1) echo "FAIL netlist equivalence: $(2) is not equivalent to $(1)" ;; \
-	    2) echo "FAIL netlist equivalence: no answer within $(EQUIVALENCE_BUDGET_S) s" ;; \
-	    *) echo "FAIL netlist equivalence: the check could not run (exit $$status), see $(3)/run.log" ;; \
-	esac; \
-	exit $$status
+	$(call run_equivalence_job,$(3),netlist equivalence,$(2),$(1))
 endef
