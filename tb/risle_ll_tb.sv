@@ -997,12 +997,16 @@ module risle_ll_tb;
     expect_register(REG_REPLAY_TIMEOUT, 32'hFFFF, 330, "REPLAY_TIMEOUT after a link reset");
   endtask
 
-  task automatic link_reset_pulse(input int cycles);
+  // The release lands at a random phase of the link clock unless phase_ps gives one
+  task automatic link_reset_pulse(input int cycles, input int phase_ps = -1);
     rst_link_n = 0;
     disturbance_time = $realtime;
     scoreboard::epoch_link_reset();
     link_cycles(cycles);
-    #($urandom_range(900) / 1000.0);
+    if (phase_ps < 0)
+      #($urandom_range(900) / 1000.0);
+    else
+      #(phase_ps / 1000.0);
     rst_link_n = 1;
   endtask
 
@@ -1190,12 +1194,7 @@ module risle_ll_tb;
     write_register(REG_REPLAY_TIMEOUT, 100);
     for (int episode = 0; episode < 16; episode++) begin
       restarts_before = far_restarts;
-      rst_link_n = 0;
-      disturbance_time = $realtime;
-      scoreboard::epoch_link_reset();
-      link_cycles(6);
-      #(((episode * 389) % 1000) / 1000.0);
-      rst_link_n = 1;
+      link_reset_pulse(6, (episode * 389) % 1000);
       released = link_cycle;
       wait_relink(restarts_before, 1000, $sformatf("link reset %0d of the phase sweep", episode));
       check_discard_time(released, 100, $sformatf("link reset %0d of the phase sweep", episode));
