@@ -25,8 +25,11 @@ whole `signoff run --record` on the same layout, had recorded. All figures
 below come from runs 15 and 16: the block built from an empty build folder
 by the flow of commit `e91d12a` (RTL, synthesis and layout scripts). Run
 16 judged it with the configuration, views and bench of `ba5967b`. Commits
-after `ba5967b` change only run records, this README, the integration
-notes and the tools' README.
+after `ba5967b` change run records, this README, the integration notes and
+the tools' README, and rewrite two pieces without a change in behaviour:
+the equivalence jobs share one runner, and the bench's reset phase sweep
+calls its reset task (rerun: equivalence checks and their failing cases,
+and sign-off's bench, coverage and mutants with equal results).
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
