@@ -1,4 +1,4 @@
 # Bump feed points for sign-off, written by flow/pdn.tcl from the floorplan (make power-sources)
 [power]
-sources.VSS = [["M9", 25.560, 14.000], ["M9", 25.560, 20.000], ["M9", 25.560, 26.000], ["M9", 19.960, 14.000], ["M9", 19.960, 20.000], ["M9", 19.960, 26.000], ["M9", 14.360, 14.000], ["M9", 14.360, 20.000], ["M9", 14.360, 26.000], ["M9", 25.560, 54.000], ["M9", 25.560, 60.000], ["M9", 25.560, 66.000], ["M9", 19.960, 54.000], ["M9", 19.960, 60.000], ["M9", 19.960, 66.000], ["M9", 14.360, 54.000], ["M9", 14.360, 60.000], ["M9", 14.360, 66.000], ["M9", 25.560, 94.000], ["M9", 25.560, 100.000], ["M9", 25.560, 106.000], ["M9", 19.960, 94.000], ["M9", 19.960, 100.000], ["M9", 19.960, 106.000], ["M9", 14.360, 94.000], ["M9", 14.360, 100.000], ["M9", 14.360, 106.000], ["M9", 103.960, 14.000], ["M9", 103.960, 20.000], ["M9", 103.960, 26.000], ["M9", 98.360, 14.000], ["M9", 98.360, 20.000], ["M9", 98.360, 26.000], ["M9", 92.760, 14.000], ["M9", 92.760, 20.000], ["M9", 92.760, 26.000], ["M9", 103.960, 54.000], ["M9", 103.960, 60.000], ["M9", 103.960, 66.000], ["M9", 98.360, 54.000], ["M9", 98.360, 60.000], ["M9", 98.360, 66.000], ["M9", 92.760, 54.000], ["M9", 92.760, 60.000], ["M9", 92.760, 66.000], ["M9", 103.960, 94.000], ["M9", 103.960, 100.000], ["M9", 103.960, 106.000], ["M9", 98.360, 94.000], ["M9", 98.360, 100.000], ["M9", 98.360, 106.000], ["M9", 92.760, 94.000], ["M9", 92.760, 100.000], ["M9", 92.760, 106.000], ["M9", 103.960, 134.000], ["M9", 103.960, 140.000], ["M9", 103.960, 146.000], ["M9", 98.360, 134.000], ["M9", 98.360, 140.000], ["M9", 98.360, 146.000], ["M9", 92.760, 134.000], ["M9", 92.760, 140.000], ["M9", 92.760, 146.000], ["M9", 103.960, 174.000], ["M9", 98.360, 174.000], ["M9", 92.760, 174.000], ["M9", 187.960, 14.000], ["M9", 187.960, 20.000], ["M9", 187.960, 26.000], ["M9", 182.360, 14.000], ["M9", 182.360, 20.000], ["M9", 182.360, 26.000], ["M9", 176.760, 14.000], ["M9", 176.760, 20.000], ["M9", 176.760, 26.000], ["M9", 187.960, 54.000], ["M9", 187.960, 60.000], ["M9", 187.960, 66.000], ["M9", 182.360, 54.000], ["M9", 182.360, 60.000], ["M9", 182.360, 66.000], ["M9", 176.760, 54.000], ["M9", 176.760, 60.000], ["M9", 176.760, 66.000], ["M9", 187.960, 94.000], ["M9", 187.960, 100.000], ["M9", 187.960, 106.000], ["M9", 182.360, 94.000], ["M9", 182.360, 100.000], ["M9", 182.360, 106.000], ["M9", 176.760, 94.000], ["M9", 176.760, 100.000], ["M9", 176.760, 106.000], ["M9", 187.960, 134.000], ["M9", 187.960, 140.000], ["M9", 187.960, 146.000], ["M9", 182.360, 134.000], ["M9", 182.360, 140.000], ["M9", 182.360, 146.000], ["M9", 176.760, 134.000], ["M9", 176.760, 140.000], ["M9", 176.760, 146.000], ["M9", 187.960, 174.000], ["M9", 182.360, 174.000], ["M9", 176.760, 174.000]]
-sources.VDD = [["M9", 67.560, 14.000], ["M9", 67.560, 20.000], ["M9", 67.560, 26.000], ["M9", 61.960, 14.000], ["M9", 61.960, 20.000], ["M9", 61.960, 26.000], ["M9", 56.360, 14.000], ["M9", 56.360, 20.000], ["M9", 56.360, 26.000], ["M9", 67.560, 54.000], ["M9", 67.560, 60.000], ["M9", 67.560, 66.000], ["M9", 61.960, 54.000], ["M9", 61.960, 60.000], ["M9", 61.960, 66.000], ["M9", 56.360, 54.000], ["M9", 56.360, 60.000], ["M9", 56.360, 66.000], ["M9", 67.560, 94.000], ["M9", 67.560, 100.000], ["M9", 67.560, 106.000], ["M9", 61.960, 94.000], ["M9", 61.960, 100.000], ["M9", 61.960, 106.000], ["M9", 56.360, 94.000], ["M9", 56.360, 100.000], ["M9", 56.360, 106.000], ["M9", 67.560, 134.000], ["M9", 67.560, 140.000], ["M9", 67.560, 146.000], ["M9", 61.960, 134.000], ["M9", 61.960, 140.000], ["M9", 61.960, 146.000], ["M9", 56.360, 134.000], ["M9", 56.360, 140.000], ["M9", 56.360, 146.000], ["M9", 67.560, 174.000], ["M9", 67.560, 180.000], ["M9", 61.960, 174.000], ["M9", 61.960, 180.000], ["M9", 56.360, 174.000], ["M9", 56.360, 180.000], ["M9", 145.960, 14.000], ["M9", 145.960, 20.000], ["M9", 145.960, 26.000], ["M9", 140.360, 14.000], ["M9", 140.360, 20.000], ["M9", 140.360, 26.000], ["M9", 134.760, 14.000], ["M9", 134.760, 20.000], ["M9", 134.760, 26.000], ["M9", 145.960, 54.000], ["M9", 145.960, 60.000], ["M9", 145.960, 66.000], ["M9", 140.360, 54.000], ["M9", 140.360, 60.000], ["M9", 140.360, 66.000], ["M9", 134.760, 54.000], ["M9", 134.760, 60.000], ["M9", 134.760, 66.000], ["M9", 145.960, 94.000], ["M9", 145.960, 100.000], ["M9", 145.960, 106.000], ["M9", 140.360, 94.000], ["M9", 140.360, 100.000], ["M9", 140.360, 106.000], ["M9", 134.760, 94.000], ["M9", 134.760, 100.000], ["M9", 134.760, 106.000], ["M9", 145.960, 134.000], ["M9", 145.960, 140.000], ["M9", 145.960, 146.000], ["M9", 140.360, 134.000], ["M9", 140.360, 140.000], ["M9", 140.360, 146.000], ["M9", 134.760, 134.000], ["M9", 134.760, 140.000], ["M9", 134.760, 146.000], ["M9", 145.960, 174.000], ["M9", 145.960, 180.000], ["M9", 140.360, 174.000], ["M9", 140.360, 180.000], ["M9", 134.760, 174.000], ["M9", 134.760, 180.000]]
+sources.VSS = [["M9", 14.360, 5.530], ["M9", 14.360, 11.530], ["M9", 14.360, 17.530], ["M9", 8.760, 5.530], ["M9", 8.760, 11.530], ["M9", 8.760, 17.530], ["M9", 3.160, 5.530], ["M9", 3.160, 11.530], ["M9", 3.160, 17.530], ["M9", 14.360, 85.530], ["M9", 14.360, 91.530], ["M9", 14.360, 97.530], ["M9", 8.760, 85.530], ["M9", 8.760, 91.530], ["M9", 8.760, 97.530], ["M9", 3.160, 85.530], ["M9", 3.160, 91.530], ["M9", 3.160, 97.530], ["M9", 53.560, 45.530], ["M9", 53.560, 51.530], ["M9", 53.560, 57.530], ["M9", 47.960, 45.530], ["M9", 47.960, 51.530], ["M9", 47.960, 57.530], ["M9", 42.360, 45.530], ["M9", 42.360, 51.530], ["M9", 42.360, 57.530], ["M9", 53.560, 125.530], ["M9", 53.560, 131.530], ["M9", 53.560, 137.530], ["M9", 47.960, 125.530], ["M9", 47.960, 131.530], ["M9", 47.960, 137.530], ["M9", 42.360, 125.530], ["M9", 42.360, 131.530], ["M9", 42.360, 137.530], ["M9", 92.760, 5.530], ["M9", 92.760, 11.530], ["M9", 92.760, 17.530], ["M9", 87.160, 5.530], ["M9", 87.160, 11.530], ["M9", 87.160, 17.530], ["M9", 92.760, 85.530], ["M9", 92.760, 91.530], ["M9", 92.760, 97.530], ["M9", 87.160, 85.530], ["M9", 87.160, 91.530], ["M9", 87.160, 97.530], ["M9", 92.760, 165.530], ["M9", 92.760, 171.530], ["M9", 92.760, 177.530], ["M9", 87.160, 165.530], ["M9", 87.160, 171.530], ["M9", 87.160, 177.530], ["M9", 137.560, 45.530], ["M9", 137.560, 51.530], ["M9", 137.560, 57.530], ["M9", 131.960, 45.530], ["M9", 131.960, 51.530], ["M9", 131.960, 57.530], ["M9", 126.360, 45.530], ["M9", 126.360, 51.530], ["M9", 126.360, 57.530], ["M9", 137.560, 125.530], ["M9", 137.560, 131.530], ["M9", 137.560, 137.530], ["M9", 131.960, 125.530], ["M9", 131.960, 131.530], ["M9", 131.960, 137.530], ["M9", 126.360, 125.530], ["M9", 126.360, 131.530], ["M9", 126.360, 137.530], ["M9", 176.760, 5.530], ["M9", 176.760, 11.530], ["M9", 176.760, 17.530], ["M9", 171.160, 5.530], ["M9", 171.160, 11.530], ["M9", 171.160, 17.530], ["M9", 165.560, 5.530], ["M9", 165.560, 11.530], ["M9", 165.560, 17.530], ["M9", 176.760, 85.530], ["M9", 176.760, 91.530], ["M9", 176.760, 97.530], ["M9", 171.160, 85.530], ["M9", 171.160, 91.530], ["M9", 171.160, 97.530], ["M9", 165.560, 85.530], ["M9", 165.560, 91.530], ["M9", 165.560, 97.530], ["M9", 176.760, 165.530], ["M9", 176.760, 171.530], ["M9", 176.760, 177.530], ["M9", 171.160, 165.530], ["M9", 171.160, 171.530], ["M9", 171.160, 177.530], ["M9", 165.560, 165.530], ["M9", 165.560, 171.530], ["M9", 165.560, 177.530], ["M9", 215.960, 45.530], ["M9", 215.960, 51.530], ["M9", 215.960, 57.530], ["M9", 210.360, 45.530], ["M9", 210.360, 51.530], ["M9", 210.360, 57.530], ["M9", 204.760, 45.530], ["M9", 204.760, 51.530], ["M9", 204.760, 57.530], ["M9", 215.960, 125.530], ["M9", 215.960, 131.530], ["M9", 215.960, 137.530], ["M9", 210.360, 125.530], ["M9", 210.360, 131.530], ["M9", 210.360, 137.530], ["M9", 204.760, 125.530], ["M9", 204.760, 131.530], ["M9", 204.760, 137.530]]
+sources.VDD = [["M9", 17.160, 45.530], ["M9", 17.160, 51.530], ["M9", 17.160, 57.530], ["M9", 11.560, 45.530], ["M9", 11.560, 51.530], ["M9", 11.560, 57.530], ["M9", 5.960, 45.530], ["M9", 5.960, 51.530], ["M9", 5.960, 57.530], ["M9", 17.160, 125.530], ["M9", 17.160, 131.530], ["M9", 17.160, 137.530], ["M9", 11.560, 125.530], ["M9", 11.560, 131.530], ["M9", 11.560, 137.530], ["M9", 5.960, 125.530], ["M9", 5.960, 131.530], ["M9", 5.960, 137.530], ["M9", 56.360, 5.530], ["M9", 56.360, 11.530], ["M9", 56.360, 17.530], ["M9", 50.760, 5.530], ["M9", 50.760, 11.530], ["M9", 50.760, 17.530], ["M9", 45.160, 5.530], ["M9", 45.160, 11.530], ["M9", 45.160, 17.530], ["M9", 56.360, 85.530], ["M9", 56.360, 91.530], ["M9", 56.360, 97.530], ["M9", 50.760, 85.530], ["M9", 50.760, 91.530], ["M9", 50.760, 97.530], ["M9", 45.160, 85.530], ["M9", 45.160, 91.530], ["M9", 45.160, 97.530], ["M9", 56.360, 165.530], ["M9", 56.360, 171.530], ["M9", 56.360, 177.530], ["M9", 50.760, 165.530], ["M9", 50.760, 171.530], ["M9", 50.760, 177.530], ["M9", 45.160, 165.530], ["M9", 45.160, 171.530], ["M9", 45.160, 177.530], ["M9", 95.560, 45.530], ["M9", 95.560, 51.530], ["M9", 95.560, 57.530], ["M9", 89.960, 45.530], ["M9", 89.960, 51.530], ["M9", 89.960, 57.530], ["M9", 84.360, 45.530], ["M9", 84.360, 51.530], ["M9", 84.360, 57.530], ["M9", 95.560, 125.530], ["M9", 95.560, 131.530], ["M9", 95.560, 137.530], ["M9", 89.960, 125.530], ["M9", 89.960, 131.530], ["M9", 89.960, 137.530], ["M9", 84.360, 125.530], ["M9", 84.360, 131.530], ["M9", 84.360, 137.530], ["M9", 134.760, 5.530], ["M9", 134.760, 11.530], ["M9", 134.760, 17.530], ["M9", 129.160, 5.530], ["M9", 129.160, 11.530], ["M9", 129.160, 17.530], ["M9", 123.560, 5.530], ["M9", 123.560, 11.530], ["M9", 123.560, 17.530], ["M9", 134.760, 85.530], ["M9", 134.760, 91.530], ["M9", 134.760, 97.530], ["M9", 129.160, 85.530], ["M9", 129.160, 91.530], ["M9", 129.160, 97.530], ["M9", 123.560, 85.530], ["M9", 123.560, 91.530], ["M9", 123.560, 97.530], ["M9", 134.760, 165.530], ["M9", 134.760, 171.530], ["M9", 134.760, 177.530], ["M9", 129.160, 165.530], ["M9", 129.160, 171.530], ["M9", 129.160, 177.530], ["M9", 123.560, 165.530], ["M9", 123.560, 171.530], ["M9", 123.560, 177.530], ["M9", 173.960, 45.530], ["M9", 173.960, 51.530], ["M9", 173.960, 57.530], ["M9", 168.360, 45.530], ["M9", 168.360, 51.530], ["M9", 168.360, 57.530], ["M9", 162.760, 45.530], ["M9", 162.760, 51.530], ["M9", 162.760, 57.530], ["M9", 173.960, 125.530], ["M9", 173.960, 131.530], ["M9", 173.960, 137.530], ["M9", 168.360, 125.530], ["M9", 168.360, 131.530], ["M9", 168.360, 137.530], ["M9", 162.760, 125.530], ["M9", 162.760, 131.530], ["M9", 162.760, 137.530], ["M9", 213.160, 5.530], ["M9", 213.160, 11.530], ["M9", 213.160, 17.530], ["M9", 207.560, 5.530], ["M9", 207.560, 11.530], ["M9", 207.560, 17.530], ["M9", 201.960, 5.530], ["M9", 201.960, 11.530], ["M9", 201.960, 17.530], ["M9", 213.160, 85.530], ["M9", 213.160, 91.530], ["M9", 213.160, 97.530], ["M9", 207.560, 85.530], ["M9", 207.560, 91.530], ["M9", 207.560, 97.530], ["M9", 201.960, 85.530], ["M9", 201.960, 91.530], ["M9", 201.960, 97.530], ["M9", 213.160, 165.530], ["M9", 213.160, 171.530], ["M9", 213.160, 177.530], ["M9", 207.560, 165.530], ["M9", 207.560, 171.530], ["M9", 207.560, 177.530], ["M9", 201.960, 165.530], ["M9", 201.960, 171.530], ["M9", 201.960, 177.530]]
