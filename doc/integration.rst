@@ -541,31 +541,54 @@ chip-level grid add to it, so the chip's budget must leave 2.5% per rail to
 the block.
 
 The grid assumes a flip-chip bump array above the block on a 40 um pitch,
-with columns alternating between ``VSS`` and ``VDD`` and no bump over the
-keep-out. Each bump is a 16 um pad that feeds every M9 strap of its net
-within 8 um of its centre, at its centre row and 6 um above and below. The
-IR figures rest on exactly these feed points. A chip that feeds the block
-differently must have the grid checked again.
+centred on the block, with ``VDD`` and ``VSS`` alternating along every row
+and every column. Bump centres lie at (9.836 + 40i, 11.530 + 40j) um from
+the block's lower-left corner, for columns i = 0 to 5 and rows j = 0 to 4.
+A site is ``VSS`` where i + j is even and ``VDD`` where it is odd. The site
+at (9.836, 171.530) is left out, because its pad would overlap the PLL
+keep-out. Every pad lies inside the block's outline, and the block's centre
+(109.836, 91.530) falls midway between the third and fourth columns, on the
+third row. The chip's bump map must place its bumps exactly there.
+
+Each bump is a 16 um pad that feeds every M9 strap of its net within 8 um
+of its centre, at its centre row and 6 um above and below. The IR figures
+rest on exactly these feed points. A chip that feeds the block differently
+must have the grid checked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump row, y (um)
+     - ``VDD`` bump centres, x (um)
+     - ``VSS`` bump centres, x (um)
+   * - 171.530
+     - 49.836, 129.836, 209.836
+     - 89.836, 169.836
+   * - 131.530
+     - 9.836, 89.836, 169.836
+     - 49.836, 129.836, 209.836
+   * - 91.530
+     - 49.836, 129.836, 209.836
+     - 9.836, 89.836, 169.836
+   * - 51.530
+     - 9.836, 89.836, 169.836
+     - 49.836, 129.836, 209.836
+   * - 11.530
+     - 49.836, 129.836, 209.836
+     - 9.836, 89.836, 169.836
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - bump centres, x (um)
-     - bump centres, y (um)
      - bumps
      - feed points on M9
    * - ``VDD``
-     - 60, 140
-     - 20, 60, 100, 140, 180
-     - 10
-     - 84
+     - 15
+     - 135
    * - ``VSS``
-     - 20, 100, 180
-     - 20, 60, 100, 140, 180, without (20, 140) and (20, 180) over the
-       keep-out
-     - 13
-     - 105
+     - 14
+     - 117
 
 PLL keep-out
 ------------

@@ -741,15 +741,55 @@ Power grid
 ----------
 
 Rails run on M1 and M2. Straps run on M5 and M6 over the core and the
-macros, then on M7, and M8 and M9 carry only power. We assume a
-flip-chip bump array above the block with VDD and VSS alternating at a
-40 um pitch. A die of 216 x 180 um sits under about 5 x 4 bump sites, half
-of them VDD. The first static IR run, with M8 and M9 straps every 20 and
-40 um, dropped 12.2% on VSS, most of it along the M8 straps (run record
-08). M8 and M9 are therefore covered with straps of 1.6 um at a pitch of
-5.6 um, VDD and VSS alternating, and each bump is a 16 um pad that feeds
-every M9 strap of its net beneath it at three points. These points are
-given to sign-off as the power sources.
+macros, then on M7, and M8 and M9 carry only power. The first static IR
+run, with M8 and M9 straps every 20 and 40 um, dropped 12.2% on VSS, most
+of it along the M8 straps (run record 08). M8 and M9 are therefore covered
+with straps of 1.6 um at a pitch of 5.6 um, VDD and VSS alternating.
+
+We assume a flip-chip bump array above the block on a 40 um pitch, with
+VDD and VSS alternating along every row and every column like a
+checkerboard. Each bump is a 16 um pad that feeds every M9 strap of its net
+within 8 um of its centre, at its centre row and 6 um above and below, and
+these points are given to sign-off as the power sources. The die of
+219.7 x 183.1 um holds six columns and five rows of sites with every pad
+inside the outline. The site at the northwest corner would overlap the PLL
+keep-out and is left out. We give that site to VSS, so VDD, the rail that
+dropped more in release 1.1, keeps 15 bumps and VSS has 14.
+
+The array is centred on the die, which puts the first centre at
+(9.836, 11.530) um and leaves equal margins on opposite edges. Six columns
+fit only while the first one lies between 8.0 and 11.7 um from the west
+edge, and the centre of that window leaves the chip the most room when it
+aligns its bump grid to the block. Every pad then lies inside the block's
+outline, so no bump is shared with a neighbouring block. Release 1.1 had
+its centres at (k + 0.5) x 40 um from the lower-left corner, with columns
+of one net each. That left 40 um at the east edge with no bump and 80 um to
+the nearest VDD column, and the top row of pads reached 5 um past the north
+edge.
+
+We judge an arrangement by the greatest distance from any point of a
+standard-cell row to the nearest feed point of each rail. The floorplan
+works it out from the rows and the feed points and prints it in its log.
+Inside the array the farthest point from a rail is a site of the other
+rail, 40 um from four bumps, and the feed points under each pad bring that
+in by a few microns. The greatest distance is therefore reached at the edges
+of the core. The release's figures below come from the same calculation on
+its feed points, and the positions are in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump map
+     - VDD, greatest distance
+     - VSS, greatest distance
+   * - release 1.1, columns of one net
+     - 72.9 um, east edge at (217.5, 40.0)
+     - 57.3 um, beside the keep-out at (36.6, 162.3)
+   * - checkerboard, centred
+     - 43.1 um, southwest corner of the core at (2.2, 2.2)
+     - 43.7 um, beside the keep-out at (36.6, 180.9)
+
+The specification gives the power of each macro:
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +825,7 @@ given to sign-off as the power sources.
 
 With about 50 mW of logic, an estimate until the workload's activity is
 measured, the block draws about 83 mW, or about 2 W/mm2. At 0.63 V that is
-about 130 mA, or 13 mA for each of 10 VDD bumps. The static IR limit of
+about 130 mA, or about 9 mA for each of 15 VDD bumps. The static IR limit of
 2.5% per rail is about 16 mV at the slow corner. The M8 and M9 pitch and
 the bump pitch are set from a first static IR run on the first placed
 layout, and that run goes into the run records.
@@ -800,6 +840,17 @@ sign-off read are run-time copies made under build/ by a committed script.
 The copies keep timing, capacitance and leakage and drop the
 internal-power groups. The kit's files are not changed or copied into
 the repository.
+
+The sign-off run on release 1.1's layout with the centred checkerboard
+measured a static drop of 1.73% (10.9 mV) on VDD and 1.65% (10.4 mV) on
+VSS, against 2.36% and 1.74% with the release's columns, at the same
+74.7 mW. The old worst point, a clock leaf buffer at (216.4, 25.7) um on the
+east edge, now drops 6.6 mV on VDD instead of 14.8 mV. The worst points
+have moved to the read clock buffers of two transmit FIFO macros, in the
+8 um channel between the FIFO's macro columns, at (118.5, 143.4) um for VDD
+and (118.5, 173.3) um for VSS. Both lie about 30 um from the nearest bump of
+their rail, well inside the greatest distance, so what is left there comes
+from the current drawn in the channel rather than from the bump map.
 
 Clock trees
 -----------
