@@ -31,3 +31,13 @@ set_input_delay {*}$tester -max 4000 $tester_inputs
 set_input_delay {*}$tester -min 0 $tester_inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# Functional data into the scan flops
+set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# The tester holds scan_en high through every shift pulse, and the scan-enable tree is timed above to settle before
+# the next one, so each scan flop's multiplexer takes SI and nothing that reaches its D pin is captured on
+# clk_scan. The path is cut from every start point, since the multiplexer makes the start point irrelevant. SI, SE,
+# the SRAM inputs, the asynchronous set and reset pins and the D pins of the plain flops keep their checks, and
+# capture mode times the D pins on the functional clocks.
+set_false_path -to $scan_data_pins
