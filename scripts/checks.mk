@@ -106,14 +106,15 @@ SCAN_DIR ?= $(CHECKS_DIR)/scan
 
 scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
-	NETLIST=$(CHECK_NETLIST) CHAIN_REPORT=$(SCAN_DIR)/chains.txt $(OPENROAD_RUN) scripts/scan_chains.tcl \
-	    > $(SCAN_DIR)/chains.log 2>&1; \
+	rm -f $(SCAN_DIR)/scan_enable_probes.vh
+	NETLIST=$(CHECK_NETLIST) CHAIN_REPORT=$(SCAN_DIR)/chains.txt ENABLE_PROBES=$(SCAN_DIR)/scan_enable_probes.vh \
+	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1; \
 	chains=$$?; \
 	grep -E "^(FAIL|PASS|chain)" $(SCAN_DIR)/chains.log; \
-	$(call simulate_gates,scan_shift_tb,tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) \
-	    $(CELL_MODELS) +chains=$(SCAN_DIR)/chains.txt) > $(SCAN_DIR)/shift.log 2>&1; \
+	$(call simulate_gates,scan_shift_tb,+incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) \
+	    $(MACRO_MODELS) $(CELL_MODELS) +chains=$(SCAN_DIR)/chains.txt) > $(SCAN_DIR)/shift.log 2>&1; \
 	shift=$$?; \
-	grep -E "FAIL|PASS scan-shift" $(SCAN_DIR)/shift.log; \
+	grep -E "FAIL|PASS scan-(shift|enable)" $(SCAN_DIR)/shift.log; \
 	if [ $$chains -eq 0 ] && [ $$shift -eq 0 ] && grep -q "^PASS scan-shift" $(SCAN_DIR)/shift.log; then \
 	    echo "PASS scan-shift: $(CHECK_NETLIST)"; \
 	else \
@@ -124,7 +125,8 @@ scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
 # Chain 2 has a flop whose SE is tied low, and chain 7 mixes the domains
 scan-shift-fails: $(CELL_MODELS)
 	$(call expect_failure,scan-shift-fails,scan-shift CHECK_NETLIST=tests/cases/scan_bad/risle_ll.v \
-	    SCAN_DIR=$(CHECKS_DIR)/scan_bad,"FAIL chain 2:" "FAIL chain 7: mixes")
+	    SCAN_DIR=$(CHECKS_DIR)/scan_bad,"FAIL chain 2:" "FAIL chain 7: mixes" \
+	    "FAIL scan-enable: chain_2_1 has SE 0 at its shift pulse 1$$" "FAIL scan-enable: SE was not 1 on")
 
 # The hand-off scan chain description (make views) on a netlist whose chain 5 is cut by a gate and whose
 # scan_out[16] ends no chain, so that 15 chains are traced where 16 are stitched. No description may be written.

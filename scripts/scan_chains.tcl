@@ -313,6 +313,42 @@ if {[info exists ::env(CLOCK_PROBES)]} {
     close $handle
 }
 
+# Probes for the shift bench: the clock and scan-enable pins of every scan flop, by name. The clock of a
+# negative-edge flop is inverted, so that each probe rises at the flop's shift pulse.
+if {[info exists ::env(ENABLE_PROBES)]} {
+    set probed {}
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} {
+            lappend probed $inst
+        }
+    }
+    if {[llength $probed] == 0} {
+        fail "no scan flops to probe"
+    }
+    set handle [open $::env(ENABLE_PROBES) w]
+    puts $handle "localparam integer SCAN_FLOPS = [llength $probed];"
+    puts $handle "wire \[SCAN_FLOPS-1:0\] scan_flop_clocks;"
+    puts $handle "wire \[SCAN_FLOPS-1:0\] scan_flop_enables;"
+    puts $handle "string scan_flop_names \[0:SCAN_FLOPS-1\];"
+    set index 0
+    foreach inst $probed {
+        set pin dut.[verilog_name [$inst getName]]
+        set edge [expr {[string match SDFL* [master_of $inst]] ? "~" : ""}]
+        puts $handle "assign scan_flop_clocks\[$index\] = $edge$pin.CLK;"
+        puts $handle "assign scan_flop_enables\[$index\] = $pin.SE;"
+        incr index
+    }
+    puts $handle "initial begin"
+    set index 0
+    foreach inst $probed {
+        puts $handle "  scan_flop_names\[$index\] = \"[string map {\\ {} \" {}} [$inst getName]]\";"
+        incr index
+    }
+    puts $handle "end"
+    close $handle
+    puts "scan-enable probes: [llength $probed] scan flops"
+}
+
 if {[llength $failures] > 0} {
     puts "FAIL scan chains: [llength $failures] faults in $netlist"
     exit 1

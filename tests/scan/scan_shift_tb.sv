@@ -139,6 +139,41 @@ module scan_shift_tb;
     end
   endtask
 
+  // Scan-enable pin of every scan flop at each of its shift pulses. Shift mode has no timing on the scan flops'
+  // D pins, which holds only while every flop selects SI at every pulse.
+  `include "scan_enable_probes.vh"
+
+  reg     shifting = 1'b0;
+  integer shift_pulses = 0;
+  integer enable_checks = 0;
+  integer enable_faults = 0;
+  integer pulses_seen [0:SCAN_FLOPS-1];
+
+  always @(posedge clk_scan) begin
+    if (shifting) shift_pulses = shift_pulses + 1;
+  end
+
+  for (genvar index = 0; index < SCAN_FLOPS; index = index + 1) begin : g_enable_check
+    always @(posedge scan_flop_clocks[index]) begin
+      if (shifting) begin
+        pulses_seen[index] = pulses_seen[index] + 1;
+        enable_checks = enable_checks + 1;
+        if (scan_flop_enables[index] !== 1'b1) begin
+          enable_faults = enable_faults + 1;
+          if (enable_faults <= 10) begin
+            $display("FAIL scan-enable: %0s has SE %b at its shift pulse %0d", scan_flop_names[index],
+                     scan_flop_enables[index], pulses_seen[index]);
+          end
+        end
+      end
+    end
+  end
+
+  integer flop;
+  integer missed_flops;
+  integer missed_example;
+  reg     enable_passed;
+
   integer cycles;
   integer cycle;
   integer chain;
@@ -168,9 +203,14 @@ module scan_shift_tb;
       end
     end
 
+    for (flop = 0; flop < SCAN_FLOPS; flop = flop + 1) begin
+      pulses_seen[flop] = 0;
+    end
+
     // shift mode: the functional clocks stay low and the resets released
     scan_mode = 1'b1;
     scan_en = 1'b1;
+    shifting = 1'b1;
 
     // scan_out is read and scan_in set at each falling edge of clk_scan
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
@@ -210,10 +250,33 @@ module scan_shift_tb;
       end
     end
 
-    if (failed_chains == 0) begin
-      $display("PASS scan-shift: all %0d chains pass the pattern intact", CHAINS);
+    // every scan flop clocked on every shift pulse, with SE high
+    missed_flops = 0;
+    missed_example = 0;
+    for (flop = 0; flop < SCAN_FLOPS; flop = flop + 1) begin
+      if (pulses_seen[flop] != shift_pulses) begin
+        if (missed_flops == 0) missed_example = flop;
+        missed_flops = missed_flops + 1;
+      end
+    end
+    enable_passed = enable_faults == 0 && missed_flops == 0 && shift_pulses > 0;
+    if (missed_flops > 0) begin
+      $display("FAIL scan-enable: %0d of %0d scan flops were not clocked on all %0d shift pulses, for example %0s (%0d)",
+               missed_flops, SCAN_FLOPS, shift_pulses, scan_flop_names[missed_example], pulses_seen[missed_example]);
+    end
+    if (enable_faults > 0) begin
+      $display("FAIL scan-enable: SE was not 1 on %0d of %0d flop pulses", enable_faults, enable_checks);
+    end
+    if (enable_passed) begin
+      $display("PASS scan-enable: SE was 1 at all %0d scan flops on each of %0d shift pulses (%0d checks)", SCAN_FLOPS,
+               shift_pulses, enable_checks);
+    end
+
+    if (failed_chains == 0 && enable_passed) begin
+      $display("PASS scan-shift: all %0d chains pass the pattern intact, with every scan flop shifting", CHAINS);
     end else begin
-      $error("FAIL scan-shift: %0d of %0d chains", failed_chains, CHAINS);
+      $error("FAIL scan-shift: %0d of %0d chains, scan enable %0s", failed_chains, CHAINS,
+             enable_passed ? "passed" : "failed");
     end
     $finish;
   end
