@@ -495,6 +495,49 @@ That is 2,454 link and 10,084 host scan flops, 12,538 in all (|run|).
      - 0
      - ``clk_link`` and ``clk_host``
 
+While it shifts, the tester must keep to these rules:
+
+#. Hold ``scan_mode`` high through the whole pattern, shift and capture.
+#. Raise ``scan_en`` before the first ``clk_scan`` pulse of a shift and
+   hold it high through the last one. Change it only while ``clk_scan``
+   is low, so that the clock controllers switch between two low clocks.
+#. Hold ``clk_link`` and ``clk_host`` low through the shift. They may
+   start after the last shift pulse, before ``scan_en`` falls.
+
+Shift timing holds the ``scan_en`` buffer tree to the shift budget of
+``clk_scan``, so the rise of ``scan_en`` has reached every scan-enable (SE)
+pin before the first shift pulse. Every ``clk_scan`` pulse at a scan flop
+therefore finds SE high, and the flop loads its scan input. Nothing that
+reaches the functional D input of a scan flop is captured on ``clk_scan``.
+The shift constraints state this as a false path to the D pins of every
+scan flop, from every start point, since the start point makes no
+difference to the scan multiplexer. Those paths are timed at full rate in
+functional and capture modes, where every port budget above applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - timing in shift
+   * - scan input (SI) of every scan flop
+     - against ``clk_scan``
+   * - SE of every scan flop, from ``scan_en``
+     - against ``clk_scan``, with the 0 to 4 ns input budget
+   * - D of every scan flop
+     - none (false path)
+   * - SRAM inputs (the SRAMs are clocked by ``clk_scan`` in shift)
+     - against ``clk_scan``
+   * - reset synchronizers (D, set and reset pins)
+     - against ``clk_scan``
+   * - sequencing flops of the clock controllers
+     - none, since their functional clocks are held low
+   * - ``scan_out``
+     - against ``clk_scan``
+
+The shift check of the final netlist asserts that SE is 1 at every scan
+flop on every shift pulse, and it fails on a netlist in which one flop has
+SE tied low.
+
 The tester runs each capture in this order:
 
 #. Set ``scan_capture_host`` before the pattern (1 captures the host

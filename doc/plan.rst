@@ -886,6 +886,15 @@ stay off the chains.
 ``scan_en`` gets a buffer tree. The scan ports are in the RTL from the
 start, with ``scan_out`` tied low until the chains are stitched.
 
+In shift the tester holds ``scan_en`` high through every ``clk_scan``
+pulse and the functional clocks low, and the ``scan_en`` tree is timed
+against ``clk_scan``. Every scan flop then selects its scan input at every
+shift pulse, so the paths into the functional D inputs of the scan flops
+are false in shift mode and are timed only in functional and capture
+modes. Without this exception the tester's zero minimum input delay would
+cost hold buffers on every port path into an input register. The protocol
+is given in Risle-LL integration notes, section Scan and capture.
+
 Port timing budgets
 -------------------
 
