@@ -24,11 +24,12 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
         capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
-        scan-chains-fails model-figures model-figures-fails handoff-gds-fails hold-classes hold-classes-fails
+        scan-chains-fails model-figures model-figures-fails handoff-gds-fails hold-classes hold-classes-fails \
+        clock-tree-report clock-tree-report-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
-    scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails
+    scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails clock-tree-report-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -297,3 +298,28 @@ hold-classes-fails:
 	$(call expect_failure,hold-classes-fails-missing,hold-classes HOLD_LAYOUT=tests/cases/hold_classes_bad/missing.def \
 	    HOLD_REPORT=$(CHECKS_DIR)/hold_classes_missing/hold_classes.rpt, \
 	    "FAIL hold-classes: input file 'tests/cases/hold_classes_bad/missing.def' is missing")
+
+# Clock tree inventory of a layout for the run records: buffers by size, leaves by fanout, clock net capacitance
+# and the power of the tree's cells, from the extracted parasitics where the layout is routed
+
+TREE_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+TREE_SPEF ?= $(if $(filter %6_final.odb,$(TREE_LAYOUT)),$(FLOW_DIR)/6_final_slow.spef)
+TREE_REPORT ?= $(CHECKS_DIR)/clock_tree.rpt
+
+clock-tree-report:
+	mkdir -p $(dir $(TREE_REPORT))
+	TREE_LAYOUT=$(TREE_LAYOUT) TREE_SPEF=$(TREE_SPEF) TREE_REPORT=$(TREE_REPORT) $(LAYOUT_RUN) \
+	    scripts/clock_tree_report.tcl > $(TREE_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; \
+	grep -E "^FAIL|^PASS" $(TREE_REPORT:.rpt=.log); \
+	test $$status -eq 0 && grep -q "^PASS clock-tree-report" $(TREE_REPORT:.rpt=.log) \
+	    || { echo "FAIL clock-tree-report: $(TREE_LAYOUT), see $(TREE_REPORT:.rpt=.log)"; exit 1; }
+
+# A netlist without the clock controllers, and a layout that is not there
+clock-tree-report-fails:
+	$(call expect_failure,clock-tree-report-fails,clock-tree-report TREE_LAYOUT=tests/cases/clock_skew_bad/risle_ll.v \
+	    TREE_SPEF= TREE_REPORT=$(CHECKS_DIR)/clock_tree_bad/clock_tree.rpt, \
+	    "FAIL clock-tree-report: no clock switch u_link_clock.u_switch")
+	$(call expect_failure,clock-tree-report-fails-missing,clock-tree-report TREE_LAYOUT=tests/cases/clock_tree_bad/missing.odb \
+	    TREE_REPORT=$(CHECKS_DIR)/clock_tree_missing/clock_tree.rpt, \
+	    "FAIL clock-tree-report: layout 'tests/cases/clock_tree_bad/missing.odb' is missing")
