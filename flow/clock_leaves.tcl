@@ -8,12 +8,6 @@ proc clock_buffer_input_net {buffer} {
     }
 }
 
-# The name of a leaf net's parent net
-proc leaf_parent {name} {
-    set buffer [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
-    return [[clock_buffer_input_net $buffer] getName]
-}
-
 # A copy of a clock buffer, on the same parent net, driving a new clock net; returns the copy and its net.
 # The caller places it.
 proc copy_clock_buffer {buffer inst_name net_name} {

@@ -56,19 +56,11 @@ foreach gate_name {u_link_clock.u_gate.u_icg u_host_clock.u_gate.u_icg} {
     dict set gated_nets [$switch getName] [[$gate findITerm GCLK] getNet]
 }
 
-# SRAM clock pins come off the tree builder's view, so that it does not put them on a tree of their own
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        lappend macro_clocks $iterm [[[$iterm getNet] getFirstOutput] getInst]
-        $iterm disconnect
-    }
-}
-
-# The tree builder's own bound on skew comes from the tool set-up (CTS_ARGS)
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+# The tree builder's own bound on skew comes from the tool set-up (CTS_ARGS). The leaves are sized in the plan's
+# clock tree section. The SRAM clock pins stay on the tree, and the builder gives each a leaf of its own, balanced
+# with the registers.
+clock_tree_synthesis {*}$::env(CTS_ARGS) -sink_clustering_size $clock_leaf_size \
+    -sink_clustering_max_diameter $clock_leaf_diameter -sink_clustering_buffer $clock_leaf_buffer
 
 # The tree builder chose RVT buffers, the flavour of nearly all registers, and RVT trees missed the 350 ps of
 # insertion from the port through the controller (453 ps on clk_host). Every tree buffer goes to the
@@ -120,48 +112,6 @@ foreach pin [all_registers -clock_pins] {
     if {$root eq ""} continue
     dict set leaves [$net getName] [list $root {*}[[$driver getInst] getLocation] $gated]
 }
-
-# Each SRAM clock pin joins the nearest ungated leaf of its own domain's tree. A pin that lies farther than
-# macro_clock_reach from that leaf's buffer gets a copy of a leaf buffer beside it, on that leaf's parent net,
-# so that the pin is still clocked with the leaf's registers. Each parent net takes one copy at most, since
-# copies spread over the die slow down the edges of every leaf that shares their parent.
-set reach [expr {round($macro_clock_reach * [$block getDbUnitsPerMicron])}]
-set copies 0
-set parents_used {}
-foreach {iterm switch} $macro_clocks {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set ranked {}
-    dict for {name leaf} $leaves {
-        lassign $leaf root x y gated
-        if {$root ne [$switch getName] || $gated} continue
-        lappend ranked [list $name [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    }
-    if {![llength $ranked]} {
-        error "no leaf of the tree under [$switch getName] for [[$iterm getInst] getName]"
-    }
-    set ranked [lsort -integer -index 1 $ranked]
-    lassign [lindex $ranked 0] best best_distance
-    if {$best_distance > $reach} {
-        foreach candidate $ranked {
-            if {[leaf_parent [lindex $candidate 0]] ni $parents_used} {
-                lassign $candidate best best_distance
-                break
-            }
-        }
-        lappend parents_used [leaf_parent $best]
-    }
-    set net [$block findNet $best]
-    if {$best_distance > $reach} {
-        lassign [copy_clock_buffer [[$net getFirstOutput] getInst] clkbuf_macro_$copies clknet_macro_$copies] copy net
-        $copy setLocation $pin_x $pin_y
-        $copy setPlacementStatus PLACED
-        incr copies
-    }
-    $iterm connect $net
-    puts [format "Clock pin %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-              [$net getName] [ord::dbu_to_microns $best_distance] $best]
-}
-puts "Macro clock pins: [expr {[llength $macro_clocks] / 2}] on the register trees, $copies leaf buffers copied"
 
 # Stretched and crowded leaves. The tree builder can gather a leaf's registers from a strip 40 um long, or
 # hang 48 of them on one buffer, and their clock pins then see up to 75 ps of slew at the typical corner,

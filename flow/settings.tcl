@@ -69,7 +69,9 @@ set place_density 0.60
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_buffer_vt SL
-set macro_clock_reach 15.0
+set clock_leaf_size 30
+set clock_leaf_diameter 30.0
+set clock_leaf_buffer BUFx6f_ASAP7_75t_R
 set clock_leaf_reach 18.0
 set clock_leaf_fanout 32
 # Clock pin slew that the clock-leaf ECO holds at the typical corner: sign-off's 60 ps less a margin
