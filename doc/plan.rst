@@ -856,9 +856,10 @@ Clock trees
 -----------
 
 Each fast domain has its own tree, rooted at its controller near its port.
-The SRAM clock pins hang on the register tree rather than on a separate
-macro tree. A FIFO macro takes ``wclk`` from the writing domain and
-``rclk`` from the reading domain. In functional and capture modes the skew
+The SRAM clock pins are sinks of the register tree rather than of a separate
+macro tree, and the tree builder gives each SRAM a leaf of its own. A FIFO
+macro takes ``wclk`` from the writing domain and ``rclk`` from the reading
+domain. In functional and capture modes the skew
 within each domain is held to 80 ps, and the insertion delay to 350 ps,
 from the clock port through the controller to every register and macro
 clock pin. Sign-off's skew and latency figures cover all registers of
@@ -869,6 +870,62 @@ insertion at the slow corner, and with SLVT 332 ps (run record 10). Clock gates 
 instances around the kit's ICG cell. Synthesis infers no others, because
 inferred gates would have their test enable tied low and stop the scan
 chains of their registers.
+
+The leaves are sized from the clock pin slew. Sign-off allows 60 ps at every
+clock pin at the typical corner, and the flow aims at 55 ps. The kit's
+buffers switch about 1.46 times slower at the slow corner than at the
+typical one (``BUFx6f`` into 23 fF: 43.4 against 29.7 ps), so 55 ps at TT is
+about 80 ps at SS. On the routed release 1.1 a ``clk_host`` leaf carried
+0.68 fF for each sink at the slow corner, 0.45 fF of clock pin and 0.23 fF
+of wire, because the registers of a leaf sit close together. A leaf of 30
+sinks is therefore about 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf buffer (SLVT)
+     - slew into 20 fF, TT
+     - slew into 20 fF, SS
+     - internal power at 1 GHz
+   * - ``BUFx4f``
+     - 37 ps
+     - 54 ps
+     - not used
+   * - ``BUFx6f``
+     - 26 ps
+     - 38 ps
+     - 2.8 uW
+   * - ``BUFx8``
+     - 24 ps
+     - 34 ps
+     - 5.3 uW
+   * - ``BUFx16f``
+     - 16 ps
+     - 21 ps
+     - 11.7 uW
+
+The slews are the kit's tables at 20 ps of input slew, and the powers are
+the mean of each buffer's internal power in sign-off's power report of
+release 1.1, which used no ``BUFx4f``. ``BUFx6f`` leaves about
+29 ps at TT for the wire, the input slew and stretched leaves. ``BUFx4f``
+leaves 18 ps, which one stretched leaf can take, and each larger buffer
+only adds internal power. The
+leaves are therefore bounded at 30 sinks within 30 um and driven by
+``BUFx6f``, and the flow gives these three figures to the tree builder.
+With its own defaults the builder fills a leaf up to 64 sinks and aims at
+37.5 ps at the slow corner, about 26 ps at TT. That is how release 1.1 got
+``clk_host`` leaves of about 45 sinks on ``BUFx16f``, which the tree stage
+then halved because they were over 32 sinks, each half on another
+``BUFx16f``. Clock power rose from 8.0 to 11.8 mW (run record 15), most of
+it the internal power of 383 ``BUFx16f`` and 100 ``BUFx24``.
+
+Release 1.1 also took the SRAM clock pins off the builder's view and hung
+each on the nearest register leaf afterwards. An SRAM there came about
+35 ps after the registers that write it, since its 25 fF pin slowed the
+leaf and its nearest leaf often hung on a later branch than its writers.
+With the macros' 50 ps hold time, each input then needed hold cells. Given
+the pins, the builder balances each SRAM's own leaf with the registers,
+which removed most of those cells (run record 17).
 
 Scan
 ----
