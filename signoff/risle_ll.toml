@@ -139,3 +139,17 @@ from = ["scan_capture_host"]
 to = ["u_link_clock.u_capture_sync.stage1_q", "u_host_clock.u_capture_sync.stage1_q"]
 modes = ["capture"]
 reason = "the tester sets scan_capture_host before a pattern and holds it; each clock controller takes it through its capture synchronizer"
+
+# Release 1.2's targets for power, clock power and static IR drop on the workload run at the slow corner. All three
+# rest on the SRAMs' assumed power, so they are estimates, and the IR bound is tighter than the 2.5% limit.
+[[goal]]
+figure = "power_mw"
+max = 71.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
