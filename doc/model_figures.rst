@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``68506db41ded2e55``
+     - ``837c71f95441eca0``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``14f2ae8681d0d0ac``
+     - ``7c057daddc28ebf0``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 114.6 (``phy_rx_data[210]``)
-     - 119.3 (``phy_rx_data[26]``)
-     - 58.8 (``phy_rx_data[210]``)
-     - 70.7 (``phy_rx_valid``)
+     - 84.0 (``phy_rx_data[210]``)
+     - 155.6 (``phy_rx_valid``)
+     - 32.2 (``phy_rx_data[319]``)
+     - 106.5 (``phy_rx_valid``)
    * - host inputs
      - ``clk_host``
-     - 216.1 (``host_rx_ready``)
-     - 206.7 (``host_tx_side[2]``)
-     - 127.8 (``host_rx_ready``)
-     - 135.7 (``host_tx_side[2]``)
+     - 193.7 (``host_rx_ready``)
+     - 262.1 (``host_tx_side[2]``)
+     - 114.3 (``host_rx_ready``)
+     - 157.2 (``host_tx_side[2]``)
    * - register port inputs
      - ``clk_host``
-     - 198.7 (``reg_wdata[7]``)
+     - 204.0 (``reg_wdata[7]``)
      - none in the model
-     - 70.0 (``reg_wdata[7]``)
+     - 71.2 (``reg_wdata[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 495.9 (``rst_host_n``)
+     - 479.7 (``rst_host_n``)
      - none in the model
-     - 196.8 (``rst_host_n``)
+     - 186.5 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 522.1 (``rst_host_n``)
+     - 499.1 (``rst_host_n``)
      - none in the model
-     - 229.5 (``rst_host_n``)
+     - 214.7 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 744.8 (``phy_tx_data[273]``)
-     - 444.0 (``phy_tx_data[273]``)
-     - 309.6 (``phy_tx_data[314]``)
-     - 354.1 (``phy_tx_data[236]``)
-     - 222.7 (``phy_tx_data[138]``)
-     - 168.5 (``phy_tx_data[314]``)
+     - 787.4 (``phy_tx_data[273]``)
+     - 486.4 (``phy_tx_data[273]``)
+     - 333.4 (``phy_tx_data[178]``)
+     - 381.5 (``phy_tx_data[236]``)
+     - 253.4 (``phy_tx_data[273]``)
+     - 190.5 (``phy_tx_data[178]``)
    * - host outputs
      - ``clk_host``
-     - 836.5 (``host_rx_data[27]``)
-     - 556.0 (``host_rx_data[216]``)
-     - 353.1 (``host_wa_addr[45]``)
-     - 552.8 (``host_rx_data[33]``)
-     - 334.4 (``host_rx_data[216]``)
-     - 209.6 (``host_wa_addr[45]``)
+     - 851.7 (``host_rx_data[13]``)
+     - 611.1 (``host_rx_side[7]``)
+     - 374.6 (``host_wa_addr[11]``)
+     - 560.3 (``host_rx_data[163]``)
+     - 364.1 (``host_rx_data[222]``)
+     - 219.4 (``host_wa_addr[11]``)
    * - register port outputs
      - ``clk_host``
-     - 1028.3 (``reg_rdata[5]``)
-     - 730.3 (``reg_rdata[5]``)
-     - 440.1 (``reg_ack``)
-     - 506.7 (``reg_rdata[5]``)
-     - 379.6 (``reg_rdata[5]``)
-     - 261.4 (``reg_rdata[11]``)
+     - 1042.8 (``reg_rdata[1]``)
+     - 748.7 (``reg_rdata[1]``)
+     - 456.2 (``reg_ack``)
+     - 513.5 (``reg_rdata[5]``)
+     - 386.6 (``reg_rdata[1]``)
+     - 269.7 (``reg_rdata[3]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 212.2 to 324.7
-     - 889.4
-     - 130.0 to 217.5
-     - 516.3
+     - 234.8 to 328.2
+     - 875.9
+     - 146.0 to 217.8
+     - 530.8
    * - ``clk_link``
-     - 138.1 to 256.9
-     - 820.5
-     - 85.1 to 181.7
-     - 441.6
+     - 175.9 to 258.7
+     - 851.1
+     - 109.5 to 166.1
+     - 473.4
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.
