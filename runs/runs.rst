@@ -171,6 +171,24 @@ and macros unless noted.
      - 0
      - 0
      - 61,868 (macros included)
+   * - 17
+     - trials on run 15's placement: 30-sink ``BUFx6f`` leaves, SRAM clock pins on the tree, checkerboard bumps (IR 1.73% / 1.65%), shift false path into scan D pins
+     - clock tree and detailed route (4 threads)
+     - +55.7 ps routed (leaves and SRAMs on the tree)
+     - 0
+     - +6.1 ps, 1,819 hold cells
+     - 0
+     - 0
+     - -
+   * - 18
+     - the changes of run 17, rebuilt from an empty build folder; whole sign-off: PASS
+     - final, GDS, views; sign-off; own checks
+     - +43.9 ps routed; sign-off +47.3 ps
+     - 0
+     - +6.5 ps routed, 1,991 hold cells; sign-off +6.0 ps
+     - 0
+     - 0
+     - 59,915 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's
