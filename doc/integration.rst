@@ -1,48 +1,49 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 15, the closing sign-off run, which the release run of 1.1 (run 16) repeated with equal figures. Each is defined here once, with its
-   source in the comment above it.
+.. Figures of run 18, the whole sign-off run on the block rebuilt for release 1.2, which its release run will repeat. Each is defined here
+   once, with its source in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: the release run (run 16, equal to run 15)
+.. |run| replace:: run 18
 
-.. cells without taps and fill, macros included (run record 15, flow figures)
-.. |cells| replace:: 61,868
-.. die area (sign-off figure die_area_um2 of run 15)
+.. cells without taps and fill, macros included (run record 18, reports/6_final_cells.rpt)
+.. |cells| replace:: 59,915
+.. die area (sign-off figure die_area_um2 of run 18)
 .. |die_area| replace:: 40,213 um2
 .. instance area, macros included (reports/6_final_cells.rpt, total less fill)
-.. |instance_area| replace:: 22,172 um2
+.. |instance_area| replace:: 21,966 um2
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 15)
-.. |link_insertion| replace:: 186.1 to 235.7 ps
-.. |link_skew| replace:: 49.6 ps
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 18)
+.. |link_insertion| replace:: 212.2 to 234.7 ps
+.. |link_skew| replace:: 22.5 ps
 .. |link_pins| replace:: 2,475
-.. |host_insertion| replace:: 265.8 to 304.5 ps
-.. |host_skew| replace:: 38.7 ps
+.. |host_insertion| replace:: 275.7 to 308.5 ps
+.. |host_skew| replace:: 32.7 ps
 .. |host_pins| replace:: 10,107
 .. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 179.7
-.. |link_mean_fast| replace:: 105.4
-.. |host_mean_slow| replace:: 253.8
-.. |host_mean_fast| replace:: 163.0
+.. |link_mean_slow| replace:: 207.9
+.. |link_mean_fast| replace:: 127.7
+.. |host_mean_slow| replace:: 275.2
+.. |host_mean_fast| replace:: 173.9
 .. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 95.5 to 143.1 ps
-.. |host_fast_range| replace:: 154.4 to 182.0 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 15)
-.. |clock_slew| replace:: 48.6 ps
+.. |link_fast_range| replace:: 117.7 to 135.2 ps
+.. |host_fast_range| replace:: 156.8 to 184.8 ps
+.. worst clock pin slew at TT (sign-off clocks check, run record 18)
+.. |clock_slew| replace:: 29.6 ps
 
-.. sign-off slack, worst over modes and corners (run record 15)
-.. |setup_slack| replace:: +43.9 ps
-.. |hold_slack| replace:: +6.6 ps
+.. sign-off slack, worst over modes and corners (run record 18)
+.. |setup_slack| replace:: +47.3 ps
+.. |hold_slack| replace:: +6.0 ps
 
-.. sign-off power and ir (run record 15)
-.. |power| replace:: 74.7 mW
-.. |macro_power| replace:: 37.6 mW
-.. |leakage| replace:: 3.6 mW
-.. |current| replace:: 119 mA
-.. |ir_vdd| replace:: 2.36% (14.8 mV)
-.. |ir_vss| replace:: 1.74% (11.0 mV)
+.. sign-off power and ir (run record 18)
+.. |power| replace:: 68.9 mW
+.. |macro_power| replace:: 37.5 mW
+.. |leakage| replace:: 3.5 mW
+.. |clock_power| replace:: 6.4 mW
+.. |current| replace:: 109 mA
+.. |ir_vdd| replace:: 1.38% (8.7 mV)
+.. |ir_vss| replace:: 1.40% (8.8 mV)
 
 Risle-LL is the micropacket link layer and scheduled-transfer engine of the
 host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
@@ -50,8 +51,9 @@ The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the block as
-released.
+figure of the layout in these notes is from |run|, the block built for
+release 1.2, whose release run is still to come. Release 1.1's figures
+are in its release record (run 16).
 
 .. list-table::
    :header-rows: 1
@@ -277,35 +279,36 @@ out of these limits, which follow from the mean arrivals of |run|.
      - clock-to-output
    * - PHY, slow
      - |link_mean_slow|
-     - 470.3
-     - 179.7
-     - 179.7 to 829.7
+     - 442.1
+     - 207.9
+     - 207.9 to 857.9
    * - PHY, fast
      - |link_mean_fast|
-     - 544.6
-     - 105.4
-     - 105.4 to 755.4
+     - 522.3
+     - 127.7
+     - 127.7 to 777.7
    * - host, slow
      - |host_mean_slow|
-     - 223.2
-     - 253.8
-     - 253.8 to 730.8
+     - 201.8
+     - 275.2
+     - 275.2 to 752.2
    * - host, fast
      - |host_mean_fast|
-     - 314.0
-     - 163.0
-     - 163.0 to 640.0
+     - 303.1
+     - 173.9
+     - 173.9 to 650.9
 
 All PHY and host figures of the models fall within these limits, except
 the largest host clock-to-output at the slow corner, which is taken over
-the whole table. That figure (836.5 ps) lies at the table's largest load
+the whole table. That figure (851.7 ps) lies at the table's largest load
 (92 fF) and slowest clock slew, far from the budget's 2 fF, while the
-largest figure with no load outside the block (556.0 ps) meets the limit.
+largest figure with no load outside the block (611.1 ps) meets the limit.
 A chip that loads the host outputs heavily must check them with the models
-rather than with the budgets. The host input setup of 216.1 ps
-(``host_rx_ready``) is within 7 ps of its limit, and the PHY input hold at
-the fast corner (70.7 ps against 105.4 ps) and the host input hold at the
-fast corner (135.7 ps against 163.0 ps) have the least room of the hold
+rather than with the budgets. The host input setup of 193.7 ps
+(``host_rx_ready``) is within 9 ps of its limit, and the host input hold
+at the slow corner (262.1 ps against 275.2 ps), the host input hold at the
+fast corner (157.2 ps against 173.9 ps) and the PHY input hold at the fast
+corner (106.5 ps against 127.7 ps) have the least room of the hold
 figures. The register port and reset inputs
 appear in the models only as setup against ``clk_host`` (and ``clk_link``
 for the resets), with no hold, because their constraints are bounds
@@ -500,7 +503,13 @@ While it shifts, the tester must keep to these rules:
 #. Hold ``scan_mode`` high through the whole pattern, shift and capture.
 #. Raise ``scan_en`` before the first ``clk_scan`` pulse of a shift and
    hold it high through the last one. Change it only while ``clk_scan``
-   is low, so that the clock controllers switch between two low clocks.
+   is low, so that the clock controllers switch between two low clocks,
+   and within the shift budget of 4 ns after a rising edge of
+   ``clk_scan``. The tester's ``clk_scan`` pulse must therefore end before
+   ``scan_en`` changes (a return-to-zero pulse of 2 ns, for example). The
+   shift constraints draw ``clk_scan`` with a 5 ns high phase. No path in
+   shift depends on it, since every flop of the block takes the rising
+   edge.
 #. Hold ``clk_link`` and ``clk_host`` low through the shift. They may
    start after the last shift pulse, before ``scan_en`` falls.
 
@@ -663,36 +672,36 @@ clipped to the square, and the cut layers by the via cuts there. As built
      - 0
    * - M2
      - signal wires and their vias
-     - 26
-     - 0.33
+     - 37
+     - 1.04
    * - V2 to V4
      - signal via cuts
-     - 13, 26, 35
-     - 0.004, 0.011, 0.020
+     - 19, 27, 49
+     - 0.006, 0.012, 0.028
    * - M3, M4
      - signal wires and vias
-     - 76, 122
-     - 3.01, 7.40
+     - 87, 147
+     - 2.98, 7.69
    * - M5
      - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
-     - 201
-     - 68.8
+     - 274
+     - 68.3
    * - V5
-     - strap via cuts (182) and signal via cuts (9)
-     - 191
-     - 1.27
+     - strap via cuts (182) and signal via cuts (27)
+     - 209
+     - 1.28
    * - M6
      - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
-     - 225
-     - 133.7
+     - 257
+     - 132.4
    * - V6
-     - strap via cuts (276) and signal via cuts (30)
-     - 306
-     - 0.31
+     - strap via cuts (276) and signal via cuts (36)
+     - 312
+     - 0.32
    * - M7
      - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
-     - 156
-     - 145.8
+     - 164
+     - 145.4
    * - V7
      - M7 to M8 strap via cuts
      - 6258
@@ -817,6 +826,63 @@ therefore estimates too.
 Sign-off counts |macro_power| for the macros in |run|, which is these
 33.2 mW plus what the macro views still state, such as leakage.
 
+Changes from release 1.1
+------------------------
+
+The next release keeps the ports, function, registers, clocks, modes,
+outline, keep-out, pin positions and RTL of release 1.1. Every pin of the
+abstract is where release 1.1 has it. The clock trees, the bump map that
+the power grid assumes and the shift constraints are new, and the block was
+built again from an empty build folder, so the integrator must take every
+view again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 (run 16)
+     - now (|run|)
+   * - bumps the grid assumes
+     - columns of one net at 20 + 40 k um, 10 VDD and 13 VSS
+     - 40 um checkerboard centred on the die, 15 VDD and 14 VSS (Power)
+   * - clock mean arrival, slow and fast
+     - ``clk_link`` 179.7 / 105.4 ps, ``clk_host`` 253.8 / 163.0 ps
+     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
+       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+   * - skew, slow
+     - ``clk_link`` 49.6 ps, ``clk_host`` 38.7 ps
+     - ``clk_link`` |link_skew|, ``clk_host`` |host_skew|
+   * - host input setup, slow (model)
+     - 216.1 ps against a limit of 223.2 ps
+     - 193.7 ps against a limit of 201.8 ps
+   * - PHY input hold, fast (model)
+     - 70.7 ps against a limit of 105.4 ps
+     - 106.5 ps against a limit of 127.7 ps
+   * - sign-off slack, setup and hold
+     - +43.9 and +6.6 ps
+     - |setup_slack| and |hold_slack|
+   * - power, of it clock
+     - 74.7 mW, 11.8 mW
+     - |power|, |clock_power|
+   * - IR drop on ``VDD`` and ``VSS``
+     - 2.36% and 1.74%
+     - |ir_vdd| and |ir_vss|
+   * - shift mode
+     - every D pin timed against ``clk_scan``
+     - no timing into the D pins of the scan flops (Scan and capture)
+   * - PLL keep-out contents
+     - as the release 1.1 abstract
+     - signal wires and vias on M2 to M7 moved (PLL keep-out)
+
+The chip's bump map must match the new one, since the IR figures rest on
+its feed points. The chip's clock distribution must be balanced again
+against the new mean arrivals, which are 28 ps later on ``clk_link`` and
+21 ps later on ``clk_host`` at the slow corner: the leaves now use smaller
+buffers (``BUFx6f`` for up to 30 registers), which cut the clock power by
+nearly half, and every SRAM has a leaf of its own. The tester must keep to
+the shift rules of Scan and capture, on which the new shift constraints
+rest.
+
 Changes from release 1.0
 ------------------------
 
@@ -833,7 +899,7 @@ together.
 
    * - item
      - release 1.0 (run 14)
-     - release 1.1 (|run|)
+     - release 1.1 (run 16)
    * - pin positions
      - as in its abstract
      - 1,329 of the 1,394 pins moved along their edges (half of them by
@@ -851,14 +917,13 @@ together.
        bound inside the block
    * - clock mean arrival, slow and fast
      - ``clk_link`` 182.8 / 108.5 ps, ``clk_host`` 243.6 / 153.4 ps
-     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
-       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+     - ``clk_link`` 179.7 / 105.4 ps, ``clk_host`` 253.8 / 163.0 ps
    * - sign-off slack, setup and hold
      - +17.5 and +4.5 ps
-     - |setup_slack| and |hold_slack|
+     - +43.9 and +6.6 ps
    * - power and IR drop on ``VDD``
      - 71.5 mW, 1.87%
-     - |power|, |ir_vdd|
+     - 74.7 mW, 2.36%
 
 The chip's clock distribution must be balanced again against the new mean
 arrivals, and its routing to the block's pins taken again from the new

@@ -841,8 +841,8 @@ The copies keep timing, capacitance and leakage and drop the
 internal-power groups. The kit's files are not changed or copied into
 the repository.
 
-The sign-off run on release 1.1's layout with the centred checkerboard
-measured a static drop of 1.73% (10.9 mV) on VDD and 1.65% (10.4 mV) on
+Sign-off's IR check on release 1.1's layout with the centred
+checkerboard (run record 17) measured a static drop of 1.73% (10.9 mV) on VDD and 1.65% (10.4 mV) on
 VSS, against 2.36% and 1.74% with the release's columns, at the same
 74.7 mW. The old worst point, a clock leaf buffer at (216.4, 25.7) um on the
 east edge, now drops 6.6 mV on VDD instead of 14.8 mV. The worst points
@@ -850,7 +850,9 @@ have moved to the read clock buffers of two transmit FIFO macros, in the
 8 um channel between the FIFO's macro columns, at (118.5, 143.4) um for VDD
 and (118.5, 173.3) um for VSS. Both lie about 30 um from the nearest bump of
 their rail, well inside the greatest distance, so what is left there comes
-from the current drawn in the channel rather than from the bump map.
+from the current drawn in the channel rather than from the bump map. On
+the rebuilt block with its smaller clock leaves (run 18, 68.9 mW) the drop
+is 1.38% (8.7 mV) on VDD and 1.40% (8.8 mV) on VSS.
 
 Clock trees
 -----------
