@@ -20,16 +20,20 @@ commit `fd27fc3`.
 **Release 1.1 is signed off.** Its release run (run 16, `make signoff` on a
 fresh clone of `ba5967b` with an empty build folder) ended SIGNOFF PASS
 with 30 checks passed, and the floorplan check and every own check passed.
-Its `record` check found every figure equal to those that run 15, the
-whole `signoff run --record` on the same layout, had recorded. All figures
-below come from runs 15 and 16: the block built from an empty build folder
-by the flow of commit `e91d12a` (RTL, synthesis and layout scripts). Run
-16 judged it with the configuration, views and bench of `ba5967b`. Commits
-after `ba5967b` change run records, this README, the integration notes and
-the tools' README, and rewrite two pieces without a change in behaviour:
-the equivalence jobs share one runner, and the bench's reset phase sweep
-calls its reset task (rerun: equivalence checks and their failing cases,
-and sign-off's bench, coverage and mutants with equal results).
+Its figures are in run records 15 and 16 and under Release 1.1 below.
+
+**Release 1.2 is in preparation (HEAD).** The clock trees, the bump map
+that the power grid assumes and the shift constraints were changed to
+recover clock power, IR drop and hold cells at their causes (run records
+17 and 18). Run 18, the whole `signoff run --record` on the block rebuilt
+from an empty build folder at commit `f2003c1`, ended SIGNOFF PASS with 29
+checks passed, the new goals on power, clock power and IR drop among them,
+and every target of release 1.2 was met (table below). The release run of
+1.2 (`make signoff` on a fresh clone of the release commit) has not been
+made yet, so release 1.1 is still the signed-off release. The figures of
+this README's target tables are run 18's. Commits after `f2003c1` change
+run records, this README, the integration notes, the plan and the tools'
+README.
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
@@ -42,33 +46,53 @@ failing test.
 
 ## Targets and results
 
-Runs 15 and 16 are the layout built by the flow of `e91d12a`; run 16 is
-the release run of commit `ba5967b`. Rows marked
-*estimate* rest on the SRAM macros' views: their timing views are typical
-only and are used at every corner with a doubled derate, and their power is
-the specification's assumed figure per instance.
+The figures are run 18's: the block built from an empty build folder by the
+flow of `f2003c1` and judged by the whole `signoff run --record` with that
+commit's configuration (run record 18). Release 1.1's figures are in run
+records 15 and 16. Rows marked *estimate* rest on the SRAM macros' views:
+their timing views are typical only and are used at every corner with a
+doubled derate, and their power is the specification's assumed figure per
+instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of runs 15 and 16 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of runs 15 and 16 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +43.9 ps (*estimate* on paths through the SRAMs), hold +6.6 ps (FF, all three modes) | runs 15 and 16 |
-| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report) | runs 15 and 16 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 49.6 / 235.7 ps, clk_host 38.7 / 304.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 48.6 ps at TT | runs 15 and 16 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26); met within the slack check | runs 15 and 16 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | runs 15 and 16 |
-| SLVT at most 25% of cells | 4.6% of cells (`make slvt-share`) | runs 15 and 16 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | runs 15 and 16 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | runs 15 and 16 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 2.36% (14.8 mV), VSS 1.74% (11.0 mV) | runs 15 and 16 |
-| power | *estimate*: 74.7 mW on the workload run at SS (macros 37.6 mW, clock 11.8 mW, leakage 3.6 mW) | runs 15 and 16 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | runs 15 and 16 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | runs 15 and 16 |
-| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | runs 15 and 16 |
-| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist | `make scan-shift` on run 15's netlist |
-| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 15 |
-| bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes (run 15, with the bench before its three new checks: 27 and 16) | run 16 |
-| size | 50,082 cells synthesized, 57,484 placed, 61,868 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | runs 15 and 16 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 18 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 18 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +47.3 ps (*estimate* on paths through the SRAMs), hold +6.0 ps (FF) | run 18 |
+| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report, same placement as run 15) | run 18 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 22.5 / 234.7 ps, clk_host 32.7 / 308.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 29.6 ps at TT | run 18 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3); met within the slack check | run 18 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | run 18 |
+| SLVT at most 25% of cells | 4.3% of cells (`make slvt-share`) | run 18 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 18 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 18 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.38% (8.7 mV), VSS 1.40% (8.8 mV), with the checkerboard bumps of the integration notes | run 18 |
+| power | *estimate*: 68.9 mW on the workload run at SS (macros 37.5 mW, clock 6.4 mW, leakage 3.5 mW) | run 18 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 18 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 18 |
+| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | run 18 |
+| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist, SE high at every flop on every shift pulse | `make scan-shift` on run 18's netlist |
+| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 18 |
+| bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes | run 18 |
+| size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 18 |
+
+### Release 1.2 targets
+
+Release 1.2 recovers at their causes the three costs that release 1.1 left:
+clock power (large leaves on `BUFx16f`), IR drop (bumps in columns of one
+net) and hold cells (shift-mode timing into the scan flops' D pins and late
+SRAM clocks). The RTL, the port budgets, the uncertainties and every limit
+are unchanged.
+
+| figure | release 1.1 (run 15) | target | run 18 |
+|---|---|---|---|
+| clock power, workload at SS (*estimate*) | 11.8 mW | at most 8.0 mW | 6.4 mW (goal in the configuration) |
+| total power, workload at SS (*estimate*) | 74.7 mW | at most 71.5 mW | 68.9 mW (goal) |
+| static IR drop, VDD / VSS (*estimate*) | 2.36% / 1.74% | each at most 2.0% | 1.38% / 1.40% (goal) |
+| hold cells (`make hold-classes`) | 3,811 | at most 2,500 | 1,991 |
+| setup slack, every mode and corner | +43.9 ps | at least +20 ps | +47.3 ps |
+| hold slack, every mode and corner | +6.6 ps | at least +5 ps | +6.0 ps |
+| every other target and own check | as in the table above | as in run 15 or better | all met; skew, clock slew, SLVT and port register skew better; `clk_host` insertion 308.5 ps against 304.5 ps (350 ps target) |
 
 ## Status
 
@@ -77,14 +101,19 @@ models, the reference model, the full RTL (24 macros, frozen), the bench
 (ten runs, 1.0 micropacket per link cycle each way, coverage 99.29% of
 lines and 98.53% of branches), constraints for the three modes, and a flow
 that builds a routed, streamed block with hand-off views from an empty
-build folder. Runs 15 and 16 passed every check of sign-off (lock, rebuilt,
+build folder. Run 18 passed every check of sign-off (lock, rebuilt,
 design, size, structure, grid, bench, placement, equiv, lvs, crossings,
 coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
 power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc and
-goals); the project's own checks (equivalence, scan shift, capture pulses,
-four-state reset, clock skew and insertion, SLVT share) pass on the final
-netlist, and the floorplan and scan check passes on the placed design.
-`signoff/pending` is empty and was removed.
+goals); the project's own checks (equivalence, scan shift with the SE
+assertion, capture pulses, four-state reset, clock skew and insertion,
+SLVT share) pass on the final netlist, and the floorplan and scan check
+passes on the placed design. `signoff/pending` does not exist: nothing is
+open in sign-off.
+
+Open: the release run of 1.2 (`make signoff` on a fresh clone of the
+release commit at the start of a session), its release record, and the
+README and integration notes taking its figures.
 
 Weaknesses, listed:
 
@@ -96,26 +125,37 @@ Weaknesses, listed:
   on a proof.
 - Setup slack, power and IR drop are estimates where they touch the SRAMs
   (typical-only timing views, assumed macro power).
-- Hold margin is thin: +6.6 ps at FF. Flat timing at the chip level can
-  read a few picoseconds worse than the block alone.
-- The IR drop on VDD rose to 2.36% of the 2.5% share and power to 74.7 mW,
-  against 1.87% and 71.5 mW in run 13. The tree builder formed larger
-  leaves on the new placement (about 45 sinks against 26 on `clk_host`),
-  the leaf split stage halved 226 of them with copies of their BUFx16f
-  buffers, and clock power rose from 8.0 to 11.8 mW. A trial with leaves
-  bounded at 30 sinks gave run 13's tree back but cost 19 ps of setup
-  slack at the router (run record 15), so the release keeps the larger
-  leaves.
+- Hold margin is thin: +6.0 ps at FF, 1.0 ps above release 1.2's target.
+  Flat timing at the chip level can read a few picoseconds worse than the
+  block alone.
+- The new tree clocks the registers later: mean arrivals rose by 28.2 ps
+  on `clk_link` and 21.4 ps on `clk_host` at the slow corner, and
+  `clk_host` insertion is 308.5 ps against 304.5 ps in release 1.1 (run
+  record 18). The chip's clock distribution must be balanced again.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
   stability, which rest on the bench.
-- Hold repair adds 3,811 cells, most of them on port paths (1,533) and SRAM
-  inputs (1,549); neither class was fixed at its cause (run record 15).
-- The clock-leaf ECO still sizes a copy by its sinks' mean arrival. On run
-  15's layout no leaf needed a split, so this was not exercised.
+- Hold repair adds 1,991 cells (run record 18). Three classes are not
+  fixed at their cause: 818 on input paths that the PHY and host hold
+  budgets need in capture and functional mode, 444 on outputs and reset
+  pins held in shift to the tester's 0 ns budget against `clk_scan`'s mean
+  arrival, and 317 on scan paths between flops of different leaves, since
+  the chains are stitched by location before the tree.
+- The clock-leaf ECO chooses the registers of a copy by distance and sizes
+  the copy by their mean arrival, not by their setup and hold slack. No
+  leaf needed a split on runs 15 and 18, so it was not exercised.
+- The shift protocol asks the tester to change `scan_en` only while
+  `clk_scan` is low and within the 4 ns shift budget, so the tester's
+  `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
+  constraints draw (integration notes, Scan and capture). No path in shift
+  depends on the falling edge.
 
 ## Release 1.1
+
+Release 1.1 can be rebuilt from its commit: `git checkout ba5967b`, then
+`make views` (or `make signoff`) with an empty build folder. Its figures are
+in run records 15 and 16.
 
 Version 1.1 of Risle-LL is commit `ba5967b`, handed to chip integration
 with the views that `make views` builds from it. It is the release 1.0
@@ -136,7 +176,9 @@ clock arrivals and power moved (integration notes, Changes from release
   +43.9 ps (was +17.5), hold +6.6 ps (was +4.5), 3,811 hold cells (was
   4,180); power 74.7 mW (was 71.5) and IR drop on VDD 2.36% (was 1.87%),
   both estimates, with the cause under Status.
-- Weaknesses: the eight listed under Status above.
+- Weaknesses: the eight listed under Status at the release commit, among
+  them the IR and clock power regression and the hold cells that release
+  1.2 recovers.
 - Views: GDS (the SRAMs drawn from their LEF abstracts), DEF, netlist with
   and without supply pins, abstract LEF with the PLL keep-out cut out,
   Liberty and SPEF at the slow and fast corners, the SDC of each mode and
@@ -207,6 +249,7 @@ Other targets:
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
 | `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
 | `make hold-classes` | hold cells of the final layout by path class, stage and mode (`build/checks/hold_classes.rpt`) |
+| `make clock-tree-report` | each fast domain's tree: cells by size, leaves by fanout, clock net capacitance and the timer's power estimate (`build/checks/clock_tree.rpt`) |
 | `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones |
 | `make model-figures` | `doc/model_figures.rst` from the committed timing models |
 | `make model` | the two Murphi models of the link protocol (outside CI; needs Debian's `rumur`) |
