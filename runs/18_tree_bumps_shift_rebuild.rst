@@ -130,6 +130,9 @@ port paths       1,533       1,262       capture (818), shift (444)
 total            3,811       1,991
 ===============  ==========  ==========  ==================================
 
+Every class is bound at the fast corner. Over the register and macro pins
+behind each class, the least hold slack at FF is 8.2 ps (scan shift) to
+45.0 ps (crossings), against 31.0 ps (port paths) to 121.4 ps at SS.
 Port paths were all tightest in shift in run 15. With the D pins of the
 scan flops cut in shift, 818 cells remain on input paths that the PHY and
 host hold budgets need in capture (and in functional mode, which ties),
