@@ -1050,15 +1050,16 @@ static IR drop. Scripts of the project cover what it does not measure:
 utilization, keep-out, pin edges and layers, macro orientation, routing
 layers, chain count and domains, skew and insertion delay per domain and
 mode, the SLVT share (at most 25% of cells), a scan shift through each
-chain, a gate-level shift-capture-shift run per controller that must show
+chain that also asserts SE high at every scan flop on every shift pulse
+(the proof of the shift false path), a gate-level shift-capture-shift run per controller that must show
 two capture pulses and no clipped pulse, and a four-state simulation in
 which no control output is unknown after reset.
 
 The bench's sustained workload run (``+test=workload``) measures the
 throughput in each direction (``FIGURE tx_mpkt_per_cycle`` and ``FIGURE
 rx_mpkt_per_cycle``, both at least 1.0) and the acknowledgment latency,
-and it provides the activity for power. No result exists yet. Each figure
-is recorded in the run records (runs/) when it is measured.
+and it provides the activity for power. Each figure is recorded in the
+run records (runs/) when it is measured.
 
 The kit's SRAM views have typical timing only. Timing through a macro at
 SS and FF is taken from those views with a 10% derate, and macro power is
