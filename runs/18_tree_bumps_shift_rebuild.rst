@@ -169,10 +169,11 @@ and the placed design (``make check-floorplan``), all passing:
     PASS keep-out 36.6 um square is empty
     PASS 1392 pins on their edges and layers
 
-``make scan-shift-fails`` sees the new SE assertion fail on the bad netlist
+``make checks-fails`` passed all 14 of its failing cases. Among them
+``scan-shift-fails`` sees the new SE assertion fail on the bad netlist
 ("FAIL scan-enable: SE was not 1 on 66 of 2112 flop pulses"), and
-``make clock-tree-report-fails`` sees the inventory reject a netlist
-without the controllers and a missing layout.
+``clock-tree-report-fails`` sees the inventory reject a netlist without
+the controllers and a missing layout.
 
 These ran in the working folder on the first build of ``f2003c1``'s flow,
 whose hand-off files (the final DEF among them) equal run 18's byte for
