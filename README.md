@@ -30,7 +30,10 @@ from an empty build folder at commit `f2003c1`, ended SIGNOFF PASS with 29
 checks passed, the new goals on power, clock power and IR drop among them,
 and every target of release 1.2 was met (table below). The release run of
 1.2 (`make signoff` on a fresh clone of the release commit) has not been
-made yet, so release 1.1 is still the signed-off release. The figures of
+made yet, so release 1.1 is still the signed-off release. A rehearsal of
+it on a fresh clone of `8ae70a2` (run 19) ended SIGNOFF PASS with 30
+checks passed, `record` 18 of 18 against run 18, and its own checks
+passed; it is not the release run. The figures of
 this README's target tables are run 18's. Commits after `f2003c1` change
 run records, this README, the integration notes, the plan and the tools'
 README.
