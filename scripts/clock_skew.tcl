@@ -16,18 +16,11 @@ if {$layout eq "" || ![file readable $layout]} {
 }
 
 source flow/settings.tcl
-foreach file $lef_files {
-    read_lef $file
-}
+source scripts/read_layout.tcl
 foreach file $liberty_files {
     read_liberty $file
 }
-if {[string match *.v $layout]} {
-    read_verilog $layout
-    link_design $top
-} else {
-    read_def $layout
-}
+read_layout $layout
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 

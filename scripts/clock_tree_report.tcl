@@ -13,18 +13,9 @@ if {$TREE_SPEF ne "" && ![file readable $TREE_SPEF]} { fail "parasitics '$TREE_S
 if {$TREE_REPORT eq ""} { fail "no report file named" }
 
 source flow/settings.tcl
+source scripts/read_layout.tcl
 foreach file $liberty_files { read_liberty $file }
-if {[string match *.odb $TREE_LAYOUT]} {
-    read_db $TREE_LAYOUT
-} else {
-    foreach file $lef_files { read_lef $file }
-    if {[string match *.v $TREE_LAYOUT]} {
-        read_verilog $TREE_LAYOUT
-        link_design $top
-    } else {
-        read_def $TREE_LAYOUT
-    }
-}
+read_layout $TREE_LAYOUT
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 read_sdc constraints/risle_ll_func.sdc
@@ -118,12 +109,16 @@ foreach domain {link host} {
     }
     with_output_to_variable text { report_power -instances [get_cells [lmap inst $cells { $inst getName }]] -digits 6 }
     set power 0.0
+    set rows 0
     foreach line [split $text \n] {
         if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+\S} $line -> internal switching leakage total]} {
             set power [expr {$power + $total}]
+            incr rows
         }
     }
-    if {$power <= 0.0} { fail "no power read for the $domain tree's cells" }
+    if {$rows != [llength $cells] || $power <= 0.0} {
+        fail "the power report gave $rows rows for the $domain tree's [llength $cells] cells"
+    }
 
     puts $report ""
     puts $report [format "clk_%s: %d cells in the tree, %d leaves, %d sinks" $domain [llength $cells] [dict size $leaves] $sink_total]

@@ -19,14 +19,9 @@ foreach file [list $HOLD_LAYOUT $HOLD_SPEF {*}$mode_sdcs {*}[dict values $stage_
 }
 
 source flow/settings.tcl
-foreach file $lef_files { read_lef $file }
+source scripts/read_layout.tcl
 foreach file [lsort -unique [concat $liberty_files $fast_liberty_files]] { read_liberty $file }
-if {[string match *.v $HOLD_LAYOUT]} {
-    read_verilog $HOLD_LAYOUT
-    link_design $top
-} else {
-    read_def $HOLD_LAYOUT
-}
+read_layout $HOLD_LAYOUT
 set block [ord::get_db_block]
 set started [clock seconds]
 
