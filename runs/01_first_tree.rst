@@ -17,7 +17,7 @@ the die to its controller and its tree came back east::
     u_host_clock.u_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 16200 3240 ) N ;
     clk_host                  pin at x = 227.4 um, y = 3.6 um
 
-    [INFO CTS-0901]  Latency 120.2 - 431.2 ps, skew 311.0 ps (clk_host)
+    tree builder, clk_host: latency 120.2 to 431.2 ps, skew 311.0 ps
     497.21 network latency u_rx_fifo.u_ram1.u_macro/rclk
     516.05 network latency u_link_sequencer.u_retx_ram1.u_macro/clk
 
@@ -26,10 +26,9 @@ with slews near 400 ps, and came out 100 to 200 ps after the registers.
 
 In shift mode the router's timer inferred a clock-gating check on each
 controller's clock switch against the tester's ``scan_en`` budget. Hold
-repair tried to pad it and gave up at 4.7 ns::
-
-    [WARNING RSZ-9497] 4 endpoints miss hold by more than 200 buffers give, such as _083125_/A1.
-    [INFO RSZ-0032] Inserted 3707 hold buffers.
+repair tried to pad it and gave up at 4.7 ns. It reported four endpoints
+(``_083125_/A1`` among them) that 200 buffers could not mend, after it had
+inserted 3,707 hold buffers.
 
 Fixes for the next run
 ----------------------

@@ -11,9 +11,8 @@ Clock leaves
 ------------
 
 The tree builder fills a leaf up to 64 sinks unless told otherwise, and
-aims at 37.5 ps of slew at the slow corner (its log: "leaves of the tree aim
-at a slew of 37.5 ps at the registers ... and drive 64 pin(s) at most").
-That is about 26 ps at the typical corner, against our 55 ps target, and it
+aims at 37.5 ps of slew at the slow corner, as its log says (the line is
+quoted in tools/README.rst). That is about 26 ps at the typical corner, against our 55 ps target, and it
 gave ``clk_host`` leaves of about 45 sinks on ``BUFx16f``. The tree stage
 halves any leaf over 32 sinks with a copy of its buffer, so 226 more
 ``BUFx16f`` went in. In sign-off's power report of run 15 the 383
