@@ -36,7 +36,8 @@ checks passed, `record` 18 of 18 against run 18, and its own checks
 passed; it is not the release run. The figures of
 this README's target tables are run 18's. Commits after `f2003c1` change
 run records, this README, the integration notes, the plan and the tools'
-README.
+README, and give the three layout checks one layout reader (their reports
+on run 18's layout are unchanged).
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
