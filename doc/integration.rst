@@ -1,20 +1,20 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 18, the whole sign-off run on the block rebuilt for release 1.2, which its release run will repeat. Each is defined here
-   once, with its source in the comment above it.
+.. Figures of run 20, the release run of release 1.2 (commit 80a1a17), whose report and layout equal those of run 18. Each is defined
+   here once, with its source in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: run 18
+.. |run| replace:: run 20
 
-.. cells without taps and fill, macros included (run record 18, reports/6_final_cells.rpt)
+.. cells without taps and fill, macros included (run record 20, reports/6_final_cells.rpt)
 .. |cells| replace:: 59,915
-.. die area (sign-off figure die_area_um2 of run 18)
+.. die area (sign-off figure die_area_um2 of run 20)
 .. |die_area| replace:: 40,213 um2
 .. instance area, macros included (reports/6_final_cells.rpt, total less fill)
 .. |instance_area| replace:: 21,966 um2
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 18)
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 20)
 .. |link_insertion| replace:: 212.2 to 234.7 ps
 .. |link_skew| replace:: 22.5 ps
 .. |link_pins| replace:: 2,475
@@ -29,14 +29,14 @@ Risle-LL integration notes
 .. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
 .. |link_fast_range| replace:: 117.7 to 135.2 ps
 .. |host_fast_range| replace:: 156.8 to 184.8 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 18)
+.. worst clock pin slew at TT (sign-off clocks check, run record 20)
 .. |clock_slew| replace:: 29.6 ps
 
-.. sign-off slack, worst over modes and corners (run record 18)
+.. sign-off slack, worst over modes and corners (run record 20)
 .. |setup_slack| replace:: +47.3 ps
 .. |hold_slack| replace:: +6.0 ps
 
-.. sign-off power and ir (run record 18)
+.. sign-off power and ir (run record 20)
 .. |power| replace:: 68.9 mW
 .. |macro_power| replace:: 37.5 mW
 .. |leakage| replace:: 3.5 mW
@@ -51,9 +51,9 @@ The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the block built for
-release 1.2, whose release run is still to come. Release 1.1's figures
-are in its release record (run 16).
+figure of the layout in these notes is from |run|, the release run of
+release 1.2 (commit ``80a1a17``, release record 20). Release 1.1's
+figures are in its release record (run 16).
 
 .. list-table::
    :header-rows: 1
@@ -829,7 +829,7 @@ Sign-off counts |macro_power| for the macros in |run|, which is these
 Changes from release 1.1
 ------------------------
 
-The next release keeps the ports, function, registers, clocks, modes,
+Release 1.2 keeps the ports, function, registers, clocks, modes,
 outline, keep-out, pin positions and RTL of release 1.1. Every pin of the
 abstract is where release 1.1 has it. The clock trees, the bump map that
 the power grid assumes and the shift constraints are new, and the block was

@@ -198,6 +198,15 @@ and macros unless noted.
      - 0
      - 0
      - 59,915 (macros included)
+   * - 20
+     - release 1.2: ``make signoff`` on a fresh clone of ``80a1a17``, PASS with ``record`` 18 of 18, report and views equal to run 18
+     - final, GDS, views; sign-off; own checks
+     - sign-off +47.3 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 59,915 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

@@ -14,30 +14,16 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.1 is commit `ba5967b` (see Release 1.1 below). Release 1.0 is
-commit `fd27fc3`.
+Release 1.2 is commit `80a1a17` (see Release 1.2 below). Release 1.1 is
+commit `ba5967b` and release 1.0 is commit `fd27fc3`.
 
-**Release 1.1 is signed off.** Its release run (run 16, `make signoff` on a
-fresh clone of `ba5967b` with an empty build folder) ended SIGNOFF PASS
-with 30 checks passed, and the floorplan check and every own check passed.
-Its figures are in run records 15 and 16 and under Release 1.1 below.
-
-**Release 1.2 is in preparation (HEAD).** The clock trees, the bump map
-that the power grid assumes and the shift constraints were changed to
-recover clock power, IR drop and hold cells at their causes (run records
-17 and 18). Run 18, the whole `signoff run --record` on the block rebuilt
-from an empty build folder at commit `f2003c1`, ended SIGNOFF PASS with 29
-checks passed, the new goals on power, clock power and IR drop among them,
-and every target of release 1.2 was met (table below). The release run of
-1.2 (`make signoff` on a fresh clone of the release commit) has not been
-made yet, so release 1.1 is still the signed-off release. A rehearsal of
-it on a fresh clone of `8ae70a2` (run 19) ended SIGNOFF PASS with 30
-checks passed, `record` 18 of 18 against run 18, and its own checks
-passed; it is not the release run. The figures of
-this README's target tables are run 18's. Commits after `f2003c1` change
-run records, this README, the integration notes, the plan and the tools'
-README, and give the three layout checks one layout reader (their reports
-on run 18's layout are unchanged).
+**Release 1.2 is signed off.** Its release run (run 20, `make signoff` on a
+fresh clone of `80a1a17` with an empty build folder) ended SIGNOFF PASS
+with 30 checks passed, the goals on power, clock power and IR drop among
+them, and the floorplan check and every own check passed. Every target of
+release 1.2 is met (tables below). The figures of this README are run
+20's; its report and its layout equal those of run 18 (run records 18 and
+20).
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
@@ -50,35 +36,36 @@ failing test.
 
 ## Targets and results
 
-The figures are run 18's: the block built from an empty build folder by the
-flow of `f2003c1` and judged by the whole `signoff run --record` with that
-commit's configuration (run record 18). Release 1.1's figures are in run
-records 15 and 16. Rows marked *estimate* rest on the SRAM macros' views:
+The figures are run 20's, the release run of 1.2: `make signoff` on a
+fresh clone of `80a1a17` with an empty build folder (run record 20). Its
+report and its layout equal those of run 18, the whole `signoff run
+--record` that recorded `runs/signoff.csv` (run record 18). Release 1.1's
+figures are in run records 15 and 16. Rows marked *estimate* rest on the SRAM macros' views:
 their timing views are typical only and are used at every corner with a
 doubled derate, and their power is the specification's assumed figure per
 instance.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 18 |
-| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 18 |
-| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +47.3 ps (*estimate* on paths through the SRAMs), hold +6.0 ps (FF) | run 18 |
-| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report, same placement as run 15) | run 18 |
-| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 22.5 / 234.7 ps, clk_host 32.7 / 308.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 29.6 ps at TT | run 18 |
-| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3); met within the slack check | run 18 |
-| slew, capacitance, fanout | met: electrical 19 of 19 | run 18 |
-| SLVT at most 25% of cells | 4.3% of cells (`make slvt-share`) | run 18 |
-| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 18 |
-| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 18 |
-| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.38% (8.7 mV), VSS 1.40% (8.8 mV), with the checkerboard bumps of the integration notes | run 18 |
-| power | *estimate*: 68.9 mW on the workload run at SS (macros 37.5 mW, clock 6.4 mW, leakage 3.5 mW) | run 18 |
-| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 18 |
-| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 18 |
-| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | run 18 |
-| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist, SE high at every flop on every shift pulse | `make scan-shift` on run 18's netlist |
-| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 18 |
-| bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes | run 18 |
-| size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 18 |
+| throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 20 |
+| acknowledgment latency, at most 10 link cycles | 5 link cycles | bench `+test=workload` in the bench check of run 20 |
+| setup and hold, all modes, SS/TT/FF, 5% OCV | met: slack 66 of 66, setup +47.3 ps (*estimate* on paths through the SRAMs), hold +6.0 ps (FF) | run 20 |
+| placed timing within about 5% of the period | met: clk_host +25.3 ps, clk_link +154.0 ps after placement, ideal clocks (the placement stage's report, same placement as run 15) | run 20 |
+| skew 80 ps, insertion 350 ps per fast domain, func and capture | clk_link 22.5 / 234.7 ps, clk_host 32.7 / 308.5 ps (`make clock-skew`, SS); sign-off clocks 21 of 21, clock pin slew 29.6 ps at TT | run 20 |
+| port budgets (PHY 350 ps, host 475 ps, scan 4 ns, register port 952/1904 ps) | in the constraints of every mode (sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3); met within the slack check | run 20 |
+| slew, capacitance, fanout | met: electrical 19 of 19 | run 20 |
+| SLVT at most 25% of cells | 4.3% of cells (`make slvt-share`) | run 20 |
+| outline 1.2:1 at 52% starting utilization, NW keep-out | 219.672 x 183.060 um (40,213 um2, goal 40,000 to 40,500) at 52.0%, keep-out square of one fifth of the height, checked by `make check-floorplan`, PHY pins 1 um clear of it | run 20 |
+| signals on M1 to M7, M8/M9 power only | met: routing 6 of 6, no router violation, no open or short | run 20 |
+| static IR drop at most 2.5% per rail | met, *estimate*: VDD 1.38% (8.7 mV), VSS 1.40% (8.8 mV), with the checkerboard bumps of the integration notes | run 20 |
+| power | *estimate*: 68.9 mW on the workload run at SS (macros 37.5 mW, clock 6.4 mW, leakage 3.5 mW) | run 20 |
+| DRC and LVS as a stock block | met: drc 3 of 3 (on 84 of 418 windows), lvs 7 of 7 | run 20 |
+| clock-domain crossings listed and built to scheme | met: crossings 14 of 14 in func, shift and capture | run 20 |
+| final netlist equal to the RTL | rtl 7 of 7 (348 of 40,940 points rest on random runs), equiv 6 of 6 | run 20 |
+| 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist, SE high at every flop on every shift pulse | `make scan-shift` on run 20's netlist |
+| two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 20 |
+| bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes | run 20 |
+| size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 20 |
 
 ### Release 1.2 targets
 
@@ -88,7 +75,7 @@ net) and hold cells (shift-mode timing into the scan flops' D pins and late
 SRAM clocks). The RTL, the port budgets, the uncertainties and every limit
 are unchanged.
 
-| figure | release 1.1 (run 15) | target | run 18 |
+| figure | release 1.1 (run 15) | target | release 1.2 (run 20) |
 |---|---|---|---|
 | clock power, workload at SS (*estimate*) | 11.8 mW | at most 8.0 mW | 6.4 mW (goal in the configuration) |
 | total power, workload at SS (*estimate*) | 74.7 mW | at most 71.5 mW | 68.9 mW (goal) |
@@ -105,7 +92,8 @@ models, the reference model, the full RTL (24 macros, frozen), the bench
 (ten runs, 1.0 micropacket per link cycle each way, coverage 99.29% of
 lines and 98.53% of branches), constraints for the three modes, and a flow
 that builds a routed, streamed block with hand-off views from an empty
-build folder. Run 18 passed every check of sign-off (lock, rebuilt,
+build folder. Run 20, the release run of 1.2, passed every check of
+sign-off (lock, rebuilt,
 design, size, structure, grid, bench, placement, equiv, lvs, crossings,
 coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
 power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc and
@@ -115,9 +103,8 @@ SLVT share) pass on the final netlist, and the floorplan and scan check
 passes on the placed design. `signoff/pending` does not exist: nothing is
 open in sign-off.
 
-Open: the release run of 1.2 (`make signoff` on a fresh clone of the
-release commit at the start of a session), its release record, and the
-README and integration notes taking its figures.
+Open: nothing of release 1.2. The weaknesses below stay listed; the
+next work on them is outside this release.
 
 Weaknesses, listed:
 
@@ -148,12 +135,71 @@ Weaknesses, listed:
   the chains are stitched by location before the tree.
 - The clock-leaf ECO chooses the registers of a copy by distance and sizes
   the copy by their mean arrival, not by their setup and hold slack. No
-  leaf needed a split on runs 15 and 18, so it was not exercised.
+  leaf needed a split on runs 15, 18 and 20, so it was not exercised.
 - The shift protocol asks the tester to change `scan_en` only while
   `clk_scan` is low and within the 4 ns shift budget, so the tester's
   `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
   constraints draw (integration notes, Scan and capture). No path in shift
   depends on the falling edge.
+
+## Release 1.2
+
+Release 1.2 can be rebuilt from its commit: `git checkout 80a1a17`, then
+`make views` (or `make signoff`) with an empty build folder. Its figures are
+in run records 18 and 20.
+
+Version 1.2 of Risle-LL is commit `80a1a17`, handed to chip integration
+with the views that `make views` builds from it. It keeps the RTL (frozen
+at `e91d12a`), ports, function, registers, clocks, modes, outline,
+keep-out, pin positions, port budgets, uncertainties and every limit of
+release 1.1, and recovers the three costs that release 1.1 listed, each at
+its cause (run records 17 and 18, the plan's clocking and power grid
+sections):
+
+- Clock power. The tree builder had filled leaves up to 64 sinks at a slew
+  aim of about 26 ps at TT, so leaves of about 45 sinks on `BUFx16f`
+  formed, and the tree stage split 226 of them with `BUFx16f` copies. Leaves
+  are now at most 30 sinks within 30 um on `BUFx6f`, derived in the plan
+  from the 55 ps slew target and the measured leaf capacitance per sink.
+  Clock power 11.8 -> 6.4 mW, clock nets 10.75 -> 10.06 pF.
+- IR drop. The bumps stood in columns of one net, 80 um from the east
+  edge to the nearest VDD column. They now form a 40 um checkerboard
+  centred on the die (15 VDD, 14 VSS), and the greatest distance from a
+  row to a feed is 43.1 um (VDD) and 43.7 um (VSS). VDD 2.36 -> 1.38%,
+  VSS 1.74 -> 1.40%.
+- Hold cells. The shift constraints timed the scan flops' D pins, which
+  select the scan input on every shift pulse; they now cut those paths,
+  with the reason beside the constraint and the scan shift simulation
+  asserting SE high at all 12,538 scan flops on every one of 882 shift
+  pulses. The SRAMs were clocked after the registers that write them; each
+  SRAM now has its own balanced leaf. Hold cells 3,811 -> 1,991.
+
+The release run and the hand-off:
+
+- Verdict: the release run (run 20, `make signoff` on a fresh clone of
+  `80a1a17` with an empty build folder, 68 min 13 s on 8 threads) ended
+  SIGNOFF PASS with 30 checks passed, `lock`, `goals` (7 of 7, the power,
+  clock power and IR drop goals among them) and `record` (18 of 18, every
+  figure equal to run 18) among them. The floorplan check and the
+  project's own checks passed on the same layout. Release 1.2 is signed
+  off.
+- Targets: all met (Release 1.2 targets above): clock power 6.4 mW (at
+  most 8.0), power 68.9 mW (at most 71.5), IR drop 1.38% / 1.40% (each at
+  most 2.0), 1,991 hold cells (at most 2,500), setup +47.3 ps (at least
+  +20), hold +6.0 ps (at least +5); every other target as in release 1.1
+  or better, except the `clk_host` insertion, 308.5 ps against 304.5 ps
+  (350 ps target).
+- For the integrator (integration notes, Changes from release 1.1): the
+  chip's bump map must match the checkerboard; the mean clock arrivals are
+  28 ps (`clk_link`) and 21 ps (`clk_host`) later at the slow corner, so
+  the chip's clock distribution must be balanced again; the timing models,
+  SPEF, power and the PLL keep-out's wire contents are new; the tester
+  keeps to the shift rules of Scan and capture.
+- Weaknesses: those listed under Status at the release commit.
+- Views and check: as for release 1.1 below. The release run's hand-off
+  files equal run 18's byte for byte (`SHA256SUMS` in run record 20), and
+  CI passed 7 of 7 on a fresh clone of the release commit with an empty
+  `HOME` in 21 min 2 s.
 
 ## Release 1.1
 
