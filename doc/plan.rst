@@ -851,7 +851,7 @@ have moved to the read clock buffers of two transmit FIFO macros, in the
 and (118.5, 173.3) um for VSS. Both lie about 30 um from the nearest bump of
 their rail, well inside the greatest distance, so what is left there comes
 from the current drawn in the channel rather than from the bump map. On
-the rebuilt block with its smaller clock leaves (run 18, 68.9 mW) the drop
+the rebuilt block with its smaller clock leaves (run 18 and the release run of 1.2, run 20, 68.9 mW) the drop
 is 1.38% (8.7 mV) on VDD and 1.40% (8.8 mV) on VSS.
 
 Clock trees
