@@ -23,7 +23,8 @@ with 30 checks passed, the goals on power, clock power and IR drop among
 them, and the floorplan check and every own check passed. Every target of
 release 1.2 is met (tables below). The figures of this README are run
 20's; its report and its layout equal those of run 18 (run records 18 and
-20).
+20). The commits after `80a1a17` change only the release record, the run
+table, this README, the plan and the integration notes.
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
@@ -96,8 +97,8 @@ build folder. Run 20, the release run of 1.2, passed every check of
 sign-off (lock, rebuilt,
 design, size, structure, grid, bench, placement, equiv, lvs, crossings,
 coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
-power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc and
-goals); the project's own checks (equivalence, scan shift with the SE
+power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc,
+goals and record); the project's own checks (equivalence, scan shift with the SE
 assertion, capture pulses, four-state reset, clock skew and insertion,
 SLVT share) pass on the final netlist, and the floorplan and scan check
 passes on the placed design. `signoff/pending` does not exist: nothing is
