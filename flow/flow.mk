@@ -138,7 +138,7 @@ define write_scan_chains
 	mv $(2).tmp $(2)
 endef
 
-$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v scripts/scan_chains.tcl flow/settings.tcl
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_DIR)/$(TOP).v scripts/scan_chains.tcl scripts/read_layout.tcl flow/settings.tcl
 	$(call write_scan_chains,$<,$@,$(FLOW_DIR)/logs/6_view_scan_chains.log)
 
 # The same for any netlist, for the check on a bad one (scan-chains-fails in scripts/checks.mk)
@@ -180,7 +180,7 @@ check-committed-views: $(foreach view,$(COMMITTED_VIEWS),$(HANDOFF_DIR)/$(notdir
 # Layout picture for the README and the run records
 layout-picture: runs/layout.png
 
-runs/layout.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.tcl
+runs/layout.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.tcl scripts/read_layout.tcl
 	FLOW_DIR=$(FLOW_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 	    > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
 

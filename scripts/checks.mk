@@ -31,7 +31,7 @@ checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
     scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails clock-tree-report-fails
 
-$(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl
+$(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl scripts/read_layout.tcl
 	mkdir -p $(@D)
 	LAYOUT_DEF=$< NETLIST=$@.tmp $(OPENROAD_RUN) scripts/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -5 $@.log; echo "FAIL no netlist written from $<"; exit 1; }

@@ -1,10 +1,8 @@
 # Picture of the final layout: cells, macros and the clock nets, without signal wires, fill and the power mesh
 
 source flow/settings.tcl
-foreach file $lef_files {
-    read_lef $file
-}
-read_def $flow_dir/6_final.def
+source scripts/read_layout.tcl
+read_layout $flow_dir/6_final.def
 
 set options {}
 foreach {control value} {

@@ -1,5 +1,5 @@
-# Reads a layout for the project's own checks: a database as it is, else the LEFs and then a netlist or a DEF.
-# The caller sources flow/settings.tcl and reads its Liberty first.
+# Reads a layout for the project's own scripts: a database as it is, else the LEFs and then a netlist or a DEF.
+# The caller sources flow/settings.tcl first, and reads its Liberty first if it times the layout.
 proc read_layout {path} {
     global lef_files top
     if {[string match *.odb $path]} {

@@ -11,11 +11,8 @@ if {![file readable $netlist]} {
     exit 1
 }
 
-foreach file $lef_files {
-    read_lef $file
-}
-read_verilog $netlist
-link_design $top
+source scripts/read_layout.tcl
+read_layout $netlist
 set block [ord::get_db_block]
 
 set failures {}

@@ -1,10 +1,8 @@
 # Gate-level netlist of a layout (DEF), for the equivalence check and the gate-level simulations
 
 source flow/settings.tcl
-foreach file $lef_files {
-    read_lef $file
-}
-read_def $::env(LAYOUT_DEF)
+source scripts/read_layout.tcl
+read_layout $::env(LAYOUT_DEF)
 
 # Taps, fill and decap carry no signal and have no function in Liberty, so they are dropped from this copy
 set dropped 0
