@@ -23,8 +23,11 @@ with 30 checks passed, the goals on power, clock power and IR drop among
 them, and the floorplan check and every own check passed. Every target of
 release 1.2 is met (tables below). The figures of this README are run
 20's; its report and its layout equal those of run 18 (run records 18 and
-20). The commits after `80a1a17` change only the release record, the run
-table, this README, the plan and the integration notes.
+20). The commits after `80a1a17` change the release record, the run
+table, this README, the plan and the integration notes, and (`1b2d306`)
+let the netlist writer, the scan chain tracer and the layout picture use
+the own checks' shared layout reader; on run 20's build their outputs are
+byte-equal to before.
 
 **The RTL is frozen at commit `e91d12a`.** That commit rewrote one
 register write in the receive checker (`credit_target`, a part-select at a
