@@ -188,8 +188,9 @@ its rseq and credit fields taken, whatever its tseq.
 
 * A HEADER or DATA micropacket with a good LCRC and the expected tseq is
   accepted: the expected tseq and the rseq to send advance by one. If the
-  receive FIFO cannot take it, it is dropped and neither advances, so the
-  far end's replay resends it.
+  receive FIFO cannot take it, or its channel has no free slot (see
+  Credits), it is refused: dropped, with neither advancing, so the far
+  end's replay resends it.
 * A HEADER or DATA micropacket with a good LCRC and any other tseq (a
   duplicate after a replay, or a gap) is dropped silently.
 * A micropacket with a bad LCRC is dropped. The first such micropacket
@@ -197,8 +198,12 @@ its rseq and credit fields taken, whatever its tseq.
   asks the far end to go back to rseq + 1. No further ERROR is sent until a
   micropacket with the expected tseq has been accepted.
 * A received rseq frees every retransmit entry up to and including that
-  sequence. An rseq that lies outside the unacknowledged window is
-  ignored.
+  sequence. An rseq that lies outside the unacknowledged window (the
+  tseqs sent and not yet acknowledged, oldest first; with nothing
+  unacknowledged the window is empty) is ignored: it frees no entry and
+  does not restart the replay timer. The rseq of the last acknowledged
+  micropacket, which the far end repeats until it accepts another, lies
+  just below the window.
 * At most 255 micropackets are unacknowledged; new ones wait while 255 are.
 
 One replay timer runs while any micropacket is unacknowledged. It restarts
@@ -231,6 +236,55 @@ Credits returned while a channel is being granted take effect from the
 following host cycle at the earliest, because the credit limit crosses to
 the host domain through a synchronizer; the order between a grant and a
 credit arriving in the same cycle is therefore free.
+
+Credit overruns
+~~~~~~~~~~~~~~~
+
+A far end that breaks the credit rule sends a HEADER or DATA micropacket on
+a channel whose 128 slots are all taken. The block refuses such a word at
+the receive checker, before it is accepted, exactly as it refuses one that
+the receive FIFO cannot take: the word is dropped, the expected tseq and
+the rseq to send do not advance, no ERROR is sent for it, and every later
+micropacket is then out of order and dropped silently until the far end's
+replay timer runs out and its replay resends the refused word. Nothing is
+lost or misplaced: each message still reaches the host whole, in order and,
+for a scheduled transfer, at its own transfer's addresses, whatever the
+position of the refused word in its message (HEADER, parameter
+micropacket, DATA or tail) and whatever the channel's kind. The other
+channels and the later messages are delayed by the replay, never changed.
+
+The receive checker judges fullness without the receive buffer. For each
+channel it keeps *accepted*, the freed count that it sends to the far end
+as it stood when the link came up, plus the HEADER and DATA micropackets
+accepted on that channel since. ``accepted - freed`` (modulo 256), where
+*freed* is the block's current freed count for that channel in the link
+domain (the count that its credit fields carry), is the number of slots
+that the far end holds by the credits it has been sent. A channel has no
+free slot when that number is 128. Since the block never accepts a word
+then, the difference never exceeds 128, and the receive buffer never finds
+a channel's queue full when it writes a word.
+
+A far end that keeps the credit rule never meets a channel without a free
+slot. When it grants a word on a channel it has ``sent - freed'`` at most
+127 before that word, where *freed'* is the latest count that it received.
+The receiver has accepted every earlier word of that channel, so its
+``accepted - freed`` at that word equals ``sent - freed``, where *freed*
+is its current count. The count carried by a credit field is an earlier
+value of that count, which only steps forward, so *freed* is at least
+*freed'* and ``accepted - freed`` is at most 127. The synchronizer that
+brings the freed counts into the link domain delays the credit fields and
+the check alike, so it changes nothing in this argument.
+
+Each refused overrunning word is counted, per channel, in ``OVERRUNS``
+(Register map): a copy that a replay resends and that is refused again is
+counted again. A far end that overruns a channel by several words is
+therefore counted once for each copy of a word that was the next expected
+and found no free slot. The count crosses to the host domain as a Gray
+code, a few host cycles behind. It is cleared with the link domain's
+other counts (``STATUS`` LCRC errors and replays): by either reset port and
+by every link restart. The refused words hold no slot, so once the far end
+stops overrunning and the queue drains, the far end's available credit on
+that channel is 128 again.
 
 Link initialization
 ~~~~~~~~~~~~~~~~~~~
@@ -582,6 +636,13 @@ Register map
      - read
      - 0
      - ``[8*v+7:8*v]`` credits available on channel v
+   * - ``0x006``
+     - ``OVERRUNS``
+     - read
+     - 0
+     - ``[8*v+7:8*v]`` micropackets refused on channel v because it had no
+       free slot (Credit overruns), each saturating at 255; cleared by
+       either reset port and by a link restart
    * - ``0x010`` to ``0x017``
      - ``CONTEXT_STAGE``
      - read, write
@@ -599,8 +660,8 @@ Register map
      - word ``a[2:0]`` of row ``a[8:3]``
 
 Any other address reads 0 and ignores writes; every access is acknowledged.
-Writes to ``ID``, ``STATUS``, ``ERRORS``, ``CREDITS`` and ``CONTEXT`` are
-ignored.
+Writes to ``ID``, ``STATUS``, ``ERRORS``, ``CREDITS``, ``OVERRUNS`` and
+``CONTEXT`` are ignored.
 
 Requests that meet on one resource:
 

@@ -28,6 +28,7 @@ module reg_block (
   input  [7:0]   replay_count,
   input  [7:0]   lcrc_error_count,
   input  [31:0]  credits_available,
+  input  [31:0]  overrun_count,
   input          ecrc_error_event,
   input          st_error_event
 );
@@ -43,6 +44,7 @@ module reg_block (
   localparam [9:0] ADDRESS_STATUS         = 10'h003;
   localparam [9:0] ADDRESS_ERRORS         = 10'h004;
   localparam [9:0] ADDRESS_CREDITS        = 10'h005;
+  localparam [9:0] ADDRESS_OVERRUNS       = 10'h006;
   localparam [9:0] ADDRESS_CONTEXT_COMMIT = 10'h018;
 
   localparam [31:0] IDENTIFIER = 32'h524C_0100;
@@ -114,6 +116,7 @@ module reg_block (
         ADDRESS_STATUS:         read_value = {lcrc_error_count, replay_count, link_restarts_q, 6'd0, queues_empty, link_up};
         ADDRESS_ERRORS:         read_value = {st_errors_q, ecrc_errors_q};
         ADDRESS_CREDITS:        read_value = credits_available;
+        ADDRESS_OVERRUNS:       read_value = overrun_count;
         default:                read_value = 32'd0;
       endcase
     end

@@ -66,6 +66,7 @@ module risle_ll (
   wire         good_received;
   wire [7:0]   replay_count;
   wire [7:0]   lcrc_error_count;
+  wire [31:0]  overrun_count;
 
   // transmit FIFO
   wire         tx_fifo_write;
@@ -91,6 +92,7 @@ module risle_ll (
   wire [31:0]  credits_available;
   wire [7:0]   replay_count_host;
   wire [7:0]   lcrc_error_count_host;
+  wire [31:0]  overrun_count_host;
   wire         link_enable;
   wire [15:0]  replay_timeout;
   wire         settings_send;
@@ -260,6 +262,7 @@ module risle_ll (
     .fifo_write          (rx_fifo_write),
     .fifo_wdata          (rx_fifo_wdata),
     .fifo_ready          (rx_fifo_ready),
+    .freed_count         (freed_count_link),
     .rseq_to_send        (rseq_to_send),
     .error_request       (error_request),
     .ack_valid           (ack_valid),
@@ -269,7 +272,8 @@ module risle_ll (
     .init_ready_received (init_ready_received),
     .good_received       (good_received),
     .far_freed           (far_freed_link),
-    .lcrc_error_count    (lcrc_error_count)
+    .lcrc_error_count    (lcrc_error_count),
+    .overrun_count       (overrun_count)
   );
 
   // rx_checker drops a micropacket that the receive FIFO cannot take, so a full
@@ -373,6 +377,7 @@ module risle_ll (
     .replay_count      (replay_count_host),
     .lcrc_error_count  (lcrc_error_count_host),
     .credits_available (credits_available),
+    .overrun_count     (overrun_count_host),
     .ecrc_error_event  (ecrc_error_event),
     .st_error_event    (st_error_event)
   );
@@ -409,6 +414,17 @@ module risle_ll (
     .destination_clk (host_clock),
     .destination_rst (host_cross_reset),
     .count_out       ({lcrc_error_count_host, replay_count_host})
+  );
+
+  count_sync #(
+    .COUNT (4)
+  ) u_overrun_sync (
+    .source_clk      (link_clock),
+    .source_rst      (link_cross_reset),
+    .count           (overrun_count),
+    .destination_clk (host_clock),
+    .destination_rst (host_cross_reset),
+    .count_out       (overrun_count_host)
   );
 
   settings_sync u_settings_sync (

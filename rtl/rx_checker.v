@@ -3,6 +3,9 @@
 // then accepts an in-order HEADER or DATA into the receive FIFO in the same
 // cycle as it advances the expected tseq. Every good micropacket of a known
 // type also hands its rseq to the sequencer and its credit count to far_freed.
+// A HEADER or DATA for a channel whose 128 slots are all taken, as judged from
+// the words accepted on it and the freed counts sent to the far end, is
+// refused like one that the receive FIFO cannot take, and counted.
 module rx_checker (
   input              clk,
   input              rst,
@@ -12,6 +15,7 @@ module rx_checker (
   output             fifo_write,
   output     [275:0] fifo_wdata,
   input              fifo_ready,
+  input      [31:0]  freed_count,
   output reg [7:0]   rseq_to_send,
   output reg         error_request,
   output reg         ack_valid,
@@ -21,7 +25,8 @@ module rx_checker (
   output reg         init_ready_received,
   output reg         good_received,
   output reg [31:0]  far_freed,
-  output reg [7:0]   lcrc_error_count
+  output reg [7:0]   lcrc_error_count,
+  output reg [31:0]  overrun_count
 );
 
   localparam [2:0] TYPE_INIT = 3'd1;
@@ -141,11 +146,13 @@ module rx_checker (
   end
 
   // Sequence check and FIFO write
+  integer   channel;
   reg [7:0] expected_tseq;
   reg       error_sent;
 
   wire in_order = check_sequenced & link_up & (check_tseq == expected_tseq);
-  wire accept = in_order & fifo_ready;
+  wire no_free_slot;
+  wire accept = in_order & fifo_ready & ~no_free_slot;
 
   assign fifo_write = accept;
   assign fifo_wdata = {check_ecrc, check_tail, check_vc, check_header, check_data};
@@ -191,6 +198,47 @@ module rx_checker (
     end
   end
 
+  // Receive slots. Per channel, accepted_count runs freed_count_link's value
+  // at the moment the link came up plus the words accepted since, so that
+  // accepted_count - freed_count is the slots that the far end holds on that
+  // channel by the credit fields it is sent (their base is taken at the same
+  // moment). All 128 are taken when the difference is 128, that is when
+  // accepted_count equals freed_count with its top bit inverted. A far end
+  // that keeps the credit rule never sends a sequenced word then, since the
+  // freed count it last received is at most freed_count.
+  reg [31:0] accepted_count;
+  wire [3:0] channel_full;
+  wire       overrun = in_order & no_free_slot;
+
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slots
+      assign channel_full[s] = accepted_count[8*s +: 8] == (freed_count[8*s +: 8] ^ 8'h80);
+    end
+  endgenerate
+
+  assign no_free_slot = channel_full[check_vc];
+
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (rst | ~link_up)
+        accepted_count[8*channel +: 8] <= freed_count[8*channel +: 8];
+      else if (accept && (check_vc == channel))
+        accepted_count[8*channel +: 8] <= accepted_count[8*channel +: 8] + 8'd1;
+    end
+  end
+
+  // Refused overrunning words, per channel, saturating; cleared as
+  // lcrc_error_count is
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (rst)
+        overrun_count[8*channel +: 8] <= 8'd0;
+      else if (overrun && (check_vc == channel) && (overrun_count[8*channel +: 8] != 8'hFF))
+        overrun_count[8*channel +: 8] <= overrun_count[8*channel +: 8] + 8'd1;
+    end
+  end
+
   // Far-end credit counts
   // Each count only steps forward, by one per cycle, towards the latest field
   // received for its channel. A legal field is at most 128 ahead, since the
@@ -198,7 +246,6 @@ module rx_checker (
   // ahead is taken as stale and not followed.
   reg [31:0] credit_target;
   wire [3:0] credit_ahead;
-  integer    channel;
 
   genvar v;
   generate
