@@ -82,7 +82,9 @@
       "+test=resets",
       "+test=capture",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=overrun",
+      "+test=rseq_window"
     ]
   },
   "spec": "doc/plan.rst",

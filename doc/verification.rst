@@ -22,11 +22,14 @@ Structure
        test changes it) or an ERROR, one ERROR per bad micropacket until the
        expected tseq arrives, cumulative credits with 128 slots per channel,
        the INIT handshake, LCRC generation and checking, and error
-       injection in both directions.
+       injection in both directions. On request it sends words beyond its
+       credits on a channel, or rseq values of the test's choosing.
    * - host agent (tb/host_agent.sv)
      - Offers per-channel messages on ``host_tx_*`` and takes beats on
        ``host_rx_*`` and addresses on ``host_wa_*`` with programmable
-       back-pressure (a percentage per cycle, or held low).
+       back-pressure (a percentage per cycle, or held low). While
+       ``host_rx_ready`` is held low it can still take a given number of
+       beats.
    * - register controller (tb/reg_master.sv)
      - A management controller asynchronous to ``clk_host``. It raises
        ``reg_req`` at a random phase with address and data already stable,
@@ -103,6 +106,18 @@ given before it, and so does a link reset for everything the far end sends
 until it restarts. At the end of each run every beat given after the last
 reset must have arrived, and the block's credit_count for each channel must
 equal the number of micropackets it has accepted on that channel.
+
+A far end that keeps the credit rule must never make the block refuse a
+word. Every run therefore reads ``OVERRUNS`` at its end and requires 0 on
+every channel, except in ``overrun``, where each channel must hold the count
+derived in Overrun counts below. Since a link restart and either reset clear
+the register, the figure is taken from the far end's records since its own
+last restart. Several runs also read it where they already read status
+registers or have just filled the receive queues: ``stream`` after
+``host_rx_ready`` was held low, ``link_errors`` at its end, ``replay_credit``
+after all four queues held 128 slots, ``scheduled`` after its ``ERRORS``
+checks, ``resets`` after the messages held across a link reset, and
+``registers`` at reset and after a write.
 
 Runs
 ----
@@ -196,6 +211,36 @@ Runs
        both directions, with beats offered to channels that are not ready.
        Run with ``+seed=1`` and ``+seed=2``.
      - mixed cases
+   * - ``overrun``
+     - With ``host_rx_ready`` held low the far end takes all 128 slots of one
+       channel, then sends one or six words beyond its credits, the first at
+       a chosen place in a message. The fifteen cases put it on the HEADER,
+       the DATA and the tail on channel 0, and on the HEADER, the parameter
+       micropacket, a DATA and the tail of a scheduled transfer on each of
+       channels 1 to 3, each transfer ending at its tail. The other channels
+       carry traffic before and behind the refused word. Then channels 1
+       and 3 overrun together while the host takes beats in 10% of its
+       cycles, and channel 1 overruns by six words while the host takes one
+       beat after each replay, so that all six are refused in turn.
+       ``OVERRUNS`` is read while each queue is held and after it drains,
+       must saturate at 255 (far-end timeout of 20 cycles) and must read 0
+       after a link restart, a link reset and a host reset. After each case
+       every message has arrived whole and in order, transfers at their own
+       addresses, and the far end's available credit is 128 on every
+       channel. No ERROR may be sent by either end.
+     - Credit overruns, ``OVERRUNS``
+   * - ``rseq_window``
+     - With the far end's acknowledgments frozen, twelve micropackets are
+       left unacknowledged, once after an empty window, once across the
+       sequence wrap. The far end sends rseq values below and above the
+       window between two replays, and after an in-window acknowledgment of
+       four it sends the rseq of the entries just freed and values above.
+       Every replay must resend all the unacknowledged micropackets from the
+       same oldest one, and start at the time that the last in-window
+       acknowledgment or replay start gives. The same holds for rseq values
+       sent while nothing is unacknowledged, the next tseq included. Traffic
+       in both directions follows, with no replay.
+     - the acknowledgment window, the replay timer
 
 The known-bad rules of the protocol model check (tests/cases/
 model_variants.txt) map onto these checks as follows.
@@ -234,6 +279,56 @@ model_variants.txt) map onto these checks as follows.
    * - new words ahead of replay reads
      - no new tseq before the replay reaches the newest one
        (``link_errors``, ``replay_credit``)
+
+Overrun counts
+~~~~~~~~~~~~~~
+
+The bench derives each channel's expected ``OVERRUNS`` from the far end's
+replays. The ``overrun`` run injects no bad micropacket, so the block sends no
+ERROR and every far-end replay is started by the far end's timeout (100 link
+cycles, 20 in the saturation case). An accepted word is acknowledged within
+10 cycles, well inside that timeout, so a timeout can only follow a word
+that the block dropped while it was the next expected one, in other words a
+refused word. All words behind it are dropped as out of order, and the
+replay resends the refused word first. If it is refused again, the next
+timeout resends it again. If it is accepted and a later word of the replay is
+refused, the next replay starts at that one. Every refused copy is thus
+followed by exactly one timeout replay whose first word is that copy, and
+the count for channel v is the number of timeout replays whose first word
+is on v, up to 255.
+
+Two checks keep this reasoning honest. Each timeout replay records whether
+its first word was sent beyond the credits at its first grant, and the run
+fails if any replay began with a word sent within them (a word within the
+credits is never refused, and a full receive FIFO cannot occur at the stated
+clocks). The run also reads ``OVERRUNS`` while a queue is held full. The copy
+resent by the latest replay has then already been refused again and awaits
+the next replay, so that channel must read one more than its replays.
+
+Acknowledgments outside the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rseq_window`` run first measures, as a control with the replay timeout
+at 200 cycles, when the block replays relative to three references seen at
+the far end. The other cases must match the control's figures to the cycle.
+On the present RTL they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - reference, at the far end
+     - first resent micropacket, link cycles later
+   * - first transmission of the oldest micropacket, after an empty window
+     - 202
+   * - first resent micropacket of the previous replay
+     - 200
+   * - launch of the last in-window acknowledgment
+     - 209
+
+An rseq outside the window that freed entries would shorten or skip the next
+replay, and one that restarted the timer would delay it. The run fails if
+any measured figure lies more than 16 cycles beyond the timeout.
 
 Capture
 ~~~~~~~
@@ -295,6 +390,11 @@ capture window, while ``scan_en`` is low. It used to check just after
 ``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
 a stitched netlist could not, since it then passes each chain's last flop.
 
+The ``overrun`` and ``rseq_window`` runs came after the figures above. Both
+pass in the four-state simulator and in Verilator, and line and branch
+coverage over the twelve runs is 99.30% and 98.55%. They have not yet been
+through the gate-level and mutant checks.
+
 Sign-off's mutant check catches 29 of the 30 mutants drawn over all modules
 and 17 of the 20 in control logic (run record 15). Two survivors need a state that the
 ports cannot bring about in functional operation, a receive queue beyond
@@ -312,9 +412,6 @@ Not tested
 * A commit to a row while a message of its transfer is in progress. The
   interface leaves open how the rest of that message is delivered, so only
   a commit between messages is tested.
-* An rseq outside the window sent to the block, and a far end that sends
-  beyond the block's credits. Under the credit rule no receive queue holds
-  more than 128 slots, and ``replay_credit`` fills all four to exactly 128.
 * A full receive FIFO. The receive buffer takes a word from it in every
   cycle of the faster host clock, so it cannot fill in functional operation
   at the stated clocks, and the dropped micropacket that the interface

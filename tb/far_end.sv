@@ -20,6 +20,7 @@ module far_end (
     logic [255:0] data;
     longint sent_cycle;
     bit replayed;
+    bit overrun;
   } sent_t;
 
   // Transmit side
@@ -33,6 +34,7 @@ module far_end (
   int round_robin;
   logic [1:0] credit_vc;
   logic [7:0] frozen_rseq;
+  logic [255:0] last_refused[4];
 
   // Receive side
   logic [7:0] rseq;
@@ -53,6 +55,7 @@ module far_end (
   bit replay_active;
   sent_t dut_sent[256];
   bit dut_sent_valid[256];
+  longint dut_sent_cycle[256];
   bit previous_valid;
   bit dut_lost;
   logic [1:0] previous_credit_vc;
@@ -97,6 +100,8 @@ module far_end (
       freed[vc] = 0;
       far_slots[vc] = 0;
       far_acked_count[vc] = 0;
+      far_timeout_replays[vc] = 0;
+      far_overrun_replays[vc] = 0;
       dut_freed_seen[vc] = 0;
       mid_message[vc] = 0;
       running_ecrc[vc] = 16'hFFFF;
@@ -171,6 +176,7 @@ module far_end (
                        tseq, dut_high - acked_abs));
       dut_sent[tseq] = item;
       dut_sent_valid[tseq] = 1;
+      dut_sent_cycle[tseq] = link_cycle;
       return dut_high;
     end
     position = dut_high - longint'(seq_distance(8'(dut_high), tseq));
@@ -186,7 +192,12 @@ module far_end (
     if (position <= last_position) begin
       replay_active = 1;
       dut_replay_starts.push_back(link_cycle);
-    end
+      dut_replay_first.push_back(position);
+      dut_replay_length.push_back(1);
+    end else if (position == last_position + 1 && dut_replay_length.size() > 0)
+      dut_replay_length[dut_replay_length.size() - 1]++;
+    else
+      dut_replay_gaps++;
     if (position == dut_high)
       replay_active = 0;
     last_position = position;
@@ -229,9 +240,18 @@ module far_end (
     far_unacked = unacked.size();
   endfunction
 
-  function automatic void start_replay();
+  function automatic void start_replay(input bit timeout);
     if (unacked.size() == 0)
       return;
+    if (timeout) begin
+      far_timeout_replays[unacked[0].vc]++;
+      if (unacked[0].overrun) begin
+        far_overrun_replays[unacked[0].vc]++;
+        if (unacked[0].data !== last_refused[unacked[0].vc])
+          far_overrun_words[unacked[0].vc]++;
+        last_refused[unacked[0].vc] = unacked[0].data;
+      end
+    end
     replaying = 1;
     replay_index = 0;
     timer = 0;
@@ -314,7 +334,7 @@ module far_end (
         if (episode_errors > 1)
           fail($sformatf("block sent ERROR %0d times for one bad micropacket", episode_errors));
       end
-      start_replay();
+      start_replay(0);
       return;
     end
     if (kind == TYPE_IDLE)
@@ -352,6 +372,12 @@ module far_end (
     note($sformatf("far end link up (%s)", reason));
   endfunction
 
+  // Acknowledges the block's stream up to a position while acknowledgments are frozen
+  function automatic void acknowledge_through(input longint position);
+    frozen_rseq = 8'(position);
+    acked_abs = position;
+  endfunction
+
   function automatic bit credit_available(input int vc);
     return seq_distance(sent_count[vc], dut_freed[vc]) < 8'(SLOTS);
   endfunction
@@ -360,6 +386,13 @@ module far_end (
                                            input logic tail, input logic [7:0] tseq,
                                            input logic [15:0] ecrc, input logic [255:0] data);
     logic [7:0] acknowledge;
+    // an injected rseq leaves the far end's own acknowledgment state alone
+    if (far_rseq_inject > 0 && kind != TYPE_INIT) begin
+      far_rseq_inject--;
+      control = make_mpkt(kind, vc, tail, tseq, far_rseq_value, credit_vc, freed[credit_vc], ecrc, data);
+      credit_vc++;
+      return control;
+    end
     acknowledge = far_ack_freeze ? frozen_rseq : rseq;
     if (!far_ack_freeze)
       acked_abs = expected_abs - 1;
@@ -396,13 +429,20 @@ module far_end (
       for (int offset = 0; offset < 4; offset++) begin
         int vc;
         vc = (round_robin + offset) % 4;
-        if (far_queue[vc].size() > 0 && credit_available(vc) && far_pause_after[vc] != 0) begin
+        if (far_queue[vc].size() > 0 && (credit_available(vc) || far_overrun[vc] > 0)
+            && far_pause_after[vc] != 0) begin
           far_beat_t next;
           sent_t item;
           next = far_queue[vc].pop_front();
+          item = '{default: '0};
+          if (!credit_available(vc)) begin
+            far_overrun[vc]--;
+            if (far_overrun_index[vc] < 0)
+              far_overrun_index[vc] = next.index;
+            item.overrun = 1;
+          end
           if (far_pause_after[vc] > 0)
             far_pause_after[vc]--;
-          item = '{default: '0};
           item.kind = next.first ? TYPE_HEADER : TYPE_DATA;
           item.vc = vc;
           item.tail = next.last;
@@ -485,14 +525,16 @@ module far_end (
     end
 
     far_next_tseq = next_tseq;
-    for (int vc = 0; vc < 4; vc++)
+    for (int vc = 0; vc < 4; vc++) begin
       far_outstanding[vc] = int'(seq_distance(sent_count[vc], dut_freed[vc]));
+      far_available[vc] = int'(8'(dut_freed[vc] + 8'(SLOTS) - sent_count[vc]));
+    end
 
     // replay timer
     if (far_state == LINK_UP && unacked.size() > 0) begin
       timer++;
       if (timer >= far_timeout)
-        start_replay();
+        start_replay(1);
     end
 
     // drain of the receive slots

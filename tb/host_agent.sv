@@ -102,14 +102,16 @@ module host_agent (
         fail($sformatf("host_rx beat %h (side %h) changed before it was taken: valid %b, data %h, side %h",
                        rx_data_offered, rx_side_offered, host_rx_valid, host_rx_data, host_rx_side));
     end
-    host_rx_ready = !reset_seen && !host_rx_hold && $urandom_range(99) < host_rx_ready_percent;
+    host_rx_ready = !reset_seen && (!host_rx_hold || host_rx_take > 0) && $urandom_range(99) < host_rx_ready_percent;
     rx_waiting = 0;
     if (host_rx_valid === 1'b1 && !reset_seen) begin
       if (host_rx_side[23:14] !== 0)
         fail($sformatf("host_rx_side reserved bits %h", host_rx_side));
-      if (host_rx_ready)
+      if (host_rx_ready) begin
         scoreboard::host_rx_delivered(host_rx_data, host_rx_side);
-      else begin
+        if (host_rx_hold && host_rx_take > 0)
+          host_rx_take--;
+      end else begin
         rx_waiting = 1;
         rx_data_offered = host_rx_data;
         rx_side_offered = host_rx_side;

@@ -300,6 +300,23 @@ module risle_ll_tb;
                       $sformatf("context %0d word %0d", row, word));
   endtask
 
+  // OVERRUNS against the far end's timeout replays that began with a word sent
+  // beyond its credits. A copy refused since the last replay of the pending
+  // channel is counted by the block before the far end replays it, so we
+  // expect one more there.
+  task automatic check_overruns(input string what, input int pending_vc = -1);
+    logic [31:0] expected;
+    logic [31:0] value;
+    for (int vc = 0; vc < 4; vc++) begin
+      int count;
+      count = far_overrun_replays[vc] + (vc == pending_vc);
+      expected[8*vc +: 8] = count > 255 ? 8'd255 : 8'(count);
+    end
+    read_register(REG_OVERRUNS, value);
+    if (value !== expected)
+      fail($sformatf("%s: OVERRUNS reads %h, expected %h", what, value, expected));
+  endtask
+
   task automatic reset_both();
     rst_link_n = 0;
     rst_host_n = 0;
@@ -374,6 +391,8 @@ module risle_ll_tb;
     link_cycles(40);
     first_duplicate_cycle = -1;
     dut_replay_starts.delete();
+    dut_replay_first.delete();
+    dut_replay_length.delete();
     far_ack_freeze = 1;
     link_cycles(5);
     while (dut_replay_starts.size() < 2 && link_cycle - last_ack_advance_cycle < 2 * expected_cycles + 400)
@@ -515,6 +534,7 @@ module risle_ll_tb;
     scoreboard::watch_drain(-1);
     all_traffic(0, 0);
     wait_quiet(3000, "host_rx_ready held low");
+    check_overruns("after host_rx_ready held low");
 
     // scheduled transfers on channels 1 and 2 with host_wa_ready low for 256 cycles
     commit_context(1, scoreboard::context_words(32'h0000_0101, 1, 10, 8, 64'h1000_0000, 32'hFFFF_FFE0));
@@ -669,6 +689,7 @@ module risle_ll_tb;
       fail("STATUS counts no replay");
     if (status[0] !== 1'b1)
       fail("STATUS.link_up is 0 on a running link");
+    check_overruns("after link errors");
   endtask
 
   task automatic test_replay_credit();
@@ -752,6 +773,7 @@ module risle_ll_tb;
         fail($sformatf("block returned credits for channel %0d while the host drained nothing", vc));
     host_rx_hold = 0;
     wait_quiet(4000, "receive credits");
+    check_overruns("after all four receive queues held 128 slots");
     if (far_replays != replays_before)
       fail($sformatf("%0d far-end replays while the receive buffer filled and drained",
                      far_replays - replays_before));
@@ -895,6 +917,7 @@ module risle_ll_tb;
     check_context(20);
     check_context(21);
     expect_register(REG_ERRORS, 32'hFFFF_0000, st_error_messages_sent << 16, "ERRORS messages with st_error");
+    check_overruns("after scheduled transfers");
     host_rx_ready_percent = 100;
     host_wa_ready_percent = 100;
   endtask
@@ -906,7 +929,7 @@ module risle_ll_tb;
     int restarts_before;
     int ready_before;
     longint released;
-    unmapped = '{10'h006, 10'h00F, 10'h019, 10'h01F, 10'h100, 10'h1FF};
+    unmapped = '{10'h007, 10'h00F, 10'h019, 10'h01F, 10'h100, 10'h1FF};
 
     // reset values, before the link is enabled
     reset_both();
@@ -917,6 +940,7 @@ module risle_ll_tb;
     expect_register(REG_STATUS, 32'hFFFF_FFFD, 0, "STATUS");
     expect_register(REG_ERRORS, '1, 0, "ERRORS");
     expect_register(REG_CREDITS, '1, 0, "CREDITS");
+    expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS");
     for (int word = 0; word < 8; word++)
       expect_register(REG_CONTEXT_STAGE + 10'(word), '1, 0, "CONTEXT_STAGE");
     foreach (unmapped[index]) begin
@@ -929,10 +953,12 @@ module risle_ll_tb;
     write_register(REG_STATUS, 32'hFFFF_FFFF);
     write_register(REG_ERRORS, 32'hFFFF_FFFF);
     write_register(REG_CREDITS, 32'hFFFF_FFFF);
+    write_register(REG_OVERRUNS, 32'hFFFF_FFFF);
     expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
     expect_register(REG_STATUS, 32'hFFFF_FFFD, 0, "STATUS after a write");
     expect_register(REG_ERRORS, '1, 0, "ERRORS after a write");
     expect_register(REG_CREDITS, '1, 0, "CREDITS after a write");
+    expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS after a write");
 
     if (dut_ready_inits != ready_before || far_state == LINK_UP)
       fail("block set the INIT ready flag before CONTROL.link_enable was written");
@@ -1122,6 +1148,7 @@ module risle_ll_tb;
     far_traffic[3] = 0;
     wait_quiet(4000, "messages held across a link reset");
     expect_register(REG_STATUS, 32'h0000_FF01, 32'h101, "STATUS.link_restarts after a link reset with messages held");
+    check_overruns("after messages held across a link reset");
 
     // addresses waiting on host_wa survive a link reset, also when
     // host_wa_ready rises while the crossing reset holds host_wa_valid low
@@ -1385,6 +1412,458 @@ module risle_ll_tb;
     expect_register(REG_ERRORS, 32'h0000_FFFF, ecrc_errors_sent, "ERRORS ECRC count");
   endtask
 
+  // Credit overruns
+
+  localparam logic [31:0] OVERRUN_TID_BASE = 32'h0009_0000;
+  int overrun_episodes = 0;
+
+  // Plain messages on channel 0, scheduled transfers on the others through
+  // their rows 1 to 3, whose transfers never run out.
+  task automatic overrun_traffic(input int vc, input int length);
+    if (vc == 0 || length < 3)
+      scoreboard::far_message(vc, length, 0);
+    else
+      scoreboard::far_st_message(vc, 32'h0000_5A00 + vc, $urandom_range(63), $urandom_range(31) * 32,
+                                 $urandom_range(7), length - 2, 0);
+  endtask
+
+  // Without bad micropackets only a refused word leads to a far-end replay,
+  // and only a word sent beyond the credits can be refused.
+  task automatic check_overrun_replays(input string what);
+    for (int vc = 0; vc < 4; vc++)
+      if (far_timeout_replays[vc] != far_overrun_replays[vc])
+        fail($sformatf("%s: %0d far-end replays on channel %0d, only %0d of them after words beyond the credits",
+                       what, far_timeout_replays[vc], vc, far_overrun_replays[vc]));
+  endtask
+
+  task automatic wait_overrun_replays(input int vc, input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (far_overrun_replays[vc] < count && waited < limit) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (far_overrun_replays[vc] < count)
+      fail($sformatf("%s: %0d far-end replays on channel %0d after %0d link cycles, expected %0d",
+                     what, far_overrun_replays[vc], vc, limit, count));
+  endtask
+
+  // Leaves the far end exactly free_left credits on a channel while the host
+  // holds its drain. The beats that leave the queue for the output stage free
+  // their slots, so we fill most of the way, wait for the credits to settle
+  // and then top up to the figure.
+  task automatic fill_channel(input int vc, input int free_left, input string what);
+    int waited;
+    int steady;
+    int available;
+    for (int pass = 0; pass < 2; pass++) begin
+      int filler;
+      filler = far_available[vc] - free_left - (pass == 0 ? 8 : 0);
+      while (filler > 0) begin
+        int size;
+        size = $urandom_range(1, 12);
+        if (size > filler)
+          size = filler;
+        scoreboard::far_message(vc, size, 0);
+        filler -= size;
+      end
+      if (pass == 1)
+        break;
+      waited = 0;
+      steady = 0;
+      available = -1;
+      while (steady < 64 && waited < 3000) begin
+        link_cycles(1);
+        waited++;
+        steady = far_queue[vc].size() == 0 && far_available[vc] == available ? steady + 1 : 0;
+        available = far_available[vc];
+      end
+      if (steady < 64)
+        fail($sformatf("%s: credits of channel %0d did not settle with the host held", what, vc));
+    end
+  endtask
+
+  // The far end's 128 slots on one channel are taken while the host holds its
+  // drain. It then sends extra words beyond its credits, the first of them at
+  // word index position of a message of the given length. On channels 1 to 3
+  // that message is a scheduled transfer of its own that ends at its tail.
+  task automatic overrun_episode(input int vc, input int position, input int length, input int extra,
+                                 input string what);
+    int refused_before;
+    int waited;
+    int row;
+    bit scheduled;
+    scheduled = vc != 0;
+    row = 40 + overrun_episodes;
+    overrun_episodes++;
+    if (scheduled)
+      st_transfer(row, OVERRUN_TID_BASE | row, 64'h0000_0100_0000_0000 * row, 10, 7, (length - 2) * 32);
+
+    // fill the channel, with traffic on the others
+    host_rx_hold = 1;
+    link_cycles(10);
+    for (int other = 0; other < 4; other++)
+      if (other != vc)
+        for (int message = 0; message < 5; message++)
+          overrun_traffic(other, $urandom_range(1, 8));
+    fill_channel(vc, position, what);
+    if (scheduled)
+      scoreboard::far_st_message(vc, OVERRUN_TID_BASE | row, $urandom_range(15), $urandom_range(7) * 32,
+                                 $urandom_range(3), length - 2, 0);
+    else
+      scoreboard::far_message(vc, length, 0);
+    overrun_traffic(vc, 6);
+
+    // overrun, then more traffic on the other channels behind the refused word
+    far_overrun_index[vc] = -1;
+    refused_before = far_overrun_replays[vc];
+    far_overrun[vc] = extra;
+    waited = 0;
+    while (far_overrun[vc] > 0 && waited < 3000) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (far_overrun[vc] > 0)
+      fail($sformatf("%s: the far end sent only %0d of %0d words beyond its credits", what,
+                     extra - far_overrun[vc], extra));
+    for (int other = 0; other < 4; other++)
+      if (other != vc)
+        for (int message = 0; message < 2; message++)
+          overrun_traffic(other, $urandom_range(1, 6));
+
+    // refused twice while the queue stays full
+    wait_overrun_replays(vc, refused_before + 2, 1000, what);
+    link_cycles(10);
+    check_overruns($sformatf("%s, queue held", what), vc);
+
+    // the queue drains, followed by more traffic on every channel
+    host_rx_hold = 0;
+    far_overrun[vc] = 0;
+    all_traffic(0, 1);
+    link_cycles(200);
+    all_traffic(0, 0);
+    wait_quiet(5000, what);
+    if (far_overrun_index[vc] != position)
+      fail($sformatf("%s: the first word beyond the credits was word %0d of its message, meant %0d",
+                     what, far_overrun_index[vc], position));
+    for (int other = 0; other < 4; other++)
+      if (far_available[other] != SLOTS)
+        fail($sformatf("%s: the far end has %0d credits on channel %0d after the queues drained, expected 128",
+                       what, far_available[other], other));
+    check_overrun_replays(what);
+    check_overruns(what);
+    note($sformatf("%s: %0d refusals on channel %0d", what, far_overrun_replays[vc] - refused_before, vc));
+  endtask
+
+  task automatic test_overrun();
+    int restarts_before;
+    int words_before[4];
+    int replays_before[4];
+    bring_up(1024);
+    far_timeout = 100;
+    for (int vc = 1; vc < 4; vc++)
+      st_transfer(vc, 32'h0000_5A00 + vc, 64'h0000_0040_0000_0000 * vc, 12, 9, 32'hFFFF_FFE0);
+    far_traffic_scheduled = 1;
+    message_max = 8;
+
+    // each channel in turn, every word of a message, by one word and by six
+    overrun_episode(0, 0, 5, 1, "HEADER on channel 0");
+    overrun_episode(0, 3, 6, 6, "DATA on channel 0");
+    overrun_episode(0, 4, 5, 1, "tail on channel 0");
+    overrun_episode(1, 0, 6, 6, "HEADER on channel 1");
+    overrun_episode(1, 1, 6, 1, "parameter micropacket on channel 1");
+    overrun_episode(1, 3, 6, 6, "DATA on channel 1");
+    overrun_episode(1, 5, 6, 1, "tail on channel 1");
+    overrun_episode(2, 0, 5, 1, "HEADER on channel 2");
+    overrun_episode(2, 1, 5, 6, "parameter micropacket on channel 2");
+    overrun_episode(2, 2, 5, 1, "DATA on channel 2");
+    overrun_episode(2, 4, 5, 6, "tail on channel 2");
+    overrun_episode(3, 0, 6, 1, "HEADER on channel 3");
+    overrun_episode(3, 1, 6, 6, "parameter micropacket on channel 3");
+    overrun_episode(3, 3, 6, 1, "DATA on channel 3");
+    overrun_episode(3, 5, 6, 6, "tail on channel 3");
+
+    // channels 1 and 3 overrun together while the host drains slowly
+    for (int vc = 0; vc < 4; vc++) begin
+      words_before[vc] = far_overrun_words[vc];
+      replays_before[vc] = far_overrun_replays[vc];
+    end
+    host_rx_ready_percent = 10;
+    all_traffic(0, 1);
+    link_cycles(600);
+    far_overrun[1] = 24;
+    far_overrun[3] = 24;
+    while ((far_overrun[1] > 0 || far_overrun[3] > 0) && link_cycle < 40000)
+      link_cycles(1);
+    link_cycles(600);
+    far_overrun[1] = 0;
+    far_overrun[3] = 0;
+    host_rx_ready_percent = 100;
+    all_traffic(0, 0);
+    wait_quiet(6000, "overruns with a slow host");
+    check_overrun_replays("overruns with a slow host");
+    check_overruns("overruns with a slow host");
+    note($sformatf("with a slow host %0d and %0d words refused on channels 1 and 3, in %0d and %0d replays",
+                   far_overrun_words[1] - words_before[1], far_overrun_words[3] - words_before[3],
+                   far_overrun_replays[1] - replays_before[1], far_overrun_replays[3] - replays_before[3]));
+    if (far_overrun_replays[1] + far_overrun_replays[3] == replays_before[1] + replays_before[3])
+      fail("no word refused on channels 1 and 3 with a slow host");
+
+    // Six words beyond the credits on channel 1 alone, and the host takes one
+    // beat after each replay. Each beat frees the one slot that lets the
+    // refused word in, so the next word is refused in its turn.
+    host_rx_hold = 1;
+    link_cycles(10);
+    fill_channel(1, 0, "one slot at a time");
+    overrun_traffic(1, 8);
+    overrun_traffic(1, 8);
+    words_before[1] = far_overrun_words[1];
+    far_overrun[1] = 6;
+    for (int word = 1; word <= 6; word++) begin
+      while (far_overrun_words[1] < words_before[1] + word && link_cycle < 60000)
+        link_cycles(1);
+      link_cycles(10);
+      host_rx_take = 1;
+      while (host_rx_take > 0)
+        link_cycles(1);
+    end
+    host_rx_hold = 0;
+    wait_quiet(3000, "one slot at a time");
+    if (far_overrun_words[1] - words_before[1] != 6)
+      fail($sformatf("one slot at a time: %0d words refused on channel 1, expected all 6 beyond the credits",
+                     far_overrun_words[1] - words_before[1]));
+    check_overrun_replays("one slot at a time");
+    check_overruns("one slot at a time");
+    note($sformatf("far-end replays after overruns by channel: %0d %0d %0d %0d", far_overrun_replays[0],
+                   far_overrun_replays[1], far_overrun_replays[2], far_overrun_replays[3]));
+
+    // an INIT from the far end restarts the link and clears the counts
+    far_restart_request = 1;
+    link_cycles(5);
+    wait_link_up(4000, "INIT on a running link");
+    link_cycles(50);
+    expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS after a link restart");
+
+    // the count saturates at 255
+    far_timeout = 20;
+    host_rx_hold = 1;
+    link_cycles(10);
+    fill_channel(2, 0, "saturation");
+    scoreboard::far_message(2, 3, 0);
+    far_overrun[2] = 1;
+    wait_overrun_replays(2, 262, 9000, "saturation");
+    link_cycles(5);
+    check_overruns("saturated", 2);
+    host_rx_hold = 0;
+    wait_quiet(3000, "saturation");
+    far_timeout = 100;
+    check_overrun_replays("saturation");
+    check_overruns("after saturation");
+
+    // a link reset clears it
+    restarts_before = far_restarts;
+    link_reset_pulse(10);
+    wait_relink(restarts_before, 4000, "link reset after saturation");
+    link_cycles(50);
+    expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS after a link reset");
+
+    // and so does a host reset
+    overrun_episode(0, 0, 2, 1, "HEADER on channel 0 before a host reset");
+    restarts_before = far_restarts;
+    host_reset_pulse(10);
+    write_register(REG_CONTROL, 1);
+    wait_relink(restarts_before, 4000, "host reset after overruns");
+    link_cycles(50);
+    expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS after a host reset");
+    if (far_errors_sent != 0 || dut_errors_seen != 0)
+      fail($sformatf("%0d ERRORs from the far end and %0d from the block without a bad micropacket",
+                     far_errors_sent, dut_errors_seen));
+  endtask
+
+  // Acknowledgments outside the window
+
+  task automatic clear_replays();
+    dut_replay_starts.delete();
+    dut_replay_first.delete();
+    dut_replay_length.delete();
+    dut_replay_gaps = 0;
+  endtask
+
+  // Waits for the block's replay number index (from 0) to finish
+  task automatic wait_replay(input int index, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (dut_replay_starts.size() <= index && waited < limit) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (dut_replay_starts.size() <= index)
+      fail($sformatf("%s: no replay %0d link cycles after the last", what, limit));
+    link_cycles(20);
+  endtask
+
+  task automatic check_replay(input int index, input longint first, input int length, input string what);
+    longint seen;
+    if (dut_replay_starts.size() <= index)
+      return;
+    seen = dut_replay_first[index];
+    if (seen != first || dut_replay_length[index] != length)
+      fail($sformatf("%s: the replay resent %0d micropackets from tseq %0d, expected %0d from tseq %0d",
+                     what, dut_replay_length[index], seen[7:0], length, first[7:0]));
+  endtask
+
+  task automatic check_replay_time(input int index, input longint reference, input longint expected,
+                                   input string what);
+    if (dut_replay_starts.size() <= index)
+      return;
+    if (dut_replay_starts[index] - reference != expected)
+      fail($sformatf("%s: replay began %0d link cycles after its reference, expected %0d",
+                     what, dut_replay_starts[index] - reference, expected));
+  endtask
+
+  task automatic inject_rseq(input longint value, input int count);
+    far_rseq_value = value[7:0];
+    far_rseq_inject = count;
+    while (far_rseq_inject > 0)
+      link_cycles(1);
+  endtask
+
+  task automatic wait_until(input longint cycle);
+    while (link_cycle < cycle)
+      link_cycles(1);
+  endtask
+
+  task automatic test_rseq_window();
+    int timeout;
+    longint oldest;
+    longint newest;
+    longint acked_at;
+    longint start_extra;
+    longint replay_extra;
+    longint ack_extra;
+    int replays_before;
+    timeout = 200;
+    bring_up(timeout);
+
+    // move the sequence on, so that the second window straddles the wrap
+    for (int message = 0; message < 24; message++)
+      scoreboard::host_message(message % 4, 10);
+    wait_quiet(3000, "sequence moved on");
+    link_cycles(20);
+
+    // Control: acknowledgments frozen after an empty window. The block must
+    // replay one timeout after the first transmission and after each replay,
+    // each time all twelve, plus latencies that we measure here.
+    oldest = u_far.dut_high + 1;
+    far_ack_freeze = 1;
+    clear_replays();
+    scoreboard::host_message(1, 12);
+    for (int index = 0; index < 3; index++)
+      wait_replay(index, 2 * timeout, "control");
+    start_extra = dut_replay_starts[0] - u_far.dut_sent_cycle[oldest[7:0]] - timeout;
+    replay_extra = dut_replay_starts[1] - dut_replay_starts[0] - timeout;
+    check_replay_time(2, dut_replay_starts[1], timeout + replay_extra, "control, third replay");
+    for (int index = 0; index < 3; index++)
+      check_replay(index, oldest, 12, "control");
+
+    // control: an in-window acknowledgment of four frees them and restarts the timer
+    wait_until(dut_replay_starts[2] + 40);
+    u_far.acknowledge_through(oldest + 3);
+    link_cycles(2);
+    acked_at = last_ack_advance_cycle;
+    wait_replay(3, 2 * timeout, "control after an acknowledgment");
+    ack_extra = dut_replay_starts[3] - acked_at - timeout;
+    check_replay(3, oldest + 4, 8, "control after an acknowledgment");
+    note($sformatf("control: replays %0d link cycles after the first transmission, %0d after a replay and %0d after an acknowledgment, timeout %0d",
+                   timeout + start_extra, timeout + replay_extra, timeout + ack_extra, timeout));
+    if (start_extra < 0 || replay_extra < 0 || ack_extra < 0 || start_extra > 16 || replay_extra > 16
+        || ack_extra > 16)
+      fail("control: replay latency outside 0 to 16 link cycles beyond the timeout");
+    far_ack_freeze = 0;
+    wait_quiet(2000, "control");
+    link_cycles(20);
+
+    // Twelve unacknowledged across the wrap: rseq below and above the window
+    // between two replays changes neither the entries resent nor the time.
+    oldest = u_far.dut_high + 1;
+    newest = oldest + 11;
+    far_ack_freeze = 1;
+    clear_replays();
+    scoreboard::host_message(2, 12);
+    wait_replay(0, 2 * timeout, "window across the wrap");
+    wait_until(dut_replay_starts[0] + 20);
+    inject_rseq(oldest - 2, 3);
+    inject_rseq(newest + 1, 3);
+    wait_until(dut_replay_starts[0] + 60);
+    inject_rseq(oldest - 100, 2);
+    inject_rseq(newest + 100, 2);
+    wait_until(dut_replay_starts[0] + 150);
+    inject_rseq(newest + 2, 4);
+    inject_rseq(oldest - 3, 4);
+    wait_replay(1, 2 * timeout, "rseq outside the window");
+    check_replay_time(1, dut_replay_starts[0], timeout + replay_extra, "rseq outside the window");
+    check_replay(0, oldest, 12, "window across the wrap");
+    check_replay(1, oldest, 12, "rseq outside the window");
+
+    // an in-window acknowledgment still works, then rseq of the entries it freed
+    wait_until(dut_replay_starts[1] + 40);
+    u_far.acknowledge_through(oldest + 3);
+    link_cycles(2);
+    acked_at = last_ack_advance_cycle;
+    wait_until(acked_at + 20);
+    inject_rseq(oldest + 2, 3);
+    inject_rseq(oldest, 3);
+    wait_until(acked_at + 80);
+    inject_rseq(newest + 1, 3);
+    inject_rseq(newest + 60, 3);
+    wait_until(acked_at + 170);
+    inject_rseq(oldest + 1, 4);
+    wait_replay(2, 2 * timeout, "rseq outside the window after an acknowledgment");
+    check_replay_time(2, acked_at, timeout + ack_extra, "rseq outside the window after an acknowledgment");
+    check_replay(2, oldest + 4, 8, "rseq outside the window after an acknowledgment");
+    if (dut_replay_gaps != 0)
+      fail($sformatf("%0d replays skipped an unacknowledged micropacket", dut_replay_gaps));
+    far_ack_freeze = 0;
+    wait_quiet(2000, "window across the wrap");
+    link_cycles(20);
+
+    // with nothing unacknowledged every rseq lies outside the window,
+    // the tseq that the block sends next included
+    oldest = u_far.dut_high + 1;
+    replays_before = dut_replay_starts.size();
+    inject_rseq(oldest, 4);
+    inject_rseq(oldest + 1, 4);
+    inject_rseq(oldest + 100, 4);
+    inject_rseq(oldest - 2, 4);
+    inject_rseq(oldest - 60, 4);
+    link_cycles(2 * timeout);
+    if (dut_replay_starts.size() != replays_before)
+      fail("block resent micropackets with none unacknowledged");
+    far_ack_freeze = 1;
+    clear_replays();
+    scoreboard::host_message(3, 12);
+    wait_replay(0, 2 * timeout, "after rseq with an empty window");
+    wait_replay(1, 2 * timeout, "after rseq with an empty window");
+    check_replay_time(0, u_far.dut_sent_cycle[oldest[7:0]], timeout + start_extra,
+                      "first replay after rseq with an empty window");
+    check_replay_time(1, dut_replay_starts[0], timeout + replay_extra,
+                      "second replay after rseq with an empty window");
+    check_replay(0, oldest, 12, "after rseq with an empty window");
+    check_replay(1, oldest, 12, "after rseq with an empty window");
+    far_ack_freeze = 0;
+    wait_quiet(2000, "after rseq with an empty window");
+
+    // ordinary traffic: acknowledgments free everything, so nothing is resent
+    replays_before = dut_replay_starts.size();
+    all_traffic(1, 1);
+    link_cycles(600);
+    all_traffic(0, 0);
+    wait_quiet(3000, "traffic after rseq outside the window");
+    link_cycles(2 * timeout);
+    if (dut_replay_starts.size() != replays_before)
+      fail($sformatf("%0d replays with acknowledgments running", dut_replay_starts.size() - replays_before));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1400,9 +1879,12 @@ module risle_ll_tb;
       "resets": test_resets();
       "capture": test_capture();
       "random": test_random();
+      "overrun": test_overrun();
+      "rseq_window": test_rseq_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_quiet(4000, "end of test");
+    check_overruns("end of test");
     finish_run();
   end
 

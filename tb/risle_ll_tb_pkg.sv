@@ -25,6 +25,7 @@ package risle_ll_tb_pkg;
   localparam logic [9:0] REG_STATUS = 10'h003;
   localparam logic [9:0] REG_ERRORS = 10'h004;
   localparam logic [9:0] REG_CREDITS = 10'h005;
+  localparam logic [9:0] REG_OVERRUNS = 10'h006;
   localparam logic [9:0] REG_CONTEXT_STAGE = 10'h010;
   localparam logic [9:0] REG_CONTEXT_COMMIT = 10'h018;
   localparam logic [9:0] REG_CONTEXT = 10'h200;
@@ -120,6 +121,7 @@ package risle_ll_tb_pkg;
     logic [255:0] data;
     logic first;
     logic last;
+    int index;
     logic [15:0] ecrc;
     beat_t expect_beat;
     bit has_completion;
@@ -184,7 +186,14 @@ package risle_ll_tb_pkg;
   int host_rx_ready_percent = 100;
   int host_wa_ready_percent = 100;
   bit host_rx_hold = 0;
+  // beats the host still takes while host_rx_hold is set
+  int host_rx_take = 0;
   bit host_wa_hold = 0;
+  // words the far end may send on a channel beyond its credits
+  int far_overrun[4] = '{default: 0};
+  // the next few micropackets carry this rseq instead of the far end's own
+  int far_rseq_inject = 0;
+  logic [7:0] far_rseq_value = 0;
 
   // Far-end status read by the tests
   int far_state = LINK_DOWN;
@@ -208,7 +217,19 @@ package risle_ll_tb_pkg;
   longint last_ack_advance_cycle = 0;
   longint first_duplicate_cycle = -1;
   longint dut_replay_starts[$];
+  longint dut_replay_first[$];
+  int dut_replay_length[$];
+  int dut_replay_gaps = 0;
   longint far_up_cycle = -1;
+
+  // Far-end words sent beyond the credits, and the replays that its timeout
+  // started, by the channel of the first word resent. Both replay counts
+  // start again at every far-end restart, as OVERRUNS does in the block.
+  int far_overrun_index[4] = '{-1, -1, -1, -1};
+  int far_timeout_replays[4] = '{default: 0};
+  int far_overrun_replays[4] = '{default: 0};
+  int far_overrun_words[4] = '{default: 0};
+  int far_available[4] = '{default: 0};
 
   // Round-robin drain: beats of other channels delivered while a channel has
   // a backlog. More beats outstanding than the receive FIFO and the pipeline
@@ -389,6 +410,7 @@ package risle_ll_tb_pkg;
         item.data = beats[index];
         item.first = first;
         item.last = last;
+        item.index = index;
         item.ecrc = last ? (bad_ecrc ? crc ^ 16'h0101 : crc) : 16'h0000;
         item.expect_beat = beat;
         far_queue[vc].push_back(item);
