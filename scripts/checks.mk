@@ -323,3 +323,88 @@ clock-tree-report-fails:
 	$(call expect_failure,clock-tree-report-fails-missing,clock-tree-report TREE_LAYOUT=tests/cases/clock_tree_bad/missing.odb \
 	    TREE_REPORT=$(CHECKS_DIR)/clock_tree_missing/clock_tree.rpt, \
 	    "FAIL clock-tree-report: layout 'tests/cases/clock_tree_bad/missing.odb' is missing")
+
+# Credit overruns. Both checks are run on demand for the overrun change and keep their outputs under one folder.
+OVERRUN_CHECKS_DIR := $(CHECKS_DIR)/overrun
+
+.PHONY: overrun-off-equivalence overrun-off-equivalence-fails overrun-read-proof overrun-read-proof-fails
+overrun-off-equivalence-fails overrun-read-proof-fails: CHECKS_DIR := $(OVERRUN_CHECKS_DIR)
+
+# The change held off: a copy of the RTL with the full-channel condition held false and the OVERRUNS read left
+# out is synthesized as the flow does and proved equal, register by register, to the synthesized RTL of the commit
+# before the change. The new registers then drive nothing, and synthesis leaves them out. A register in one
+# netlist only is ignored by the proof while it reaches no output, register or SRAM pin, and leaves the proof
+# without an answer otherwise, so the check cannot pass on one that matters.
+OVERRUN_OFF_BASE ?= e91d12a
+OVERRUN_OFF_DIR ?= $(OVERRUN_CHECKS_DIR)/off
+OVERRUN_OFF_EDIT ?= tests/proof/overrun_off.sed
+OVERRUN_OFF_EDITED ?= rx_checker.v reg_block.v
+OVERRUN_OFF_COPY ?= $(OVERRUN_OFF_DIR)/$(basename $(notdir $(OVERRUN_OFF_EDIT)))
+
+$(OVERRUN_OFF_COPY)/candidate.v: $(RTL_FILES) $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
+	rm -rf $(OVERRUN_OFF_COPY) && mkdir -p $(OVERRUN_OFF_COPY)
+	cp -r rtl $(OVERRUN_OFF_COPY)/rtl
+	sed -i -f $(OVERRUN_OFF_EDIT) $(addprefix $(OVERRUN_OFF_COPY)/,$(RTL_FILES))
+	for file in $(OVERRUN_OFF_EDITED); do \
+	    ! cmp -s rtl/$$file $(OVERRUN_OFF_COPY)/rtl/$$file \
+	        || { echo "FAIL overrun-off-equivalence: $(OVERRUN_OFF_EDIT) no longer changes rtl/$$file"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(OVERRUN_OFF_COPY)/flow \
+	    RTL_FILES="$(addprefix $(OVERRUN_OFF_COPY)/,$(RTL_FILES))"
+	cp $(OVERRUN_OFF_COPY)/flow/1_synth.v $@
+
+overrun-off-equivalence: $(OVERRUN_OFF_COPY)/candidate.v
+	$(MAKE) --no-print-directory $(OVERRUN_OFF_DIR)/$(OVERRUN_OFF_BASE)/base.v RTL_CHANGE_BASE=$(OVERRUN_OFF_BASE) \
+	    RTL_CHANGE_DIR=$(OVERRUN_OFF_DIR)/$(OVERRUN_OFF_BASE)
+	$(call prove_netlists_equal,$(OVERRUN_OFF_DIR)/$(OVERRUN_OFF_BASE)/base.v,$<,$(OVERRUN_OFF_COPY)/proof)
+
+# Every word on channel 3 refused, which adds no register, the condition left live, whose slot counts then have no
+# partner in the commit before, and an edit that changes nothing
+overrun-off-equivalence-fails:
+	$(call expect_failure,overrun-off-equivalence-fails,overrun-off-equivalence \
+	    OVERRUN_OFF_EDIT=tests/cases/overrun_off_bad/channel3.sed,"is not equivalent")
+	$(call expect_failure,overrun-off-equivalence-fails-live,overrun-off-equivalence \
+	    OVERRUN_OFF_EDIT=tests/cases/overrun_off_bad/live.sed OVERRUN_OFF_EDITED=reg_block.v, \
+	    "FAIL netlist equivalence: .*live")
+	$(call expect_failure,overrun-off-equivalence-fails-stale,overrun-off-equivalence OVERRUN_OFF_EDIT=/dev/null, \
+	    "FAIL overrun-off-equivalence: /dev/null no longer changes rtl/rx_checker.v")
+
+# The read path: a property proof on a copy of reg_block that a read of 0x006 loads reg_rdata with overrun_count
+# and holds it until reg_ack falls, and one on count_sync as u_overrun_sync that a steady count reaches count_out
+# three host clock edges after the link clock edge that took it. Each proof is unbounded from any state and has a
+# cover that must be reached. The proofs have 300 s each, and the outer limit stops a front end that hangs.
+OVERRUN_READ_DIR ?= $(OVERRUN_CHECKS_DIR)/read
+OVERRUN_READ_EDIT ?=
+OVERRUN_READ_RTL := reg_block.v count_sync.v sync_cell.v
+OVERRUN_READ_PROOFS := reg_block_read count_sync_settle
+
+overrun-read-proof:
+	rm -rf $(OVERRUN_READ_DIR) && mkdir -p $(OVERRUN_READ_DIR)/in
+	cp $(addprefix rtl/,$(OVERRUN_READ_RTL)) $(addprefix tests/proof/,$(addsuffix .sby,$(OVERRUN_READ_PROOFS))) \
+	    tests/proof/reg_block_read.vh tests/proof/count_sync_settle.sv $(OVERRUN_READ_DIR)/in
+	$(if $(OVERRUN_READ_EDIT),edited=0; \
+	    sed -i -f $(OVERRUN_READ_EDIT) $(addprefix $(OVERRUN_READ_DIR)/in/,$(OVERRUN_READ_RTL)); \
+	    for file in $(OVERRUN_READ_RTL); do cmp -s rtl/$$file $(OVERRUN_READ_DIR)/in/$$file || edited=1; done; \
+	    test $$edited -eq 1 || { echo "FAIL overrun-read-proof: $(OVERRUN_READ_EDIT) no longer applies"; exit 1; })
+	sed -i 's/^endmodule/`include "reg_block_read.vh"\n&/' $(OVERRUN_READ_DIR)/in/reg_block.v
+	test $$(grep -c '^`include "reg_block_read.vh"' $(OVERRUN_READ_DIR)/in/reg_block.v) -eq 1 \
+	    || { echo "FAIL overrun-read-proof: the properties were not put into reg_block"; exit 1; }
+	@failed=0; \
+	for proof in $(OVERRUN_READ_PROOFS); do \
+	    (cd $(OVERRUN_READ_DIR)/in && timeout 600 sby -f $$proof.sby) > $(OVERRUN_READ_DIR)/$$proof.log 2>&1; \
+	    status=$$?; \
+	    grep -E "DONE|failed assertion|unreached cover" $(OVERRUN_READ_DIR)/$$proof.log | sed 's/^SBY [0-9:]* /    /'; \
+	    if [ $$status -eq 0 ] && [ $$(grep -c "DONE (PASS, rc=0)" $(OVERRUN_READ_DIR)/$$proof.log) -eq 2 ]; then \
+	        echo "PASS overrun-read-proof: $$proof proved and covered"; \
+	    else \
+	        echo "FAIL overrun-read-proof: $$proof (exit $$status), see $(OVERRUN_READ_DIR)/$$proof.log"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# The OVERRUNS read returning credits_available, and the host count taken as Gray code
+overrun-read-proof-fails:
+	$(call expect_failure,overrun-read-proof-fails,overrun-read-proof OVERRUN_READ_DIR=$(OVERRUN_CHECKS_DIR)/read_bad \
+	    OVERRUN_READ_EDIT=tests/cases/overrun_read_bad/rtl.sed, \
+	    "FAIL overrun-read-proof: reg_block_read" "FAIL overrun-read-proof: count_sync_settle")
