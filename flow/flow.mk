@@ -35,7 +35,55 @@ $(MACRO_LIBS) &: scripts/macro_views.tcl
 $(FLOW_DIR)/logs:
 	mkdir -p $@
 
+# Functional ECO. Release 1.3 is release 1.2's routed block with the patch that the new RTL needs, so its start
+# is release 1.2's final DEF. The flow's own stages would synthesize the current RTL, so the start is built from
+# the release commit's whole tree in a folder of its own, and must match the release run's checksum of it.
+RELEASE_START_COMMIT := 80a1a17
+RELEASE_START_SHA256 := 9b1cca96033924ab48c5f72d6b7596079ce6227545d988ccbf795012d0e9e1f3
+RELEASE_START_DIR := build/release_1_2
+ECO_START_DEF := $(RELEASE_START_DIR)/6_final.def
+ECO_DIR := build/eco
+ECO_SYNTH := build/flow/1_synth.v
+
 include tools/tools.mk
+
+.PHONY: eco-start eco-patch eco-functional eco-views
+eco-start: $(ECO_START_DEF)
+eco-patch: $(ECO_DIR)/patch.tcl
+eco-functional: $(ECO_DIR)/6_final.odb
+
+$(ECO_START_DEF):
+	rm -rf $(RELEASE_START_DIR) && mkdir -p $(RELEASE_START_DIR)/tree
+	git archive $(RELEASE_START_COMMIT) | tar -x -C $(RELEASE_START_DIR)/tree
+	$(MAKE) -C $(RELEASE_START_DIR)/tree finish > $(RELEASE_START_DIR)/build.log 2>&1 \
+	    || { tail -20 $(RELEASE_START_DIR)/build.log; echo "FAIL eco-start: release $(RELEASE_START_COMMIT) did not build"; exit 1; }
+	echo "$(RELEASE_START_SHA256)  $(RELEASE_START_DIR)/tree/build/flow/6_final.def" | sha256sum -c --quiet \
+	    || { echo "FAIL eco-start: the final DEF of $(RELEASE_START_COMMIT) differs from the release run's"; exit 1; }
+	cp $(RELEASE_START_DIR)/tree/build/flow/6_final.def $@.tmp
+	mv $@.tmp $@
+	@echo "PASS eco-start: $@ is release $(RELEASE_START_COMMIT)'s final DEF (SHA-256 $(RELEASE_START_SHA256))"
+
+$(ECO_DIR)/patch.tcl: $(ECO_SYNTH) $(ECO_START_DEF) scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --netlist $(ECO_SYNTH) --layout $(ECO_START_DEF) --lef $(STREAM_LEFS) \
+	    --out $@.tmp --report $(ECO_DIR)/patch.rpt
+	mv $@.tmp $@
+
+# Sign-off's frozen table of the ECO (the new registers and the swept cells), committed under signoff/ and held
+# equal to the built one by sign-off's rebuilt check
+.PHONY: eco-frozen-table
+eco-frozen-table: signoff/risle_ll_eco.frozen.toml
+$(ECO_DIR)/risle_ll_eco.frozen.toml: $(ECO_DIR)/6_final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --changes $(ECO_DIR)/reports/eco_changes.rpt --patch $(ECO_DIR)/patch.tcl \
+	    --start $(ECO_START_DEF) --out $@.tmp
+	mv $@.tmp $@
+signoff/risle_ll_eco.frozen.toml: $(ECO_DIR)/risle_ll_eco.frozen.toml
+	cp $< $@
+
+# The ECO layout's GDS and hand-off views, by the same rules as the flow's, with its final database taken as built
+eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/risle_ll_eco.frozen.toml
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
+
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = openroad -no_splash -no_init -exit scripts/check_floorplan.tcl

@@ -16,9 +16,14 @@ if {[info exists both_corners]} {
     }
 }
 
-# Layout from the stage before, or the synthesized netlist at the start
+# Layout from the stage before or a given DEF, or the synthesized netlist at the start
 if {[info exists start_db]} {
     read_db $start_db
+} elseif {[info exists start_def]} {
+    foreach file $lef_files {
+        read_lef $file
+    }
+    read_def $start_def
 } else {
     foreach file $lef_files {
         read_lef $file
