@@ -33,10 +33,27 @@ signoff-mutants:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off: every stage to GDS and the hand-off views, the command, then the project's own checks on the
-# placed design and the final netlist. Runs outside CI.
-.PHONY: signoff
-signoff: views
+# The whole sign-off of the release, which is release 1.2's routed block with the functional ECO: the start
+# layout from the release commit, the new RTL's synthesis, the ECO stage, its GDS and hand-off views, the
+# command on the ECO configuration, the floorplan check on the start's placed design (the ECO keeps its
+# floorplan), and the project's own checks on the ECO's final netlist. Runs outside CI.
+RELEASE_CONFIG := signoff/risle_ll_eco.toml
+ECO_FINAL := -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
+
+.PHONY: signoff signoff-rebuild check-floorplan-start
+signoff: eco-views
+	signoff run $(RELEASE_CONFIG) -j $(THREADS); signoff=$$?; \
+	$(MAKE) check-floorplan-start; floorplan=$$?; \
+	$(MAKE) checks FLOW_DIR=$(ECO_DIR) CHECK_LAYOUT=$(ECO_DIR)/6_final.def $(ECO_FINAL); checks=$$?; \
+	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0
+
+check-floorplan-start: $(ECO_START_DEF)
+	SYNTH_NETLIST=$(RELEASE_START_DIR)/tree/build/flow/1_synth.v \
+	    PLACED_DEF=$(RELEASE_START_DIR)/tree/build/flow/3_place.def $(CHECK_FLOORPLAN)
+
+# The same for a full build of the current RTL by the flow's own stages (the layout that the next full rebuild
+# starts from), on the flow's configuration
+signoff-rebuild: views
 	$(MAKE) signoff-run; signoff=$$?; \
 	$(MAKE) check-floorplan; floorplan=$$?; \
 	$(MAKE) checks CHECK_LAYOUT=$(FLOW_DIR)/6_final.def; checks=$$?; \
