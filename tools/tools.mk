@@ -50,12 +50,15 @@ eco: $(FLOW_DIR)/6_final.odb
 	$(MAKE) -f flow/flow.mk gds views FLOW_DIR=$(FLOW_DIR)
 
 # Functional ECO on release 1.2's final DEF (flow/flow.mk): the patch goes in, then placement of its cells,
-# scan, clock leaves, repair on its nets, incremental routing and fill
+# scan, clock leaves, repair on its nets, incremental routing and fill. A make call with FLOW_DIR at the ECO's
+# folder (its views and checks) takes the ECO's final files as built and must not see this rule.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def &: $(ECO_DIR)/patch.tcl $(ECO_START_DEF) flow/eco_functional.tcl \
 	    flow/scan.tcl $(STAGE_SCRIPTS) $(MACRO_LIBS)
 	mkdir -p $(ECO_DIR)/logs
 	$(FLOW_ENV) ECO_DIR=$(ECO_DIR) ECO_START_DEF=$(ECO_START_DEF) $(LAYOUT_RUN) -log $(ECO_DIR)/logs/eco_functional.log \
 	    flow/eco_functional.tcl > /dev/null || { tail -20 $(ECO_DIR)/logs/eco_functional.log; exit 1; }
+endif
 
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
 	$(FLOW_ENV) VIEW=abstract $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/6_view_abstract.log flow/views.tcl > /dev/null \
