@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``837c71f95441eca0``
+     - ``02da916053feeb0c``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``7c057daddc28ebf0``
+     - ``065eb1e16aa95f2d``
 
 Interface groups, by prefix and direction:
 
@@ -84,10 +84,10 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 84.0 (``phy_rx_data[210]``)
-     - 155.6 (``phy_rx_valid``)
-     - 32.2 (``phy_rx_data[319]``)
-     - 106.5 (``phy_rx_valid``)
+     - 83.5 (``phy_rx_data[210]``)
+     - 160.8 (``phy_rx_valid``)
+     - 31.9 (``phy_rx_data[319]``)
+     - 108.4 (``phy_rx_valid``)
    * - host inputs
      - ``clk_host``
      - 193.7 (``host_rx_ready``)
@@ -96,21 +96,21 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - 157.2 (``host_tx_side[2]``)
    * - register port inputs
      - ``clk_host``
-     - 204.0 (``reg_wdata[7]``)
+     - 198.3 (``reg_wdata[7]``)
      - none in the model
-     - 71.2 (``reg_wdata[7]``)
+     - 68.2 (``reg_wdata[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 479.7 (``rst_host_n``)
+     - 485.7 (``rst_host_n``)
      - none in the model
-     - 186.5 (``rst_host_n``)
+     - 189.1 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 499.1 (``rst_host_n``)
+     - 505.8 (``rst_host_n``)
      - none in the model
-     - 214.7 (``rst_host_n``)
+     - 217.9 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 787.4 (``phy_tx_data[273]``)
-     - 486.4 (``phy_tx_data[273]``)
-     - 333.4 (``phy_tx_data[178]``)
-     - 381.5 (``phy_tx_data[236]``)
-     - 253.4 (``phy_tx_data[273]``)
-     - 190.5 (``phy_tx_data[178]``)
+     - 791.4 (``phy_tx_data[273]``)
+     - 490.3 (``phy_tx_data[273]``)
+     - 333.8 (``phy_tx_data[178]``)
+     - 382.9 (``phy_tx_data[273]``)
+     - 255.5 (``phy_tx_data[273]``)
+     - 190.7 (``phy_tx_data[178]``)
    * - host outputs
      - ``clk_host``
      - 851.7 (``host_rx_data[13]``)
-     - 611.1 (``host_rx_side[7]``)
+     - 611.2 (``host_rx_side[7]``)
      - 374.6 (``host_wa_addr[11]``)
      - 560.3 (``host_rx_data[163]``)
-     - 364.1 (``host_rx_data[222]``)
+     - 364.0 (``host_rx_data[222]``)
      - 219.4 (``host_wa_addr[11]``)
    * - register port outputs
      - ``clk_host``
-     - 1042.8 (``reg_rdata[1]``)
-     - 748.7 (``reg_rdata[1]``)
-     - 456.2 (``reg_ack``)
-     - 513.5 (``reg_rdata[5]``)
-     - 386.6 (``reg_rdata[1]``)
-     - 269.7 (``reg_rdata[3]``)
+     - 1074.1 (``reg_rdata[0]``)
+     - 773.2 (``reg_rdata[0]``)
+     - 470.5 (``reg_ack``)
+     - 531.2 (``reg_rdata[0]``)
+     - 403.7 (``reg_rdata[0]``)
+     - 277.6 (``reg_ack``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -163,13 +163,13 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - minimum period, fast
    * - ``clk_host``
      - 234.8 to 328.2
-     - 875.9
-     - 146.0 to 217.8
-     - 530.8
+     - 884.2
+     - 146.5 to 217.8
+     - 535.5
    * - ``clk_link``
-     - 175.9 to 258.7
-     - 851.1
-     - 109.5 to 166.1
-     - 473.4
+     - 176.0 to 267.1
+     - 882.1
+     - 109.7 to 170.3
+     - 473.3
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.

@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $eco_dir/patch.tcl
 
+# A DEF carries no global connection rules, so the supply pins of the cells added here need them again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "ECO: no instance $name in the layout" }
