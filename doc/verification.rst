@@ -151,8 +151,15 @@ Runs
        good LCRC, bad LCRC on the block's micropackets (across its wrap and
        on an IDLE), and acknowledgments lost just before the far end's
        timeout. Exactly one ERROR per bad micropacket, none for duplicates,
-       and the STATUS LCRC error count.
-     - R6, sequence wrap
+       and both STATUS counts exactly. After a link reset, which must clear
+       them, the replay timeout is 24 cycles and four rounds bring both
+       counts to 85, 170, 255 and 300 (44 after the wrap). Each round sends
+       a burst of bad IDLEs or unknown types, which must draw one ERROR,
+       and then freezes the far end's acknowledgments while the block
+       replays. An ERROR during one of these replays must send it back to
+       the oldest micropacket within 16 cycles. A link restart must clear
+       the counts again.
+     - R6, sequence wrap, ``STATUS`` counts
    * - ``replay_credit``
      - Replay timeouts of 300 and 150 link cycles with acknowledgments
        frozen: the first resend must come between the timeout and 30 cycles
@@ -223,8 +230,9 @@ Runs
        cycles, and channel 1 overruns by six words while the host takes one
        beat after each replay, so that all six are refused in turn.
        ``OVERRUNS`` is read while each queue is held and after it drains,
-       must saturate at 255 (far-end timeout of 20 cycles) and must read 0
-       after a link restart, a link reset and a host reset. After each case
+       must read exactly 85, 170 and 255 on each channel in turn and then
+       saturate there (far-end timeout of 20 cycles), and must read 0 after
+       a link restart, a link reset and a host reset. After each case
        every message has arrived whole and in order, transfers at their own
        addresses, and the far end's available credit is 128 on every
        channel. No ERROR may be sent by either end.
@@ -303,7 +311,34 @@ fails if any replay began with a word sent within them (a word within the
 credits is never refused, and a full receive FIFO cannot occur at the stated
 clocks). The run also reads ``OVERRUNS`` while a queue is held full. The copy
 resent by the latest replay has then already been refused again and awaits
-the next replay, so that channel must read one more than its replays.
+the next replay, so that channel must read one more than its replays. For
+the reads at 85, 170 and 255 the far end holds its replay timer until the
+read is done, because the count would otherwise step every 20 cycles.
+
+The counts cross to the host domain as Gray codes, so a fault can hide in
+a bit of the Gray code as well as in a bit of the count. The values 85
+(``01010101``), 170 (``10101010``) and 255 set every bit of both between
+them, since the Gray code of 170 is ``11111111``.
+
+Status counts
+~~~~~~~~~~~~~
+
+The bench counts a replay start whenever the block resends a micropacket at
+or before the last position it sent. Every replay that the block starts
+resends its oldest unacknowledged micropacket first, so the two counts agree
+unless an acknowledgment frees the whole window before that, or a second
+replay starts before the first has resent anything. In ``link_errors``
+every ERROR from the far end answers a bad micropacket that it has not
+acknowledged, and before the counting rounds the timeout of 1,024 cycles
+never runs out. In the rounds the far end's acknowledgments are frozen and
+the replays start one timeout apart. The LCRC error count is the number of
+micropackets that the far end corrupts, which it does only while the link
+is up.
+
+Each count is read once the far end's acknowledgments have resumed and the
+link is quiet, so that it stands still, and both must equal the bench's
+figures since the last clear, modulo 256. The rounds stop at the values
+used for ``OVERRUNS`` above, and once more after the wrap.
 
 Acknowledgments outside the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,7 +452,6 @@ Not tested
   at the stated clocks, and the dropped micropacket that the interface
   defines for that case is never seen. ``stream`` and ``replay_credit``
   check instead that the far end never has to replay.
-* The ``STATUS`` replay count, which is only checked to be nonzero.
 * The shift itself. The bench shifts twenty times and then resets, because
   the chains are stitched only after placement and their contents are not
   known to the bench.

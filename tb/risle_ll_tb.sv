@@ -590,9 +590,86 @@ module risle_ll_tb;
     episode_open = 0;
   endtask
 
+  // STATUS replay and LCRC error counts against the bench's own since the
+  // last clear: replays seen going back in the block's stream, and the far
+  // end's bad micropackets.
+  int status_replays_base = 0;
+  int status_errors_base = 0;
+
+  task automatic check_status_counts(input string what);
+    logic [31:0] status;
+    logic [7:0] replays;
+    logic [7:0] lcrc_errors;
+    replays = 8'(dut_replay_starts.size() - status_replays_base);
+    lcrc_errors = 8'(episodes - status_errors_base);
+    read_register(REG_STATUS, status);
+    if (status[23:16] !== replays || status[31:24] !== lcrc_errors)
+      fail($sformatf("%s: STATUS counts %0d replays and %0d LCRC errors, expected %0d and %0d",
+                     what, status[23:16], status[31:24], replays, lcrc_errors));
+  endtask
+
+  // A burst of bad micropackets to the block, then replays with the far end's
+  // acknowledgments frozen until the block has started replays_target since
+  // the base, with one of them restarted by an ERROR.
+  task automatic status_step(input int bad, input int bad_kind, input int replays_target, input string what);
+    int errors_before;
+    int replays_before;
+    int waited;
+
+    // one ERROR for the whole burst
+    errors_before = dut_errors_seen;
+    far_corrupt_to_dut_kind = bad_kind;
+    far_corrupt_to_dut = bad;
+    while (far_corrupt_to_dut > 0)
+      link_cycles(1);
+    link_cycles(30);
+    if (dut_errors_seen - errors_before != 1)
+      fail($sformatf("%s: the block sent %0d ERRORs for %0d bad micropackets in a row, expected one",
+                     what, dut_errors_seen - errors_before, bad));
+    episode_open = 0;
+    scoreboard::far_message(0, 2, 0);
+    wait_quiet(1000, what);
+
+    // replays on the block's timeout
+    replays_before = dut_replay_starts.size();
+    far_ack_freeze = 1;
+    scoreboard::host_message(1, 8);
+    waited = 0;
+    while (dut_replay_starts.size() == replays_before && waited < 500) begin
+      link_cycles(1);
+      waited++;
+    end
+
+    // an ERROR during the replay sends the block back to the oldest again
+    replays_before = dut_replay_starts.size();
+    far_corrupt_from_dut_kind = 1;
+    far_corrupt_from_dut = 1;
+    link_cycles(16);
+    if (dut_replay_starts.size() != replays_before + 1)
+      fail($sformatf("%s: %0d replay starts within 16 link cycles of an ERROR during a replay, expected one",
+                     what, dut_replay_starts.size() - replays_before));
+    else if (dut_replay_first[$] != dut_replay_first[$ - 1])
+      fail($sformatf("%s: replay after an ERROR began at tseq %0d, the oldest unacknowledged is %0d",
+                     what, 8'(dut_replay_first[$]), 8'(dut_replay_first[$ - 1])));
+
+    waited = 0;
+    while (dut_replay_starts.size() - status_replays_base < replays_target && waited < 20000) begin
+      link_cycles(1);
+      waited++;
+    end
+    far_ack_freeze = 0;
+    if (dut_replay_starts.size() - status_replays_base != replays_target)
+      fail($sformatf("%s: %0d replays with acknowledgments frozen, expected %0d", what,
+                     dut_replay_starts.size() - status_replays_base, replays_target));
+    wait_quiet(2000, what);
+    link_cycles(20);
+    check_status_counts(what);
+  endtask
+
   task automatic test_link_errors();
     int lcrc_errors;
     int replays_before;
+    int restarts_before;
     logic [31:0] status;
     bring_up(1024);
     message_max = 6;
@@ -690,6 +767,31 @@ module risle_ll_tb;
     if (status[0] !== 1'b1)
       fail("STATUS.link_up is 0 on a running link");
     check_overruns("after link errors");
+    check_status_counts("after link errors");
+
+    // Both counts from zero after a link reset, exactly, through 85, 170 and
+    // 255 and past the wrap. A short timeout keeps the replays quick.
+    write_register(REG_REPLAY_TIMEOUT, 24);
+    restarts_before = far_restarts;
+    link_reset_pulse(10);
+    wait_relink(restarts_before, 3000, "link reset before the STATUS counts");
+    status_replays_base = dut_replay_starts.size();
+    status_errors_base = episodes;
+    link_cycles(50);
+    check_status_counts("STATUS counts after a link reset");
+    status_step(85, 2, 85, "STATUS counts at 85");
+    status_step(85, 3, 170, "STATUS counts at 170");
+    status_step(85, 2, 255, "STATUS counts at 255");
+    status_step(45, 3, 300, "STATUS counts past the wrap");
+
+    // a link restart clears them
+    far_restart_request = 1;
+    link_cycles(5);
+    wait_link_up(2000, "INIT on a running link after the STATUS counts");
+    status_replays_base = dut_replay_starts.size();
+    status_errors_base = episodes;
+    link_cycles(50);
+    check_status_counts("STATUS counts after a link restart");
   endtask
 
   task automatic test_replay_credit();
@@ -1415,6 +1517,7 @@ module risle_ll_tb;
   // Credit overruns
 
   localparam logic [31:0] OVERRUN_TID_BASE = 32'h0009_0000;
+  localparam int OVERRUN_STEPS[3] = '{85, 170, 255};
   int overrun_episodes = 0;
 
   // Plain messages on channel 0, scheduled transfers on the others through
@@ -1644,21 +1747,35 @@ module risle_ll_tb;
     link_cycles(50);
     expect_register(REG_OVERRUNS, '1, 0, "OVERRUNS after a link restart");
 
-    // the count saturates at 255
+    // Every channel in turn saturates at 255. On the way the count is read at
+    // 85, 170 and 255, whose bits and Gray codes between them set every bit.
+    // The far end holds its replay timer for each read, so that the count
+    // stands still.
     far_timeout = 20;
-    host_rx_hold = 1;
-    link_cycles(10);
-    fill_channel(2, 0, "saturation");
-    scoreboard::far_message(2, 3, 0);
-    far_overrun[2] = 1;
-    wait_overrun_replays(2, 262, 9000, "saturation");
-    link_cycles(5);
-    check_overruns("saturated", 2);
-    host_rx_hold = 0;
-    wait_quiet(3000, "saturation");
+    for (int vc = 0; vc < 4; vc++) begin
+      string what;
+      what = $sformatf("saturation of channel %0d", vc);
+      host_rx_hold = 1;
+      link_cycles(10);
+      fill_channel(vc, 0, what);
+      scoreboard::far_message(vc, 3, 0);
+      far_overrun[vc] = 1;
+      foreach (OVERRUN_STEPS[step]) begin
+        wait_overrun_replays(vc, OVERRUN_STEPS[step] - 1, 9000, what);
+        far_timeout = 100000;
+        link_cycles(10);
+        check_overruns($sformatf("%s at %0d", what, OVERRUN_STEPS[step]), vc);
+        far_timeout = 20;
+      end
+      wait_overrun_replays(vc, 262, 9000, what);
+      link_cycles(5);
+      check_overruns($sformatf("%s, saturated", what), vc);
+      host_rx_hold = 0;
+      wait_quiet(3000, what);
+      check_overrun_replays(what);
+      check_overruns($sformatf("after %s", what));
+    end
     far_timeout = 100;
-    check_overrun_replays("saturation");
-    check_overruns("after saturation");
 
     // a link reset clears it
     restarts_before = far_restarts;
