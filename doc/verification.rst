@@ -425,20 +425,49 @@ capture window, while ``scan_en`` is low. It used to check just after
 ``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
 a stitched netlist could not, since it then passes each chain's last flop.
 
-The ``overrun`` and ``rseq_window`` runs came after the figures above. Both
-pass in the four-state simulator and in Verilator, and line and branch
-coverage over the twelve runs is 99.30% and 98.55%. They have not yet been
-through the gate-level and mutant checks.
+The ``overrun`` and ``rseq_window`` runs and the exact ``STATUS`` counts
+of ``link_errors`` came with the credit overrun change. All twelve runs
+pass in the four-state simulator and in Verilator. Over the twelve runs
+line and branch coverage is 99.30% and 98.55%, and sign-off's mutant check
+catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
+control logic (sign-off's function checks on the RTL of ``5a6cbbd`` with the
+bench of ``3ea9c04``). The gate-level check of these runs is part of the
+release's whole sign-off run.
 
-Sign-off's mutant check catches 29 of the 30 mutants drawn over all modules
-and 17 of the 20 in control logic (run record 15). Two survivors need a state that the
-ports cannot bring about in functional operation, a receive queue beyond
-128 slots and a full receive FIFO (see below). One changes the reset value
-of the register block's context write flag, which every request loads
-before it is used. The last makes the register block ask again for a
-context read or commit that the busy context table answered late. The
-repeat reads the same row, or writes the same staged words, before
-``reg_ack`` rises.
+Four mutants survive, each for the reason below, on the RTL with the
+credit overrun change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run catches it
+   * - ``u_rx_buffer.write_full`` stuck at 0
+     - No far end can make the receive buffer find a channel's queue full
+       when it writes a word. The receive checker keeps ``accepted``, the
+       freed count at link-up plus the words accepted since, and accepts
+       a word only while ``accepted - freed`` is below 128, where *freed* is
+       the freed count in the link domain. That count is a delayed copy of
+       the buffer's own, which steps once for every slot that the buffer
+       frees, and the link comes up only with the queues empty of older
+       slots. The words in the buffer and on their way to it are therefore
+       at most ``accepted - freed`` minus what was freed during the
+       synchronizer's delay, so at most 127 when a word is accepted, and
+       the queue holds at most 127 slots when that word is written. The
+       stuck-at-0 flag then changes nothing. The ``overrun`` run sends past
+       the credits on every channel and checks that the buffer's
+       ``queue_overflow`` assertion stays quiet.
+   * - ``u_rx_fifo.write_ready_q`` stuck at 1
+     - A full receive FIFO cannot occur at the stated clocks, because the
+       receive buffer takes a word from it in every cycle of the faster
+       host clock (see Not tested).
+   * - reset value of the register block's context write flag inverted
+     - Every request loads the flag before it is used.
+   * - ``u_reg_block.state_q[0]`` inverted where the context table answers
+     - The register block asks again for a context read or commit that the
+       busy context table answered late. The repeat reads the same row, or
+       writes the same staged words, before ``reg_ack`` rises.
 
 Not tested
 ----------
