@@ -115,7 +115,7 @@ define run_equivalence_job
 	case $$status in \
 	    0) echo "PASS $(2): $(3) equals $(4)" ;; \
 	    1) echo "FAIL $(2): $(3) is not equivalent to $(4)" ;; \
-	    2) echo "FAIL $(2): no answer within $(EQUIVALENCE_BUDGET_S) s for $(3)" ;; \
+	    2) echo "FAIL $(2): no answer for $(3) (a time-out at $(EQUIVALENCE_BUDGET_S) s, or points it could not pair; see $(1)/run.log)" ;; \
 	    *) echo "FAIL $(2): the check could not run on $(3) (exit $$status), see $(1)/run.log" ;; \
 	esac; \
 	exit $$status
