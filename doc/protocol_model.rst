@@ -25,6 +25,15 @@ may expire at any moment while an entry is unacknowledged, which stands for
 every timeout setting and every link delay, so the rules below are correct for
 any timeout.
 
+A third start has B's host holding two earlier words on one channel, so that A
+has no credit on it. From this start A may break the credit rule once, by
+sending one new word on a channel whose credit is used up. B refuses the word
+(rule 21) and A's replay brings it back later, after B's host has drained a
+slot. Because a transmitter that has overrun holds SLOTS + 1 micropackets
+outstanding, its credit is worked out from the outstanding count. The counts
+modulo 4 still tell SLOTS + 1 outstanding from a valid count, as 8-bit counts
+do for 128 slots.
+
 The model checks the following.
 
 * Data. Every message is delivered once and in order on its channel. A gap is
@@ -32,12 +41,15 @@ The model checks the following.
 * Ownership. A freed retransmit entry is undefined, so reading it is an error.
   At most SEQ_MOD - 1 entries are unacknowledged, and an rseq that
   acknowledges more than is outstanding is an error.
-* Credits. A micropacket that arrives at a full channel is an error, and so
-  is a credit count that grants more than the slots.
+* Credits. A word written to a receive queue that has no free slot is an
+  error, and so is a credit count that grants more slots than the channel has
+  free. A refused word is an error unless the far end has sent beyond its
+  credit, because a transmitter that keeps the credit rule is never refused.
 * ERROR. An end never sends more ERRORs than it received bad LCRCs.
 * Progress. From every state, a state is reachable in which both ends run and
   everything offered has been sent and acknowledged (and delivered, if there
-  was no reset).
+  was no reset). A state is also reachable in which every receive queue is
+  empty and every transmitter has its full credit back.
 
 Pipeline model
 --------------
@@ -87,22 +99,36 @@ could never fill.
      - 1, link or host domain of either end
      - none
    * - start
-     - power-up, or running with tseq 2 so that it wraps
+     - power-up, or running with tseq 2 so that it wraps, or running with one
+       of B's channels full
      - reset
+   * - credit overruns
+     - 1 word, from the start with a full channel only
+     - seen as a lost micropacket
    * - states
-     - 5,073,408
+     - 5,834,026
      - 1,769,210
    * - time on 4 threads
-     - 102 s
-     - 71 s
+     - 151 s
+     - 82 s
 
 Times are from the last ``make model`` run on a shared machine and vary with
-its load (91 to 109 s for the message model over four runs). Every cover
-point was hit in both models, among them a restarted replay, an
-acknowledgment passing the replay pointer, a tseq wrap, a full window, a
-channel without credit, a running end receiving INIT and a stale micropacket
-ignored after a reset. ``make model-selftest`` catches all 15 known-bad rules
-in about 7 minutes, most of it in the two progress failures.
+its load. The message model spends about 47 s exploring states and the rest
+proving its two progress properties. It had 5,073,408 states and took 95 s
+before the overrun start and the credit property were added. Every cover point
+was hit in both models, among them a restarted replay, an acknowledgment
+passing the replay pointer, a tseq wrap, a full window, a channel without
+credit, a refused overrunning word, a running end receiving INIT and a stale
+micropacket ignored after a reset. ``make model-selftest`` catches all 17
+known-bad rules in about 9 minutes, most of it in the two progress failures,
+which break both progress properties. The slower of them, a running end that
+ignores INIT, took 232 s of its 300 s.
+
+Two of the known-bad rules belong to the overrun start. A receiver that
+accepts a word on a channel without a free slot writes the queue beyond its
+slots. A transmitter that charges a replayed word against its credit again
+soon has a count that wraps, believes it has credit on the full channel and
+has a word refused that it sent within its credit.
 
 What the models leave out
 -------------------------
@@ -116,10 +142,18 @@ passed in 283 s (11,836,864 states), too close to the limit to keep in
 partial message left by a reset are not modelled. The crossing FIFOs, the
 Gray-coded counts and the crossing reset of design review finding R7 are not
 modelled either. The bench covers them. A micropacket that the receive FIFO
-cannot take looks the same to the protocol as a lost one. The discard time
-after a reset is modelled by what it must achieve (rule 19), not as a count
-of cycles. The pipeline model has one end and a far end that only receives,
-leaves credit gating to the host side and uses a fixed return delay.
+cannot take looks the same to the protocol as a lost one, and in the pipeline
+model so does a refused overrunning word. The discard time after a reset is
+modelled by what it must achieve (rule 19), not as a count of cycles. The
+pipeline model has one end and a far end that only receives, leaves credit
+gating to the host side and uses a fixed return delay.
+
+The overrun start has no reset and only one message on the channel that is not
+full, to keep the run within its time. A run of that start with a reset, two
+messages on each channel and either channel's credit field first explored
+25,826,974 states and took 722 s. The overrun is one word beyond the credit,
+and the count of refused words in ``OVERRUNS`` is not modelled. The Python
+reference model covers overruns by many words and the count.
 
 Findings
 --------
@@ -217,8 +251,11 @@ Receiving
 
 Acknowledgment and replay
 
-4. rseq acknowledges every entry up to and including it. An rseq that would
-   acknowledge more entries than are outstanding is a protocol error.
+4. rseq acknowledges every entry up to and including it. An rseq outside the
+   unacknowledged window frees nothing and does not restart the timer. The
+   rseq of the last acknowledged entry lies just below the window and frees
+   nothing. The message model treats any other rseq outside the window as an
+   error, since none arrives with the faults it models.
 5. At most 255 (SEQ_MOD - 1) entries are unacknowledged. A new word waits
    while 255 are outstanding, even with credit.
 6. A received ERROR is first taken as an acknowledgment and then starts a
@@ -263,7 +300,8 @@ Credits
     first credit field of each. It may then have (credit_count - sent) new
     micropackets outstanding on the channel, where sent counts new
     micropackets since initialization (a replay uses no credit). A credit
-    field that would allow more than 128 is a protocol error.
+    count that grants more slots than the receiver has free is a protocol
+    error.
 
 Initialization
 
@@ -305,12 +343,24 @@ sending them again under new numbers could deliver them twice.
     exactly once and in order. A message cut short this way is left to the
     end-to-end check.
 
+Credit overruns
+
+21. A receiver counts the words it has accepted on each channel since
+    initialization. When that count has reached the channel's credit count
+    (rule 13), every slot it has granted is taken, and a HEADER or DATA
+    micropacket with the expected tseq on that channel is refused. It is
+    dropped without ERROR, and neither the expected tseq nor rseq advances,
+    just as for a word that the receive FIFO cannot take. The far end's
+    replay resends it, and a refused word takes no slot, so the far end gets
+    its whole credit back once the queue drains.
+
 How the RTL follows the rules
 -----------------------------
 
 Rules 1 to 12 and 15 to 20 are written into the interface specification
 (Risle-LL interface, sections Sequencing, acknowledgment and replay, and Link
-initialization), and the RTL follows them. Two differ in form only:
+initialization), and the RTL follows them. Rule 21 is the interface's section
+Credit overruns. These differ in form only:
 
 * Rules 13 and 14 count credit as slots granted since initialization. The
   interface sends the freed count instead and lets the transmitter add 128.
@@ -320,6 +370,10 @@ initialization), and the RTL follows them. Two differ in form only:
 * Rule 16 calls the tail bit of INIT the seen bit; the interface calls it the
   ready flag and also keeps it clear until the end may initialize at all
   (settings sent, link enabled, queues empty, discard time over).
+* Rule 21 counts accepted words against the slots granted since
+  initialization. The interface counts them from the freed count at link-up
+  and refuses when 128 more have been accepted than freed, which is the same
+  test.
 
 The discard time of rule 19 was added to the RTL after the model found the
 reset-during-handshake case. It starts when the settings arrive in the link

@@ -287,6 +287,12 @@ model_variants.txt) map onto these checks as follows.
    * - new words ahead of replay reads
      - no new tseq before the replay reaches the newest one
        (``link_errors``, ``replay_credit``)
+   * - a word accepted on a channel with no free slot
+     - every refused word counted exactly and every message whole at its
+       own addresses (``overrun``)
+   * - a replayed word charged against the credit again
+     - the far end's available credit back at 128 after each overrun
+       (``overrun``)
 
 Overrun counts
 ~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ const
   WIRE_DEPTH : 1;
   FAULTS : 1;
   RESETS : 1;
+  OVERRUNS : 1;
 
 type
   EndId : 0..1;
@@ -67,6 +68,7 @@ type
     error_block : boolean;
     occupancy : array [Vc] of 0..SLOTS;
     granted : array [Vc] of Count;
+    accepted : array [Vc] of Count;
   end;
 
 var
@@ -79,6 +81,7 @@ var
   errors_sent : array [EndId] of 0..FAULTS + 1;
   faults_used : 0..FAULTS;
   resets_used : 0..RESETS;
+  overruns_used : 0..OVERRUNS;
 
   -- Discard time after a reset. wires[e] begins with discards[e]
   -- micropackets that its receiver ignores and before_reset[e] micropackets
@@ -105,9 +108,22 @@ begin
   return (ends[e].next_seq + SEQ_MOD - ends[e].unacked) % SEQ_MOD;
 end;
 
-function Credit(e : EndId; v : Vc) : Count;
+-- An end that has sent beyond its credit has more than SLOTS outstanding,
+-- so the credit is taken from the outstanding count and never goes negative.
+function Outstanding(e : EndId; v : Vc) : Count;
 begin
-  return (ends[e].limit[v] + CREDIT_MOD - ends[e].sent[v]) % CREDIT_MOD;
+  return (ends[e].sent[v] + SLOTS + CREDIT_MOD - ends[e].limit[v]) % CREDIT_MOD;
+end;
+
+function Credit(e : EndId; v : Vc) : 0..SLOTS;
+begin
+  return (Outstanding(e, v) < SLOTS) ? SLOTS - Outstanding(e, v) : 0;
+end;
+
+-- Every slot granted since initialization has been taken
+function Full(e : EndId; v : Vc) : boolean;
+begin
+  return ends[e].accepted[v] = ends[e].granted[v];
 end;
 
 function Room(e : EndId) : boolean;
@@ -174,6 +190,7 @@ begin
     for v : Vc do
       n.sent[v] := 0;
       n.limit[v] := 0;
+      n.accepted[v] := 0;
       -- slots that still hold micropackets are granted only as they drain
       if VARIANT = 5 then
         n.granted[v] := SLOTS;
@@ -251,9 +268,6 @@ end;
 
 procedure TakeCredit(e : EndId; cv : Vc; count : Count);
 begin
-  if (count + CREDIT_MOD - ends[e].sent[cv]) % CREDIT_MOD > SLOTS then
-    error "credit count beyond the receive slots";
-  end;
   ends[e].limit[cv] := count;
 end;
 
@@ -280,7 +294,7 @@ procedure Accept(e : EndId; m : Micropacket);
 begin
   alias n : ends[e] do
     if n.occupancy[m.vc] >= SLOTS then
-      error "micropacket received with every slot of its channel full";
+      error "receive queue written beyond its slots";
     end;
     if resets_used = 0 then
       assert m.payload = delivered[e][m.vc] "payload lost, duplicated or out of order";
@@ -289,6 +303,7 @@ begin
     end;
     delivered[e][m.vc] := m.payload + 1;
     n.occupancy[m.vc] := n.occupancy[m.vc] + 1;
+    n.accepted[m.vc] := (n.accepted[m.vc] + 1) % CREDIT_MOD;
     n.expected := (n.expected + 1) % SEQ_MOD;
     n.error_block := false;
   end;
@@ -310,7 +325,13 @@ begin
       StartReplay(e);
     end;
     if m.kind = DATA_MP then
-      if m.tseq = ends[e].expected then
+      if m.tseq = ends[e].expected & Full(e, m.vc) & VARIANT != 8 then
+        -- refused like a word that the receive FIFO cannot take
+        cover "overrunning word refused" true;
+        if overruns_used = 0 then
+          error "word refused that was sent within its credit";
+        end;
+      elsif m.tseq = ends[e].expected then
         Accept(e, m);
       else
         cover "duplicate or gap dropped" true;
@@ -384,6 +405,7 @@ begin
   end;
   faults_used := 0;
   resets_used := 0;
+  overruns_used := OVERRUNS;
 end;
 
 ruleset turn : Vc do
@@ -401,7 +423,50 @@ ruleset turn : Vc do
   end;
 end;
 
+-- The same, with one channel of B filled by earlier words that its host has
+-- not yet drained, so A has no credit on that channel. Only this start may
+-- break the credit rule. It has one message on the other channel and no
+-- reset, which keeps the run within its time.
+ruleset full : Vc do
+  startstate "running link with a full channel"
+  begin
+    Start(SEQ_MOD - 2, true, full);
+    ends[1].occupancy[full] := SLOTS;
+    ends[1].accepted[full] := SLOTS;
+    ends[0].sent[full] := SLOTS;
+    for v : Vc do
+      if v != full then
+        ends[0].host_next[v] := MESSAGES_A - 1;
+        delivered[1][v] := MESSAGES_A - 1;
+      end;
+    end;
+    resets_used := RESETS;
+    overruns_used := 0;
+  end;
+end;
+
 -- Link end
+
+procedure SendNew(e : EndId; v : Vc);
+var m : Micropacket;
+begin
+  alias n : ends[e] do
+    n.retransmit[n.next_seq].vc := v;
+    n.retransmit[n.next_seq].payload := n.host_next[v];
+    undefine m;
+    m.kind := DATA_MP;
+    m.vc := v;
+    m.payload := n.host_next[v];
+    m.tseq := n.next_seq;
+    cover "tseq wraps to 0" m.tseq = 0 & exists w : Vc do n.host_next[w] > 0 end;
+    ControlFields(e, m);
+    Push(e, m);
+    n.next_seq := (n.next_seq + 1) % SEQ_MOD;
+    n.unacked := n.unacked + 1;
+    n.sent[v] := (n.sent[v] + 1) % CREDIT_MOD;
+    n.host_next[v] := n.host_next[v] + 1;
+  end;
+end;
 
 ruleset e : EndId do
 
@@ -442,6 +507,9 @@ ruleset e : EndId do
       m.tseq := n.replay_seq;
       ControlFields(e, m);
       Push(e, m);
+      if VARIANT = 9 then
+        n.sent[m.vc] := (n.sent[m.vc] + 1) % CREDIT_MOD;
+      end;
       n.replay_seq := (n.replay_seq + 1) % SEQ_MOD;
       if n.replay_seq = n.next_seq then
         n.replaying := false;
@@ -466,24 +534,19 @@ ruleset e : EndId do
       ends[e].state = LINK_RUN & !ends[e].error_request & !ends[e].replaying & Room(e)
       & ends[e].host_next[v] < Messages(e) & Credit(e, v) > 0 & ends[e].unacked < WINDOW
     ==>
-    var m : Micropacket;
     begin
-      alias n : ends[e] do
-        n.retransmit[n.next_seq].vc := v;
-        n.retransmit[n.next_seq].payload := n.host_next[v];
-        undefine m;
-        m.kind := DATA_MP;
-        m.vc := v;
-        m.payload := n.host_next[v];
-        m.tseq := n.next_seq;
-        cover "tseq wraps to 0" m.tseq = 0 & exists w : Vc do n.host_next[w] > 0 end;
-        ControlFields(e, m);
-        Push(e, m);
-        n.next_seq := (n.next_seq + 1) % SEQ_MOD;
-        n.unacked := n.unacked + 1;
-        n.sent[v] := (n.sent[v] + 1) % CREDIT_MOD;
-        n.host_next[v] := n.host_next[v] + 1;
-      end;
+      SendNew(e, v);
+    end;
+
+    -- A far end that breaks the credit rule, by one word at most
+    rule "send new micropacket beyond credit"
+      ends[e].state = LINK_RUN & !ends[e].error_request & !ends[e].replaying & Room(e)
+      & ends[e].host_next[v] < Messages(e) & Outstanding(e, v) = SLOTS & ends[e].unacked < WINDOW
+      & overruns_used < OVERRUNS
+    ==>
+    begin
+      overruns_used := overruns_used + 1;
+      SendNew(e, v);
     end;
 
     rule "host drains a slot"
@@ -577,6 +640,13 @@ invariant "never more than the window unacknowledged"
 invariant "ERROR only for a bad LCRC"
   forall e : EndId do errors_sent[e] <= bad_lcrc[e] end;
 
+-- Slots that still hold words from before an initialization are granted
+-- only as they drain
+invariant "credit count beyond the receive slots"
+  forall e : EndId do forall v : Vc do
+    (ends[e].granted[v] + CREDIT_MOD - ends[e].accepted[v]) % CREDIT_MOD <= SLOTS - ends[e].occupancy[v]
+  end end;
+
 cover "window full holds a word"
   exists e : EndId do exists v : Vc do
     ends[e].state = LINK_RUN & ends[e].host_next[v] < Messages(e)
@@ -588,6 +658,14 @@ cover "no credit holds a word"
     ends[e].state = LINK_RUN & ends[e].host_next[v] < Messages(e)
     & Credit(e, v) = 0 & ends[e].unacked < WINDOW
   end end;
+
+liveness "credit returns once the queues drain"
+  forall e : EndId do
+    ends[e].state = LINK_RUN &
+    forall v : Vc do
+      ends[Peer(e)].occupancy[v] = 0 & Credit(e, v) = SLOTS
+    end
+  end;
 
 liveness "every message is delivered"
   forall e : EndId do

@@ -24,6 +24,7 @@ LCRC_POLY = 0x1021
 ECRC_POLY = 0x8BB7
 SLOTS_PER_CHANNEL = 128
 MAX_UNACKED = 255
+OVERRUN_LIMIT = 255
 MASK64 = (1 << 64) - 1
 
 
@@ -38,13 +39,29 @@ def crc16_bits(value, width, poly, crc=0xFFFF):
     return crc
 
 
+# The link runs spend most of their time in the LCRC, so whole bytes go
+# through a table built from the bit-serial definition above.
+def crc_table(poly):
+    return [crc16_bits(0, 8, poly, index << 8) for index in range(256)]
+
+
+CRC_TABLES = {LCRC_POLY: crc_table(LCRC_POLY), ECRC_POLY: crc_table(ECRC_POLY)}
+
+
+def crc16_bytes(value, width, poly, crc=0xFFFF):
+    table = CRC_TABLES[poly]
+    for byte in (value & ((1 << width) - 1)).to_bytes(width // 8, "big"):
+        crc = ((crc << 8) & 0xFFFF) ^ table[(crc >> 8) ^ byte]
+    return crc
+
+
 def lcrc(mpkt):
-    crc = crc16_bits(mpkt >> 64, 256, LCRC_POLY)
-    return crc16_bits(mpkt & 0xFFFFFFFFFFFF, 48, LCRC_POLY, crc)
+    crc = crc16_bytes(mpkt >> 64, 256, LCRC_POLY)
+    return crc16_bytes(mpkt & 0xFFFFFFFFFFFF, 48, LCRC_POLY, crc)
 
 
 def ecrc_update(crc, data):
-    return crc16_bits(data, 256, ECRC_POLY, crc)
+    return crc16_bytes(data, 256, ECRC_POLY, crc)
 
 
 def ecrc(beats):
@@ -98,7 +115,8 @@ def seq_distance(later, earlier):
 
 class LinkEnd:
     """A link end stepped once per link cycle: sequencing, acknowledgment,
-    go-back replay, ERROR rules, cumulative credits and initialization."""
+    go-back replay, ERROR rules, cumulative credits, credit overruns and
+    initialization."""
 
     def __init__(self, name, timeout=1024, drain_per_cycle=1):
         self.name = name
@@ -107,6 +125,11 @@ class LinkEnd:
         self.enabled = True
         self.queues = [collections.deque() for _ in range(4)]
         self.delivered = [[] for _ in range(4)]
+        # micropacket on its way to this end
+        self.wire = None
+        # A far end that breaks the credit rule grants this many words
+        # of a channel without credit
+        self.beyond_credit = [0] * 4
         self.errors_sent = 0
         self.replays = 0
         self.restarts = 0
@@ -124,6 +147,8 @@ class LinkEnd:
         self.rseq = 0xFF
         self.error_pending = False
         self.freed = [0] * 4
+        self.accepted = [0] * 4
+        self.overruns = [0] * 4
         self.sent = [0] * 4
         self.peer_freed = [0] * 4
         self.slots = [collections.deque() for _ in range(4)]
@@ -135,9 +160,16 @@ class LinkEnd:
             while queue and not queue[0][1]:
                 queue.popleft()
 
-    def credit_available(self, vc):
+    def credit(self, vc):
         outstanding = seq_distance(self.sent[vc], self.peer_freed[vc])
-        return outstanding < SLOTS_PER_CHANNEL
+        return max(0, SLOTS_PER_CHANNEL - outstanding)
+
+    def channel_full(self, vc):
+        return seq_distance(self.accepted[vc], self.freed[vc]) >= SLOTS_PER_CHANNEL
+
+    def _come_up(self):
+        self.state = "up"
+        self.accepted = list(self.freed)
 
     def _control(self, kind, **fields):
         fields.setdefault("rseq", self.rseq)
@@ -163,16 +195,21 @@ class LinkEnd:
         if len(self.unacked) < MAX_UNACKED:
             for offset in range(4):
                 vc = (self.credit_vc + offset) & 3
-                if self.queues[vc] and self.credit_available(vc):
-                    data, first, last, check = self.queues[vc].popleft()
-                    tseq = self.next_tseq
-                    self.next_tseq = (tseq + 1) & 0xFF
-                    self.sent[vc] = (self.sent[vc] + 1) & 0xFF
-                    if not self.unacked:
-                        self.timer = 0
-                    self.unacked.append((tseq, vc, first, last, data, check))
-                    return self._control(HEADER if first else DATA, vc=vc, tail=int(last),
-                                         tseq=tseq, ecrc=check if last else 0, data=data)
+                if not self.queues[vc]:
+                    continue
+                if not self.credit(vc):
+                    if not self.beyond_credit[vc]:
+                        continue
+                    self.beyond_credit[vc] -= 1
+                data, first, last, check = self.queues[vc].popleft()
+                tseq = self.next_tseq
+                self.next_tseq = (tseq + 1) & 0xFF
+                self.sent[vc] = (self.sent[vc] + 1) & 0xFF
+                if not self.unacked:
+                    self.timer = 0
+                self.unacked.append((tseq, vc, first, last, data, check))
+                return self._control(HEADER if first else DATA, vc=vc, tail=int(last),
+                                     tseq=tseq, ecrc=check if last else 0, data=data)
         return self._control(IDLE)
 
     def _free_acknowledged(self, rseq):
@@ -180,6 +217,8 @@ class LinkEnd:
             return
         oldest = self.unacked[0][0]
         count = seq_distance(rseq, oldest) + 1
+
+        # outside the window, the repeated rseq just below it included
         if count > len(self.unacked):
             return
         for _ in range(count):
@@ -206,11 +245,11 @@ class LinkEnd:
             if kind == INIT:
                 self.ready = True
                 if fields["tail"]:
-                    self.state = "up"
+                    self._come_up()
                 return
             if not self.ready:
                 return
-            self.state = "up"
+            self._come_up()
         if kind == INIT:
             # A ready INIT still in flight from the other end's start-up is
             # not a restart, so only an INIT without the ready flag is one.
@@ -226,8 +265,15 @@ class LinkEnd:
             if fields["tseq"] != self.expected:
                 return
             vc = fields["vc"]
+
+            # credit overrun, refused like a word that the FIFO cannot take
+            if self.channel_full(vc):
+                self.overruns[vc] = min(self.overruns[vc] + 1, OVERRUN_LIMIT)
+                return
+
             if len(self.slots[vc]) >= SLOTS_PER_CHANNEL:
-                raise AssertionError("%s: credit overrun on channel %d" % (self.name, vc))
+                raise AssertionError("%s: word written to the full queue of channel %d" % (self.name, vc))
+            self.accepted[vc] = (self.accepted[vc] + 1) & 0xFF
             self.expected = (self.expected + 1) & 0xFF
             self.rseq = fields["tseq"]
             if self.error_pending is True:
@@ -257,16 +303,15 @@ class LinkEnd:
 def run_link(end_a, end_b, cycles, corrupt=None):
     """Connect two link ends for a number of cycles. corrupt(cycle, direction,
     mpkt) returns the micropacket as the other end receives it."""
-    wire_ab = wire_ba = None
     for cycle in range(cycles):
         out_a = end_a.transmit()
         out_b = end_b.transmit()
         if corrupt:
             out_a = corrupt(cycle, "ab", out_a)
             out_b = corrupt(cycle, "ba", out_b)
-        end_b.receive(wire_ab)
-        end_a.receive(wire_ba)
-        wire_ab, wire_ba = out_a, out_b
+        end_b.receive(end_b.wire)
+        end_a.receive(end_a.wire)
+        end_b.wire, end_a.wire = out_a, out_b
         end_a.tick()
         end_b.tick()
 
@@ -401,6 +446,125 @@ def check(condition, text):
         raise AssertionError(text)
 
 
+def overrun_run(vc, extra, index, seed, timeout=40, holds=2):
+    """Far end A grants `extra` words of channel vc beyond its credit while
+    B's host does not drain. The first of them is word `index` of a
+    three-word message."""
+    rng = random.Random(seed)
+    end_a = LinkEnd("a", timeout=timeout)
+    end_b = LinkEnd("b", timeout=timeout)
+    run_link(end_a, end_b, 10)
+    end_b.enabled = False
+    end_a.beyond_credit[vc] = extra
+    name = "channel %d, %d beyond credit at word %d" % (vc, extra, index)
+
+    # messages, word 129 of the channel at the chosen place
+    lengths = []
+    words = SLOTS_PER_CHANNEL - index
+    while words:
+        lengths.append(min(words, rng.randrange(1, 7)))
+        words -= lengths[-1]
+    lengths.append(3)
+    words = extra + 4
+    while words > 0:
+        lengths.append(rng.randrange(1, 7))
+        words -= lengths[-1]
+    messages = []
+    value = 2
+    for length in lengths:
+        messages.append(list(range(value, value + 2 * length, 2)))
+        value += 2 * length
+        end_a.send_message(vc, messages[-1])
+
+    # held: each copy of the refused word is counted, nothing gets past it
+    for _ in range(50 * timeout):
+        if end_a.replays == holds and end_a.timer == timeout // 2:
+            break
+        run_link(end_a, end_b, 1)
+    check(end_a.replays == holds, "%s: replays while held" % name)
+    check(len(end_b.slots[vc]) == SLOTS_PER_CHANNEL, "%s: queue while held" % name)
+    check(end_b.expected == SLOTS_PER_CHANNEL, "%s: expected tseq while held" % name)
+    check(end_b.overruns == [holds + 1 if v == vc else 0 for v in range(4)],
+          "%s: overruns while held %s" % (name, end_b.overruns))
+
+    # draining again
+    end_b.enabled = True
+    run_link(end_a, end_b, 2 * len(sum(messages, [])) + 4 * timeout)
+    received = []
+    for fields in end_b.delivered[vc]:
+        if fields["type"] == HEADER:
+            received.append([])
+        received[-1].append(fields["data"])
+        if fields["tail"]:
+            check(fields["ecrc"] == ecrc(received[-1]), "%s: ECRC of message %d" % (name, len(received)))
+    check(received == messages, "%s: messages whole and in order" % name)
+    check(end_b.overruns[vc] == holds + 1, "%s: overruns after draining" % name)
+    check(end_a.errors_sent == end_b.errors_sent == 0, "%s: no ERROR" % name)
+    check(end_b.accepted == end_b.freed, "%s: refused words hold no slot" % name)
+    check(not end_a.unacked, "%s: everything acknowledged" % name)
+    check([end_a.credit(v) for v in range(4)] == [SLOTS_PER_CHANNEL] * 4,
+          "%s: credit back to 128 (%s)" % (name, [end_a.credit(v) for v in range(4)]))
+
+
+def overrun_count_test():
+    """Overrun counts saturate per channel and restart at zero."""
+    end_a = LinkEnd("a")
+    end_b = LinkEnd("b")
+    run_link(end_a, end_b, 10)
+    end_b.enabled = False
+    for tseq in range(SLOTS_PER_CHANNEL):
+        end_b.receive(pack(type=HEADER, vc=3, tail=1, tseq=tseq, rseq=0xFF, data=2 * tseq))
+    refused = pack(type=HEADER, vc=3, tail=1, tseq=128, rseq=0xFF, data=256)
+    for _ in range(300):
+        end_b.receive(refused)
+    check(end_b.overruns == [0, 0, 0, OVERRUN_LIMIT], "overruns %s after 300 refusals" % end_b.overruns)
+    check(end_b.expected == 128 and end_b.rseq == 127 and not end_b.error_pending,
+          "a refused word neither advances nor raises ERROR")
+    end_b.receive(pack(type=HEADER, vc=2, tail=1, tseq=128, rseq=0xFF, data=256))
+    check(end_b.expected == 129 and len(end_b.slots[2]) == 1, "another channel still accepts")
+    end_b.enabled = True
+    end_b.tick()
+    end_b.receive(pack(type=HEADER, vc=3, tail=1, tseq=129, rseq=0xFF, data=258))
+    check(end_b.expected == 130 and end_b.overruns[3] == OVERRUN_LIMIT,
+          "a freed slot takes the next word")
+    end_b.restart()
+    check(end_b.overruns == [0] * 4, "a restart clears the overrun counts")
+
+
+def rseq_window_test():
+    """An rseq outside the window frees nothing and leaves the timer, here
+    with a window that wraps from 253 to 1."""
+    end_a = LinkEnd("a")
+    end_b = LinkEnd("b")
+    run_link(end_a, end_b, 10)
+    end_a.next_tseq = 253
+    end_a.send_message(1, [2, 4, 6, 8, 10])
+    for _ in range(5):
+        end_a.transmit()
+    end_a.timer = 7
+    for rseq in (252, 200, 2, 100):
+        end_a.receive(pack(type=IDLE, rseq=rseq))
+        check(len(end_a.unacked) == 5 and end_a.timer == 7,
+              "rseq %d outside 253 to 1 freed %d entries, timer %d"
+              % (rseq, 5 - len(end_a.unacked), end_a.timer))
+    end_a.receive(pack(type=IDLE, rseq=255))
+    check(len(end_a.unacked) == 2 and end_a.timer == 0, "rseq 255 frees three and restarts the timer")
+    end_a.receive(pack(type=IDLE, rseq=1))
+    check(not end_a.unacked, "rseq 1 frees the rest")
+
+    # and with nothing unacknowledged
+    for rseq in (1, 2, 130):
+        end_a.receive(pack(type=IDLE, rseq=rseq))
+    end_a.send_message(1, [12])
+    end_a.transmit()
+    end_a.tick()
+    end_a.tick()
+    for rseq in (1, 0, 3, 130):
+        end_a.receive(pack(type=IDLE, rseq=rseq))
+        check(len(end_a.unacked) == 1 and end_a.timer == 2,
+              "rseq %d outside the window of tseq 2 freed or restarted" % rseq)
+
+
 def self_test():
     # CRC examples that fix the bit order
     idle = pack(type=IDLE, fill_lcrc=False)
@@ -408,6 +572,14 @@ def self_test():
     ones = (1 << 256) - 1
     check(ecrc([ones]) == 0x832B, "ECRC of the all-ones message is %04x" % ecrc([ones]))
     check(ecrc([]) == 0xFFFF, "ECRC of no data")
+
+    # Byte tables against the bit-serial CRC
+    rng = random.Random(7)
+    for poly in (LCRC_POLY, ECRC_POLY):
+        for width in (8, 48, 256):
+            value = rng.getrandbits(width)
+            check(crc16_bytes(value, width, poly) == crc16_bits(value, width, poly),
+                  "table CRC %04x over %d bits" % (poly, width))
 
     # A micropacket with its own LCRC has a zero remainder on its LCRC-covered bits
     rng = random.Random(1)
@@ -500,6 +672,17 @@ def self_test():
     end_a.send_message(0, [2 * n for n in range(100)])
     run_link(end_a, end_b, 400)
     check(end_a.next_tseq == 44 and len(end_b.delivered[0]) == 300, "sequence wraps past 255")
+
+    # Credit overruns on every channel, one word or many beyond the credit,
+    # the first of them at the start, middle or end of a message
+    seed = 10
+    for vc in range(4):
+        for extra in (1, 20):
+            for index in (0, 1, 2):
+                overrun_run(vc, extra, index, seed)
+                seed += 1
+    overrun_count_test()
+    rseq_window_test()
 
     # An INIT on a running link restarts the other end
     end_b.restart()
