@@ -354,8 +354,8 @@ if {[llength $failures] > 0} {
 # The hand-off description: one line per chain, then one line per flop in shift order, from scan_in to scan_out
 if {[info exists ::env(CHAIN_LIST)]} {
     set handle [open $::env(CHAIN_LIST) w]
-    puts $handle "# Generated file: written by scripts/scan_chains.tcl (make views, target\
-build/flow/handoff/${top}_scan_chains.txt) from the final netlist ${top}.v. Do not edit."
+    puts $handle "# Generated file: written by scripts/scan_chains.tcl (make views or make eco-views, into the\
+hand-off folder) from the final netlist ${top}.v. Do not edit."
     puts $handle "# $scan_chain_count scan chains of $top holding $scan_flops scan flops. All shift on clk_scan with\
 scan_mode and scan_en high;"
     puts $handle "# each chain's flops are captured by the functional clock of its domain."
