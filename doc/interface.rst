@@ -230,8 +230,10 @@ counts in credit_count, one channel per micropacket in turn. A transmitter
 keeps ``sent - freed`` (modulo 256) at or below 128 on each channel, where
 *sent* counts the HEADER and DATA micropackets it has granted on that
 channel since the link came up and *freed* is the far end's latest count.
-Its available credit is therefore ``freed + 128 - sent`` (modulo 256). The
-counts are cumulative, so a lost or corrupted micropacket loses no credit.
+Its available credit is therefore ``freed + 128 - sent`` (modulo 256), and
+none while ``sent - freed`` exceeds 128, as it does for a far end that has
+overrun (Credit overruns). The counts are cumulative, so a lost or
+corrupted micropacket loses no credit.
 Credits returned while a channel is being granted take effect from the
 following host cycle at the earliest, because the credit limit crosses to
 the host domain through a synchronizer; the order between a grant and a
