@@ -8,9 +8,14 @@ Risle-LL architecture, and the last column names the test or run that
 covers it. R1 to R13 came from the first review. The cycle counts in R1 and
 R2 come from small cycle models, not from the RTL. S1 to S6 came from a
 second review of the revised plan, done by reading it, with nothing run.
+C1 and C2 are two far-end behaviours that the interface left open until
+release 1.3, and E1 to E5 came from the review of the release 1.3 plan
+(Design review of the Risle-LL plan, section Review of the release 1.3
+plan), which was done by reading the plan against the interface, the RTL
+and sign-off's documented checks.
 
 Bench runs are named by their test names (for example ``workload``, the
-sustained workload); all ten pass on the RTL (sign-off's bench check). A
+sustained workload); all twelve pass on the RTL (sign-off's bench check). A
 cell marked planned names a check that has not run yet. Figures from
 layout runs are kept in the run records (runs/).
 
@@ -186,6 +191,71 @@ layout runs are kept in the run records (runs/).
        between.
      - Bench run ``scheduled`` (a commit to a context whose
        transfer is active).
+   * - C1
+     - A far end that breaks the credit rule sends a HEADER or DATA on a
+       channel whose 128 slots are taken. The checker accepts it and the
+       buffer drops it, so the message loses a word without any count, and
+       the channel loses a credit until a link restart.
+     - serious
+     - The checker refuses the word as it refuses one that the receive
+       FIFO cannot take, judging fullness from the words it accepted and
+       the freed counts it sends, and counts it in ``OVERRUNS``
+       (Risle-LL interface, Credit overruns).
+     - Bench run ``overrun``, the reference model's self-test and the
+       message model of the protocol model check. ``make
+       overrun-off-equivalence`` and ``make overrun-read-proof`` for the
+       RTL change.
+   * - C2
+     - The far end sends an rseq below or above the unacknowledged window,
+       which no run sent before.
+     - moderate
+     - None needed: the sequencer already ignored it. The interface now
+       says that it frees no entry and does not restart the replay timer.
+     - Bench run ``rseq_window`` and the reference model's self-test.
+   * - E1
+     - A count alone leaves the outcome of an overrun wrong: the lost word
+       breaks its message, can move data to another transfer's address, and
+       costs the channel a credit for good.
+     - serious
+     - Refusal at the checker (C1), so that the far end's replay resends
+       the word, and the credit is kept.
+     - Bench run ``overrun``: the refused word at the HEADER, parameter
+       micropacket, DATA and tail on every channel, each message checked
+       whole at its own addresses, and the far end's credit back at 128.
+   * - E2
+     - The receive buffer's ``queue_overflow`` assertion fails on the
+       first overrunning word if the buffer ever sees one.
+     - serious
+     - The buffer never sees one, since the checker refuses it first. The
+       assertion is kept as it was.
+     - Bench run ``overrun``, which passes with the assertion on in both
+       simulators (sign-off's bench check).
+   * - E3
+     - The ``frozen`` check cannot read the layout tool's database, and in
+       the new tree the flow's rules would synthesize the new RTL, so a
+       rebuild of release 1.2 would give the wrong start.
+     - serious
+     - The start is release 1.2's final DEF, built from the whole tree of
+       its commit in a folder of its own and checked against the release
+       run's checksum (``make eco-start``).
+     - Sign-off's ``frozen`` check of the ECO configuration (run record 21).
+   * - E4
+     - Keeping ``clock_tree`` reports every new counter flop as an added
+       sink, and an exception that matches no change also fails.
+     - moderate
+     - The new registers and the swept cells are listed under the
+       exceptions, with the reason, in a table generated from the ECO's
+       own list of changes and checked to match no start cell.
+     - Sign-off's ``frozen`` check (run record 21: 192 and 380 changes
+       allowed, nothing else changed).
+   * - E5
+     - Citing the surviving mutant as the reason for the RTL change would
+       be changing the design to remove a mutant.
+     - moderate
+     - The reason for the change is the interface gap (C1). The mutant's
+       written reason is given on the new RTL.
+     - Risle-LL verification, section Results (the receive buffer's
+       full-queue mutant).
 
 R2
 --

@@ -80,6 +80,13 @@ $(ECO_DIR)/risle_ll_eco.frozen.toml: $(ECO_DIR)/6_final.def scripts/eco_frozen.p
 signoff/risle_ll_eco.frozen.toml: $(ECO_DIR)/risle_ll_eco.frozen.toml
 	cp $< $@
 
+# Picture of the ECO for the run records: the patch's cells and new registers over the start's cells
+.PHONY: eco-picture
+eco-picture: runs/layout_eco_patch.png
+runs/layout_eco_patch.png: $(ECO_DIR)/6_final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --changes $(ECO_DIR)/reports/eco_changes.rpt \
+	    --lef $(filter-out $(TECH_LEF),$(STREAM_LEFS)) --out $@
+
 # The ECO layout's GDS and hand-off views, by the same rules as the flow's, with its final database taken as built
 eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/risle_ll_eco.frozen.toml
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def

@@ -408,3 +408,28 @@ overrun-read-proof-fails:
 	$(call expect_failure,overrun-read-proof-fails,overrun-read-proof OVERRUN_READ_DIR=$(OVERRUN_CHECKS_DIR)/read_bad \
 	    OVERRUN_READ_EDIT=tests/cases/overrun_read_bad/rtl.sed, \
 	    "FAIL overrun-read-proof: reg_block_read" "FAIL overrun-read-proof: count_sync_settle")
+
+# The functional ECO's final netlist against the resynthesized netlist of the current RTL, register by register
+# (the equivalence that sign-off's equiv check judges). Run on demand and in make signoff, where it stands in
+# for sign-off's check (signoff/pending).
+ECO_EQUIVALENCE_DIR ?= $(CHECKS_DIR)/eco_equivalence
+ECO_EQUIVALENCE_NETLIST ?= $(CHECKS_DIR)/eco/6_final.v
+
+$(CHECKS_DIR)/eco/6_final.v: $(ECO_DIR)/6_final.def scripts/write_netlist.tcl scripts/read_layout.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$< NETLIST=$@.tmp $(OPENROAD_RUN) scripts/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -5 $@.log; echo "FAIL no netlist written from $<"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: eco-equivalence eco-equivalence-fails
+eco-equivalence: $(ECO_EQUIVALENCE_NETLIST) $(ECO_SYNTH)
+	$(call prove_netlists_equal,$(ECO_SYNTH),$(ECO_EQUIVALENCE_NETLIST),$(ECO_EQUIVALENCE_DIR))
+
+# The final netlist with the acknowledgment register fed from a port that the check holds at 0
+eco-equivalence-fails: $(ECO_EQUIVALENCE_NETLIST) $(ECO_SYNTH)
+	sed -f tests/cases/equivalence_bad/netlist.sed $(ECO_EQUIVALENCE_NETLIST) > $(CHECKS_DIR)/eco_equivalence_bad.v
+	! cmp -s $(ECO_EQUIVALENCE_NETLIST) $(CHECKS_DIR)/eco_equivalence_bad.v \
+	    || { echo "FAIL eco-equivalence-fails: the edit of tests/cases/equivalence_bad no longer applies"; exit 1; }
+	$(call expect_failure,eco-equivalence-fails,eco-equivalence \
+	    ECO_EQUIVALENCE_NETLIST=$(CHECKS_DIR)/eco_equivalence_bad.v ECO_EQUIVALENCE_DIR=$(CHECKS_DIR)/eco_equivalence_bad, \
+	    "is not equivalent")
