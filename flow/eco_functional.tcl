@@ -212,11 +212,12 @@ puts "ECO: $tapped new loads moved onto a nearer net of their buffer tree"
 proc legalize {} {
     detailed_placement
 }
-legalize
 
 # Clock: each new register hangs on the nearest leaf of its domain with room, a leaf being a buffer whose net
 # clocks scan flops directly. The tree filled most leaves to their 30 sinks, which was set for clock power,
-# while their pin slew is half the limit, so a leaf here may take up to the tree builder's fanout bound.
+# while their pin slew is half the limit, so a leaf here may take up to the tree builder's fanout bound. A
+# register farther from its leaf's buffer than the tree stage lets a sink be moves towards it, to that reach,
+# since a long branch slows the leaf's clock edge at the register.
 set leaves {link {} host {}}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -247,8 +248,15 @@ foreach entry $new_flops {
     }
     if {$best eq ""} { error "ECO: no $domain leaf with room for [$inst getName]" }
     [$inst findITerm CLK] connect $best
+    set reach [expr {round($clock_leaf_reach * [$block getDbUnitsPerMicron])}]
+    if {$best_distance > $reach} {
+        lassign [[[$best getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set share [expr {double($reach) / $best_distance}]
+        $inst setLocation [expr {round($leaf_x + ($x - $leaf_x) * $share)}] [expr {round($leaf_y + ($y - $leaf_y) * $share)}]
+    }
     puts "ECO clock: [$inst getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
 }
+legalize
 
 # Scan: each new register goes into a chain of its domain right after the nearest scan flop that no
 # synchronizer's first stage is, and shares that flop's scan enable net
@@ -344,7 +352,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $functional_eco_hold_margin
 set_dont_use $hold_cells
 legalize
 report_scenes $report_dir/eco_repaired_scenes.rpt

@@ -90,3 +90,7 @@ foreach vt $vt_flavours {
 
 # ECO: only what misses is mended, so hold gets no margin of its own here
 set eco_hold_margin 0
+
+# Functional ECO: the patch is repaired on placement estimates, which read hold up to about 1 ps better than
+# sign-off does once routed (a new scan path at +4.8 ps after repair at 5), so its hold repair aims higher
+set functional_eco_hold_margin 10
