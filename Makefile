@@ -37,7 +37,8 @@ early: $(FLOW_DIR)/3_place.def
 # The whole sign-off of the release, which is release 1.2's routed block with the functional ECO: the start
 # layout from the release commit, the new RTL's synthesis, the ECO stage, its GDS and hand-off views, the
 # command on the ECO configuration, the floorplan check on the start's placed design (the ECO keeps its
-# floorplan), and the project's own checks on the ECO's final netlist. Runs outside CI.
+# floorplan), the project's own checks on the ECO's final netlist, and the equivalence of that netlist with the
+# resynthesized one, which stands in for sign-off's equiv check (signoff/pending). Runs outside CI.
 RELEASE_CONFIG := signoff/risle_ll_eco.toml
 ECO_FINAL := -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
 
@@ -46,7 +47,8 @@ signoff: eco-views
 	signoff run $(RELEASE_CONFIG) -j $(THREADS); signoff=$$?; \
 	$(MAKE) check-floorplan-start; floorplan=$$?; \
 	$(MAKE) checks FLOW_DIR=$(ECO_DIR) CHECK_LAYOUT=$(ECO_DIR)/6_final.def $(ECO_FINAL); checks=$$?; \
-	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0
+	$(MAKE) eco-equivalence $(ECO_FINAL); equivalence=$$?; \
+	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0 && test $$equivalence -eq 0
 
 check-floorplan-start: $(ECO_START_DEF)
 	SYNTH_NETLIST=$(RELEASE_START_DIR)/tree/build/flow/1_synth.v \
