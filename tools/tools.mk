@@ -11,6 +11,9 @@ CTS_ARGS ?= -max_skew 60
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_VIEWS=$(VIEWS_DIR) THREADS=$(THREADS) CTS_ARGS="$(CTS_ARGS)"
 
+# The stage rules. A make call whose flow folder is the functional ECO's (its views and checks) takes that
+# folder's final database and DEF as they are built and must see none of them.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(FLOW_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl $(MACRO_LIBS) | $(FLOW_DIR)/logs
 	$(FLOW_ENV) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_DIR)/reports SYNTH_SDC=$(SDC_FUNC) \
 	RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) tools/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
@@ -50,9 +53,7 @@ eco: $(FLOW_DIR)/6_final.odb
 	$(MAKE) -f flow/flow.mk gds views FLOW_DIR=$(FLOW_DIR)
 
 # Functional ECO on release 1.2's final DEF (flow/flow.mk): the patch goes in, then placement of its cells,
-# scan, clock leaves, repair on its nets, incremental routing and fill. A make call with FLOW_DIR at the ECO's
-# folder (its views and checks) takes the ECO's final files as built and must not see this rule.
-ifneq ($(FLOW_DIR),$(ECO_DIR))
+# scan, clock leaves, repair on its nets, incremental routing and fill
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def &: $(ECO_DIR)/patch.tcl $(ECO_START_DEF) flow/eco_functional.tcl \
 	    flow/scan.tcl $(STAGE_SCRIPTS) $(MACRO_LIBS)
 	mkdir -p $(ECO_DIR)/logs
