@@ -40,14 +40,12 @@ early: $(FLOW_DIR)/3_place.def
 # floorplan), the project's own checks on the ECO's final netlist, and the equivalence of that netlist with the
 # resynthesized one, which stands in for sign-off's equiv check (signoff/pending). Runs outside CI.
 RELEASE_CONFIG := signoff/risle_ll_eco.toml
-ECO_FINAL := -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
-
 .PHONY: signoff signoff-rebuild check-floorplan-start
 signoff: eco-views
 	signoff run $(RELEASE_CONFIG) -j $(THREADS); signoff=$$?; \
 	$(MAKE) check-floorplan-start; floorplan=$$?; \
-	$(MAKE) checks FLOW_DIR=$(ECO_DIR) CHECK_LAYOUT=$(ECO_DIR)/6_final.def $(ECO_FINAL); checks=$$?; \
-	$(MAKE) eco-equivalence $(ECO_FINAL); equivalence=$$?; \
+	$(MAKE) checks FLOW_DIR=$(ECO_DIR) CHECK_LAYOUT=$(ECO_DIR)/6_final.def; checks=$$?; \
+	$(MAKE) eco-equivalence; equivalence=$$?; \
 	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0 && test $$equivalence -eq 0
 
 check-floorplan-start: $(ECO_START_DEF)

@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``02da916053feeb0c``
+     - ``882be8f71c62955c``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``065eb1e16aa95f2d``
+     - ``dac5684b20ea0d4c``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 83.5 (``phy_rx_data[210]``)
-     - 160.8 (``phy_rx_valid``)
+     - 83.4 (``phy_rx_data[210]``)
+     - 159.4 (``phy_rx_valid``)
      - 31.9 (``phy_rx_data[319]``)
-     - 108.4 (``phy_rx_valid``)
+     - 107.8 (``phy_rx_valid``)
    * - host inputs
      - ``clk_host``
      - 193.7 (``host_rx_ready``)
      - 262.1 (``host_tx_side[2]``)
-     - 114.3 (``host_rx_ready``)
+     - 114.2 (``host_rx_ready``)
      - 157.2 (``host_tx_side[2]``)
    * - register port inputs
      - ``clk_host``
-     - 198.3 (``reg_wdata[7]``)
+     - 200.4 (``reg_wdata[7]``)
      - none in the model
-     - 68.2 (``reg_wdata[7]``)
+     - 69.0 (``reg_wdata[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 485.7 (``rst_host_n``)
+     - 487.9 (``rst_host_n``)
      - none in the model
-     - 189.1 (``rst_host_n``)
+     - 190.1 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 505.8 (``rst_host_n``)
+     - 510.1 (``rst_host_n``)
      - none in the model
-     - 217.9 (``rst_host_n``)
+     - 219.5 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,12 +128,12 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 791.4 (``phy_tx_data[273]``)
-     - 490.3 (``phy_tx_data[273]``)
+     - 788.0 (``phy_tx_data[273]``)
+     - 487.0 (``phy_tx_data[273]``)
      - 333.8 (``phy_tx_data[178]``)
-     - 382.9 (``phy_tx_data[273]``)
-     - 255.5 (``phy_tx_data[273]``)
-     - 190.7 (``phy_tx_data[178]``)
+     - 381.9 (``phy_tx_data[236]``)
+     - 253.8 (``phy_tx_data[273]``)
+     - 190.8 (``phy_tx_data[178]``)
    * - host outputs
      - ``clk_host``
      - 851.7 (``host_rx_data[13]``)
@@ -144,12 +144,12 @@ Outputs: clock-to-output delay (ps) from the related clock
      - 219.4 (``host_wa_addr[11]``)
    * - register port outputs
      - ``clk_host``
-     - 1074.1 (``reg_rdata[0]``)
-     - 773.2 (``reg_rdata[0]``)
-     - 470.5 (``reg_ack``)
-     - 531.2 (``reg_rdata[0]``)
-     - 403.7 (``reg_rdata[0]``)
-     - 277.6 (``reg_ack``)
+     - 1066.3 (``reg_rdata[5]``)
+     - 768.1 (``reg_rdata[5]``)
+     - 468.7 (``reg_ack``)
+     - 524.9 (``reg_rdata[5]``)
+     - 397.3 (``reg_rdata[5]``)
+     - 276.7 (``reg_ack``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -163,13 +163,13 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - minimum period, fast
    * - ``clk_host``
      - 234.8 to 328.2
-     - 884.2
+     - 881.6
      - 146.5 to 217.8
-     - 535.5
+     - 535.2
    * - ``clk_link``
-     - 176.0 to 267.1
-     - 882.1
-     - 109.7 to 170.3
-     - 473.3
+     - 176.1 to 264.9
+     - 883.6
+     - 109.8 to 168.4
+     - 472.7
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.

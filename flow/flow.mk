@@ -87,9 +87,10 @@ runs/layout_eco_patch.png: $(ECO_DIR)/6_final.def scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --def $< --changes $(ECO_DIR)/reports/eco_changes.rpt \
 	    --lef $(filter-out $(TECH_LEF),$(STREAM_LEFS)) --out $@
 
-# The ECO layout's GDS and hand-off views, by the same rules as the flow's, with its final database taken as built
+# The ECO layout's GDS and hand-off views, by the same rules as the flow's, in a make call whose flow folder is the
+# ECO's, where no stage rule applies (tools/tools.mk), so its final database counts as built
 eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/risle_ll_eco.frozen.toml
-	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)
 
 
 # Floorplan and scan targets on the placed design
