@@ -238,7 +238,7 @@ layout runs are kept in the run records (runs/).
      - The start is release 1.2's final DEF, built from the whole tree of
        its commit in a folder of its own and checked against the release
        run's checksum (``make eco-start``).
-     - Sign-off's ``frozen`` check of the ECO configuration (run record 21).
+     - Sign-off's ``frozen`` check of the ECO configuration (run record 23).
    * - E4
      - Keeping ``clock_tree`` reports every new counter flop as an added
        sink, and an exception that matches no change also fails.
@@ -246,7 +246,7 @@ layout runs are kept in the run records (runs/).
      - The new registers and the swept cells are listed under the
        exceptions, with the reason, in a table generated from the ECO's
        own list of changes and checked to match no start cell.
-     - Sign-off's ``frozen`` check (run record 21: 192 and 380 changes
+     - Sign-off's ``frozen`` check (run record 23: 192 and 380 changes
        allowed, nothing else changed).
    * - E5
      - Citing the surviving mutant as the reason for the RTL change would

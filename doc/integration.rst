@@ -1,47 +1,51 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 20, the release run of release 1.2 (commit 80a1a17), whose report and layout equal those of run 18. Each is defined
-   here once, with its source in the comment above it.
+.. Figures of run 23, the whole sign-off of the release 1.3 layout (release 1.2's block with the functional ECO, built at
+   commit d014b59), and of the own checks on that layout. Each is defined here once, with its source in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: run 20
+.. |run| replace:: run 23
 
-.. cells without taps and fill, macros included (run record 20, reports/6_final_cells.rpt)
-.. |cells| replace:: 59,915
-.. die area (sign-off figure die_area_um2 of run 20)
+.. cells without taps and fill, macros included (run record 23, build/eco/reports/6_final_cells.rpt)
+.. |cells| replace:: 60,699
+.. die area (sign-off figure die_area_um2 of run 23)
 .. |die_area| replace:: 40,213 um2
-.. instance area, macros included (reports/6_final_cells.rpt, total less fill)
-.. |instance_area| replace:: 21,966 um2
+.. instance area, macros included (6_final_cells.rpt, total less fill)
+.. |instance_area| replace:: 22,093 um2
+.. scan flops (hand-off scan chain description)
+.. |scan_flops| replace:: 12,730
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 20)
-.. |link_insertion| replace:: 212.2 to 234.7 ps
-.. |link_skew| replace:: 22.5 ps
-.. |link_pins| replace:: 2,475
-.. |host_insertion| replace:: 275.7 to 308.5 ps
-.. |host_skew| replace:: 32.7 ps
-.. |host_pins| replace:: 10,107
-.. mean clock arrival at the registers, midway between early and late (reports/6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 207.9
-.. |link_mean_fast| replace:: 127.7
-.. |host_mean_slow| replace:: 275.2
-.. |host_mean_fast| replace:: 173.9
-.. register arrival range at the fast corner (reports/6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 117.7 to 135.2 ps
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 23)
+.. |link_insertion| replace:: 212.7 to 243.5 ps
+.. |link_insertion_max| replace:: 243.5 ps
+.. |link_skew| replace:: 30.8 ps
+.. |link_pins| replace:: 2,571
+.. |host_insertion| replace:: 275.8 to 309.4 ps
+.. |host_insertion_max| replace:: 309.4 ps
+.. |host_skew| replace:: 33.7 ps
+.. |host_pins| replace:: 10,203
+.. mean clock arrival at the registers, midway between early and late (6_final_clock.rpt, column mean)
+.. |link_mean_slow| replace:: 209.5
+.. |link_mean_fast| replace:: 128.7
+.. |host_mean_slow| replace:: 275.9
+.. |host_mean_fast| replace:: 174.4
+.. register arrival range at the fast corner (6_final_clock.rpt, columns min and max)
+.. |link_fast_range| replace:: 118.0 to 138.7 ps
 .. |host_fast_range| replace:: 156.8 to 184.8 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 20)
-.. |clock_slew| replace:: 29.6 ps
+.. worst clock pin slew at TT (sign-off clocks check, run record 23)
+.. |clock_slew| replace:: 43.2 ps
 
-.. sign-off slack, worst over modes and corners (run record 20)
-.. |setup_slack| replace:: +47.3 ps
+.. sign-off slack, worst over modes and corners (run record 23)
+.. |setup_slack| replace:: +46.6 ps
 .. |hold_slack| replace:: +6.0 ps
 
-.. sign-off power and ir (run record 20)
-.. |power| replace:: 68.9 mW
+.. sign-off power and ir (run record 23)
+.. |power| replace:: 69.3 mW
 .. |macro_power| replace:: 37.5 mW
 .. |leakage| replace:: 3.5 mW
-.. |clock_power| replace:: 6.4 mW
-.. |current| replace:: 109 mA
+.. |clock_power| replace:: 6.5 mW
+.. |current| replace:: 110 mA
 .. |ir_vdd| replace:: 1.38% (8.7 mV)
 .. |ir_vss| replace:: 1.40% (8.8 mV)
 
@@ -51,9 +55,11 @@ The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the release run of
-release 1.2 (commit ``80a1a17``, release record 20). Release 1.1's
-figures are in its release record (run 16).
+figure of the layout in these notes is from |run|, the whole sign-off of
+the release 1.3 layout, which is release 1.2's block (commit ``80a1a17``,
+release record 20) with a functional ECO (Changes from release 1.2). Its
+release run has not been made yet. Release 1.2's and 1.1's figures are in
+their release records (runs 20 and 16).
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +445,13 @@ Register port, defines with the register map.
 #. Lower ``reg_req``. The block lowers ``reg_ack`` once it sees the fall.
 #. Start the next request only after ``reg_ack`` has fallen.
 
+Release 1.3 adds one read-only register, ``OVERRUNS`` at ``0x006``, which
+holds per channel the count of micropackets refused because the far end
+sent past its credits (Risle-LL interface, Credit overruns). It reads like
+``STATUS``, is cleared by either reset port and by every link restart, and
+should stay 0 with a far end that keeps the credit rule. A driver can poll
+it with the other status registers to find a far end that breaks the rule.
+
 The inputs must be stable at the pins before ``reg_req`` rises there, so
 the wiring from the controller must not let the data arrive after the
 request. ``reg_rdata`` can settle up to 952 ps after ``reg_ack`` rises at
@@ -462,20 +475,28 @@ shift order.
      - domain (capture clock)
      - length (flops)
      - inverting
-   * - 0, 10, 12
+   * - 0, 10
      - link (``clk_link``)
      - 818 each
      - no
-   * - 1, 2, 4, 5, 7, 8, 9, 13, 14
+   * - 12
+     - link (``clk_link``)
+     - 914
+     - no
+   * - 1, 2, 4, 5, 7, 8, 9
      - host (``clk_host``)
      - 776 each
      - no
-   * - 3, 6, 11, 15
+   * - 3, 6
      - host (``clk_host``)
      - 775 each
      - yes
+   * - 11, 13, 14, 15
+     - host (``clk_host``)
+     - 781, 829, 811 and 777
+     - yes
 
-That is 2,454 link and 10,084 host scan flops, 12,538 in all (|run|).
+That is 2,550 link and 10,180 host scan flops, |scan_flops| in all (|run|).
 ``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
 .. list-table::
@@ -825,6 +846,61 @@ therefore estimates too.
 
 Sign-off counts |macro_power| for the macros in |run|, which is these
 33.2 mW plus what the macro views still state, such as leakage.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is release 1.2's routed block with a functional ECO that adds
+the refusal and count of credit overruns (Risle-LL interface, Credit
+overruns, and the new register ``OVERRUNS`` under Register port). Every
+start cell stayed in place, 380 cells that the new logic replaced were
+removed, and 1,164 cells were added, 192 of them registers. The outline,
+the pins and the abstract are those of release 1.2: the LEF is identical
+byte for byte, and so are the PLL keep-out's contents and the power grid
+with its feed points. The ports, clocks, modes, budgets, bump map and
+shift rules are unchanged, and ``ID`` still reads ``0x524C_0100``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (run 20)
+     - now (|run|)
+   * - function
+     - a word past the credits is accepted and dropped by the buffer
+     - refused and counted in ``OVERRUNS`` (``0x006``)
+   * - scan chains (Scan and capture)
+     - 12,538 flops, chains 11 to 15 of 775, 818, 776, 776 and 775 flops,
+       chains 11 and 15 inverting
+     - |scan_flops| flops, chains 11 to 15 of 781, 914, 829, 811 and 777
+       flops, chains 11, 13, 14 and 15 inverting
+   * - clock mean arrival, slow and fast
+     - ``clk_link`` 207.9 / 127.7 ps, ``clk_host`` 275.2 / 173.9 ps
+     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
+       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+   * - skew and insertion, slow (``make clock-skew``)
+     - ``clk_link`` 22.5 / 234.7 ps, ``clk_host`` 32.7 / 308.5 ps
+     - ``clk_link`` |link_skew| / |link_insertion_max|, ``clk_host``
+       |host_skew| / |host_insertion_max|
+   * - PHY input setup, slow (model, ``phy_rx_valid``)
+     - 155.6 ps
+     - 160.8 ps
+   * - sign-off slack, setup and hold
+     - +47.3 and +6.0 ps
+     - |setup_slack| and |hold_slack|
+   * - power, of it clock
+     - 68.9 mW, 6.4 mW
+     - |power|, |clock_power|
+   * - IR drop on ``VDD`` and ``VSS``
+     - 1.38% and 1.40%
+     - |ir_vdd| and |ir_vss|
+
+The integrator must take every view again except the abstract: the
+timing models, netlists, SPEF, DEF and GDS are the ECO layout's, and
+``doc/model_figures.rst`` gives the models' figures. The tester must take
+the new chain lengths and inversions from the scan chain description,
+because the new registers joined chains 11 to 15. A driver can read
+``OVERRUNS`` to find a far end that breaks the credit rule.
 
 Changes from release 1.1
 ------------------------

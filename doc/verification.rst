@@ -437,8 +437,9 @@ pass in the four-state simulator and in Verilator. Over the twelve runs
 line and branch coverage is 99.30% and 98.55%, and sign-off's mutant check
 catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
 control logic (sign-off's function checks on the RTL of ``5a6cbbd`` with the
-bench of ``3ea9c04``). The gate-level check of these runs is part of the
-release's whole sign-off run.
+bench of ``3ea9c04``), and the same figures came out of the whole sign-off
+of the release 1.3 layout (run record 23), whose gate-level check ran the
+bench on the resynthesized and the final netlists: 24 of 24 items passed.
 
 Four mutants survive, each for the reason below, on the RTL with the
 credit overrun change.

@@ -207,6 +207,33 @@ and macros unless noted.
      - 0
      - 0
      - 59,915 (macros included)
+   * - 21
+     - functional ECO on release 1.2's final DEF, trials a to g: the patch (944 cells, 192 registers, 380 swept), global routes for new nets, start cells locked, constraints read again, supply rules, leaf reach, hold aim
+     - final (incremental route), GDS, views
+     - +44.9 ps (trial g)
+     - 0
+     - +6.5 ps (trial g)
+     - 0
+     - 0
+     - 60,699 (macros included)
+   * - 22
+     - whole sign-off of trial e: FAIL on ``equiv`` alone (178 XOR registers undecided), with three probes; clock pin slew 48.5 ps
+     - sign-off
+     - sign-off +47.0 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 60,696 (macros included)
+   * - 23
+     - whole sign-off of trial g, the release 1.3 layout: OPEN, 29 passed, ``frozen`` 7 of 7, ``equiv`` pending as a tool fault, ``make eco-equivalence`` and every own check passed
+     - sign-off; own checks
+     - sign-off +46.6 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 60,699 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

@@ -15,40 +15,74 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 ![Routed layout](runs/layout.png)
 
 Release 1.2 is commit `80a1a17` (see Release 1.2 below). Release 1.1 is
-commit `ba5967b` and release 1.0 is commit `fd27fc3`.
+commit `ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3 is being
+prepared on `main` (see Release 1.3 below); it has no release commit yet.
+
+**Release 1.3 is not signed off.** Its layout is release 1.2's routed
+block with a functional ECO that makes the receive checker refuse, and
+count, a micropacket that the far end sends past its credits (Risle-LL
+interface, Credit overruns). The whole sign-off of that layout (run 23,
+`signoff run signoff/risle_ll_eco.toml` on commit `d014b59`) ended
+SIGNOFF OPEN: 29 checks passed, `frozen` among them, and `equiv` is
+pending as a fault of the command (`signoff/pending`): it leaves 61 to
+179 registers of unchanged XOR logic undecided, and the project's own
+check proves the same two netlists equal (`make eco-equivalence`). Every
+own check passed on the same layout. The release run, `make signoff` on a
+fresh clone of the release commit with an empty build folder, has not
+been made.
 
 **Release 1.2 is signed off.** Its release run (run 20, `make signoff` on a
 fresh clone of `80a1a17` with an empty build folder) ended SIGNOFF PASS
-with 30 checks passed, the goals on power, clock power and IR drop among
-them, and the floorplan check and every own check passed. Every target of
-release 1.2 is met (tables below). The figures of this README are run
-20's; its report and its layout equal those of run 18 (run records 18 and
-20). The commits after `80a1a17` change the release record, the run
-table, this README, the plan and the integration notes, and (`1b2d306`)
-let the netlist writer, the scan chain tracer and the layout picture use
-the own checks' shared layout reader; on run 20's build their outputs are
-byte-equal to before.
+with 30 checks passed, and the floorplan check and every own check passed.
+Its layout is the start of release 1.3's ECO.
 
-**The RTL is frozen at commit `e91d12a`.** That commit rewrote one
-register write in the receive checker (`credit_target`, a part-select at a
-variable offset) as a decode over the four channels, because sign-off's
-mutant harness misread the part-select and its run without mutants failed
-(sign-off report of runs 13 and 14). The two synthesized netlists are
-proved equal register by register (`make rtl-change-equivalence`). From
-here an RTL change needs a reason from a report, a review finding or a
-failing test.
+**The RTL changed at commit `5a6cbbd`.** The interface left undefined what
+happens when a far end breaks the credit rule. The checker accepted a
+HEADER or DATA for a channel whose 128 slots were all taken, and the
+receive buffer dropped it after the sequence numbers had advanced, so the
+word was lost without a count: a message lost its first beat, its tail or
+a data word, data could be written at another transfer's address, and the
+channel lost a credit until a link restart. The checker now judges each
+channel's free slots from the words it accepted and the freed counts it
+sends, refuses an overrunning word as it refuses one that the receive FIFO
+cannot take, so that the far end's replay resends it, and counts each
+refusal in the new register `OVERRUNS` (`0x006`). With the full-channel
+condition held false and the new read left out, the new RTL synthesizes to
+a netlist proved equal, register by register, to that of the frozen RTL of
+`e91d12a` (`make overrun-off-equivalence`), and a property proof shows
+that a read of `0x006` returns the count (`make overrun-read-proof`).
 
 ## Targets and results
 
-The figures are run 20's, the release run of 1.2: `make signoff` on a
+### Release 1.3 targets
+
+The figures of release 1.3 are run 23's, the whole sign-off of the ECO
+layout of trial g (run records 21 and 23), and the own checks on the same
+layout. The release run will repeat them.
+
+| figure | release 1.2 (run 20) | target | release 1.3 (run 23) |
+|---|---|---|---|
+| sign-off verdict of the ECO configuration | PASS, 30 passed | PASS, `frozen` among the passed checks | OPEN: 29 passed, `frozen` 7 of 7 among them; `equiv` pending (tool) |
+| start cells moved or removed (`frozen`) | | 0, except the cells that the patch replaces, each listed | 0 moved or resized; 380 removed, each listed (the swept cells) |
+| cells added, nets rerouted (`frozen` figures) | | reported, with the patch's size from synthesis | 1,164 added (944 copied from synthesis, 192 registers, 27 repair buffers, 1 delay cell), 2,638 nets rerouted; the synthesized netlist grew by 588 cells (50,082 to 50,670) |
+| setup / hold slack, every mode and corner | +47.3 / +6.0 ps | at least +20 / +5 ps | +46.6 / +6.0 ps |
+| hold cells (`make hold-classes`) | 1,991 | at most 2,100 | 1,992 |
+| power, clock power, IR drop per rail (estimates) | 68.9 mW, 6.4 mW, 1.38% / 1.40% | 71.5 mW, 8.0 mW, 2.0% | 69.3 mW, 6.5 mW, 1.38% / 1.40% (goals 7 of 7) |
+| skew / insertion per fast domain (`make clock-skew`, SS) | 22.5 / 234.7, 32.7 / 308.5 ps | within 80 / 350 ps | `clk_link` 30.8 / 243.5, `clk_host` 33.7 / 309.4 ps |
+| mutants | 29/30, 17/20 | bars held; each survivor's reason true on the new RTL | 29/30, 17/20; the four survivors' reasons in the verification notes |
+| scan shift, capture pulses, equivalence, reset X-check, SLVT, floorplan | pass | pass, new flops included | pass: 12,730 scan flops on 16 chains, SE high at every flop on 978 shift pulses, SLVT 4.9%; floorplan check on the start's placed design |
+
+### Release 1.2 targets and the specification's targets
+
+The figures below are run 20's, the release run of 1.2: `make signoff` on a
 fresh clone of `80a1a17` with an empty build folder (run record 20). Its
 report and its layout equal those of run 18, the whole `signoff run
 --record` that recorded `runs/signoff.csv` (run record 18). Release 1.1's
-figures are in run records 15 and 16. Rows marked *estimate* rest on the SRAM macros' views:
-their timing views are typical only and are used at every corner with a
-doubled derate, and their power is the specification's assumed figure per
-instance.
-
+figures are in run records 15 and 16. Rows marked *estimate* rest on the
+SRAM macros' views: their timing views are typical only and are used at
+every corner with a doubled derate, and their power is the specification's
+assumed figure per instance. Release 1.3 keeps every one of these targets
+(run 23's report has each figure).
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 20 |
@@ -71,7 +105,7 @@ instance.
 | bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes | run 20 |
 | size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 20 |
 
-### Release 1.2 targets
+#### Release 1.2's own targets
 
 Release 1.2 recovers at their causes the three costs that release 1.1 left:
 clock power (large leaves on `BUFx16f`), IR drop (bumps in columns of one
@@ -91,60 +125,127 @@ are unchanged.
 
 ## Status
 
-Closed: the specification and interface, the review table, the protocol
-models, the reference model, the full RTL (24 macros, frozen), the bench
-(ten runs, 1.0 micropacket per link cycle each way, coverage 99.29% of
-lines and 98.53% of branches), constraints for the three modes, and a flow
-that builds a routed, streamed block with hand-off views from an empty
-build folder. Run 20, the release run of 1.2, passed every check of
-sign-off (lock, rebuilt,
-design, size, structure, grid, bench, placement, equiv, lvs, crossings,
-coverage, rtl, parasitics, electrical, corners, slack, routing, gatesim,
-power, macros, ir, drc, mutants, exceptions, clocks, constrained, sdc,
-goals and record); the project's own checks (equivalence, scan shift with the SE
-assertion, capture pulses, four-state reset, clock skew and insertion,
-SLVT share) pass on the final netlist, and the floorplan and scan check
-passes on the placed design. `signoff/pending` does not exist: nothing is
-open in sign-off.
+Closed: the specification and interface with credit overruns defined, the
+review table (C1, C2 and E1 to E5 added), the protocol models and the
+reference model, the RTL change and its two proofs, the bench (twelve
+runs, 1.0 micropacket per link cycle each way, coverage 99.30% of lines
+and 98.55% of branches, mutants 29 of 30 and 17 of 20), constraints for
+the three modes, the functional ECO stage from release 1.2's final DEF,
+its sign-off configuration, and a flow that builds a routed, streamed block
+with hand-off views from an empty build folder.
 
-Open: nothing of release 1.2. The weaknesses below stay listed; the
-next work on them is outside this release.
+Open:
+
+- Sign-off's `equiv` check of the ECO layout, pending as a fault of the
+  command (`signoff/pending`): its solver stops on its conflict limit with
+  the ECRC bits of the transmit scheduler's entries undecided (61 at
+  patience 4, 67 at 16, 176 to 179 at 1), because the ECO keeps release
+  1.2's synthesis of that XOR logic and the resynthesized netlist builds
+  it in another order. Stand-in: `make eco-equivalence` proves the final
+  netlist equal to the resynthesized netlist register by register (12,754
+  pairs, 28,800 points) with a checked certificate, and sign-off's `rtl`
+  check proves it against the RTL. So release 1.3's target of a PASS
+  verdict is not met.
+- The release run of 1.3 and its record, on a fresh clone of the release
+  commit.
 
 Weaknesses, listed:
 
-- Four mutants survive the bench (run record 15): one is equivalent, two
-  need a state that the ports cannot bring about in functional operation
-  (a full receive FIFO, a receive queue beyond 128 slots), and one repeats
-  a context access with the same effect. Each has its closest check.
-- 348 of 40,940 compare points of the rtl check rest on random runs, not
+- Four mutants survive the bench (verification notes, Results): the
+  receive buffer's full-queue flag, which no far end can reach now that
+  the checker refuses first; a full receive FIFO, which the stated clocks
+  rule out; the reset value of the register block's context write flag,
+  which every request loads before use; and a repeated context access with
+  the same effect.
+- 348 of 41,516 compare points of the rtl check rest on random runs, not
   on a proof.
 - Setup slack, power and IR drop are estimates where they touch the SRAMs
   (typical-only timing views, assumed macro power).
-- Hold margin is thin: +6.0 ps at FF, 1.0 ps above release 1.2's target.
-  Flat timing at the chip level can read a few picoseconds worse than the
-  block alone.
-- The new tree clocks the registers later: mean arrivals rose by 28.2 ps
-  on `clk_link` and 21.4 ps on `clk_host` at the slow corner, and
-  `clk_host` insertion is 308.5 ps against 304.5 ps in release 1.1 (run
-  record 18). The chip's clock distribution must be balanced again.
+- Hold margin is thin: +6.0 ps at FF, 1.0 ps above the target. Flat
+  timing at the chip level can read a few picoseconds worse than the block
+  alone.
+- The new registers hang on existing clock leaves, which now take up to 32
+  sinks where the tree built at most 30, and 116 of them moved to within 18 um
+  towards their leaf's buffer; `clk_link` skew rose from 22.5 to 30.8 ps
+  and its insertion from 234.7 to 243.5 ps (`make clock-skew`), and the
+  worst clock pin slew at TT from 29.6 to 43.2 ps (sign-off's 60 ps limit,
+  the plan's 55 ps aim).
+- A full build of the current RTL by the flow's own stages gives a new
+  layout (below), not release 1.3's; it was placed and checked, not routed
+  or signed off.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
   stability, which rest on the bench.
-- Hold repair adds 1,991 cells (run record 18). Three classes are not
-  fixed at their cause: 818 on input paths that the PHY and host hold
-  budgets need in capture and functional mode, 444 on outputs and reset
-  pins held in shift to the tester's 0 ns budget against `clk_scan`'s mean
-  arrival, and 317 on scan paths between flops of different leaves, since
-  the chains are stitched by location before the tree.
-- The clock-leaf ECO chooses the registers of a copy by distance and sizes
-  the copy by their mean arrival, not by their setup and hold slack. No
-  leaf needed a split on runs 15, 18 and 20, so it was not exercised.
+- Hold repair adds 1,992 cells. Three classes are not fixed at their
+  cause: 818 on input paths that the PHY and host hold budgets need in
+  capture and functional mode, 444 on outputs and reset pins held in shift
+  to the tester's 0 ns budget against `clk_scan`'s mean arrival, and 318
+  on scan paths between flops of different leaves, since the chains are
+  stitched by location before the tree.
+- The clock-leaf ECO of the flow chooses the registers of a copy by
+  distance and sizes the copy by their mean arrival, not by their setup
+  and hold slack. No leaf needed a split on runs 15, 18 and 20, so it was
+  not exercised.
 - The shift protocol asks the tester to change `scan_en` only while
   `clk_scan` is low and within the 4 ns shift budget, so the tester's
   `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
   constraints draw (integration notes, Scan and capture). No path in shift
   depends on the falling edge.
+
+## Release 1.3
+
+Release 1.3 will be the commit whose release run signs off the ECO layout;
+until then `main` holds it. It is release 1.2's routed block with one
+functional change, credit overruns refused and counted (the RTL change
+above), built as a functional ECO on release 1.2's final DEF so that
+nothing else of the signed-off layout moves (run record 21):
+
+- The start. `make eco-start` builds release 1.2 from the whole tree of
+  `80a1a17` (`git archive`) in `build/release_1_2`, since the flow's own
+  rules in the new tree would synthesize the new RTL, and checks its final
+  DEF against the release run's SHA-256. Building it again, rather than
+  keeping release 1.2's 100 MB DEF in the repository, relies on that build
+  being byte-for-byte repeatable, which runs 18 to 20 showed and the
+  checksum checks on every build.
+- The patch. `scripts/eco_patch.py` takes the new RTL's synthesized
+  netlist, pairs its registers with the start's by name, copies the fan-in
+  cones of the 192 new registers and of every input they reach (68 start
+  registers and the write enables of the six receive FIFO macros), 944
+  cells, and sweeps the 380 start cells that nothing else then reads.
+- The stage. `flow/eco_functional.tcl` places the patch with every start
+  cell locked, hangs the new registers on existing leaves of their domain
+  (no new tree cell), inserts them into chains of their domain, repairs
+  only the patch's nets, routes the changed nets incrementally and keeps
+  the start's fill where no new cell stands. No start cell moved or was
+  resized, and no router violation remained.
+- The sign-off. `signoff/risle_ll_eco.toml` includes the same locked limits
+  and every check of the flow's configuration (`signoff/risle_ll.checks.toml`),
+  with `files.synth` the resynthesized netlist and a `[frozen]` table that
+  keeps ports, pins, pin order, outline, placement and the clock tree
+  against release 1.2's final DEF, except the 192 new registers (as three
+  name groups) and the 380 swept cells, generated from the stage's own list
+  of changes (`scripts/eco_frozen.py`).
+- Verdict and targets: see Release 1.3 targets and Status above.
+- For the integrator (integration notes, Changes from release 1.2): the
+  abstract is byte-equal to release 1.2's, so the pins, outline and PLL
+  keep-out are unchanged, and so are the bump map and the power grid. The
+  new register `OVERRUNS` is at `0x006`. The timing models, netlists,
+  SPEF, DEF and GDS are new, and the tester must take the new lengths and
+  inversions of chains 11 to 15.
+- Views: `make eco-views` writes them to `build/eco/handoff/` with
+  `SHA256SUMS`; the committed abstract and timing models under `views/`
+  are the ECO layout's.
+- Rebuilding release 1.2: `git checkout 80a1a17`, then `make views` (or
+  `make signoff`) with an empty build folder, or `make eco-start` on
+  `main`.
+- A full build of the new RTL. `make views` on `main` runs the flow's own
+  stages on the new RTL and gives a new layout, not release 1.3's: the
+  larger synthesized netlist sizes the die at 219.996 x 183.330 um
+  (40,332 um2, against 219.672 x 183.060 um), so the pins, the timing and
+  every view move. Its placement passes the floorplan and scan check and
+  sign-off's early check (CI). The next full rebuild starts from that
+  layout, with `signoff/risle_ll.toml` and `make signoff-rebuild`.
 
 ## Release 1.2
 
@@ -287,19 +388,26 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the reference model's self-test, sign-off's function checks (lock,
-design, bench, coverage, mutants), synthesis through global and detailed
-placement with scan, the floorplan and scan check (and its failing case), the
-equivalence check of the placed netlist against the RTL, and sign-off's early
-check of the constraints on the placed design, and ends with a line
-`N passed, N failed`.
+design, bench, coverage, mutants), the two proofs of the credit overrun
+change (`make overrun-off-equivalence`, `make overrun-read-proof`),
+synthesis through global and detailed placement with scan, the floorplan
+and scan check (and its failing case), the equivalence check of the placed
+netlist against the RTL, and sign-off's early check of the constraints on
+the placed design, and ends with a line `N passed, N failed`. The
+placement is that of a full build of the current RTL, not release 1.3's
+ECO layout.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds every stage to GDS and the hand-off views, runs the whole `signoff`, the floorplan check on the placed design and the project's own checks on the final netlist |
+| `make signoff` | the release: builds release 1.2's layout from `80a1a17` (`make eco-start`), the new RTL's synthesis, the functional ECO (`make eco-functional`), its GDS and hand-off views (`make eco-views`), runs the whole `signoff` on `signoff/risle_ll_eco.toml`, the floorplan check on the start's placed design, the project's own checks on the ECO's final netlist and `make eco-equivalence` |
+| `make signoff-rebuild` | the same for a full build of the current RTL by the flow's own stages, on `signoff/risle_ll.toml` |
+| `make eco-start`, `make eco-patch`, `make eco-functional`, `make eco-views` | the ECO's start DEF (checked against release 1.2's checksum), its patch (`build/eco/patch.rpt`), the ECO stage (`build/eco/`) and its hand-off folder `build/eco/handoff/` |
+| `make eco-equivalence`, `make eco-picture` | the ECO's final netlist proved equal to the resynthesized netlist register by register; `runs/layout_eco_patch.png` |
+| `make overrun-off-equivalence`, `make overrun-read-proof` | the RTL change held off proved equal to the RTL of `e91d12a`; the `OVERRUNS` read path and its synchronizer proved by properties |
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
-| `make views` | the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
+| `make views` | for a full build of the current RTL, the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
 | `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
 | `make hold-classes` | hold cells of the final layout by path class, stage and mode (`build/checks/hold_classes.rpt`) |
@@ -317,7 +425,8 @@ folder elsewhere.
 The project needs `signoff` (the project's sign-off command), the team's
 synthesis, layout, simulation and equivalence tools (named, with their
 versions and the step each one runs, in [tools/README.rst](tools/README.rst)),
-OpenROAD, Verilator, KLayout, Python 3 and, for `make model`, Rumur. Only
+OpenROAD, Verilator, KLayout, Python 3, Yosys with SymbiYosys (`sby`) for
+the property proofs, Git for the ECO's start and, for `make model`, Rumur. Only
 `tools/` names the four team tools.
 
 ## Where things are
@@ -330,7 +439,7 @@ OpenROAD, Verilator, KLayout, Python 3 and, for `make model`, Rumur. Only
 | `constraints/` | one SDC per mode and the shared clock, port, register-port and crossing files |
 | `flow/` | the flow library, one file per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks and the scripts the flow and CI call |
-| `signoff/` | the sign-off configuration, the specification's limits, and the pending list when an item is open |
+| `signoff/` | the sign-off configurations (`risle_ll_eco.toml` for the release's ECO layout with its generated `[frozen]` table, `risle_ll.toml` for a full build, both including `risle_ll.checks.toml`), the specification's limits, the bump feed points, and the pending list when an item is open |
 | `views/` | the hand-off abstract and timing models, generated by `make committed-views` and held equal to the build by sign-off's rebuilt check |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol model, verification, integration notes |
 | `runs/` | the table of runs, their records, report excerpts, the layout picture, and `signoff.csv` (written by `signoff run --record`) |
