@@ -99,8 +99,8 @@ planned size from here on. The difference comes from two things the
 estimates left out: every ASAP7 scan flop has only an inverted output and
 brings an inverter, and the fixed part of ``st_unit`` is about 8,900 cells
 before any match entry. The count synchronizers
-(``u_credit_sync``, ``u_freed_sync`` and ``u_status_sync``, module
-``count_sync``) and the settings handshake (``u_settings_sync``) are counted
+(``u_credit_sync``, ``u_freed_sync``, ``u_status_sync`` and
+``u_overrun_sync``, module ``count_sync``) and the settings handshake (``u_settings_sync``) are counted
 with the crossing FIFOs. SRAMs, clock gates and synchronizers are used only
 through wrappers. Each ``sram_*`` wrapper holds its kit macro as
 ``u_macro``, ``clock_gate`` holds the kit's ICG cell, and two-flop
@@ -193,8 +193,11 @@ Receive path
    in the next, together with the check of type and tseq.
 #. A HEADER or DATA micropacket with a good LCRC and the expected tseq is
    written into the receive FIFO ``u_rx_fifo``, and the expected tseq and
-   the rseq to send advance. If the FIFO cannot take it, the micropacket is
-   dropped and nothing advances, so the far end's replay resends it.
+   the rseq to send advance. If the FIFO cannot take it, or its channel has
+   no free slot by the words accepted and the freed counts sent, the
+   micropacket is dropped and nothing advances, so the far end's replay
+   resends it. Each refusal for a full channel is counted per channel, and
+   the counts cross to the host domain as Gray codes (``OVERRUNS``).
 #. The rseq of any good micropacket frees retransmit entries, and its
    credit field updates that channel's credit count from the far end. That
    count crosses to the host domain as a Gray code.
@@ -345,7 +348,9 @@ of the protocol model section together. In short:
 * Credits are cumulative. Each micropacket carries the count of slots freed
   on one channel since the link came up, modulo 256, for the four channels
   in turn. A lost micropacket therefore loses no credit. Each channel has
-  128 receive slots.
+  128 receive slots. A word that a far end sends past its credits is
+  refused like one that the receive FIFO cannot take, and counted
+  (Risle-LL interface, Credit overruns).
 * While the link is down each end sends INIT. The ready flag in INIT says
   that the sender has seen the other end's INIT, so each end confirms the
   other's initialization before traffic starts.
@@ -397,7 +402,8 @@ this is the only place where the host side waits for the link.
 
 The receive FIFO is written at most once per 1000 ps and read once per
 952 ps whenever it holds a word. The receive buffer always takes the word,
-because the write wins its bank and the credits guarantee a free slot. The
+because the write wins its bank and the receive checker accepts a word
+only for a channel with a free slot. The
 FIFO therefore holds only the few words in flight through its
 synchronizers and never fills. In case it ever does, the receive checker
 drops the micropacket without advancing rseq, so the replay repairs it.
