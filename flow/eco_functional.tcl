@@ -446,25 +446,4 @@ foreach net_name {VDD VSS} {
 }
 
 # The final files, as the finishing stage writes them
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $eco_dir/6_final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef $eco_dir/6_final_$corner.spef
-}
-read_spef $eco_dir/6_final_slow.spef
-foreach mode $timing_modes {
-    write_sdc -mode $mode $eco_dir/6_final_$mode.sdc
-}
-report_check_types -max_slew -violators > $report_dir/6_final_electrical.rpt
-report_check_types -max_capacitance -violators >> $report_dir/6_final_electrical.rpt
-report_check_types -max_fanout -violators >> $report_dir/6_final_electrical.rpt
-report_scenes $report_dir/6_final_scenes.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/6_final_worst.rpt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/6_final_worst.rpt
-report_tns > $report_dir/6_final_slack.rpt
-report_tns -min >> $report_dir/6_final_slack.rpt
-report_design_area >> $report_dir/6_final_slack.rpt
-report_domain_clocks $report_dir/6_final_clock.rpt
-report_cell_usage > $report_dir/6_final_cells.rpt
+write_final_files $eco_dir
