@@ -142,6 +142,9 @@ and its registers in yellow. The patch lies between the receive checker,
 the receive FIFO's write side and the register block, west of the
 centre.
 
-Not checked here: the ECO stage was run once per trial, and a second run
-of the same inputs was not compared with the first.
+Repeatability: trial g's stage was run twice more on the same inputs, in
+the rehearsal of run record 24 on a fresh clone and after the final-files
+procedure of ``8e6fd52``, and both gave the same final DEF (SHA-256
+``cfa916ca...``), netlist and parasitics byte for byte, and in the
+rehearsal the same hand-off files.
 

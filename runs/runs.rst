@@ -234,6 +234,15 @@ and macros unless noted.
      - 0
      - 0
      - 60,699 (macros included)
+   * - 24
+     - rehearsal of the release 1.3 run: ``make signoff`` on a fresh clone of ``7d8a024``, OPEN with ``record`` 18 of 18 and ``equiv`` pending, every own check passed, layout and views equal to run 23
+     - start, synthesis, ECO, GDS, views; sign-off; own checks
+     - sign-off +46.6 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 60,699 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

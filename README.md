@@ -27,9 +27,11 @@ SIGNOFF OPEN: 29 checks passed, `frozen` among them, and `equiv` is
 pending as a fault of the command (`signoff/pending`): it leaves 61 to
 179 registers of unchanged XOR logic undecided, and the project's own
 check proves the same two netlists equal (`make eco-equivalence`). Every
-own check passed on the same layout. The release run, `make signoff` on a
-fresh clone of the release commit with an empty build folder, has not
-been made.
+own check passed on the same layout. A rehearsal of the release run (run
+24, `make signoff` on a fresh clone of `7d8a024` with an empty build
+folder, 48 minutes) gave the same layout and hand-off files byte for byte
+and the same verdict, with `record` 18 of 18. The release run itself, on a
+fresh clone of the release commit, has not been made.
 
 **Release 1.2 is signed off.** Its release run (run 20, `make signoff` on a
 fresh clone of `80a1a17` with an empty build folder) ended SIGNOFF PASS
@@ -147,7 +149,7 @@ Open:
   check proves it against the RTL. So release 1.3's target of a PASS
   verdict is not met.
 - The release run of 1.3 and its record, on a fresh clone of the release
-  commit.
+  commit (rehearsed in run 24).
 
 Weaknesses, listed:
 
