@@ -173,8 +173,9 @@ Weaknesses, listed:
   worst clock pin slew at TT from 29.6 to 43.2 ps (sign-off's 60 ps limit,
   the plan's 55 ps aim).
 - A full build of the current RTL by the flow's own stages gives a new
-  layout (below), not release 1.3's; it was placed and checked, not routed
-  or signed off.
+  layout (Release 1.3 below), not release 1.3's; it was built to its views
+  but not signed off, and its bump feed points differ from the committed
+  ones.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
@@ -244,10 +245,15 @@ nothing else of the signed-off layout moves (run record 21):
 - A full build of the new RTL. `make views` on `main` runs the flow's own
   stages on the new RTL and gives a new layout, not release 1.3's: the
   larger synthesized netlist sizes the die at 219.996 x 183.330 um
-  (40,332 um2, against 219.672 x 183.060 um), so the pins, the timing and
-  every view move. Its placement passes the floorplan and scan check and
-  sign-off's early check (CI). The next full rebuild starts from that
-  layout, with `signoff/risle_ll.toml` and `make signoff-rebuild`.
+  (40,332 um2, against 219.672 x 183.060 um), so the pins, the bump feed
+  points, the timing and every view move. Its placement passes the
+  floorplan and scan check and sign-off's early check (CI). Built to the
+  hand-off views on `8e6fd52` (5 min 22 s from the placement on 8
+  threads), it has 60,799 cells without taps and fill, no router
+  violation, and setup +53.6 ps and hold +7.3 ps in the flow's own
+  extraction; it was not signed off. The next full rebuild starts from
+  that layout, with `signoff/risle_ll.toml`, its feed points committed anew
+  (`make power-sources`) and `make signoff-rebuild`.
 
 ## Release 1.2
 
