@@ -62,3 +62,21 @@ The commits after ``7d8a024`` change the plan, the own checks' defaults
 and failing cases, the final-files procedure of the flow (the ECO stage
 then wrote the same files) and the records; the release run is to be made
 on the release commit.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``2e4d8c1`` with an empty ``HOME`` and an
+empty build folder ran ``make ci`` in 12 min 35 s::
+
+    PASS reference-model (2 s)
+    PASS signoff-function (337 s)
+    PASS overrun-off-equivalence (15 s)
+    PASS overrun-read-proof (5 s)
+    PASS place (21 s)
+    PASS check-floorplan (4 s)
+    PASS check-floorplan-fails (0 s)
+    PASS early (350 s)
+    PASS equivalence (21 s)
+
+    9 passed, 0 failed
