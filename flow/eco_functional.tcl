@@ -209,10 +209,6 @@ foreach inst $new_insts {
 }
 puts "ECO: $tapped new loads moved onto a nearer net of their buffer tree"
 
-proc legalize {} {
-    detailed_placement
-}
-
 # Clock: each new register hangs on the nearest leaf of its domain with room, a leaf being a buffer whose net
 # clocks scan flops directly. The tree filled most leaves to their 30 sinks, which was set for clock power,
 # while their pin slew is half the limit, so a leaf here may take up to the tree builder's fanout bound. A
@@ -224,10 +220,8 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set flop ""
-    set sinks 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        incr sinks
         if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set flop [$iterm getInst] }
     }
     if {$flop eq "" || [lsearch $new_insts $flop] >= 0} continue
@@ -256,7 +250,7 @@ foreach entry $new_flops {
     }
     puts "ECO clock: [$inst getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
 }
-legalize
+detailed_placement
 
 # Scan: each new register goes into a chain of its domain right after the nearest scan flop that no
 # synchronizer's first stage is, and shares that flop's scan enable net
@@ -354,7 +348,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $functional_eco_hold_margin
 set_dont_use $hold_cells
-legalize
+detailed_placement
 report_scenes $report_dir/eco_repaired_scenes.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/eco_repaired_worst.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report_dir/eco_repaired_worst.rpt

@@ -318,7 +318,7 @@ def main():
             layout_loads[old_net].discard((inst, pin))
 
     # Dead logic: cells of the layout whose every output is read by nothing, repeatedly
-    sweepable = re.compile(r"^(INV|BUF|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ|A2O|O2A|TIE|NOR|FA|HA)")
+    sweepable = re.compile(r"^(INV|BUF|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|MAJ|A2O|O2A|TIE|FA|HA)")
     swept = []
     candidates = [old_net for _, _, old_net, _ in reconnect if old_net is not None]
     while candidates:
