@@ -1,22 +1,23 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 23, the whole sign-off of the release 1.3 layout (release 1.2's block with the functional ECO, built at
-   commit d014b59), and of the own checks on that layout. Each is defined here once, with its source in the comment above it.
+.. Figures of run 25, the release run of 1.3 (make signoff on a fresh clone of commit 2d99dab: release 1.2's block with the
+   functional ECO), and of the own checks on that layout; each equals run 23's. Each is defined here once, with its source
+   in the comment above it.
 
 .. run of every figure below
-.. |run| replace:: run 23
+.. |run| replace:: run 25
 
-.. cells without taps and fill, macros included (run record 23, build/eco/reports/6_final_cells.rpt)
+.. cells without taps and fill, macros included (run record 25, build/eco/reports/6_final_cells.rpt)
 .. |cells| replace:: 60,699
-.. die area (sign-off figure die_area_um2 of run 23)
+.. die area (sign-off figure die_area_um2 of run 25)
 .. |die_area| replace:: 40,213 um2
 .. instance area, macros included (6_final_cells.rpt, total less fill)
 .. |instance_area| replace:: 22,093 um2
 .. scan flops (hand-off scan chain description)
 .. |scan_flops| replace:: 12,730
 
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 23)
+.. make clock-skew, SS, late arrival at register and macro clock pins (run record 25)
 .. |link_insertion| replace:: 212.7 to 243.5 ps
 .. |link_insertion_max| replace:: 243.5 ps
 .. |link_skew| replace:: 30.8 ps
@@ -33,14 +34,14 @@ Risle-LL integration notes
 .. register arrival range at the fast corner (6_final_clock.rpt, columns min and max)
 .. |link_fast_range| replace:: 118.0 to 138.7 ps
 .. |host_fast_range| replace:: 156.8 to 184.8 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 23)
+.. worst clock pin slew at TT (sign-off clocks check, run record 25)
 .. |clock_slew| replace:: 43.2 ps
 
-.. sign-off slack, worst over modes and corners (run record 23)
+.. sign-off slack, worst over modes and corners (run record 25)
 .. |setup_slack| replace:: +46.6 ps
 .. |hold_slack| replace:: +6.0 ps
 
-.. sign-off power and ir (run record 23)
+.. sign-off power and ir (run record 25)
 .. |power| replace:: 69.3 mW
 .. |macro_power| replace:: 37.5 mW
 .. |leakage| replace:: 3.5 mW
@@ -57,9 +58,12 @@ Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture. Every
 figure of the layout in these notes is from |run|, the whole sign-off of
 the release 1.3 layout, which is release 1.2's block (commit ``80a1a17``,
-release record 20) with a functional ECO (Changes from release 1.2). Its
-release run has not been made yet. Release 1.2's and 1.1's figures are in
-their release records (runs 20 and 16).
+release record 20) with a functional ECO (Changes from release 1.2). That
+is release 1.3's release run (commit ``2d99dab``, release record 25),
+whose verdict is SIGNOFF OPEN: every check passed but ``equiv``, which is
+pending as a fault of the sign-off command, so release 1.3 is not signed
+off. Release 1.2's and 1.1's figures are in their release records (runs
+20 and 16).
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,12 @@ Run 23: whole sign-off of the release 1.3 layout
 trial g of run record 21: release 1.2's final DEF with the functional ECO,
 built and judged at commit ``d014b59`` (configuration, bench, views and
 ``signoff/pending`` of that commit), 8 threads, 34 minutes. The own checks
-ran on the same layout from the same build. The report excerpt is
-``runs/signoff_excerpt_eco.txt``, and the pictures are ``runs/layout.png``
-and ``runs/layout_eco_patch.png``.
+ran on the same layout from the same build. The report excerpt
+``runs/signoff_excerpt_eco.txt`` now holds the release run's (run 25),
+whose lines differ from this run's only in the checks' times and order,
+in the pending row's wording and in ``record``, which there compared the
+figures that this run wrote; the pictures are ``runs/layout.png`` and
+``runs/layout_eco_patch.png``.
 
 Verdict
 -------

@@ -243,6 +243,15 @@ and macros unless noted.
      - 0
      - 0
      - 60,699 (macros included)
+   * - 25
+     - release 1.3: ``make signoff`` on a fresh clone of ``2d99dab``, OPEN with 30 passed, ``frozen`` 7 of 7, ``record`` 18 of 18 and ``equiv`` pending as a tool fault (179 undecided), every own check and ``make eco-equivalence`` passed, layout and views equal to run 24
+     - start, synthesis, ECO, GDS, views; sign-off; own checks
+     - sign-off +46.6 ps
+     - 0
+     - sign-off +6.0 ps
+     - 0
+     - 0
+     - 60,699 (macros included)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

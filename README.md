@@ -14,24 +14,22 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 is commit `80a1a17` (see Release 1.2 below). Release 1.1 is
-commit `ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3 is being
-prepared on `main` (see Release 1.3 below); it has no release commit yet.
+Release 1.3 is commit `2d99dab` (see Release 1.3 below). Release 1.2 is
+commit `80a1a17`, release 1.1 is commit `ba5967b` and release 1.0 is
+commit `fd27fc3`.
 
 **Release 1.3 is not signed off.** Its layout is release 1.2's routed
 block with a functional ECO that makes the receive checker refuse, and
 count, a micropacket that the far end sends past its credits (Risle-LL
-interface, Credit overruns). The whole sign-off of that layout (run 23,
-`signoff run signoff/risle_ll_eco.toml` on commit `d014b59`) ended
-SIGNOFF OPEN: 29 checks passed, `frozen` among them, and `equiv` is
-pending as a fault of the command (`signoff/pending`): it leaves 61 to
-179 registers of unchanged XOR logic undecided, and the project's own
-check proves the same two netlists equal (`make eco-equivalence`). Every
-own check passed on the same layout. A rehearsal of the release run (run
-24, `make signoff` on a fresh clone of `7d8a024` with an empty build
-folder, 48 minutes) gave the same layout and hand-off files byte for byte
-and the same verdict, with `record` 18 of 18. The release run itself, on a
-fresh clone of the release commit, has not been made.
+interface, Credit overruns). Its release run (run 25, `make signoff` on a
+fresh clone of `2d99dab` with an empty build folder, 45 min 33 s) ended
+SIGNOFF OPEN: 30 checks passed, `frozen` 7 of 7 and `record` 18 of 18
+among them, and `equiv` is pending as a fault of the command
+(`signoff/pending`): it leaves 179 registers of unchanged XOR logic
+undecided (61 to 67 at higher patience), and the project's own check
+proves the same two netlists equal (`make eco-equivalence`). The floorplan
+check and every own check passed. The release target of a SIGNOFF PASS
+verdict is therefore not met; every other target of release 1.3 is.
 
 **Release 1.2 is signed off.** Its release run (run 20, `make signoff` on a
 fresh clone of `80a1a17` with an empty build folder) ended SIGNOFF PASS
@@ -58,13 +56,16 @@ that a read of `0x006` returns the count (`make overrun-read-proof`).
 
 ### Release 1.3 targets
 
-The figures of release 1.3 are run 23's, the whole sign-off of the ECO
-layout of trial g (run records 21 and 23), and the own checks on the same
-layout. The release run will repeat them.
+The figures of release 1.3 are run 25's, the release run: `make signoff`
+on a fresh clone of `2d99dab` with an empty build folder (run record 25).
+Its report equals that of run 23, the whole `signoff run --record` of the
+ECO layout that recorded the `risle_ll_eco` rows of `runs/signoff.csv`
+(run records 21 and 23), but for the RTL simulation's time, and its
+layout and hand-off views equal those of run 24, the rehearsal.
 
-| figure | release 1.2 (run 20) | target | release 1.3 (run 23) |
+| figure | release 1.2 (run 20) | target | release 1.3 (run 25) |
 |---|---|---|---|
-| sign-off verdict of the ECO configuration | PASS, 30 passed | PASS, `frozen` among the passed checks | OPEN: 29 passed, `frozen` 7 of 7 among them; `equiv` pending (tool) |
+| sign-off verdict of the ECO configuration | PASS, 30 passed | PASS, `frozen` among the passed checks | OPEN: 30 passed, `frozen` 7 of 7 among them; `equiv` pending (tool) |
 | start cells moved or removed (`frozen`) | | 0, except the cells that the patch replaces, each listed | 0 moved or resized; 380 removed, each listed (the swept cells) |
 | cells added, nets rerouted (`frozen` figures) | | reported, with the patch's size from synthesis | 1,164 added (944 copied from synthesis, 192 registers, 27 repair buffers, 1 delay cell), 2,638 nets rerouted; the synthesized netlist grew by 588 cells (50,082 to 50,670) |
 | setup / hold slack, every mode and corner | +47.3 / +6.0 ps | at least +20 / +5 ps | +46.6 / +6.0 ps |
@@ -84,7 +85,7 @@ figures are in run records 15 and 16. Rows marked *estimate* rest on the
 SRAM macros' views: their timing views are typical only and are used at
 every corner with a doubled derate, and their power is the specification's
 assumed figure per instance. Release 1.3 keeps every one of these targets
-(run 23's report has each figure).
+(run 25's report has each figure).
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 20 |
@@ -146,10 +147,9 @@ Open:
   it in another order. Stand-in: `make eco-equivalence` proves the final
   netlist equal to the resynthesized netlist register by register (12,754
   pairs, 28,800 points) with a checked certificate, and sign-off's `rtl`
-  check proves it against the RTL. So release 1.3's target of a PASS
+  check proves it against the RTL. The release run (run 25) tried the
+  check again with the same result, so release 1.3's target of a PASS
   verdict is not met.
-- The release run of 1.3 and its record, on a fresh clone of the release
-  commit (rehearsed in run 24).
 
 Weaknesses, listed:
 
@@ -198,8 +198,9 @@ Weaknesses, listed:
 
 ## Release 1.3
 
-Release 1.3 will be the commit whose release run signs off the ECO layout;
-until then `main` holds it. It is release 1.2's routed block with one
+Release 1.3 is commit `2d99dab`; its release run is run 25 (run record
+25), whose verdict is SIGNOFF OPEN with `equiv` pending as a fault of the
+command, so release 1.3 is not signed off. It is release 1.2's routed block with one
 functional change, credit overruns refused and counted (the RTL change
 above), built as a functional ECO on release 1.2's final DEF so that
 nothing else of the signed-off layout moves (run record 21):
@@ -207,7 +208,7 @@ nothing else of the signed-off layout moves (run record 21):
 - The start. `make eco-start` builds release 1.2 from the whole tree of
   `80a1a17` (`git archive`) in `build/release_1_2`, since the flow's own
   rules in the new tree would synthesize the new RTL, and checks its final
-  DEF against the release run's SHA-256. Building it again, rather than
+  DEF against the SHA-256 of release 1.2's release run (run 20). Building it again, rather than
   keeping release 1.2's 100 MB DEF in the repository, relies on that build
   being byte-for-byte repeatable, which runs 18 to 20 showed and the
   checksum checks on every build.
@@ -229,7 +230,23 @@ nothing else of the signed-off layout moves (run record 21):
   against release 1.2's final DEF, except the 192 new registers (as three
   name groups) and the 380 swept cells, generated from the stage's own list
   of changes (`scripts/eco_frozen.py`).
-- Verdict and targets: see Release 1.3 targets and Status above.
+- Verdict: the release run (run 25, `make signoff` on a fresh clone of
+  `2d99dab` with an empty build folder, 45 min 33 s on 8 threads) ended
+  SIGNOFF OPEN with 30 checks passed, `frozen` (7 of 7), `lock`, `goals`
+  (7 of 7) and `record` (18 of 18, every figure equal to run 23) among
+  them, and `equiv` open on its `tool:` row (179 registers undecided). The
+  floorplan check, every own check and `make eco-equivalence` passed on
+  the same layout. Release 1.3 is not signed off.
+- Targets: all met but the verdict (Release 1.3 targets above): setup
+  +46.6 ps, hold +6.0 ps, 1,992 hold cells, power 69.3 mW, clock power
+  6.5 mW, IR drop 1.38% / 1.40%, `clk_link` 30.8 / 243.5 ps and
+  `clk_host` 33.7 / 309.4 ps of skew and insertion, mutants 29 of 30 and
+  17 of 20, 0 start cells moved.
+- Release run and CI: the release run's hand-off files equal run 24's
+  byte for byte (`SHA256SUMS` in run record 25); CI passed 9 of 9 on a
+  fresh clone of the release commit with an empty `HOME` in 14 min 0 s,
+  beside the release run's sign-off; `make checks-fails` passed its 19
+  cases on the release clone.
 - For the integrator (integration notes, Changes from release 1.2): the
   abstract is byte-equal to release 1.2's, so the pins, outline and PLL
   keep-out are unchanged, and so are the bump map and the power grid. The
