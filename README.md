@@ -452,7 +452,10 @@ synthesis, layout, simulation and equivalence tools (named, with their
 versions and the step each one runs, in [tools/README.rst](tools/README.rst)),
 OpenROAD, Verilator, KLayout, Python 3, Yosys with SymbiYosys (`sby`) for
 the property proofs, Git for the ECO's start and, for `make model`, Rumur. Only
-`tools/` names the four team tools.
+`tools/` names the four team tools. The flow and the checks read the ASAP7
+platform of the installed OpenROAD flow scripts from the environment
+variable `FLOW_HOME`; `.ci/run` stops at once when it is unset or names a
+folder without that platform.
 
 ## Where things are
 
