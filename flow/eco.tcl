@@ -58,27 +58,11 @@ puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 
-# Fill and the final files, as the finishing stage writes them
+# Fill, then the final files and reports under the finishing stage's names, as that stage writes them
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -dont_require_terminals -error_file $report_dir/7_eco_power_grid_$net_name.rpt
 }
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $flow_dir/6_final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef $flow_dir/6_final_$corner.spef
-}
-read_spef $flow_dir/6_final_slow.spef
-foreach mode $timing_modes {
-    write_sdc -mode $mode $flow_dir/6_final_$mode.sdc
-}
-report_check_types -max_slew -violators > $report_dir/7_eco_electrical.rpt
-report_check_types -max_capacitance -violators >> $report_dir/7_eco_electrical.rpt
-report_check_types -max_fanout -violators >> $report_dir/7_eco_electrical.rpt
-report_scenes $report_dir/7_eco_after_scenes.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/7_eco_worst.rpt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/7_eco_worst.rpt
+write_final_files $flow_dir
