@@ -102,6 +102,9 @@ rtl-change-equivalence-fails: $(RTL_CHANGE_DIR)/base.v $(RTL_CHANGE_NETLIST)
 	$(call expect_failure,rtl-change-equivalence-fails,rtl-change-equivalence \
 	    RTL_CHANGE_NETLIST=$(RTL_CHANGE_DIR)/bad.v RTL_CHANGE_PROOF=proof_bad,"is not equivalent")
 
+# The block's instance with idle functional inputs, shared by the scan shift, capture and reset benches
+BENCH_INCLUDE := tests/include
+
 # Scan shift through every chain
 
 SCAN_DIR ?= $(CHECKS_DIR)/scan
@@ -113,7 +116,7 @@ scan-shift: $(CHECK_NETLIST) $(CELL_MODELS)
 	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1; \
 	chains=$$?; \
 	grep -E "^(FAIL|PASS|chain)" $(SCAN_DIR)/chains.log; \
-	$(call simulate_gates,scan_shift_tb,+incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) \
+	$(call simulate_gates,scan_shift_tb,+incdir+$(SCAN_DIR) +incdir+$(BENCH_INCLUDE) tests/scan/scan_shift_tb.sv $(CHECK_NETLIST) \
 	    $(MACRO_MODELS) $(CELL_MODELS) +chains=$(SCAN_DIR)/chains.txt) > $(SCAN_DIR)/shift.log 2>&1; \
 	shift=$$?; \
 	grep -E "FAIL|PASS scan-(shift|enable)" $(SCAN_DIR)/shift.log; \
@@ -155,7 +158,7 @@ capture-pulses: $(CHECK_NETLIST) $(CELL_MODELS)
 	    NETLIST=$(CHECK_NETLIST) CHAIN_REPORT=$(CAPTURE_DIR)/chains.txt CLOCK_PROBES=$(CAPTURE_DIR)/clock_probes.vh \
 	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(CAPTURE_DIR)/probes.log 2>&1 \
 	    || { grep "^FAIL" $(CAPTURE_DIR)/probes.log; echo "FAIL capture-pulses: no clock probes"; exit 1; })
-	$(call simulate_gates,capture_pulses_tb,+incdir+$(CAPTURE_DIR) tests/capture/capture_pulses_tb.sv \
+	$(call simulate_gates,capture_pulses_tb,+incdir+$(CAPTURE_DIR) +incdir+$(BENCH_INCLUDE) tests/capture/capture_pulses_tb.sv \
 	    $(CHECK_NETLIST) $(MACRO_MODELS) $(CELL_MODELS)) > $(CAPTURE_DIR)/capture.log 2>&1; \
 	status=$$?; \
 	grep -v "^ " $(CAPTURE_DIR)/capture.log | grep -E "capture|pattern|FAIL"; \
@@ -176,10 +179,10 @@ RESET_RTL ?= $(RTL_FILES) $(MACRO_MODELS)
 
 reset-xcheck: $(CHECK_NETLIST) $(CELL_MODELS)
 	mkdir -p $(RESET_DIR)
-	$(call simulate,reset_xcheck_tb,tests/reset/reset_xcheck_tb.sv $(RESET_RTL) \
+	$(call simulate,reset_xcheck_tb,+incdir+$(BENCH_INCLUDE) tests/reset/reset_xcheck_tb.sv $(RESET_RTL) \
 	    $(filter %_R.v,$(CELL_MODELS))) > $(RESET_DIR)/rtl.log 2>&1; \
 	rtl=$$?; \
-	$(call simulate_gates,reset_xcheck_tb,tests/reset/reset_xcheck_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) \
+	$(call simulate_gates,reset_xcheck_tb,+incdir+$(BENCH_INCLUDE) tests/reset/reset_xcheck_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) \
 	    $(CELL_MODELS)) > $(RESET_DIR)/netlist.log 2>&1; \
 	netlist=$$?; \
 	for run in rtl netlist; do grep -E "FAIL|PASS|unknown in" $(RESET_DIR)/$$run.log | sed "s/^/$$run: /"; done; \

@@ -14,52 +14,16 @@ module reset_xcheck_tb;
   reg          rst_link_n = 1'b0;
   reg          rst_host_n = 1'b0;
 
-  wire         phy_tx_valid;
-  wire [319:0] phy_tx_data;
-  wire [3:0]   host_tx_ready;
-  wire         host_rx_valid;
-  wire [255:0] host_rx_data;
-  wire [23:0]  host_rx_side;
-  wire         host_wa_valid;
-  wire [63:0]  host_wa_addr;
-  wire         reg_ack;
-  wire [31:0]  reg_rdata;
-  wire [15:0]  scan_out;
+  // test controls off, the host taking every word
+  wire         clk_scan = 1'b0;
+  wire         scan_en = 1'b0;
+  wire         scan_mode = 1'b0;
+  wire         scan_capture_host = 1'b0;
+  wire [15:0]  scan_in = 16'd0;
+  wire         host_rx_ready = 1'b1;
+  wire         host_wa_ready = 1'b1;
 
-  // every input held at a known idle value, test controls off
-  risle_ll dut (
-    .phy_rx_valid      (1'b0),
-    .phy_rx_data       (320'd0),
-    .phy_tx_valid      (phy_tx_valid),
-    .phy_tx_data       (phy_tx_data),
-    .clk_link          (clk_link),
-    .rst_link_n        (rst_link_n),
-    .host_tx_valid     (1'b0),
-    .host_tx_data      (256'd0),
-    .host_tx_side      (24'd0),
-    .host_tx_ready     (host_tx_ready),
-    .host_rx_valid     (host_rx_valid),
-    .host_rx_data      (host_rx_data),
-    .host_rx_side      (host_rx_side),
-    .host_rx_ready     (1'b1),
-    .host_wa_ready     (1'b1),
-    .host_wa_valid     (host_wa_valid),
-    .host_wa_addr      (host_wa_addr),
-    .clk_host          (clk_host),
-    .rst_host_n        (rst_host_n),
-    .reg_req           (1'b0),
-    .reg_write         (1'b0),
-    .reg_addr          (10'd0),
-    .reg_wdata         (32'd0),
-    .reg_ack           (reg_ack),
-    .reg_rdata         (reg_rdata),
-    .clk_scan          (1'b0),
-    .scan_en           (1'b0),
-    .scan_mode         (1'b0),
-    .scan_capture_host (1'b0),
-    .scan_in           (16'd0),
-    .scan_out          (scan_out)
-  );
+  `include "risle_ll_instance.vh"
 
   always #(LINK_PERIOD / 2) clk_link = ~clk_link;
   always #(HOST_PERIOD / 2) clk_host = ~clk_host;
