@@ -252,6 +252,15 @@ and macros unless noted.
      - 0
      - 0
      - 60,699 (macros included)
+   * - 26
+     - whole sign-off of the full build of the release 1.3 RTL (not the release layout): FAIL only on ``rebuilt`` and ``record``, which compare it with the committed release files; ``equiv`` 6 of 6
+     - sign-off
+     - sign-off +52.1 ps
+     - 0
+     - sign-off +6.9 ps
+     - 0
+     - 0
+     - 60,775 placed (sign-off)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

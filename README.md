@@ -173,9 +173,10 @@ Weaknesses, listed:
   worst clock pin slew at TT from 29.6 to 43.2 ps (sign-off's 60 ps limit,
   the plan's 55 ps aim).
 - A full build of the current RTL by the flow's own stages gives a new
-  layout (Release 1.3 below), not release 1.3's; it was built to its views
-  but not signed off, and its bump feed points differ from the committed
-  ones.
+  layout (Release 1.3 below), not release 1.3's; its whole sign-off (run
+  26) failed only on the checks that compare it with the committed
+  release files, so it is not signed off, and its bump feed points differ
+  from the committed ones.
 - Sign-off does not judge reset-domain crossings, such as the domain
   resets' asynchronous assertion into flops with a synchronous reset (the
   interface asks for four cycles of reset), nor Gray coding and data
@@ -268,9 +269,14 @@ nothing else of the signed-off layout moves (run record 21):
   hand-off views on `8e6fd52` (5 min 22 s from the placement on 8
   threads), it has 60,799 cells without taps and fill, no router
   violation, and setup +53.6 ps and hold +7.3 ps in the flow's own
-  extraction; it was not signed off. The next full rebuild starts from
-  that layout, with `signoff/risle_ll.toml`, its feed points committed anew
-  (`make power-sources`) and `make signoff-rebuild`.
+  extraction. Its whole sign-off on `signoff/risle_ll.toml` (run 26)
+  passed every check, `equiv` among them, but the two that compare it with
+  committed files of the releases: `rebuilt` (the committed views and feed
+  points are release 1.3's) and `record` (release 1.2's figures); sign-off
+  gave setup +52.1 ps, hold +6.9 ps, 69.7 mW and a clock pin slew of
+  29.7 ps. It is not signed off. The next full rebuild starts from that
+  layout, with its feed points and views committed anew (`make
+  power-sources`, `make committed-views`) and `make signoff-rebuild`.
 
 ## Release 1.2
 
