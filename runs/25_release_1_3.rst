@@ -121,7 +121,8 @@ coverage, lines / branches                  99.29% / 98.53%         at least rel
 ==========================================  ======================  ======================  ======================
 
 The patch's size from synthesis: the resynthesized netlist has 50,646
-cells where release 1.2's had 50,082 (``synth_cells``); the patch copied
+cells by sign-off's count (``synth_cells``, without the 24 macros) where
+release 1.2's had 50,058 (50,670 and 50,082 with them); the patch copied
 944 of its cells and 192 registers, and the ECO added 27 repair buffers
 and 1 delay cell (run record 21).
 
