@@ -232,6 +232,11 @@ empty build folder ran the README's test command (``make ci``) in 14 min
     PASS equivalence (26 s)
     9 passed, 0 failed
 
+After the release, ``.ci/run`` stops at once when ``FLOW_HOME`` is unset
+or has no ASAP7 platform, and the gate-level and reset benches share one
+instance of the block; CI on a fresh clone of ``b830a46`` with an empty
+``HOME`` then passed 9 of 9 in 14 min 11 s, alone on the machine.
+
 A first attempt on another clone, started with every environment variable
 cleared but ``PATH``, failed six steps at once, because the flow's
 variable ``FLOW_HOME`` (the installed flow scripts' folder) was then
