@@ -159,8 +159,13 @@ Weaknesses, listed:
   rule out; the reset value of the register block's context write flag,
   which every request loads before use; and a repeated context access with
   the same effect.
-- 348 of 41,516 compare points of the rtl check rest on random runs, not
-  on a proof.
+- 348 of 41,516 compare points of sign-off's rtl check rest on random
+  runs, not on a proof. The project's equivalence check (`make
+  equivalence`, in run 25 on the final netlist) proves by a checked
+  certificate that the final netlist's outputs and SRAM pins equal the
+  RTL's for every input sequence, with scan held off and registers not
+  paired one to one; it does not prove those registers' next states one
+  by one.
 - Setup slack, power and IR drop are estimates where they touch the SRAMs
   (typical-only timing views, assumed macro power).
 - Hold margin is thin: +6.0 ps at FF, 1.0 ps above the target. Flat
