@@ -277,7 +277,8 @@ not exceed ``L`` plus the period less the maximum output delay, and the
 smallest clock-to-output must be at least ``L``. Clock uncertainty is left
 out of these limits, which follow from the mean arrivals of |run|.
 
-.. limits derived from the mean arrivals above: period - L - input delay, L, L to L + period - output delay
+.. limits derived from the mean arrivals of |run| (the substitutions above): period - L - input delay, L, L to
+   L + period - output delay, with the PHY's 350 ps and the host's 475 ps of delay
 
 .. list-table::
    :header-rows: 1
@@ -289,37 +290,37 @@ out of these limits, which follow from the mean arrivals of |run|.
      - clock-to-output
    * - PHY, slow
      - |link_mean_slow|
-     - 442.1
-     - 207.9
-     - 207.9 to 857.9
+     - 440.5
+     - 209.5
+     - 209.5 to 859.5
    * - PHY, fast
      - |link_mean_fast|
-     - 522.3
-     - 127.7
-     - 127.7 to 777.7
+     - 521.3
+     - 128.7
+     - 128.7 to 778.7
    * - host, slow
      - |host_mean_slow|
-     - 201.8
-     - 275.2
-     - 275.2 to 752.2
+     - 201.1
+     - 275.9
+     - 275.9 to 752.9
    * - host, fast
      - |host_mean_fast|
-     - 303.1
-     - 173.9
-     - 173.9 to 650.9
+     - 302.6
+     - 174.4
+     - 174.4 to 651.4
 
 All PHY and host figures of the models fall within these limits, except
 the largest host clock-to-output at the slow corner, which is taken over
 the whole table. That figure (851.7 ps) lies at the table's largest load
 (92 fF) and slowest clock slew, far from the budget's 2 fF, while the
-largest figure with no load outside the block (611.1 ps) meets the limit.
+largest figure with no load outside the block (611.2 ps) meets the limit.
 A chip that loads the host outputs heavily must check them with the models
 rather than with the budgets. The host input setup of 193.7 ps
-(``host_rx_ready``) is within 9 ps of its limit, and the host input hold
-at the slow corner (262.1 ps against 275.2 ps), the host input hold at the
-fast corner (157.2 ps against 173.9 ps) and the PHY input hold at the fast
-corner (106.5 ps against 127.7 ps) have the least room of the hold
-figures. The register port and reset inputs
+(``host_rx_ready``) is within 8 ps of its limit (201.1 ps), and the host
+input hold at the slow corner (262.1 ps against 275.9 ps), the host input
+hold at the fast corner (157.2 ps against 174.4 ps) and the PHY input hold
+at the fast corner (107.8 ps against 128.7 ps) have the least room of the
+hold figures. The register port and reset inputs
 appear in the models only as setup against ``clk_host`` (and ``clk_link``
 for the resets), with no hold, because their constraints are bounds
 without a clock and with hold cut. These arcs are not budgets at the pins,
@@ -886,9 +887,9 @@ shift rules are unchanged, and ``ID`` still reads ``0x524C_0100``.
      - ``clk_link`` 22.5 / 234.7 ps, ``clk_host`` 32.7 / 308.5 ps
      - ``clk_link`` |link_skew| / |link_insertion_max|, ``clk_host``
        |host_skew| / |host_insertion_max|
-   * - PHY input setup, slow (model, ``phy_rx_valid``)
+   * - PHY input hold, slow (model, ``phy_rx_valid``)
      - 155.6 ps
-     - 160.8 ps
+     - 159.4 ps
    * - sign-off slack, setup and hold
      - +47.3 and +6.0 ps
      - |setup_slack| and |hold_slack|
@@ -921,17 +922,16 @@ view again.
 
    * - item
      - release 1.1 (run 16)
-     - now (|run|)
+     - release 1.2 (run 20)
    * - bumps the grid assumes
      - columns of one net at 20 + 40 k um, 10 VDD and 13 VSS
      - 40 um checkerboard centred on the die, 15 VDD and 14 VSS (Power)
    * - clock mean arrival, slow and fast
      - ``clk_link`` 179.7 / 105.4 ps, ``clk_host`` 253.8 / 163.0 ps
-     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
-       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+     - ``clk_link`` 207.9 / 127.7 ps, ``clk_host`` 275.2 / 173.9 ps
    * - skew, slow
      - ``clk_link`` 49.6 ps, ``clk_host`` 38.7 ps
-     - ``clk_link`` |link_skew|, ``clk_host`` |host_skew|
+     - ``clk_link`` 22.5 ps, ``clk_host`` 32.7 ps
    * - host input setup, slow (model)
      - 216.1 ps against a limit of 223.2 ps
      - 193.7 ps against a limit of 201.8 ps
@@ -940,13 +940,13 @@ view again.
      - 106.5 ps against a limit of 127.7 ps
    * - sign-off slack, setup and hold
      - +43.9 and +6.6 ps
-     - |setup_slack| and |hold_slack|
+     - +47.3 and +6.0 ps
    * - power, of it clock
      - 74.7 mW, 11.8 mW
-     - |power|, |clock_power|
+     - 68.9 mW, 6.4 mW
    * - IR drop on ``VDD`` and ``VSS``
      - 2.36% and 1.74%
-     - |ir_vdd| and |ir_vss|
+     - 1.38% and 1.40%
    * - shift mode
      - every D pin timed against ``clk_scan``
      - no timing into the D pins of the scan flops (Scan and capture)
