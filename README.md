@@ -134,8 +134,15 @@ reference model, the RTL change and its two proofs, the bench (twelve
 runs, 1.0 micropacket per link cycle each way, coverage 99.30% of lines
 and 98.55% of branches, mutants 29 of 30 and 17 of 20), constraints for
 the three modes, the functional ECO stage from release 1.2's final DEF,
-its sign-off configuration, and a flow that builds a routed, streamed block
-with hand-off views from an empty build folder.
+its sign-off configuration, a flow that builds a routed, streamed block
+with hand-off views from an empty build folder, and the release run of 1.3
+with its record (run 25, on a fresh clone of `2d99dab`). The release
+figures are that run's. Later commits change no input of the ECO layout
+or of sign-off: they add CI's environment check, give the older ECO round
+(`make eco`) the finishing stage's final files (same files before and
+after, on the full build) and let the gate-level and reset benches share
+one instance of the block (same lines on the release netlist, failing
+cases still failing).
 
 Open:
 
