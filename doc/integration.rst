@@ -8,7 +8,8 @@ Risle-LL integration notes
 .. run of every figure below
 .. |run| replace:: run 25
 
-.. cells without taps and fill, macros included (run record 25, build/eco/reports/6_final_cells.rpt)
+.. cells without taps and fill, macros included (build/eco/reports/6_final_cells.rpt of run 25, all cells less fill and
+   taps; run record 23 gives the same count)
 .. |cells| replace:: 60,699
 .. die area (sign-off figure die_area_um2 of run 25)
 .. |die_area| replace:: 40,213 um2
@@ -32,7 +33,7 @@ Risle-LL integration notes
 .. |host_mean_slow| replace:: 275.9
 .. |host_mean_fast| replace:: 174.4
 .. register arrival range at the fast corner (6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 118.0 to 138.7 ps
+.. |link_fast_range| replace:: 118.0 to 138.4 ps
 .. |host_fast_range| replace:: 156.8 to 184.8 ps
 .. worst clock pin slew at TT (sign-off clocks check, run record 25)
 .. |clock_slew| replace:: 43.2 ps
@@ -750,12 +751,15 @@ No cell, pin, implant, blockage or fill lies in the square.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database into
-build/flow/handoff/, with ``SHA256SUMS`` over all of them (names relative to
-that folder, so ``sha256sum -c SHA256SUMS`` checks them there). The
-abstract and the two Liberty models are also committed under views/, each
-with a first line that names it generated. Sign-off's ``rebuilt`` check and
-``make check-committed-views`` compare them with the built ones.
+``make eco-views`` builds release 1.3's hand-off views from the ECO's final
+database into build/eco/handoff/, with ``SHA256SUMS`` over all of them
+(names relative to that folder, so ``sha256sum -c SHA256SUMS`` checks them
+there). The abstract and the two Liberty models are also committed under
+views/, each with a first line that names it generated. Sign-off's
+``rebuilt`` check and ``make check-committed-views FLOW_DIR=build/eco``
+compare them with the built ones. ``make views`` writes the same set into
+build/flow/handoff/ for a full build of the current RTL, which is not
+release 1.3's layout.
 
 .. list-table::
    :header-rows: 1
