@@ -455,7 +455,7 @@ Other targets:
 | `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
 | `make hold-classes` | hold cells of the release layout (the ECO's, with release 1.2's stages) by path class, stage and mode (`build/checks/hold_classes.rpt`); `HOLD_*` name another layout |
 | `make clock-tree-report` | each fast domain's tree of the release layout: cells by size, leaves by fanout, clock net capacitance and the timer's power estimate (`build/checks/clock_tree.rpt`); `TREE_LAYOUT` names another |
-| `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones |
+| `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones (`FLOW_DIR=build/eco` for release 1.3's) |
 | `make model-figures` | `doc/model_figures.rst` from the committed timing models |
 | `make model` | the two Murphi models of the link protocol (outside CI; needs Debian's `rumur`) |
 | `make layout-picture` | `runs/layout.png` |
