@@ -425,8 +425,8 @@ four-state simulator, which agree, and all pass. The workload figures are
 1.000000 in both directions and an acknowledgment latency of 5 link
 cycles. The runs also pass with seeds 1 to 5 and with randomly initialized
 state. Sign-off's gate-level check runs the bench on the synthesized and
-the final netlists, from random and fixed start states: 20 of 20 items
-passed in run 11. The capture run checks ``scan_out`` at the end of each
+the final netlists, from random and fixed start states: 24 of 24 items
+passed in the release run of 1.3 (run 25). The capture run checks ``scan_out`` at the end of each
 capture window, while ``scan_en`` is low. It used to check just after
 ``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
 a stitched netlist could not, since it then passes each chain's last flop.
@@ -437,9 +437,9 @@ pass in the four-state simulator and in Verilator. Over the twelve runs
 line and branch coverage is 99.30% and 98.55%, and sign-off's mutant check
 catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
 control logic (sign-off's function checks on the RTL of ``5a6cbbd`` with the
-bench of ``3ea9c04``), and the same figures came out of the whole sign-off
-of the release 1.3 layout (run record 23), whose gate-level check ran the
-bench on the resynthesized and the final netlists: 24 of 24 items passed.
+bench of ``3ea9c04``), and the same figures came out of the release run of
+1.3 (run record 25), whose gate-level check ran the bench on the
+resynthesized and the final netlists: 24 of 24 items passed.
 
 Four mutants survive, each for the reason below, on the RTL with the
 credit overrun change.

@@ -58,7 +58,7 @@ that a read of `0x006` returns the count (`make overrun-read-proof`).
 
 The figures of release 1.3 are run 25's, the release run: `make signoff`
 on a fresh clone of `2d99dab` with an empty build folder (run record 25).
-Its report equals that of run 23, the whole `signoff run --record` of the
+Its figures equal those of run 23, the whole `signoff run --record` of the
 ECO layout that recorded the `risle_ll_eco` rows of `runs/signoff.csv`
 (run records 21 and 23), but for the RTL simulation's time, and its
 layout and hand-off views equal those of run 24, the rehearsal.
@@ -67,7 +67,7 @@ layout and hand-off views equal those of run 24, the rehearsal.
 |---|---|---|---|
 | sign-off verdict of the ECO configuration | PASS, 30 passed | PASS, `frozen` among the passed checks | OPEN: 30 passed, `frozen` 7 of 7 among them; `equiv` pending (tool) |
 | start cells moved or removed (`frozen`) | | 0, except the cells that the patch replaces, each listed | 0 moved or resized; 380 removed, each listed (the swept cells) |
-| cells added, nets rerouted (`frozen` figures) | | reported, with the patch's size from synthesis | 1,164 added (944 copied from synthesis, 192 registers, 27 repair buffers, 1 delay cell), 2,638 nets rerouted; the synthesized netlist grew by 588 cells (50,082 to 50,670) |
+| cells added, nets rerouted (`frozen` figures) | | reported, with the patch's size from synthesis | 1,164 added (944 copied from synthesis, 192 registers, 27 repair buffers, 1 delay cell), 2,638 nets rerouted; the synthesized netlist grew by 588 cells (50,082 to 50,670 with the 24 macros; 50,058 to 50,646 by sign-off's count) |
 | setup / hold slack, every mode and corner | +47.3 / +6.0 ps | at least +20 / +5 ps | +46.6 / +6.0 ps |
 | hold cells (`make hold-classes`) | 1,991 | at most 2,100 | 1,992 |
 | power, clock power, IR drop per rail (estimates) | 68.9 mW, 6.4 mW, 1.38% / 1.40% | 71.5 mW, 8.0 mW, 2.0% | 69.3 mW, 6.5 mW, 1.38% / 1.40% (goals 7 of 7) |
@@ -84,8 +84,13 @@ report and its layout equal those of run 18, the whole `signoff run
 figures are in run records 15 and 16. Rows marked *estimate* rest on the
 SRAM macros' views: their timing views are typical only and are used at
 every corner with a doubled derate, and their power is the specification's
-assumed figure per instance. Release 1.3 keeps every one of these targets
-(run 25's report has each figure).
+assumed figure per instance. Release 1.3 keeps every one of these targets.
+Its own figures are in the table of release 1.3's targets above and in run
+record 25 (sign-off's report, and the own checks for skew, SLVT share and
+scan): among them 12,730 scan flops, SLVT 4.9%, `clk_link` 30.8 / 243.5 ps
+with a clock pin slew of 43.2 ps, gate-level 24 of 24, 348 of 41,516 rtl
+points on random runs and `equiv` open.
+
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput, each direction | 1.0 micropacket per link cycle (tx 1.000, rx 1.000) | bench `+test=workload` in the bench check of run 20 |
@@ -106,7 +111,7 @@ assumed figure per instance. Release 1.3 keeps every one of these targets
 | 16 scan chains, none mixing domains | 16 chains, 12,538 scan flops, all shift a pattern intact on the final netlist, SE high at every flop on every shift pulse | `make scan-shift` on run 20's netlist |
 | two capture pulses per controller, none clipped | 2 and 0 per controller, full width, final netlist; gate-level bench 20 of 20 | `make capture-pulses`, run 20 |
 | bench strong enough to catch mutants (sign-off's mutants check) | met: 29 of 30 (bar 26) and 17 of 20 (bar 14); 4 survivors, each with its reason in the verification notes | run 20 |
-| size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan now gives the measured size | run 20 |
+| size | 50,082 cells synthesized, 57,484 placed, 59,915 routed at 8 match entries (macros included, taps and fill excluded); the plan's first estimate of 50,000 left out the inverter that every ASAP7 scan flop brings and the fixed part of the transfer unit, so the plan gives the size measured in run 15 | run 20 |
 
 #### Release 1.2's own targets
 
@@ -147,9 +152,12 @@ cases still failing).
 Open:
 
 - Sign-off's `equiv` check of the ECO layout, pending as a fault of the
-  command (`signoff/pending`): its solver stops on its conflict limit with
-  the ECRC bits of the transmit scheduler's entries undecided (61 at
-  patience 4, 67 at 16, 176 to 179 at 1), because the ECO keeps release
+  command (`signoff/pending`): it leaves the ECRC bits of the transmit
+  scheduler's entries undecided, 178 to 179 registers at the
+  configuration's patience of 1, where it stops on its time-out, and 61
+  at patience 4 and 67 at 16, where its solver ends on its conflict limit
+  (176 with a resynthesis that took release 1.2's operator choices, run
+  record 22), because the ECO keeps release
   1.2's synthesis of that XOR logic and the resynthesized netlist builds
   it in another order. Stand-in: `make eco-equivalence` proves the final
   netlist equal to the resynthesized netlist register by register (12,754
@@ -278,8 +286,8 @@ nothing else of the signed-off layout moves (run record 21):
   (40,332 um2, against 219.672 x 183.060 um), so the pins, the bump feed
   points, the timing and every view move. Its placement passes the
   floorplan and scan check and sign-off's early check (CI). Built to the
-  hand-off views on `8e6fd52` (5 min 22 s from the placement on 8
-  threads), it has 60,799 cells without taps and fill, no router
+  hand-off views on `8e6fd52` (5 min 22 s from the floorplan on 8
+  threads), it has 60,799 cells without taps and fill (macros included), no router
   violation, and setup +53.6 ps and hold +7.3 ps in the flow's own
   extraction. Its whole sign-off on `signoff/risle_ll.toml` (run 26)
   passed every check, `equiv` among them, but the two that compare it with
@@ -399,7 +407,7 @@ in run records 13 and 14.
 Version 1.0 of Risle-LL is commit `fd27fc3`, handed to chip integration
 with the views that `make views` builds from it. The release run (run 14,
 `make signoff` on a fresh clone of that commit with an empty build folder,
-64 minutes on 8 threads) ended SIGNOFF OPEN on mutants alone, and its `record` check found every figure within 2% of run 13 (all were equal), with figures equal to those of run 13.
+64 minutes on 8 threads) ended SIGNOFF OPEN on mutants alone, and its `record` check found every figure within 2% of run 13 (all were equal).
 
 - Signed off: nothing is signed off as a whole, since the verdict is OPEN.
   Every check but mutants passes, crossings in all three modes among them,
@@ -458,7 +466,7 @@ Other targets:
 | `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones (`FLOW_DIR=build/eco` for release 1.3's) |
 | `make model-figures` | `doc/model_figures.rst` from the committed timing models |
 | `make model` | the two Murphi models of the link protocol (outside CI; needs Debian's `rumur`) |
-| `make layout-picture` | `runs/layout.png` |
+| `make layout-picture` | `runs/layout.png` of the full build (`FLOW_DIR=build/eco` for release 1.3's, the committed one) |
 
 `build/` holds every result and is never committed; it may be a link to a
 folder elsewhere.
