@@ -278,8 +278,9 @@ model_variants.txt) map onto these checks as follows.
      - the slow far end, which leaves the block sending ready INITs until
        an IDLE arrives (``resets``)
    * - replay pointer not moved to the oldest entry
-     - every replay begins at the oldest unacknowledged tseq and resends
-       the whole window (``link_errors``, ``rseq_window``)
+     - each replay begins at the oldest unacknowledged tseq and resends
+       the whole window (``rseq_window``), and a replay restarted by an
+       ERROR begins at the same tseq (``link_errors``)
    * - replay sends the stored rseq and credit fields
      - acknowledgment window and credit_count never moving back
        (``link_errors``, ``random``)
@@ -288,8 +289,8 @@ model_variants.txt) map onto these checks as follows.
      - the second replay one timeout after the first (``replay_credit``),
        and no replay in 6,500 cycles of ``workload``
    * - a timeout equal to the round trip
-     - no replay in 6,500 cycles of ``workload``, whose far end acknowledges
-       after its usual round trip
+     - no replay and no resent micropacket in the 6,500 cycles of
+       ``workload``, whose far end acknowledges after its usual round trip
    * - new words ahead of replay reads
      - no new tseq before the replay reaches the newest one
        (``link_errors``, ``replay_credit``)
