@@ -12,8 +12,8 @@ include model/model.mk
 include scripts/checks.mk
 
 # Integration run: every step that CI takes, in order, ending with the count of steps passed and failed
-CI_STEPS := reference-model signoff-function overrun-off-equivalence overrun-read-proof place check-floorplan \
-    check-floorplan-fails early equivalence
+CI_STEPS := reference-model signoff-function bench-seeds bench-seeds-fails overrun-off-equivalence overrun-read-proof \
+    place check-floorplan check-floorplan-fails early equivalence
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

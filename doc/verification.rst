@@ -430,8 +430,11 @@ Results
 All runs were last run on the RTL of rtl/files.f, in Verilator and in the
 four-state simulator, which agree, and all pass. The workload figures are
 1.000000 in both directions and an acknowledgment latency of 5 link
-cycles. The runs also pass with seeds 1 to 5 and with randomly initialized
-state. Sign-off's gate-level check runs the bench on the synthesized and
+cycles. ``make bench-seeds`` runs each of the eleven tests in the
+four-state simulator with seeds 1 to 5, and each again with the block in
+two states from a random start drawn from the same seed: all 110 runs
+passed on the RTL of ``5a6cbbd`` (CI runs it too, with a failing case
+whose identifier register is one bit off). Sign-off's gate-level check runs the bench on the synthesized and
 the final netlists, from random and fixed start states: 24 of 24 items
 passed in the release run of 1.3 (run 25). The capture run checks ``scan_out`` at the end of each
 capture window, while ``scan_en`` is low. It used to check just after

@@ -25,12 +25,12 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 .PHONY: checks checks-fails equivalence equivalence-fails scan-shift scan-shift-fails capture-pulses \
         capture-pulses-fails reset-xcheck reset-xcheck-fails clock-skew clock-skew-fails slvt-share slvt-share-fails \
         scan-chains-fails model-figures model-figures-fails handoff-gds-fails hold-classes hold-classes-fails \
-        clock-tree-report clock-tree-report-fails
+        clock-tree-report clock-tree-report-fails bench-seeds bench-seeds-fails
 
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
     scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails clock-tree-report-fails \
-    eco-equivalence-fails overrun-off-equivalence-fails overrun-read-proof-fails
+    eco-equivalence-fails overrun-off-equivalence-fails overrun-read-proof-fails bench-seeds-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl scripts/read_layout.tcl
 	mkdir -p $(@D)
@@ -101,6 +101,56 @@ rtl-change-equivalence-fails: $(RTL_CHANGE_DIR)/base.v $(RTL_CHANGE_NETLIST)
 	    || { echo "FAIL rtl-change-equivalence-fails: the edit of tests/cases/equivalence_bad no longer applies"; exit 1; }
 	$(call expect_failure,rtl-change-equivalence-fails,rtl-change-equivalence \
 	    RTL_CHANGE_NETLIST=$(RTL_CHANGE_DIR)/bad.v RTL_CHANGE_PROOF=proof_bad,"is not equivalent")
+
+# The bench's runs on the RTL in the four-state simulator, each with seeds 1 to 5, and again from a random start
+# state of the block. The runs are those of the bench in design.json; the random run's own seeds are replaced.
+
+BENCH_DIR ?= $(CHECKS_DIR)/bench
+BENCH_RTL ?= $(RTL_FILES)
+BENCH_SEEDS ?= 1 2 3 4 5
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(dict.fromkeys(a.split()[0].split("=")[1] \
+    for a in json.load(open("design.json"))["bench"]["plusargs"])))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-seeds: $(CELL_MODELS)
+	@test -n "$(BENCH_TESTS)" && test -n "$(BENCH_FILES)" || { echo "FAIL bench-seeds: no runs or files in design.json"; exit 1; }
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@runs=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    for seed in $(BENCH_SEEDS); do \
+	        for start in four_state random_start; do \
+	            log=$(BENCH_DIR)/$$test.$$seed.$$start.log; \
+	            if [ $$start = four_state ]; then \
+	                $(call simulate_bench,risle_ll_tb,$(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) \
+	                    $(filter %_R.v,$(CELL_MODELS)) +test=$$test +seed=$$seed) > $$log 2>&1; \
+	            else \
+	                $(call simulate_bench_random_start,risle_ll_tb,$(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) \
+	                    $(filter %_R.v,$(CELL_MODELS)) +test=$$test +seed=$$seed,$$seed) > $$log 2>&1; \
+	            fi; \
+	            status=$$?; runs=$$((runs + 1)); \
+	            if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	                failed=$$((failed + 1)); echo "FAIL bench $$test seed $$seed $$start: see $$log"; \
+	            fi; \
+	        done; \
+	    done; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "PASS bench-seeds: $$runs runs ($(words $(BENCH_TESTS)) tests, seeds $(BENCH_SEEDS), four-state and random start)"; \
+	else \
+	    echo "FAIL bench-seeds: $$failed of $$runs runs failed"; exit 1; \
+	fi
+
+# The RTL with a wrong identifier register, on the registers run alone
+BENCH_BAD_DIR := $(CHECKS_DIR)/bench_bad
+bench-seeds-fails: $(CELL_MODELS)
+	rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)
+	cp rtl/reg_block.v $(BENCH_BAD_DIR)/reg_block.v
+	sed -i -f tests/cases/bench_bad/reg_block.sed $(BENCH_BAD_DIR)/reg_block.v
+	! cmp -s rtl/reg_block.v $(BENCH_BAD_DIR)/reg_block.v \
+	    || { echo "FAIL bench-seeds-fails: tests/cases/bench_bad/reg_block.sed no longer changes rtl/reg_block.v"; exit 1; }
+	$(call expect_failure,bench-seeds-fails,bench-seeds BENCH_TESTS=registers BENCH_SEEDS=1 \
+	    BENCH_DIR=$(BENCH_BAD_DIR)/runs BENCH_RTL="$(patsubst rtl/reg_block.v,$(BENCH_BAD_DIR)/reg_block.v,$(BENCH_RTL))", \
+	    "FAIL bench registers seed 1 four_state" "FAIL bench registers seed 1 random_start" "FAIL bench-seeds: 2 of 2")
 
 # The block's instance with idle functional inputs, shared by the scan shift, capture and reset benches
 BENCH_INCLUDE := tests/include

@@ -439,7 +439,9 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the reference model's self-test, sign-off's function checks (lock,
-design, bench, coverage, mutants), the two proofs of the credit overrun
+design, bench, coverage, mutants), the bench's runs in the four-state
+simulator with seeds 1 to 5 and from random start states (`make
+bench-seeds`, with its failing case), the two proofs of the credit overrun
 change (`make overrun-off-equivalence`, `make overrun-read-proof`),
 synthesis through global and detailed placement with scan, the floorplan
 and scan check (and its failing case), the equivalence check of the placed
@@ -460,6 +462,7 @@ Other targets:
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
 | `make views` | for a full build of the current RTL, the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
+| `make bench-seeds` | the bench's eleven tests on the RTL in the four-state simulator, each with seeds 1 to 5, and each again with the block started in a random two-state state (110 runs, about two minutes) |
 | `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
 | `make hold-classes` | hold cells of the release layout (the ECO's, with release 1.2's stages) by path class, stage and mode (`build/checks/hold_classes.rpt`); `HOLD_*` name another layout |
 | `make clock-tree-report` | each fast domain's tree of the release layout: cells by size, leaves by fanout, clock net capacitance and the timer's power estimate (`build/checks/clock_tree.rpt`); `TREE_LAYOUT` names another |
