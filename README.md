@@ -143,11 +143,13 @@ its sign-off configuration, a flow that builds a routed, streamed block
 with hand-off views from an empty build folder, and the release run of 1.3
 with its record (run 25, on a fresh clone of `2d99dab`). The release
 figures are that run's. Later commits change no input of the ECO layout
-or of sign-off: they add CI's environment check, give the older ECO round
-(`make eco`) the finishing stage's final files (same files before and
-after, on the full build) and let the gate-level and reset benches share
-one instance of the block (same lines on the release netlist, failing
-cases still failing).
+or of sign-off: they add CI's environment check and `make bench-seeds`
+(the bench with seeds 1 to 5 and random starts, 110 runs, in CI), give
+the older ECO round (`make eco`) the finishing stage's final files (same
+files before and after, on the full build), let the gate-level and reset
+benches share one instance of the block (same lines on the release
+netlist, failing cases still failing), record run 26 and correct the
+integration and verification notes.
 
 Open:
 
