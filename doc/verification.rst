@@ -452,7 +452,8 @@ bench of ``3ea9c04``), and the same figures came out of the release run of
 resynthesized and the final netlists: 24 of 24 items passed.
 
 Four mutants survive, each for the reason below, on the RTL with the
-credit overrun change.
+credit overrun change. The numbers are those of sign-off's draw in the
+release run of 1.3 (run 25); another draw numbers them afresh.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +461,8 @@ credit overrun change.
 
    * - mutant
      - why no run catches it
-   * - ``u_rx_buffer.write_full`` stuck at 0
+   * - ``u_rx_buffer.write_full`` stuck at 0 (108, ``rtl/rx_buffer.v`` line
+       129)
      - No far end can make the receive buffer find a channel's queue full
        when it writes a word. The receive checker keeps ``accepted``, the
        freed count at link-up plus the words accepted since, and accepts
@@ -475,13 +477,16 @@ credit overrun change.
        stuck-at-0 flag then changes nothing. The ``overrun`` run sends past
        the credits on every channel and checks that the buffer's
        ``queue_overflow`` assertion stays quiet.
-   * - ``u_rx_fifo.write_ready_q`` stuck at 1
+   * - ``u_rx_fifo.write_ready_q`` stuck at 1 (100, ``rtl/cdc_fifo.v`` line
+       43)
      - A full receive FIFO cannot occur at the stated clocks, because the
        receive buffer takes a word from it in every cycle of the faster
        host clock (see Not tested).
    * - reset value of the register block's context write flag inverted
+       (97, ``rtl/reg_block.v`` line 182)
      - Every request loads the flag before it is used.
    * - ``u_reg_block.state_q[0]`` inverted where the context table answers
+       (28, ``rtl/reg_block.v`` line 158)
      - The register block asks again for a context read or commit that the
        busy context table answered late. The repeat reads the same row, or
        writes the same staged words, before ``reg_ack`` rises.
