@@ -235,7 +235,9 @@ empty build folder ran the README's test command (``make ci``) in 14 min
 After the release, ``.ci/run`` stops at once when ``FLOW_HOME`` is unset
 or has no ASAP7 platform, and the gate-level and reset benches share one
 instance of the block; CI on a fresh clone of ``b830a46`` with an empty
-``HOME`` then passed 9 of 9 in 14 min 11 s, alone on the machine.
+``HOME`` then passed 9 of 9 in 14 min 11 s, alone on the machine. With
+``make bench-seeds`` and its failing case added, CI on a fresh clone of
+``152e1f2`` passed 11 of 11 in 14 min 0 s (``bench-seeds`` 137 s).
 
 A first attempt on another clone, started with every environment variable
 cleared but ``PATH``, failed six steps at once, because the flow's
