@@ -496,8 +496,10 @@ Not tested
 
 * ``ERRORS`` saturation, which needs 65,535 errors.
 * A commit to a row while a message of its transfer is in progress. The
-  interface leaves open how the rest of that message is delivered, so only
-  a commit between messages is tested.
+  interface says only that the message then finds no match entry and that
+  its next parameter micropacket loads the new context, not where the data
+  words before that parameter go, so only a commit between messages is
+  tested.
 * A full receive FIFO. The receive buffer takes a word from it in every
   cycle of the faster host clock, so it cannot fill in functional operation
   at the stated clocks, and the dropped micropacket that the interface
