@@ -88,11 +88,11 @@ EQUIVALENCE ?= eqcheck
 # with their specify blocks off, since the checks are functional.
 simulate = $(SIMULATOR) sim --threads 1 --build-threads 4 --top $(1) $(2)
 simulate_gates = $(SIMULATOR) sim --threads 1 --build-threads 4 -nospecify --timescale 1ns/1ps --top $(1) $(2)
-# The bench on the RTL in 1 ns units, as sign-off runs it, and the same with the block in two states, whose
-# unknown start values are then drawn at random from seed $(3)
-simulate_bench = $(SIMULATOR) sim --threads 1 --build-threads 4 --timescale 1ns/1ps --top $(1) $(2)
-simulate_bench_random_start = $(SIMULATOR) sim --threads 1 --build-threads 4 --timescale 1ns/1ps \
-	--two-state=random:$(3) --two-state-module $(DESIGN_TOP) --top $(1) $(2)
+# The bench on the RTL in 1 ns units, as sign-off runs it: $(call simulate_bench,TOP,ARGUMENTS). The options of
+# $(call random_start,SEED) run the block in two states, its unknown start values drawn at random from SEED.
+simulate_bench = $(call simulate,$(1),--timescale 1ns/1ps $(2))
+random_start = --two-state=random:$(1) --two-state-module $(DESIGN_TOP)
+simulate_bench_random_start = $(call simulate_bench,$(1),$(call random_start,$(3)) $(2))
 
 # Equivalence of a netlist with the RTL: $(call prove_equivalence,NETLIST,FOLDER). Prints a PASS or FAIL line,
 # and only the checker's exit 0 passes.
