@@ -110,7 +110,7 @@ BENCH_RTL ?= $(RTL_FILES)
 BENCH_SEEDS ?= 1 2 3 4 5
 BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(dict.fromkeys(a.split()[0].split("=")[1] \
     for a in json.load(open("design.json"))["bench"]["plusargs"])))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 bench-seeds: $(CELL_MODELS)
 	@test -n "$(BENCH_TESTS)" && test -n "$(BENCH_FILES)" || { echo "FAIL bench-seeds: no runs or files in design.json"; exit 1; }
@@ -120,13 +120,9 @@ bench-seeds: $(CELL_MODELS)
 	    for seed in $(BENCH_SEEDS); do \
 	        for start in four_state random_start; do \
 	            log=$(BENCH_DIR)/$$test.$$seed.$$start.log; \
-	            if [ $$start = four_state ]; then \
-	                $(call simulate_bench,risle_ll_tb,$(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) \
-	                    $(filter %_R.v,$(CELL_MODELS)) +test=$$test +seed=$$seed) > $$log 2>&1; \
-	            else \
-	                $(call simulate_bench_random_start,risle_ll_tb,$(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) \
-	                    $(filter %_R.v,$(CELL_MODELS)) +test=$$test +seed=$$seed,$$seed) > $$log 2>&1; \
-	            fi; \
+	            options=; [ $$start = four_state ] || options="$(call random_start,$$seed)"; \
+	            $(call simulate_bench,risle_ll_tb,$$options $(BENCH_FILES) $(BENCH_RTL) $(MACRO_MODELS) \
+	                $(filter %_R.v,$(CELL_MODELS)) +test=$$test +seed=$$seed) > $$log 2>&1; \
 	            status=$$?; runs=$$((runs + 1)); \
 	            if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
 	                failed=$$((failed + 1)); echo "FAIL bench $$test seed $$seed $$start: see $$log"; \
