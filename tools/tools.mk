@@ -92,7 +92,6 @@ simulate_gates = $(SIMULATOR) sim --threads 1 --build-threads 4 -nospecify --tim
 # $(call random_start,SEED) run the block in two states, its unknown start values drawn at random from SEED.
 simulate_bench = $(call simulate,$(1),--timescale 1ns/1ps $(2))
 random_start = --two-state=random:$(1) --two-state-module $(DESIGN_TOP)
-simulate_bench_random_start = $(call simulate_bench,$(1),$(call random_start,$(3)) $(2))
 
 # Equivalence of a netlist with the RTL: $(call prove_equivalence,NETLIST,FOLDER). Prints a PASS or FAIL line,
 # and only the checker's exit 0 passes.
