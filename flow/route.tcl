@@ -48,15 +48,5 @@ write_def $flow_dir/5_route.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
 read_spef $flow_dir/5_route.spef
-report_check_types -max_slew -violators > $report_dir/5_route_electrical.rpt
-report_check_types -max_capacitance -violators >> $report_dir/5_route_electrical.rpt
-report_check_types -max_fanout -violators >> $report_dir/5_route_electrical.rpt
-report_scenes $report_dir/5_route_scenes.rpt
-report_checks -path_delay max -group_path_count 5 -format end > $report_dir/5_route_endpoints.rpt
-report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/5_route_endpoints.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/5_route_worst.rpt
-report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/5_route_worst.rpt
-report_tns > $report_dir/5_route_slack.rpt
-report_tns -min >> $report_dir/5_route_slack.rpt
-report_design_area >> $report_dir/5_route_slack.rpt
+report_routed_stage 5_route
 report_clock_latency > $report_dir/5_route_clock.rpt

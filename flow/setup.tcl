@@ -200,6 +200,22 @@ proc report_domain_clocks {file} {
     puts -nonewline [exec cat $file]
 }
 
+# Electrical violations, scenes, worst endpoints and paths, and total slack of a routed stage, as PREFIX_*.rpt
+proc report_routed_stage {prefix} {
+    global report_dir
+    report_check_types -max_slew -violators > $report_dir/${prefix}_electrical.rpt
+    report_check_types -max_capacitance -violators >> $report_dir/${prefix}_electrical.rpt
+    report_check_types -max_fanout -violators >> $report_dir/${prefix}_electrical.rpt
+    report_scenes $report_dir/${prefix}_scenes.rpt
+    report_checks -path_delay max -group_path_count 5 -format end > $report_dir/${prefix}_endpoints.rpt
+    report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/${prefix}_endpoints.rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/${prefix}_worst.rpt
+    report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/${prefix}_worst.rpt
+    report_tns > $report_dir/${prefix}_slack.rpt
+    report_tns -min >> $report_dir/${prefix}_slack.rpt
+    report_design_area >> $report_dir/${prefix}_slack.rpt
+}
+
 # The final database, DEF, netlist, parasitics per corner, constraints per mode and reports, into a folder
 proc write_final_files {dir} {
     global filler_cells tap_cell platform_dir timing_modes report_dir
@@ -218,17 +234,7 @@ proc write_final_files {dir} {
         write_sdc -mode $mode $dir/6_final_$mode.sdc
     }
 
-    report_check_types -max_slew -violators > $report_dir/6_final_electrical.rpt
-    report_check_types -max_capacitance -violators >> $report_dir/6_final_electrical.rpt
-    report_check_types -max_fanout -violators >> $report_dir/6_final_electrical.rpt
-    report_scenes $report_dir/6_final_scenes.rpt
-    report_checks -path_delay max -group_path_count 5 -format end > $report_dir/6_final_endpoints.rpt
-    report_checks -path_delay min -group_path_count 5 -format end >> $report_dir/6_final_endpoints.rpt
-    report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/6_final_worst.rpt
-    report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/6_final_worst.rpt
-    report_tns > $report_dir/6_final_slack.rpt
-    report_tns -min >> $report_dir/6_final_slack.rpt
-    report_design_area >> $report_dir/6_final_slack.rpt
+    report_routed_stage 6_final
     report_domain_clocks $report_dir/6_final_clock.rpt
     report_cell_usage > $report_dir/6_final_cells.rpt
 }
