@@ -142,8 +142,11 @@ the three modes, the functional ECO stage from release 1.2's final DEF,
 its sign-off configuration, a flow that builds a routed, streamed block
 with hand-off views from an empty build folder, and the release run of 1.3
 with its record (run 25, on a fresh clone of `2d99dab`). The release
-figures are that run's. Later commits change no input of the ECO layout
-or of sign-off: they add CI's environment check and `make bench-seeds`
+figures are that run's. Later commits change nothing that the ECO layout
+or sign-off is made of: the flow scripts that they touch (shared
+procedures for the final files and the routed-stage reports) were run
+again from the floorplan through the ECO and wrote the same layouts,
+reports and hand-off files byte for byte. They add CI's environment check and `make bench-seeds`
 (the bench with seeds 1 to 5 and random starts, 110 runs, in CI), give
 the older ECO round (`make eco`) the finishing stage's final files (same
 files before and after, on the full build), let the gate-level and reset
