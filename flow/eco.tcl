@@ -49,13 +49,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+reroute_nets [dict values $touched]
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 
 # Fill, then the final files and reports under the finishing stage's names, as that stage writes them

@@ -367,13 +367,7 @@ foreach inst [$block getInsts] {
     }
 }
 set reroute [lsort -unique $reroute]
-foreach net $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [llength $reroute] nets routed again"
-global_route -end_incremental
+reroute_nets $reroute
 estimate_parasitics -global_routing
 report_scenes $report_dir/eco_global_route_scenes.rpt
 write_db $eco_dir/eco_global_route.odb

@@ -200,6 +200,17 @@ proc report_domain_clocks {file} {
     puts -nonewline [exec cat $file]
 }
 
+# Ends an incremental global route in which the given nets are routed again: their wires go first
+proc reroute_nets {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [llength $nets] nets routed again"
+    global_route -end_incremental
+}
+
 # Electrical violations, scenes, worst endpoints and paths, and total slack of a routed stage, as PREFIX_*.rpt
 proc report_routed_stage {prefix} {
     global report_dir
