@@ -239,6 +239,13 @@ instance of the block; CI on a fresh clone of ``b830a46`` with an empty
 ``make bench-seeds`` and its failing case added, CI on a fresh clone of
 ``152e1f2`` passed 11 of 11 in 14 min 0 s (``bench-seeds`` 137 s).
 
+Later still, the flow's final files, routed-stage reports and the wire
+removal before an incremental route became shared procedures. Every stage
+from the floorplan through the functional ECO then ran again in the
+working folder and wrote the same layouts, SPEF, SDC, reports and
+hand-off checksums as before, byte for byte (38 files), and the own
+checks passed on the ECO layout.
+
 A first attempt on another clone, started with every environment variable
 cleared but ``PATH``, failed six steps at once, because the flow's
 variable ``FLOW_HOME`` (the installed flow scripts' folder) was then

@@ -144,7 +144,8 @@ with hand-off views from an empty build folder, and the release run of 1.3
 with its record (run 25, on a fresh clone of `2d99dab`). The release
 figures are that run's. Later commits change nothing that the ECO layout
 or sign-off is made of: the flow scripts that they touch (shared
-procedures for the final files and the routed-stage reports) were run
+procedures for the final files, the routed-stage reports and the
+wires removed before an incremental route) were run
 again from the floorplan through the ECO and wrote the same layouts,
 reports and hand-off files byte for byte. They add CI's environment check and `make bench-seeds`
 (the bench with seeds 1 to 5 and random starts, 110 runs, in CI), give
