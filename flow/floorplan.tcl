@@ -22,17 +22,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline. The core holds the cells and macros at the starting utilization, and the die is 1.2:1 around it.
-# (die_width - 2m)(die_height - 2m) = core area with die_width = 1.2 die_height, solved for die_height.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $die_aspect_ratio
-set b [expr {-2.0 * $core_margin * ($die_aspect_ratio + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+# Outline. The die is release 1.2's (flow/settings.tcl), and the row and site grid snaps its core edges.
 set row_height 0.270
 set site_width 0.054
-set die_height [snap $die_height $row_height]
-set die_width [snap [expr {$die_height * $die_aspect_ratio}] $site_width]
 set core_left [snap $core_margin $site_width]
 set core_bottom [snap $core_margin $row_height]
 set core_right [expr {$die_width - $core_left}]

@@ -10,7 +10,7 @@ SDC_FUNC := constraints/risle_ll_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 MACROS := fakeram_256x64 fakeregfile_32x46 fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS_DIR)/$(macro).lib)
-FLOOR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+FLOOR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_shapes.txt flow/scan.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES)
 STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
@@ -110,6 +110,12 @@ check-floorplan-fails: | $(FLOW_DIR)/logs
 	test $$status -ne 0 || { echo "check_floorplan missed a fault of tests/cases/floorplan_bad"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/logs/check_floorplan_bad.log
 	@echo "check_floorplan rejected tests/cases/floorplan_bad as it should"
+
+# Release 1.2's pin shapes, which every later floorplan keeps, are committed as flow/pin_shapes.txt
+.PHONY: pin-shapes
+pin-shapes: $(ECO_START_DEF) scripts/pin_shapes.py
+	python3 scripts/pin_shapes.py --def $(ECO_START_DEF) --out flow/pin_shapes.txt \
+	    --source "release $(RELEASE_START_COMMIT)'s final DEF (SHA-256 $(RELEASE_START_SHA256))"
 
 # The bump feed points that sign-off reads are committed beside its configuration
 .PHONY: power-sources

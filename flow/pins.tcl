@@ -1,25 +1,23 @@
-# Pins: PHY west below the keep-out, host east, register port on the north edge of the host half, scan south
+# Pins: release 1.2's shapes, the abstract that the chip was planned with (flow/pin_shapes.txt, make pin-shapes).
+# Release 1.2 placed the PHY pins west below the keep-out, the host pins east, the register port on the north
+# edge of the host half and scan south, with each fast clock in the middle of its domain's edge.
 
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_name $port }
+set tech [ord::get_db_tech]
+set placed_pins 0
+set handle [open flow/pin_shapes.txt]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin $name of flow/pin_shapes.txt is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
 }
-
-# Each fast clock enters in the middle of its domain's edge, where its controller and the root of its tree
-# stand, and the scan clock in the middle of the south edge, about as far from both controllers.
-set link_clock_y [expr {$keepout_bottom / 2.0}]
-set host_clock_y [expr {$die_height / 2.0}]
-set scan_clock_x [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names clk_link -region left:[expr {$link_clock_y - 2.0}]-[expr {$link_clock_y + 2.0}]
-set_io_pin_constraint -pin_names clk_host -region right:[expr {$host_clock_y - 2.0}]-[expr {$host_clock_y + 2.0}]
-set_io_pin_constraint -pin_names clk_scan -region bottom:[expr {$scan_clock_x - 2.0}]-[expr {$scan_clock_x + 2.0}]
-
-# A pin's shape reaches half its width past its slot, so the pins stop one micron short of the keep-out
-set west_pin_top [expr {$keepout_bottom - 1.0}]
-set north_pin_start [expr {$keepout_side + 1.0}]
-set_io_pin_constraint -pin_names [port_names {phy_* rst_link_n}] -region left:0-$west_pin_top
-set_io_pin_constraint -pin_names [port_names {host_* rst_host_n}] -region right:*
-set_io_pin_constraint -pin_names [port_names {reg_*}] -region top:[expr {$middle + 2.0}]-[expr {$die_width - 2.0}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:*
-
-place_pins -hor_layers $pin_layers_vertical_edges -ver_layers $pin_layers_horizontal_edges \
-    -exclude left:$west_pin_top-$die_height -exclude top:0-$north_pin_start
+close $handle
+if {$placed_pins != [llength [$block getBTerms]]} {
+    error "flow/pin_shapes.txt places $placed_pins pins, the netlist has [llength [$block getBTerms]] ports"
+}

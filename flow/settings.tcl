@@ -6,6 +6,21 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set views_dir [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/views"}]
 set report_dir $flow_dir/reports
 
+# Synthesis keeps these modules within their own borders, each built once for all its places, and writes the
+# netlist flat under today's instance paths. A unit whose RTL is unchanged then comes out as before, so that a
+# functional ECO can be proved against a new synthesis register by register.
+set kept_modules {}
+# The units. The transmit scheduler's ECRC trees are what a flat synthesis rebuilt in another order when other
+# units changed, which left sign-off's proof of release 1.3's ECO undecided.
+lappend kept_modules tx_scheduler link_sequencer link_control rx_checker rx_buffer st_unit reg_block
+# Crossing FIFOs, one module at u_tx_fifo and u_rx_fifo
+lappend kept_modules cdc_fifo
+# Count and settings synchronizers at the top, kept apart from the top's own logic, which changes with every
+# new port or place (release 1.3 added a fourth count synchronizer)
+lappend kept_modules count_sync settings_sync
+# Clock controllers and reset synchronizers, whose kit cells and stages the constraints and the crossing list name
+lappend kept_modules clock_controller reset_sync
+
 # Libraries: slow corner (SS) for synthesis and placement, fast corner (FF) added from the clock tree on, LVT
 # first, then the macros' run-time views. The macros have a typical view only, which serves every corner. The
 # typical corner (TT) serves only the clock-leaf ECO, which measures clock pin slew where sign-off limits it.
@@ -37,8 +52,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Floorplan
+# Starting utilization of the specification, which the floorplan check holds
 set core_utilization 0.52
-set die_aspect_ratio 1.2
+# The outline is release 1.2's, the abstract that the chip was planned with: the 52% starting utilization of its
+# synthesis, 1.2:1. Later netlists keep it, and the floorplan check holds them within 52 +- 1%.
+set die_width 219.672
+set die_height 183.060
 set core_margin 2.16
 set keepout_fraction 0.2
 set macro_halo 2.0
@@ -94,3 +113,4 @@ set eco_hold_margin 0
 # Functional ECO: the patch is repaired on placement estimates, which read hold up to about 1 ps better than
 # sign-off does once routed (a new scan path at +4.8 ps after repair at 5), so its hold repair aims higher
 set functional_eco_hold_margin 10
+

@@ -24,7 +24,7 @@ foreach file [list $placed_def $synth_netlist] {
 
 # Targets of the specification, as the flow must carry them
 check {$core_utilization == 0.52} "starting utilization setting is 52% ($core_utilization)"
-check {$die_aspect_ratio == 1.2} "outline setting is 1.2:1 ($die_aspect_ratio)"
+check {abs($die_width / $die_height - 1.2) <= 0.012} [format "outline setting %.3f x %.3f um is 1.2:1" $die_width $die_height]
 check {$keepout_fraction == 0.2} "keep-out setting is one fifth of the height ($keepout_fraction)"
 check {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"} \
     "signal and clock routing end at M7 ($signal_layers, $clock_layers)"
