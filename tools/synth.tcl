@@ -23,12 +23,29 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Kept unit borders (kept_modules in flow/settings.tcl). Each such module is built once, within its own ports,
+# against the times at those ports in the committed border file, so that a unit whose RTL is unchanged comes
+# out with the same cells and connections whatever changes elsewhere. An empty SYNTH_BORDERS builds without the
+# file, for make synth-borders.
+set_keep_hierarchy -ports {*}$kept_modules
+set borders_file [expr {[info exists env(SYNTH_BORDERS)] ? $env(SYNTH_BORDERS) : "tools/synth_borders.txt"}]
+if {$borders_file ne "" && ![file readable $borders_file]} {
+    error "border file $borders_file is missing"
+}
+
 # The macros stay instances of their Liberty cells, also where a simulation model of the same name is among the sources
 read_rtl -top $top {*}[concat {*}[lmap macro $macro_masters { list -blackbox $macro }]] {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
-write_netlist $netlist
+if {$borders_file ne ""} {
+    synthesize -borders $borders_file
+} else {
+    synthesize
+}
+
+# The netlist is flat, each cell under its instance path, as layout, scan and sign-off find them
+write_netlist -flat -paths $netlist
+report_borders > $synth_reports/borders.txt
 report_cell_usage > $synth_reports/cell_usage.rpt
 report_design_area > $synth_reports/area.rpt
 report_checks -path_count 5 > $synth_reports/worst_paths.rpt
