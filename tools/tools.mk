@@ -5,9 +5,11 @@ LAYOUT ?= laypnr
 
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
-# The layout tool's tree builder spends skew on timing unless its own -max_skew bounds it. The bound leaves
-# room under the 80 ps target for the SRAM clock pins that join the tree afterwards.
-CTS_ARGS ?= -max_skew 60
+# The layout tool's tree builder spends skew on timing unless its own -max_skew bounds it. With the units' borders
+# kept it spent the 60 ps that the bound allowed (39 and 44 ps after routing), which cost setup after routing and
+# padded 2,175 hold cells; a bound of 40 ps gave 27 and 24 ps, 16 ps more setup slack and 2,033 hold cells, and still
+# leaves room under the 80 ps target for the SRAM clock pins that join the tree afterwards.
+CTS_ARGS ?= -max_skew 40
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) MACRO_VIEWS=$(VIEWS_DIR) THREADS=$(THREADS) CTS_ARGS="$(CTS_ARGS)"
 
@@ -41,7 +43,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) | $(FLOW_D
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/3_place.log flow/place.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_leaves.tcl $(STAGE_SCRIPTS)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_leaves.tcl $(STAGE_SCRIPTS) tools/tools.mk
 	$(FLOW_ENV) $(LAYOUT_RUN) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl > /dev/null \
 	|| { tail -20 $(FLOW_DIR)/logs/4_cts.log; exit 1; }
 
