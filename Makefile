@@ -10,6 +10,8 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/spares.mk
+include scripts/units.mk
 
 # Integration run: every step that CI takes, in order, ending with the count of steps passed and failed
 CI_STEPS := reference-model signoff-function bench-seeds bench-seeds-fails overrun-off-equivalence overrun-read-proof \
@@ -34,28 +36,28 @@ signoff-mutants:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of the release, which is release 1.2's routed block with the functional ECO: the start
-# layout from the release commit, the new RTL's synthesis, the ECO stage, its GDS and hand-off views, the
-# command on the ECO configuration, the floorplan check on the start's placed design (the ECO keeps its
-# floorplan), the project's own checks on the ECO's final netlist, and the equivalence of that netlist with the
-# resynthesized one, which stands in for sign-off's equiv check (signoff/pending). Runs outside CI.
-RELEASE_CONFIG := signoff/risle_ll_eco.toml
-.PHONY: signoff signoff-rebuild check-floorplan-start
-signoff: eco-views
-	signoff run $(RELEASE_CONFIG) -j $(THREADS); signoff=$$?; \
-	$(MAKE) check-floorplan-start; floorplan=$$?; \
-	$(MAKE) checks FLOW_DIR=$(ECO_DIR) CHECK_LAYOUT=$(ECO_DIR)/6_final.def; checks=$$?; \
-	$(MAKE) eco-equivalence; equivalence=$$?; \
-	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0 && test $$equivalence -eq 0
-
-check-floorplan-start: $(ECO_START_DEF)
-	SYNTH_NETLIST=$(RELEASE_START_DIR)/tree/build/flow/1_synth.v \
-	    PLACED_DEF=$(RELEASE_START_DIR)/tree/build/flow/3_place.def $(CHECK_FLOORPLAN)
-
-# The same for a full build of the current RTL by the flow's own stages (the layout that the next full rebuild
-# starts from), on the flow's configuration
-signoff-rebuild: views
+# The whole sign-off: every stage from synthesis to the hand-off views, release 1.2's final DEF as the start of
+# the frozen check on the outline and pins, the command, the floorplan check, the project's own checks on the
+# final netlist and the spare cells. Runs outside CI.
+.PHONY: signoff eco-trial-signoff
+signoff: views eco-start
 	$(MAKE) signoff-run; signoff=$$?; \
 	$(MAKE) check-floorplan; floorplan=$$?; \
 	$(MAKE) checks CHECK_LAYOUT=$(FLOW_DIR)/6_final.def; checks=$$?; \
-	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0
+	$(MAKE) spare-cells; spares=$$?; \
+	test $$signoff -eq 0 && test $$floorplan -eq 0 && test $$checks -eq 0 && test $$spares -eq 0
+
+# Unit trial: release 1.2's RTL and the current RTL through the same synthesis (flow/flow.mk), compared unit by
+# unit. Every unit whose RTL is the same in both must come out identical, names aside.
+UNITS_UNCHANGED := u_tx_scheduler u_tx_fifo u_link_sequencer u_link_control u_rx_fifo u_rx_buffer u_st_unit \
+    u_link_clock u_host_clock u_link_reset u_host_reset u_link_cross_reset u_host_cross_reset u_credit_sync \
+    u_freed_sync u_status_sync u_settings_sync u_link_up_sync u_queues_empty_sync
+.PHONY: unit-trial
+unit-trial: eco-trial-synth $(FLOW_DIR)/1_synth.v
+	$(MAKE) --no-print-directory units-compare UNITS_GOLDEN=$(ECO_TRIAL_DIR)/flow/1_synth.v \
+	    UNITS_CANDIDATE=$(FLOW_DIR)/1_synth.v UNITS_SAME=$(subst $(space),$(comma),$(strip $(UNITS_UNCHANGED))) UNITS_REPORT=$(CHECKS_DIR)/unit_trial.rpt
+
+# Sign-off's equiv and frozen checks on the ECO trial: release 1.3's change as a functional ECO on a routed build
+# of release 1.2's RTL by the current flow (flow/flow.mk)
+eco-trial-signoff: $(ECO_DIR)/6_final.def $(ECO_SYNTH) signoff/risle_ll_eco_trial.frozen.toml
+	signoff run signoff/risle_ll_eco_trial.toml --only equiv,frozen --out build/signoff/eco_trial -j $(THREADS)

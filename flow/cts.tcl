@@ -233,5 +233,7 @@ report_worst_slack -min >> $report_dir/4_cts_slack.rpt
 report_tns >> $report_dir/4_cts_slack.rpt
 report_design_area >> $report_dir/4_cts_slack.rpt
 
+source flow/spares.tcl
+check_spare_cells
 write_db $flow_dir/4_cts.odb
 write_def $flow_dir/4_cts.def

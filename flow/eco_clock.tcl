@@ -175,6 +175,8 @@ if {$split > 0} {
 set worst [lindex $rows 0 1]
 puts [format "Clock leaves split: %d; worst clock pin slew at the typical corner %.1f ps (target %.1f)" \
           $split $worst $clock_pin_slew_target]
+source flow/spares.tcl
+check_spare_cells
 write_db $flow_dir/5_eco.odb
 if {$worst > $clock_pin_slew_target} {
     error [format "clock pin slew %.1f ps is still over %.1f ps after the ECO" $worst $clock_pin_slew_target]

@@ -17,4 +17,6 @@ foreach net_name {VDD VSS} {
     check_power_grid -net $net_name -dont_require_terminals -error_file $report_dir/6_power_grid_$net_name.rpt
 }
 
+source flow/spares.tcl
+check_spare_cells
 write_final_files $flow_dir

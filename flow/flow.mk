@@ -11,8 +11,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 MACROS := fakeram_256x64 fakeregfile_32x46 fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS_DIR)/$(macro).lib)
 FLOOR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_shapes.txt flow/scan.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES)
-STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+PLACE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES)
+STAGE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/spares.tcl $(SDC_FILES)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 MODES := func shift capture
 CORNERS := slow fast
@@ -35,24 +35,31 @@ $(MACRO_LIBS) &: scripts/macro_views.tcl
 $(FLOW_DIR)/logs:
 	mkdir -p $@
 
-# Functional ECO. Release 1.3 is release 1.2's routed block with the patch that the new RTL needs, so its start
-# is release 1.2's final DEF. The flow's own stages would synthesize the current RTL, so the start is built from
-# the release commit's whole tree in a folder of its own, and must match the release run's checksum of it.
+# Release 1.2, the abstract that the chip was planned with. Its final DEF is built from the release commit's whole
+# tree in a folder of its own and must match the release run's checksum. It gives the pin shapes and is the
+# start of sign-off's frozen check on the outline and pins.
 RELEASE_START_COMMIT := 80a1a17
 RELEASE_START_SHA256 := 9b1cca96033924ab48c5f72d6b7596079ce6227545d988ccbf795012d0e9e1f3
 RELEASE_START_DIR := build/release_1_2
-ECO_START_DEF := $(RELEASE_START_DIR)/6_final.def
-ECO_DIR := build/eco
+RELEASE_START_DEF := $(RELEASE_START_DIR)/6_final.def
+
+# Functional ECO: a patch from a new synthesis on a routed start layout (scripts/eco_patch.py,
+# flow/eco_functional.tcl). The start here is the ECO trial's, a routed build of release 1.2's RTL by the current
+# flow, and the patch is release 1.3's change, taken from the current RTL's synthesis.
+ECO_TRIAL_DIR := build/eco_trial
+ECO_START_DEF := $(ECO_TRIAL_DIR)/start.def
+ECO_DIR := $(ECO_TRIAL_DIR)/eco
 ECO_SYNTH := build/flow/1_synth.v
 
 include tools/tools.mk
 
-.PHONY: eco-start eco-patch eco-functional eco-views
-eco-start: $(ECO_START_DEF)
+.PHONY: eco-start eco-trial-start eco-patch eco-functional eco-views
+eco-start: $(RELEASE_START_DEF)
+eco-trial-start: $(ECO_START_DEF)
 eco-patch: $(ECO_DIR)/patch.tcl
 eco-functional: $(ECO_DIR)/6_final.odb
 
-$(ECO_START_DEF):
+$(RELEASE_START_DEF):
 	rm -rf $(RELEASE_START_DIR) && mkdir -p $(RELEASE_START_DIR)/tree
 	git archive $(RELEASE_START_COMMIT) | tar -x -C $(RELEASE_START_DIR)/tree
 	$(MAKE) -C $(RELEASE_START_DIR)/tree finish > $(RELEASE_START_DIR)/build.log 2>&1 \
@@ -63,6 +70,22 @@ $(ECO_START_DEF):
 	mv $@.tmp $@
 	@echo "PASS eco-start: $@ is release $(RELEASE_START_COMMIT)'s final DEF (SHA-256 $(RELEASE_START_SHA256))"
 
+# The ECO trial's start: release 1.2's RTL through every stage of the current flow, kept borders and spare cells
+# included, in a flow folder of its own. The stage rules of that folder decide what to build again, and the start
+# DEF is copied only when it changed.
+ECO_TRIAL_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_TRIAL_DIR)/flow \
+	RTL_FILES="$(addprefix $(ECO_TRIAL_DIR)/,$(RTL_FILES))"
+.PHONY: eco-trial-synth eco-trial-build
+$(ECO_TRIAL_DIR)/rtl/files.f:
+	rm -rf $(ECO_TRIAL_DIR)/rtl && mkdir -p $(ECO_TRIAL_DIR)
+	git archive $(RELEASE_START_COMMIT) rtl | tar -x -C $(ECO_TRIAL_DIR)
+eco-trial-synth: $(ECO_TRIAL_DIR)/rtl/files.f
+	$(ECO_TRIAL_MAKE) synth
+eco-trial-build: $(ECO_TRIAL_DIR)/rtl/files.f
+	$(ECO_TRIAL_MAKE) finish
+	cmp -s $(ECO_TRIAL_DIR)/flow/6_final.def $(ECO_START_DEF) || cp $(ECO_TRIAL_DIR)/flow/6_final.def $(ECO_START_DEF)
+$(ECO_START_DEF): eco-trial-build
+
 $(ECO_DIR)/patch.tcl: $(ECO_SYNTH) $(ECO_START_DEF) scripts/eco_patch.py
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --netlist $(ECO_SYNTH) --layout $(ECO_START_DEF) --lef $(STREAM_LEFS) \
@@ -72,24 +95,24 @@ $(ECO_DIR)/patch.tcl: $(ECO_SYNTH) $(ECO_START_DEF) scripts/eco_patch.py
 # Sign-off's frozen table of the ECO (the new registers and the swept cells), committed under signoff/ and held
 # equal to the built one by sign-off's rebuilt check
 .PHONY: eco-frozen-table
-eco-frozen-table: signoff/risle_ll_eco.frozen.toml
-$(ECO_DIR)/risle_ll_eco.frozen.toml: $(ECO_DIR)/6_final.def scripts/eco_frozen.py
+eco-frozen-table: signoff/risle_ll_eco_trial.frozen.toml
+$(ECO_DIR)/risle_ll_eco_trial.frozen.toml: $(ECO_DIR)/6_final.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --changes $(ECO_DIR)/reports/eco_changes.rpt --patch $(ECO_DIR)/patch.tcl \
 	    --start $(ECO_START_DEF) --out $@.tmp
 	mv $@.tmp $@
-signoff/risle_ll_eco.frozen.toml: $(ECO_DIR)/risle_ll_eco.frozen.toml
+signoff/risle_ll_eco_trial.frozen.toml: $(ECO_DIR)/risle_ll_eco_trial.frozen.toml
 	cp $< $@
 
 # Picture of the ECO for the run records: the patch's cells and new registers over the start's cells
 .PHONY: eco-picture
-eco-picture: runs/layout_eco_patch.png
-runs/layout_eco_patch.png: $(ECO_DIR)/6_final.def scripts/eco_picture.py
+eco-picture: runs/layout_eco_trial.png
+runs/layout_eco_trial.png: $(ECO_DIR)/6_final.def scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --def $< --changes $(ECO_DIR)/reports/eco_changes.rpt \
 	    --lef $(filter-out $(TECH_LEF),$(STREAM_LEFS)) --out $@
 
 # The ECO layout's GDS and hand-off views, by the same rules as the flow's, in a make call whose flow folder is the
 # ECO's, where no stage rule applies (tools/tools.mk), so its final database counts as built
-eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/risle_ll_eco.frozen.toml
+eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/risle_ll_eco_trial.frozen.toml
 	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR)
 
 
@@ -113,8 +136,8 @@ check-floorplan-fails: | $(FLOW_DIR)/logs
 
 # Release 1.2's pin shapes, which every later floorplan keeps, are committed as flow/pin_shapes.txt
 .PHONY: pin-shapes
-pin-shapes: $(ECO_START_DEF) scripts/pin_shapes.py
-	python3 scripts/pin_shapes.py --def $(ECO_START_DEF) --out flow/pin_shapes.txt \
+pin-shapes: $(RELEASE_START_DEF) scripts/pin_shapes.py
+	python3 scripts/pin_shapes.py --def $(RELEASE_START_DEF) --out flow/pin_shapes.txt \
 	    --source "release $(RELEASE_START_COMMIT)'s final DEF (SHA-256 $(RELEASE_START_SHA256))"
 
 # The bump feed points that sign-off reads are committed beside its configuration

@@ -54,6 +54,9 @@ source flow/scan.tcl
 stitch_scan_chains $scan_chain_count
 buffer_scan_enable
 
+source flow/spares.tcl
+insert_spare_cells
+
 estimate_parasitics -placement
 repair_design
 # Paths from the host's ready inputs fan out to the 280-bit host receive register and its skid copy; with ideal
@@ -70,5 +73,6 @@ report_tns >> $report_dir/3_place_slack.rpt
 report_design_area >> $report_dir/3_place_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
 
+check_spare_cells
 write_db $flow_dir/3_place.odb
 write_def $flow_dir/3_place.def

@@ -41,6 +41,8 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $report_dir/5_route_antenna.rpt]
 puts "Antenna violations: $antenna_count"
 
+source flow/spares.tcl
+check_spare_cells
 write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
 

@@ -15,9 +15,9 @@ set kept_modules {}
 lappend kept_modules tx_scheduler link_sequencer link_control rx_checker rx_buffer st_unit reg_block
 # Crossing FIFOs, one module at u_tx_fifo and u_rx_fifo
 lappend kept_modules cdc_fifo
-# Count and settings synchronizers at the top, kept apart from the top's own logic, which changes with every
-# new port or place (release 1.3 added a fourth count synchronizer)
-lappend kept_modules count_sync settings_sync
+# Count, settings and single-bit synchronizers, kept apart from the top's own logic, which changes with every new
+# port or place (release 1.3 added a fourth count synchronizer)
+lappend kept_modules count_sync settings_sync sync_cell
 # Clock controllers and reset synchronizers, whose kit cells and stages the constraints and the crossing list name
 lappend kept_modules clock_controller reset_sync
 
@@ -114,3 +114,38 @@ set eco_hold_margin 0
 # sign-off does once routed (a new scan path at +4.8 ps after repair at 5), so its hold repair aims higher
 set functional_eco_hold_margin 10
 
+# Spare cells
+# Every group holds each kind below in the given number, for a metal-only change. They are RVT, the registers'
+# flavour, and the group's tie-low cell holds the inputs of all the others.
+set spare_kinds {}
+# A new status or counter bit, kept off the scan chains
+lappend spare_kinds flop DFFHQNx1_ASAP7_75t_R 1
+# Q from the flop's QN, and the polarity of a condition
+lappend spare_kinds inv INVx2_ASAP7_75t_R 2
+# A further enable or qualifier on a gating condition, high or low
+lappend spare_kinds nand2 NAND2x1_ASAP7_75t_R 1
+lappend spare_kinds nor2 NOR2x1_ASAP7_75t_R 1
+# Set and clear of a status bit, or a hold term in a register's next state
+lappend spare_kinds aoi21 AOI21x1_ASAP7_75t_R 1
+lappend spare_kinds oai21 OAI21x1_ASAP7_75t_R 1
+# One more source on a register port's read data, select and value of two sources
+lappend spare_kinds aoi22 AOI22x1_ASAP7_75t_R 1
+# Increment and compare bits of a counter
+lappend spare_kinds xor2 XOR2x1_ASAP7_75t_R 1
+lappend spare_kinds xnor2 XNOR2x1_ASAP7_75t_R 1
+# A new net longer than a gate can drive
+lappend spare_kinds buf BUFx2_ASAP7_75t_R 1
+# Constants for a changed input. The tie-low cell also ties the group's spare inputs, and a change takes its 0
+# from that net.
+lappend spare_kinds tiehi TIEHIx1_ASAP7_75t_R 1
+lappend spare_kinds tielo TIELOx1_ASAP7_75t_R 1
+
+# Four rows high, a group is about 1.5 um wide and fits the 2 um between the halos of the retransmit macros
+set spare_group_rows 4
+
+# Groups on a grid of this pitch, which leaves every point of the rows about 20 um from a grid point, and one more
+# group wherever a register is farther than spare_reach from a whole group. The check holds every register within
+# spare_bar of one (um), and the difference leaves room for the registers that legalization moves later.
+set spare_pitch 30.0
+set spare_reach 22.0
+set spare_bar 25.0

@@ -30,7 +30,8 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
     scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails clock-tree-report-fails \
-    eco-equivalence-fails overrun-off-equivalence-fails overrun-read-proof-fails bench-seeds-fails
+    eco-equivalence-fails overrun-off-equivalence-fails overrun-read-proof-fails bench-seeds-fails spare-cells-fails \
+    units-compare-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl scripts/read_layout.tcl
 	mkdir -p $(@D)
@@ -325,13 +326,10 @@ handoff-gds-fails:
 # Hold cells of the final layout by path class, stage and mode, for the run records. It reads the stage layouts
 # only for the stage of each cell, and the final parasitics and constraints for the mode.
 
-# The release layout is the functional ECO's, whose cells before it come from release 1.2's stages
-RELEASE_STAGES_DIR := $(RELEASE_START_DIR)/tree/build/flow
-HOLD_LAYOUT ?= $(ECO_DIR)/6_final.def
-HOLD_STAGES ?= place:$(RELEASE_STAGES_DIR)/3_place.def tree:$(RELEASE_STAGES_DIR)/4_cts.def \
-    route:$(RELEASE_STAGES_DIR)/5_route.def
-HOLD_SPEF ?= $(ECO_DIR)/6_final_slow.spef
-HOLD_SDC ?= $(ECO_DIR)/6_final
+HOLD_LAYOUT ?= $(FLOW_DIR)/6_final.def
+HOLD_STAGES ?= place:$(FLOW_DIR)/3_place.def tree:$(FLOW_DIR)/4_cts.def route:$(FLOW_DIR)/5_route.def
+HOLD_SPEF ?= $(FLOW_DIR)/6_final_slow.spef
+HOLD_SDC ?= $(FLOW_DIR)/6_final
 HOLD_REPORT ?= $(CHECKS_DIR)/hold_classes.rpt
 
 hold-classes:
@@ -355,7 +353,7 @@ hold-classes-fails:
 # Clock tree inventory of a layout for the run records: buffers by size, leaves by fanout, clock net capacitance
 # and the power of the tree's cells, from the extracted parasitics where the layout is routed
 
-TREE_LAYOUT ?= $(ECO_DIR)/6_final.odb
+TREE_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 TREE_SPEF ?= $(if $(filter %6_final.odb,$(TREE_LAYOUT)),$(dir $(TREE_LAYOUT))6_final_slow.spef)
 TREE_REPORT ?= $(CHECKS_DIR)/clock_tree.rpt
 
@@ -463,8 +461,7 @@ overrun-read-proof-fails:
 	    "FAIL overrun-read-proof: reg_block_read" "FAIL overrun-read-proof: count_sync_settle")
 
 # The functional ECO's final netlist against the resynthesized netlist of the current RTL, register by register
-# (the equivalence that sign-off's equiv check judges). Run on demand and in make signoff, where it stands in
-# for sign-off's check (signoff/pending).
+# (the equivalence that sign-off's equiv check judges). Run on demand, on the ECO trial.
 ECO_EQUIVALENCE_DIR ?= $(CHECKS_DIR)/eco_equivalence
 ECO_EQUIVALENCE_NETLIST ?= $(CHECKS_DIR)/eco/6_final.v
 

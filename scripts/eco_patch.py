@@ -17,6 +17,7 @@ import sys
 SEQUENTIAL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG|fake)")
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 PREFIX = "eco13_"
+SPARE_PREFIX = "spare_"
 
 
 def fail(text):
@@ -169,15 +170,18 @@ def main():
     sequential = {name for name, (master, _) in new_cells.items() if SEQUENTIAL.match(master)}
 
     # Cells that the RTL instantiates by name (reset bypasses, clock controllers) stand in the layout as they
-    # are, so a cone ends at them as it does at a register
+    # are, so a cone ends at them as it does at a register. Names that synthesis makes up (_123_, and
+    # u_unit._123_ under a kept border) are not such names, since a rebuilt unit numbers its cells anew.
     def function(master):
         return re.sub(r"x\d*(p\d+)?[a-z]*_ASAP7_75t_\w+$", "", master)
     named = {name for name, (master, _) in new_cells.items()
-             if name not in sequential and not re.match(r"^_\d+_$", name) and name in old_cells
+             if name not in sequential and not re.search(r"(^|\.)_\d+_$", name) and name in old_cells
              and function(old_cells[name][0]) == function(master)}
     added = sorted(name for name in sequential if name not in old_cells)
+    # The layout's spare cells are in no synthesized netlist, and stay as they are
     removed = sorted(name for name, (master, _) in old_cells.items()
-                     if SEQUENTIAL.match(master) and name not in new_cells and not master.startswith("SDF"))
+                     if SEQUENTIAL.match(master) and name not in new_cells and not master.startswith("SDF")
+                     and not name.startswith(SPARE_PREFIX))
     old_flops = {name for name, (master, _) in old_cells.items() if master.startswith("SDF")}
     gone = sorted(name for name in old_flops if name not in new_cells)
     if removed or gone:

@@ -1,4 +1,5 @@
-# Picture of the final layout: cells, macros and the clock nets, without signal wires, fill and the power mesh
+# Picture of the final layout: cells, macros, the clock nets and the spare cell groups, without signal wires, fill and
+# the power mesh
 
 source flow/settings.tcl
 source scripts/read_layout.tcl
@@ -12,4 +13,10 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -width 640 {*}$options $::env(PICTURE)
+
+# The spare cell groups in yellow. Highlighting needs the GUI, so the picture is taken in a GUI session that shows
+# no window and closes after it.
+gui::show [list apply {{options picture} {
+    select -type Inst -name spare_* -highlight 1
+    save_image -width 640 {*}$options $picture
+}} $options $::env(PICTURE)] false
