@@ -12,12 +12,17 @@ C1 and C2 are two far-end behaviours that the interface left open until
 release 1.3, and E1 to E5 came from the review of the release 1.3 plan
 (Design review of the Risle-LL plan, section Review of the release 1.3
 plan), which was done by reading the plan against the interface, the RTL
-and sign-off's documented checks.
+and sign-off's documented checks. F1 to F5 came from the review of the
+release 1.4 plan (the same document, section Review of the release 1.4
+plan), done by reading the plan against the flow, the project's own checks
+and sign-off's documented checks. Their fixes are in the flow, and
+Risle-LL integration notes describe them (Kept unit borders, Spare cells).
 
 Bench runs are named by their test names (for example ``workload``, the
 sustained workload); all twelve pass on the RTL (sign-off's bench check). A
 cell marked planned names a check that has not run yet. Figures from
-layout runs are kept in the run records (runs/).
+layout runs are kept in the run records (runs/). Run 29 is the whole
+sign-off of the release 1.4 build, and its results are in run record 29.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +261,62 @@ layout runs are kept in the run records (runs/).
        written reason is given on the new RTL.
      - Risle-LL verification, section Results (the receive buffer's
        full-queue mutant).
+   * - F1
+     - The floorplan derived the die from the synthesized area (219.996 x
+       183.330 um for the current RTL in run 26), so a respin with kept
+       borders would fail sign-off's ``frozen`` outline and pins. Pinning
+       the outline instead can push the starting utilization out of the
+       floorplan check's 52 +- 1% band.
+     - serious
+     - Release 1.2's outline (219.672 x 183.060 um) is a setting, and the
+       pins are placed from shapes taken from release 1.2's final DEF
+       (``make pin-shapes``). The band caps the area that the kept borders
+       may add.
+     - Sign-off's ``frozen`` check of outline, pins and pin order in run
+       29, and ``make check-floorplan`` (52.6%, run record 27).
+   * - F2
+     - Spare flops of the scan type, off the chains, would fail the
+       scan-chain script and the scan-shift bench, which stops the hand-off
+       views and ``make signoff``. A ``dont_touch`` spare flop stops the
+       tree builder.
+     - serious
+     - Plain spare flops (``DFFHQNx1``), free of ``dont_touch`` and checked
+       after every stage. The own checks count scan flops only or reach
+       registers through hold cells, so no exclusion was needed.
+     - ``make scan-shift`` and ``make spare-cells`` on the spin (run 29).
+   * - F3
+     - Kept borders give hierarchical names and one module for several
+       places, while the floorplan, the constraints, the crossing list and
+       the floorplan check find instances by flat names.
+     - serious
+     - The netlist is written flat under the same instance paths, one copy
+       per place. All 12,792 registers, macros and kit cells keep their
+       names (run record 27).
+     - CI's check for a constraint that matches nothing (the flow through
+       placement and sign-off's early check), ``make check-floorplan``, and
+       sign-off's ``crossings`` in every mode (run 29).
+   * - F4
+     - Release 1.3's ECO configuration cannot run at the spin's commit. Its
+       patch pairs names in the newly synthesized netlist, and its rebuilt
+       views would be the spin's.
+     - serious
+     - Retired at this commit. Release 1.3 rebuilds from ``2d99dab`` (check
+       out the commit and run ``make signoff`` there).
+     - ``make signoff`` at the release commit (run 29, and the release run,
+       planned).
+   * - F5
+     - A full spin's ``equiv`` passes whatever synthesis does (6 of 6 in
+       run 26), and the unit trial compares netlists without a patch, so nothing
+       would show that the next ECO can be proved. A module that serves
+       several places can still be rebuilt when only another place
+       changed.
+     - serious
+     - The ECO trial replays release 1.3's change on a build of release
+       1.2's RTL and runs ``equiv``. The unit trial lists the shared
+       modules place by place (see below).
+     - Run records 27 (19 units identical) and 28 (``equiv`` 6 of 6 with
+       12,754 registers and none undecided, ``frozen`` 7 of 7, against
+       release 1.3's 179 undecided).
 
 R2
 --
@@ -312,3 +373,22 @@ INIT, and goes up only on a ready INIT or a good micropacket after that.
 Neither end therefore sends traffic before the other has initialized. Once
 up, an end ignores ready INITs, which the other end keeps sending for a
 round trip after it has gone up.
+
+F5
+--
+
+Sign-off's ``equiv`` on a full spin compares the layout with the netlist
+that the same synthesis wrote, so it passes whatever that synthesis did,
+and it says nothing about the next ECO. Only a patch on a routed start,
+proved against a new synthesis, shows that. The ECO trial therefore
+replays release 1.3's change on a build of release 1.2's RTL by the
+current flow, with the project's own ECO scripts (run record 28).
+
+A kept module that serves several places is built once for all of them,
+against the border times of its places. When a place is added or changes,
+those times no longer apply and synthesis builds the module anew, so its
+other places can change too. The unit trial therefore lists ``cdc_fifo``,
+``count_sync``, ``clock_controller``, ``reset_sync`` and ``sync_cell``
+place by place (run record 27). Their places came out identical wherever
+the surrounding RTL is the same, ``count_sync``'s two older places among
+them, although release 1.3 gave it a third.

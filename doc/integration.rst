@@ -1,70 +1,32 @@
 Risle-LL integration notes
 ==========================
 
-.. Figures of run 25, the release run of 1.3 (make signoff on a fresh clone of commit 2d99dab: release 1.2's block with the
-   functional ECO), and of the own checks on that layout; each equals run 23's. Each is defined here once, with its source
-   in the comment above it.
+.. Release 1.4 is a new build of the current RTL, and run 29 is the whole sign-off of that build (signoff run
+   --record). Figures of the build's own reports and of the project's own checks are given with their source,
+   and sign-off's figures are run 29's.
 
-.. run of every figure below
-.. |run| replace:: run 25
-
-.. cells without taps and fill, macros included (build/eco/reports/6_final_cells.rpt of run 25, all cells less fill and
-   taps; run record 23 gives the same count)
-.. |cells| replace:: 60,699
-.. die area (sign-off figure die_area_um2 of run 25)
+.. run that signs off the release 1.4 layout
+.. |run| replace:: run 29
+.. die area of release 1.2's outline, which releases 1.3 and 1.4 keep (sign-off figure die_area_um2 of runs 20
+   and 25)
 .. |die_area| replace:: 40,213 um2
-.. instance area, macros included (6_final_cells.rpt, total less fill)
-.. |instance_area| replace:: 22,093 um2
-.. scan flops (hand-off scan chain description)
-.. |scan_flops| replace:: 12,730
-
-.. make clock-skew, SS, late arrival at register and macro clock pins (run record 25)
-.. |link_insertion| replace:: 212.7 to 243.5 ps
-.. |link_insertion_max| replace:: 243.5 ps
-.. |link_skew| replace:: 30.8 ps
-.. |link_pins| replace:: 2,571
-.. |host_insertion| replace:: 275.8 to 309.4 ps
-.. |host_insertion_max| replace:: 309.4 ps
-.. |host_skew| replace:: 33.7 ps
-.. |host_pins| replace:: 10,203
-.. mean clock arrival at the registers, midway between early and late (6_final_clock.rpt, column mean)
-.. |link_mean_slow| replace:: 209.5
-.. |link_mean_fast| replace:: 128.7
-.. |host_mean_slow| replace:: 275.9
-.. |host_mean_fast| replace:: 174.4
-.. register arrival range at the fast corner (6_final_clock.rpt, columns min and max)
-.. |link_fast_range| replace:: 118.0 to 138.4 ps
-.. |host_fast_range| replace:: 156.8 to 184.8 ps
-.. worst clock pin slew at TT (sign-off clocks check, run record 25)
-.. |clock_slew| replace:: 43.2 ps
-
-.. sign-off slack, worst over modes and corners (run record 25)
-.. |setup_slack| replace:: +46.6 ps
-.. |hold_slack| replace:: +6.0 ps
-
-.. sign-off power and ir (run record 25)
-.. |power| replace:: 69.3 mW
-.. |macro_power| replace:: 37.5 mW
-.. |leakage| replace:: 3.5 mW
-.. |clock_power| replace:: 6.5 mW
-.. |current| replace:: 110 mA
-.. |ir_vdd| replace:: 1.38% (8.7 mV)
-.. |ir_vss| replace:: 1.40% (8.8 mV)
 
 Risle-LL is the micropacket link layer and scheduled-transfer engine of the
 host adapter, a flat ASAP7 hard block (``risle_ll``) with 24 SRAM macros.
 The PHY connects on its west edge, the adapter fabric on its east edge, the
 management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
-reasons for the sizes and budgets below are in Risle-LL architecture. Every
-figure of the layout in these notes is from |run|, the whole sign-off of
-the release 1.3 layout, which is release 1.2's block (commit ``80a1a17``,
-release record 20) with a functional ECO (Changes from release 1.2). That
-is release 1.3's release run (commit ``2d99dab``, release record 25),
-whose verdict is SIGNOFF OPEN: every check passed but ``equiv``, which is
-pending as a fault of the sign-off command, so release 1.3 is not signed
-off. Release 1.2's and 1.1's figures are in their release records (runs
-20 and 16).
+reasons for the sizes and budgets below are in Risle-LL architecture.
+
+Release 1.4 is a new build of release 1.3's RTL, which has not changed, so
+the function, the registers and ``ID`` (``0x524C_0100``) are those of
+release 1.3. Synthesis now keeps the borders of the units, and the layout
+carries spare cells for later metal-only changes (Kept unit borders and
+Spare cells). The outline, the pins and their order are release 1.2's,
+which release 1.3 kept as well, so the chip keeps the outline and pins
+that it was planned with. Sign-off's figures of the release 1.4 layout come from
+|run|, its whole sign-off (run record 29). The figures of releases 1.3, 1.2 and 1.1 are in their release
+records (runs 25, 20 and 16).
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +34,14 @@ off. Release 1.2's and 1.1's figures are in their release records (runs
    * - item
      - value
    * - outline
-     - 219.672 x 183.060 um (|die_area|), origin at the southwest corner
+     - 219.672 x 183.060 um (|die_area|), origin at the southwest corner,
+       release 1.2's
    * - cells
-     - |cells| (taps and fill excluded, macros included), |instance_area| of
-       instances, |run|
+     - 52,431 synthesized, macros included (run record 27), and 63,183
+       placed standard cells, taps and fill excluded, in |run|
+   * - spare cells
+     - 624 in 48 groups, 0.99% of the final standard cells, in the layout
+       of |run| (Spare cells)
    * - supplies
      - ``VDD`` and ``VSS``, 0.63 V at the slow corner, 0.77 V at the fast
        corner
@@ -93,10 +59,13 @@ Pins sit on the edges named below, each a rectangle at the die boundary,
 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5 and
 0.032 x 0.069 um on M7. The positions are distances along the edge from
 the south (west and east edges) or from the west (north and south edges),
-taken from the abstract of |run|. The pin placer chose the slot of each
-pin from the placement, so no bus is in bit order and the slots move
-whenever the placement does. The abstract and the DEF give the exact
-position of each bit.
+taken from release 1.2's abstract. The floorplan places every pin from the
+shapes of release 1.2's final DEF, so each pin is where releases 1.2 and
+1.3 have it, and later builds keep it there. Sign-off's ``frozen`` check
+holds the ports, pins, pin order and outline to that DEF (4 of 4 in |run|).
+No bus is in bit order, because release 1.2's pin placer chose each slot
+from its own placement. The abstract and the DEF give the exact position
+of each bit.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +159,7 @@ position of each bit.
      - M5 (10), M7 (6)
      - 0.8 to 1.4 and 218.3 to 218.9
 
-The placer constraints behind this map are the floorplan's. The PHY pins
+Release 1.2's floorplan placed the pins by these rules. The PHY pins
 stay 1 um south of the keep-out and the register port stays on the east half of
 the north edge. ``clk_host`` and ``clk_scan`` enter at the middle of their
 edges and ``clk_link`` at the middle of the west edge below the keep-out,
@@ -259,9 +228,11 @@ output and that each output drives 2 fF, since the specification gives no
 drivers or loads. A stronger load or a weaker driver uses up the same
 budget. The constraints apply 5% on-chip variation to cells and wires and
 3% setup uncertainty (30 ps on ``clk_link``, 29 ps on ``clk_host``, 300 ps
-on ``clk_scan``) and 10 ps hold uncertainty. Sign-off met every budget in
-every mode and corner in |run|, with |setup_slack| of setup and
-|hold_slack| of hold slack at worst.
+on ``clk_scan``) and 10 ps hold uncertainty. Against these budgets
+sign-off's worst slack in |run| is +50.9 ps of setup (slow corner) and
++5.5 ps of hold (fast corner), over every mode and corner. By the router's own
+extraction, the layout that run 29 signs off has +45.3 ps of setup and
++6.5 ps of hold slack at worst.
 
 Timing models against the budgets
 ---------------------------------
@@ -271,61 +242,38 @@ Timing models against the budgets
 The models time every port from the clock edge at the block's clock pin,
 while the budgets count from the mean clock arrival at the registers. To
 read a model figure against a budget, convert the budget to the clock pin
-with the mean arrival ``L`` of that clock and corner from the table below.
-A model setup must not exceed the period less ``L`` and the maximum input
-delay, a model hold must not exceed ``L``, the largest clock-to-output must
-not exceed ``L`` plus the period less the maximum output delay, and the
-smallest clock-to-output must be at least ``L``. Clock uncertainty is left
-out of these limits, which follow from the mean arrivals of |run|.
-
-.. limits derived from the mean arrivals of |run| (the substitutions above): period - L - input delay, L, L to
-   L + period - output delay, with the PHY's 350 ps and the host's 475 ps of delay
+with the mean arrival ``L`` of that clock and corner. Clock uncertainty is
+left out of these limits.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface, corner
-     - ``L`` (ps)
-     - setup at most
-     - hold at most
-     - clock-to-output
-   * - PHY, slow
-     - |link_mean_slow|
-     - 440.5
-     - 209.5
-     - 209.5 to 859.5
-   * - PHY, fast
-     - |link_mean_fast|
-     - 521.3
-     - 128.7
-     - 128.7 to 778.7
-   * - host, slow
-     - |host_mean_slow|
-     - 201.1
-     - 275.9
-     - 275.9 to 752.9
-   * - host, fast
-     - |host_mean_fast|
-     - 302.6
-     - 174.4
-     - 174.4 to 651.4
+   * - model figure
+     - limit
+   * - setup
+     - the period less ``L`` and the maximum input delay
+   * - hold
+     - ``L``
+   * - clock-to-output
+     - from ``L`` to ``L`` plus the period less the maximum output delay
 
-All PHY and host figures of the models fall within these limits, except
-the largest host clock-to-output at the slow corner, which is taken over
-the whole table. That figure (851.7 ps) lies at the table's largest load
-(92 fF) and slowest clock slew, far from the budget's 2 fF, while the
-largest figure with no load outside the block (611.2 ps) meets the limit.
-A chip that loads the host outputs heavily must check them with the models
-rather than with the budgets. The host input setup of 193.7 ps
-(``host_rx_ready``) is within 8 ps of its limit (201.1 ps), and the host
-input hold at the slow corner (262.1 ps against 275.9 ps), the host input
-hold at the fast corner (157.2 ps against 174.4 ps) and the PHY input hold
-at the fast corner (107.8 ps against 128.7 ps) have the least room of the
-hold figures. The register port and reset inputs
-appear in the models only as setup against ``clk_host`` (and ``clk_link``
-for the resets), with no hold, because their constraints are bounds
-without a clock and with hold cut. These arcs are not budgets at the pins,
-and the controller must meet the register port protocol instead.
+With the PHY's 1000 ps period and 350 ps of input and output delay, the
+setup limit is 650 ps less ``L`` and the clock-to-output runs from ``L``
+to ``L`` plus 650 ps. With the host's 952 ps and 475 ps, they are 477 ps
+less ``L`` and ``L`` to ``L`` plus 477 ps. Run record 29 gives the mean
+arrivals of release 1.4 at both corners (Clocks), the limits that follow
+from them and the models' figures against those limits.
+
+The largest clock-to-output of a model is taken over its whole table, up
+to the table's largest load, so it can exceed the limit for a load far
+above the budgets' 2 fF. The figure at the smallest load index, which is
+the port's own capacitance, is the one to read against the limit. A chip
+that loads the outputs heavily must check them with the models rather
+than with the budgets. The register port and reset inputs appear in the
+models only as setup against ``clk_host`` (and ``clk_link`` for the
+resets), with no hold, because their constraints are bounds without a
+clock and with hold cut. These arcs are not budgets at the pins, and the
+controller must meet the register port protocol instead.
 
 Clocks
 ------
@@ -360,35 +308,18 @@ for a faster host clock. Each functional clock passes through its clock
 controller and its own tree. The specification allows 350 ps of insertion
 and 80 ps of skew per domain in functional and capture mode.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - clock pins
-     - insertion, slow (late)
-     - skew, slow
-     - mean arrival, slow / fast
-     - insertion, fast
-   * - ``clk_link``
-     - |link_pins|
-     - |link_insertion|
-     - |link_skew|
-     - |link_mean_slow| / |link_mean_fast| ps
-     - |link_fast_range|
-   * - ``clk_host``
-     - |host_pins|
-     - |host_insertion|
-     - |host_skew|
-     - |host_mean_slow| / |host_mean_fast| ps
-     - |host_fast_range|
-
-All figures are from |run| and identical in ``func`` and ``capture`` mode.
-Insertion and skew at the slow corner are the project's own measure from
-the clock port through the controller to every register and macro clock
-pin, at the late arrival. The mean arrival and the fast-corner range are
-the flow's clock report, midway between early and late arrival, over the
-registers and macros without the controllers' own flops. The worst clock
-pin slew is |clock_slew| at the typical corner. The models carry the same
+The trees of release 1.4 are new. The tree builder was bounded at 40 ps of
+skew, and the router's report of the layout that run 29 signs off gives
+27.0 ps on ``clk_link`` and 24.0 ps on ``clk_host`` at the slow corner in
+``func``. The project's own measure of insertion and skew at the slow
+corner, from the clock port through the controller to every register and
+macro clock pin at the late arrival (``make clock-skew``), gives 230.8 ps
+and 28.7 ps on ``clk_link`` and 278.7 ps and 25.0 ps on ``clk_host`` in
+functional and capture mode. Sign-off's mean arrival at the port
+registers in |run| is 197.5 ps (slow) and 117.8 ps (fast) on ``clk_link``
+and 246.7 ps and 150.3 ps on ``clk_host``, and its worst clock pin slew
+at the typical corner is 30.5 ps. The chip's clock distribution
+must be balanced against these mean arrivals. The models carry the same
 trees as clock tree paths (Timing models against the budgets).
 
 During a capture both functional clocks must run at their full rate,
@@ -471,38 +402,12 @@ Scan and capture
 The block has full scan with 16 chains, none of which mixes the two
 domains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and all
 chains shift on ``clk_scan`` with ``scan_mode`` and ``scan_en`` high. The
-hand-off scan chain description of |run| lists them, with their flops in
-shift order.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - domain (capture clock)
-     - length (flops)
-     - inverting
-   * - 0, 10
-     - link (``clk_link``)
-     - 818 each
-     - no
-   * - 12
-     - link (``clk_link``)
-     - 914
-     - no
-   * - 1, 2, 4, 5, 7, 8, 9
-     - host (``clk_host``)
-     - 776 each
-     - no
-   * - 3, 6
-     - host (``clk_host``)
-     - 775 each
-     - yes
-   * - 11, 13, 14, 15
-     - host (``clk_host``)
-     - 781, 829, 811 and 777
-     - yes
-
-That is 2,550 link and 10,180 host scan flops, |scan_flops| in all (|run|).
+hand-off scan chain description lists each chain's domain, capture clock,
+length and inversion, then its flops in shift order. Release 1.4's chains
+were stitched on its own placement, so the tester must take them from
+release 1.4's description: 16 chains with 12,730 scan flops, three link
+chains of 850 flops and thirteen host chains of 783 or 784. The spare
+flops (Spare cells) are plain flops and lie on no chain.
 ``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
 .. list-table::
@@ -595,29 +500,18 @@ and test ports.
 Power
 -----
 
-The block has one supply for logic and macros. Sign-off measured these
-figures on the workload run at the slow corner (0.63 V).
+The block has one supply for logic and macros. Sign-off measures its power
+and the static IR drop of each rail on the workload run at the slow corner
+(0.63 V). In |run| the power is 69.8 mW, of it 6.3 mW in the clock
+trees and 37.8 mW in the macros, and the drop is 1.39% on ``VDD`` and
+1.33% on ``VSS`` (*estimates*, Estimates). The
+specification's IR drop limit is 2.5% per rail, and it is the block's share
+only. The package, the bumps
+and any chip-level grid add to it, so the chip's budget must leave 2.5% per
+rail to the block.
 
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - power
-     - current
-     - static IR drop (limit 2.5%)
-   * - ``VDD``
-     - |power| (macros |macro_power|, leakage |leakage|)
-     - about |current|
-     - |ir_vdd|
-   * - ``VSS``
-     - return of the same
-     - about |current|
-     - |ir_vss|
-
-The figures are from |run|, and the current is the power divided by 0.63 V.
-The IR drop limit is the block's share only. The package, the bumps and any
-chip-level grid add to it, so the chip's budget must leave 2.5% per rail to
-the block.
+The die and the power grid are release 1.2's, so the bump map and the feed
+points below have not changed since release 1.2.
 
 The grid assumes a flip-chip bump array above the block on a 40 um pitch,
 centred on the block, with ``VDD`` and ``VSS`` alternating along every row
@@ -682,84 +576,23 @@ the west edge lie south of the square.
 The abstract (``risle_ll.lef``) obstructs every used layer over the whole
 block except this square, from (0, 146.448) to (36.612, 183.060) um. Inside
 it each layer is obstructed only by what the final database has there,
-clipped to the square, and the cut layers by the via cuts there. As built
-(|run|'s layout, ``reports/6_abstract_keepout.rpt``, area within the
-1340.4 um2 square, overlaps counted once):
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - what crosses the square
-     - shapes
-     - area (um2)
-   * - M1, V1, V9
-     - nothing
-     - 0
-     - 0
-   * - M2
-     - signal wires and their vias
-     - 37
-     - 1.04
-   * - V2 to V4
-     - signal via cuts
-     - 19, 27, 49
-     - 0.006, 0.012, 0.028
-   * - M3, M4
-     - signal wires and vias
-     - 87, 147
-     - 2.98, 7.69
-   * - M5
-     - VDD and VSS straps (7 + 7), strap vias, signal wires and vias
-     - 274
-     - 68.3
-   * - V5
-     - strap via cuts (182) and signal via cuts (27)
-     - 209
-     - 1.28
-   * - M6
-     - VDD and VSS straps (6 + 7), strap vias, signal wires and vias
-     - 257
-     - 132.4
-   * - V6
-     - strap via cuts (276) and signal via cuts (36)
-     - 312
-     - 0.32
-   * - M7
-     - VDD and VSS straps (3 + 4), strap vias, signal wires and vias
-     - 164
-     - 145.4
-   * - V7
-     - M7 to M8 strap via cuts
-     - 6258
-     - 6.41
-   * - M8
-     - VDD and VSS mesh straps (7 + 6) and strap vias
-     - 142
-     - 640.6
-   * - V8
-     - M8 to M9 strap via cuts
-     - 14868
-     - 23.8
-   * - M9
-     - VDD and VSS mesh straps (6 + 7) and strap vias
-     - 97
-     - 644.5
-
-No cell, pin, implant, blockage or fill lies in the square.
+clipped to the square, and the cut layers by the via cuts there. Release
+1.4 was routed anew, so these obstructions follow its own wires and vias
+over the square. The views step lists them by layer
+(``reports/6_abstract_keepout.rpt`` in the build folder).
 
 Hand-off views
 --------------
 
-``make eco-views`` builds release 1.3's hand-off views from the ECO's final
-database into build/eco/handoff/, with ``SHA256SUMS`` over all of them
+``make views`` builds the hand-off views of release 1.4 from the final
+database into build/flow/handoff/, with ``SHA256SUMS`` over all of them
 (names relative to that folder, so ``sha256sum -c SHA256SUMS`` checks them
 there). The abstract and the two Liberty models are also committed under
-views/, each with a first line that names it generated. Sign-off's
-``rebuilt`` check and ``make check-committed-views FLOW_DIR=build/eco``
-compare them with the built ones. ``make views`` writes the same set into
-build/flow/handoff/ for a full build of the current RTL, which is not
-release 1.3's layout.
+views/ (``make committed-views``), each with a first line that names it
+generated. Sign-off's ``rebuilt`` check compares them with the built ones,
+and ``make check-committed-views`` compares them byte for byte. The views
+of releases 1.3 and 1.2 are rebuilt by checking out their commits
+(``2d99dab`` and ``80a1a17``) and running ``make signoff`` there.
 
 .. list-table::
    :header-rows: 1
@@ -778,9 +611,10 @@ release 1.3's layout.
      - timing of the block's ports at the slow and fast corners, extracted
        in functional mode
    * - netlist
-     - the routed Verilog netlist, with scan chains and macros, without
-       (``risle_ll.v``) and with (``risle_ll_pg.v``) supply pins. Neither
-       holds the tap or filler cells.
+     - the routed Verilog netlist, flat under the instance paths, with scan
+       chains, macros and spare cells, without (``risle_ll.v``) and with
+       (``risle_ll_pg.v``) supply pins. Neither holds the tap or filler
+       cells.
    * - scan chains
      - ``risle_ll_scan_chains.txt``, with each chain's domain, clock, length,
        scan ports and inversion, then its flops in shift order
@@ -792,7 +626,7 @@ release 1.3's layout.
 
 The slow and fast SPEF come from one extraction, because the flow's RC
 rules are the same at both corners, so the two files are identical. The
-committed views are those of |run|.
+committed views are those of the layout that |run| signs off.
 
 The kit has no layout for the SRAMs, so the hand-off GDS builds each SRAM
 cell from the kit's LEF abstract, while sign-off reads the GDS with empty
@@ -807,6 +641,155 @@ outline and as blockage at the chip level. A DRC or LVS run on the hand-off
 GDS would see all pins of a macro shorted on M4, so such a run must treat
 the SRAMs as black boxes or use the macros' real layouts.
 
+Kept unit borders
+-----------------
+
+Synthesis keeps the borders of the units and of the small modules at the
+top. Each kept module is built once for all its places, against the times
+at its ports that the committed border file gives, and nothing is
+optimized across a kept border. The netlist is still written flat under
+the same instance paths as before, so all 12,792 registers, macros and kit
+cells keep their names, and the hand-off netlists hold no hierarchy. A
+unit whose RTL does not change then comes out with the same cells, and
+sign-off's equivalence check can prove a later functional ECO register by
+register. Release 1.3's ECO, whose start and patch both came from a flat
+synthesis, left 179 registers of the transmit scheduler undecided, because
+the new synthesis had built their XOR trees in another order (run records
+25 and 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept modules
+     - reason
+   * - ``tx_scheduler``, ``link_sequencer``, ``link_control``,
+       ``rx_checker``, ``rx_buffer``, ``st_unit``, ``reg_block``
+     - the units, among them the transmit scheduler, whose ECRC trees a
+       flat synthesis rebuilt whenever another unit changed
+   * - ``cdc_fifo``
+     - one module for both crossing FIFOs (``u_tx_fifo``, ``u_rx_fifo``)
+   * - ``count_sync``, ``settings_sync``, ``sync_cell``
+     - the synchronizers, kept apart from the top's own logic, which
+       changes with every new port or place
+   * - ``clock_controller``, ``reset_sync``
+     - their kit cells and stages are named by the constraints and the
+       crossing list
+
+The unit trial (run record 27, ``make unit-trial``) synthesized release
+1.2's RTL and the current RTL this way and compared them unit by unit. The
+19 units whose RTL is the same in both came out identical. The register
+block, the receive checker and the top's own logic (23 cells) differ,
+because their RTL changed in release 1.3. A module that serves several
+places is built anew when its places change, as ``count_sync`` was when
+release 1.3 gave it a third place, although its two older places still
+came out identical.
+
+The ECO trial (run record 28) built release 1.2's RTL through the current
+flow and replayed release 1.3's change on it with the project's ECO
+scripts. Sign-off's ``equiv`` passed 6 of 6 with all 12,754 registers
+proved and none undecided, and ``frozen`` passed 7 of 7.
+
+The kept borders cost area and some setup slack, against a flat synthesis
+of the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat (run 26)
+     - kept borders (run record 27)
+   * - synthesized cells
+     - 50,670
+     - 52,431
+   * - synthesized area, macros included
+     - 19,618.7 um2
+     - 19,764.0 um2
+   * - cell area by LEF
+     - 7,480.8 um2
+     - 7,626.1 um2
+   * - starting utilization at the fixed outline (band 52 +- 1%)
+     - 52.2%
+     - 52.6%
+
+Most of the setup cost lies at one border. The receive buffer hands its
+draining channel (``drain_vc``) to the scheduled-transfer unit, whose logic
+behind it is deep, and the border splits that cone in two, each side with
+a guessed share of the period. With the tree builder's skew bound lowered
+from 60 to 40 ps, the router's figures of the layout that run 29 signs off
+are +45.3 ps of setup and +6.5 ps of hold slack, with 2,033 hold cells
+(``make hold-classes``).
+
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes, in groups of 13
+cells four rows high (about 1.5 x 1.08 um). Every group holds each kind
+below, all RVT (``_ASAP7_75t_R``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - per group
+     - meant for
+   * - ``DFFHQNx1``
+     - 1
+     - a new status or counter bit, off the scan chains
+   * - ``INVx2``
+     - 2
+     - Q from the flop's QN, and the polarity of a condition
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - a further enable or qualifier on a condition, high or low
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - set and clear of a status bit, or a hold term in a register's next
+       state
+   * - ``AOI22x1``
+     - 1
+     - one more source on the register port's read data, or a choice of
+       two values
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - increment and compare bits of a counter
+   * - ``BUFx2``
+     - 1
+     - a new net longer than a gate can drive
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants for a changed input, and the tie of the group's spare
+       inputs (``TIELOx1``)
+
+Release 1.4 has 48 groups, 47 on a 30 um grid over the core and one more
+where a register was over 22 um from a group. That is 624 cells, 0.99% of
+the final standard cells without taps and fill, and the farthest register
+lies 21.3 um from a whole group against a bar of 25 um (``make
+spare-cells`` on the layout that run 29 signs off). The check fails when a
+register lies beyond the bar, and ``make spare-cells-fails`` shows it
+failing. The layout picture (``make layout-picture``) marks the groups in
+yellow.
+
+The spare cells are placed after global placement and scan stitching, and
+they are FIRM, so legalization moves the other cells around them. Every
+input, the flop's D and clock pins included, is on the group's tie-low net
+``spare_gNN_tie``, driven by ``spare_gNN_tielo_0``, and every output is
+open. The gates, the tie cells and the tie nets are ``dont_touch``. The
+flops are not, because the tree builder stops on a ``dont_touch`` flop,
+and they are on neither the clock tree nor the scan chains. Every stage
+checks the spare cells against a record kept in the database. The
+project's own checks that count flops count scan flops only (scan chains,
+scan shift, capture pulses) or reach registers through hold cells (hold
+classes), so the plain spare flops needed no exclusion in them.
+
+A metal-only change leaves the spare cells where they are, so the base
+layers and the placement do not change. It takes a spare input off its
+group's tie net and connects it, and connects the spare's output, with new
+wires on the signal layers M1 to M7 only, since M8 and M9 carry the power
+mesh. An input that needs a constant takes it from the group's
+``TIEHIx1`` or ``TIELOx1``. The used spare keeps its name and master, so
+the change must also update the spare record, or the spare check reports
+the used spare as a fault.
+
 Estimates
 ---------
 
@@ -818,7 +801,7 @@ paths and the sign-off slack.
 
 Macro power is the specification's assumed figure for each instance,
 because the kit's placeholder views overstate it, and the flow's copies of
-those views drop their internal power. The power and IR figures above are
+those views drop their internal power. Sign-off's power and IR figures are
 therefore estimates too.
 
 .. list-table::
@@ -853,8 +836,66 @@ therefore estimates too.
      -
      - 33.2 mW
 
-Sign-off counts |macro_power| for the macros in |run|, which is these
-33.2 mW plus what the macro views still state, such as leakage.
+Sign-off's power of the macros in |run| (37.8 mW) is these 33.2 mW plus what
+the macro views still state, such as leakage.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 keeps the RTL, ports, function, registers, clocks, modes,
+budgets, outline, keep-out, pins, pin order, bump map and shift rules of
+release 1.3. It was built again from an empty build folder with kept unit
+borders and spare cells, so every view is new. The abstract is release
+1.3's up to its obstructions, and only the obstructions inside the PLL
+keep-out differ, since they follow the new routing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (run 25)
+     - release 1.4 (|run|)
+   * - layout
+     - release 1.2's routed block with a functional ECO
+     - a new build of the same RTL
+   * - synthesis
+     - flat, 50,670 cells with the macros
+     - kept unit borders, 52,431 cells with the macros (run record 27)
+   * - spare cells
+     - none
+     - 624 in 48 groups
+   * - skew bound of the tree builder
+     - 60 ps
+     - 40 ps
+   * - hold cells (``make hold-classes``)
+     - 1,992
+     - 2,033
+   * - scan flops
+     - 12,730
+     - 12,730
+   * - clock mean arrival, slow and fast
+     - ``clk_link`` 209.5 / 128.7 ps, ``clk_host`` 275.9 / 174.4 ps
+     - ``clk_link`` 197.5 / 117.8 ps, ``clk_host`` 246.7 / 150.3 ps
+   * - skew and insertion, slow (``make clock-skew``)
+     - ``clk_link`` 30.8 / 243.5 ps, ``clk_host`` 33.7 / 309.4 ps
+     - ``clk_link`` 28.7 / 230.8 ps, ``clk_host`` 25.0 / 278.7 ps
+   * - sign-off slack, setup and hold
+     - +46.6 and +6.0 ps
+     - +50.9 and +5.5 ps
+   * - power, of it clock
+     - 69.3 mW, 6.5 mW
+     - 69.8 mW, 6.3 mW
+   * - IR drop on ``VDD`` and ``VSS``
+     - 1.38% and 1.40%
+     - 1.39% and 1.33%
+   * - sign-off verdict
+     - SIGNOFF OPEN, ``equiv`` pending (179 registers undecided)
+     - SIGNOFF PASS, nothing pending (the release run is still to come)
+
+The integrator must take every view again, the abstract included. The
+chip's clock distribution must be balanced against release 1.4's mean
+arrivals, and the tester must take the chains from release 1.4's scan
+chain description.
 
 Changes from release 1.2
 ------------------------
@@ -874,41 +915,38 @@ shift rules are unchanged, and ``ID`` still reads ``0x524C_0100``.
 
    * - item
      - release 1.2 (run 20)
-     - now (|run|)
+     - release 1.3 (run 25)
    * - function
      - a word past the credits is accepted and dropped by the buffer
      - refused and counted in ``OVERRUNS`` (``0x006``)
    * - scan chains (Scan and capture)
      - 12,538 flops, chains 11 to 15 of 775, 818, 776, 776 and 775 flops,
        chains 11 and 15 inverting
-     - |scan_flops| flops, chains 11 to 15 of 781, 914, 829, 811 and 777
+     - 12,730 flops, chains 11 to 15 of 781, 914, 829, 811 and 777
        flops, chains 11, 13, 14 and 15 inverting
    * - clock mean arrival, slow and fast
      - ``clk_link`` 207.9 / 127.7 ps, ``clk_host`` 275.2 / 173.9 ps
-     - ``clk_link`` |link_mean_slow| / |link_mean_fast| ps,
-       ``clk_host`` |host_mean_slow| / |host_mean_fast| ps
+     - ``clk_link`` 209.5 / 128.7 ps, ``clk_host`` 275.9 / 174.4 ps
    * - skew and insertion, slow (``make clock-skew``)
      - ``clk_link`` 22.5 / 234.7 ps, ``clk_host`` 32.7 / 308.5 ps
-     - ``clk_link`` |link_skew| / |link_insertion_max|, ``clk_host``
-       |host_skew| / |host_insertion_max|
+     - ``clk_link`` 30.8 / 243.5 ps, ``clk_host`` 33.7 / 309.4 ps
    * - PHY input hold, slow (model, ``phy_rx_valid``)
      - 155.6 ps
      - 159.4 ps
    * - sign-off slack, setup and hold
      - +47.3 and +6.0 ps
-     - |setup_slack| and |hold_slack|
+     - +46.6 and +6.0 ps
    * - power, of it clock
      - 68.9 mW, 6.4 mW
-     - |power|, |clock_power|
+     - 69.3 mW, 6.5 mW
    * - IR drop on ``VDD`` and ``VSS``
      - 1.38% and 1.40%
-     - |ir_vdd| and |ir_vss|
+     - 1.38% and 1.40%
 
-The integrator must take every view again except the abstract: the
-timing models, netlists, SPEF, DEF and GDS are the ECO layout's, and
-``doc/model_figures.rst`` gives the models' figures. The tester must take
-the new chain lengths and inversions from the scan chain description,
-because the new registers joined chains 11 to 15. A driver can read
+The integrator must take every view again except the abstract, since the
+timing models, netlists, SPEF, DEF and GDS are the ECO layout's. The tester
+must take the new chain lengths and inversions from the scan chain
+description, because the new registers joined chains 11 to 15. A driver can read
 ``OVERRUNS`` to find a far end that breaks the credit rule.
 
 Changes from release 1.1

@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``882be8f71c62955c``
+     - ``f72645228b887942``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``dac5684b20ea0d4c``
+     - ``672727a55b6e5c0a``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 83.4 (``phy_rx_data[210]``)
-     - 159.4 (``phy_rx_valid``)
-     - 31.9 (``phy_rx_data[319]``)
-     - 107.8 (``phy_rx_valid``)
+     - 90.8 (``phy_rx_data[142]``)
+     - 153.8 (``phy_rx_data[0]``)
+     - 41.0 (``phy_rx_data[142]``)
+     - 100.0 (``phy_rx_data[193]``)
    * - host inputs
      - ``clk_host``
-     - 193.7 (``host_rx_ready``)
-     - 262.1 (``host_tx_side[2]``)
-     - 114.2 (``host_rx_ready``)
-     - 157.2 (``host_tx_side[2]``)
+     - 220.7 (``host_rx_ready``)
+     - 227.6 (``host_tx_side[3]``)
+     - 130.9 (``host_rx_ready``)
+     - 131.3 (``host_tx_side[3]``)
    * - register port inputs
      - ``clk_host``
-     - 200.4 (``reg_wdata[7]``)
+     - 173.0 (``reg_wdata[10]``)
      - none in the model
-     - 69.0 (``reg_wdata[7]``)
+     - 65.8 (``reg_wdata[10]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 487.9 (``rst_host_n``)
+     - 263.9 (``rst_host_n``)
      - none in the model
-     - 190.1 (``rst_host_n``)
+     - 104.9 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 510.1 (``rst_host_n``)
+     - 254.3 (``rst_host_n``)
      - none in the model
-     - 219.5 (``rst_host_n``)
+     - 113.2 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 788.0 (``phy_tx_data[273]``)
-     - 487.0 (``phy_tx_data[273]``)
-     - 333.8 (``phy_tx_data[178]``)
-     - 381.9 (``phy_tx_data[236]``)
-     - 253.8 (``phy_tx_data[273]``)
-     - 190.8 (``phy_tx_data[178]``)
+     - 739.6 (``phy_tx_data[238]``)
+     - 440.6 (``phy_tx_data[199]``)
+     - 305.0 (``phy_tx_data[295]``)
+     - 355.2 (``phy_tx_data[238]``)
+     - 227.9 (``phy_tx_data[238]``)
+     - 168.8 (``phy_tx_data[295]``)
    * - host outputs
      - ``clk_host``
-     - 851.7 (``host_rx_data[13]``)
-     - 611.2 (``host_rx_side[7]``)
-     - 374.6 (``host_wa_addr[11]``)
-     - 560.3 (``host_rx_data[163]``)
-     - 364.0 (``host_rx_data[222]``)
-     - 219.4 (``host_wa_addr[11]``)
+     - 893.4 (``host_rx_data[143]``)
+     - 581.2 (``host_rx_data[240]``)
+     - 347.4 (``host_wa_addr[3]``)
+     - 598.2 (``host_rx_data[143]``)
+     - 346.1 (``host_rx_data[56]``)
+     - 195.5 (``host_wa_addr[3]``)
    * - register port outputs
      - ``clk_host``
-     - 1066.3 (``reg_rdata[5]``)
-     - 768.1 (``reg_rdata[5]``)
-     - 468.7 (``reg_ack``)
-     - 524.9 (``reg_rdata[5]``)
-     - 397.3 (``reg_rdata[5]``)
-     - 276.7 (``reg_ack``)
+     - 919.0 (``reg_ack``)
+     - 616.2 (``reg_ack``)
+     - 405.4 (``reg_rdata[20]``)
+     - 489.9 (``reg_rdata[29]``)
+     - 315.4 (``reg_ack``)
+     - 234.3 (``reg_rdata[19]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 234.8 to 328.2
-     - 881.6
-     - 146.5 to 217.8
-     - 535.2
+     - 163.2 to 295.3
+     - 889.2
+     - 103.0 to 189.4
+     - 547.8
    * - ``clk_link``
-     - 176.1 to 264.9
-     - 883.6
-     - 109.8 to 168.4
-     - 472.7
+     - 126.5 to 250.6
+     - 877.3
+     - 79.2 to 159.0
+     - 490.2
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.

@@ -436,7 +436,8 @@ two states from a random start drawn from the same seed: all 110 runs
 passed on the RTL of ``5a6cbbd`` (CI runs it too, with a failing case
 whose identifier register is one bit off). Sign-off's gate-level check runs the bench on the synthesized and
 the final netlists, from random and fixed start states: 24 of 24 items
-passed in the release run of 1.3 (run 25). The capture run checks ``scan_out`` at the end of each
+passed in the release run of 1.3 (run 25) and in the whole sign-off of
+the release 1.4 spin (run 29). The capture run checks ``scan_out`` at the end of each
 capture window, while ``scan_en`` is low. It used to check just after
 ``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
 a stitched netlist could not, since it then passes each chain's last flop.
@@ -448,12 +449,14 @@ line and branch coverage is 99.30% and 98.55%, and sign-off's mutant check
 catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
 control logic (sign-off's function checks on the RTL of ``5a6cbbd`` with the
 bench of ``3ea9c04``), and the same figures came out of the release run of
-1.3 (run record 25), whose gate-level check ran the bench on the
-resynthesized and the final netlists: 24 of 24 items passed.
+1.3 (run record 25) and of the release 1.4 spin (run record 29), whose
+gate-level checks ran the bench on the synthesized and the final netlists:
+24 of 24 items passed in each.
 
 Four mutants survive, each for the reason below, on the RTL with the
 credit overrun change. The numbers are those of sign-off's draw in the
-release run of 1.3 (run 25); another draw numbers them afresh.
+release run of 1.3 (run 25), and run 29 drew the same four under the
+same numbers; another draw numbers them afresh.
 
 .. list-table::
    :header-rows: 1

@@ -261,6 +261,33 @@ and macros unless noted.
      - 0
      - 0
      - 60,775 placed (sign-off)
+   * - 27
+     - kept unit borders: release 1.2's and the current RTL synthesized with the same border file, 19 unchanged units identical (``make unit-trial``); kept-border cost against run 26's flat synthesis
+     - synthesis, placement
+     - -1.9 ps placed (ideal clocks)
+     - -4.0 ps
+     - -
+     - -
+     - -
+     - 52,431 synthesized (flat 50,670)
+   * - 28
+     - ECO trial: release 1.3's change replayed on release 1.2's RTL built by the current flow; sign-off's ``equiv`` 6 of 6 with no undecided register (release 1.3: 179), ``frozen`` 7 of 7
+     - ECO; ``equiv`` and ``frozen`` only
+     - +31.1 ps
+     - 0
+     - +6.6 ps
+     - -
+     - 0
+     - 1,714 added, 474 swept
+   * - 29
+     - release 1.4 spin (kept borders, release 1.2's outline and pins, 624 spare cells, skew bound 40 ps): whole ``signoff run --record``, SIGNOFF PASS with 30 passed, ``frozen`` 4 of 4
+     - sign-off
+     - sign-off +50.9 ps
+     - 0
+     - sign-off +5.5 ps
+     - 0
+     - 0
+     - 63,183 placed (sign-off)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

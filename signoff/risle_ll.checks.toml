@@ -1,5 +1,5 @@
 # Risle-LL sign-off checks shared by the configuration of the flow's own build (risle_ll.toml) and that of
-# the functional ECO on release 1.2's layout (risle_ll_eco.toml): modes, macros, ports, crossings and goals.
+# the ECO trial on a build of release 1.2's RTL (risle_ll_eco_trial.toml): modes, macros, ports, crossings and goals.
 
 [[mode]]
 name = "func"

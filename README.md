@@ -14,27 +14,22 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.3 is commit `2d99dab` (see Release 1.3 below). Release 1.2 is
-commit `80a1a17`, release 1.1 is commit `ba5967b` and release 1.0 is
-commit `fd27fc3`.
+Release 1.4 is a full spin of the current RTL (see Release 1.4 below):
+synthesis that keeps the units' borders, so that a unit whose RTL does not
+change comes out the same, spare cells for metal-only changes, and release
+1.2's outline, pins and pin order kept. Its figures are run 29's, a whole
+`signoff run --record` of the spin built at commit `9f3252b`, which ended
+**SIGNOFF PASS** with 30 checks passed, `frozen` among them, and nothing
+pending (run record 29). Its release run, `make signoff` on a fresh clone
+of the release commit with an empty build folder, has not run yet, so
+release 1.4 has no release record yet.
 
-**Release 1.3 is not signed off.** Its layout is release 1.2's routed
-block with a functional ECO that makes the receive checker refuse, and
-count, a micropacket that the far end sends past its credits (Risle-LL
-interface, Credit overruns). Its release run (run 25, `make signoff` on a
-fresh clone of `2d99dab` with an empty build folder, 45 min 33 s) ended
-SIGNOFF OPEN: 30 checks passed, `frozen` 7 of 7 and `record` 18 of 18
-among them, and `equiv` is pending as a fault of the command
-(`signoff/pending`): it leaves 179 registers of unchanged XOR logic
-undecided (61 to 67 at higher patience), and the project's own check
-proves the same two netlists equal (`make eco-equivalence`). The floorplan
-check and every own check passed. The release target of a SIGNOFF PASS
-verdict is therefore not met; every other target of release 1.3 is.
-
-**Release 1.2 is signed off.** Its release run (run 20, `make signoff` on a
-fresh clone of `80a1a17` with an empty build folder) ended SIGNOFF PASS
-with 30 checks passed, and the floorplan check and every own check passed.
-Its layout is the start of release 1.3's ECO.
+Release 1.3 is commit `2d99dab`, release 1.2 is commit `80a1a17`, release
+1.1 is commit `ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3
+(release 1.2's routed block with a functional ECO) is not signed off: its
+release run (run 25) ended SIGNOFF OPEN, with `equiv` leaving 179
+registers of unchanged XOR logic undecided. Release 1.2 is signed off
+(run 20, SIGNOFF PASS). Each rebuilds from its own commit.
 
 **The RTL changed at commit `5a6cbbd`.** The interface left undefined what
 happens when a far end breaks the credit rule. The checker accepted a
@@ -53,6 +48,31 @@ a netlist proved equal, register by register, to that of the frozen RTL of
 that a read of `0x006` returns the count (`make overrun-read-proof`).
 
 ## Targets and results
+
+### Release 1.4 targets
+
+The figures of release 1.4 are run 29's (run record 29), but for the two
+trials (run records 27 and 28) and the own checks, which ran on the same
+build after it.
+
+| figure | release 1.2 (run 20) | target | release 1.4 (run 29) |
+|---|---|---|---|
+| sign-off verdict | PASS | SIGNOFF PASS, nothing pending, `frozen` among the passed checks | SIGNOFF PASS, 30 passed, `frozen` 4 of 4, `signoff/pending` empty; the release run on a fresh clone is still to come |
+| setup / hold slack, every mode and corner | +47.3 / +6.0 ps | at least +20 / +5 ps | +50.9 / +5.5 ps |
+| hold cells (`make hold-classes`) | 1,991 | at most 2,100 | 2,033 |
+| power, clock power, IR drop per rail (goals, *estimates*) | 68.9, 6.4 mW, 1.38 / 1.40% | at most 71.5, 8.0 mW, 2.0% | 69.8, 6.3 mW, 1.39 / 1.33% (goals 7 of 7) |
+| skew / insertion per fast domain, func and capture (`make clock-skew`, SS) | 22.5 / 234.7, 32.7 / 308.5 ps | within 80 / 350 ps | `clk_link` 28.7 / 230.8, `clk_host` 25.0 / 278.7 ps |
+| worst clock pin slew at TT | 29.6 ps | at most 55 ps | 30.5 ps |
+| SLVT share | 4.3% | at most 25% | 5.5% |
+| outline, pins, pin order | 219.672 x 183.060 um | unchanged (`frozen`) | unchanged: `frozen` ports, pins, pin order and outline against release 1.2's final DEF |
+| spare cells | none | about 1% of placed cells, every kind within 25 um of every register | 624 in 48 groups of 12 kinds, 0.99% of 63,183 standard cells, farthest register 21.3 um (`make spare-cells`) |
+| kept-border cost | flat | reported against run 26; starting utilization within 52 +- 1% | 52,431 against 50,670 cells, 19,764.0 against 19,618.7 um2 synthesized, placed setup -1.9 against +66.2 ps (ideal clocks), starting utilization 52.6% (run record 27) |
+| unit trial / ECO trial | | every unchanged unit identical / `equiv` with no undecided register | 19 of 19 unchanged units identical (run record 27) / `equiv` 6 of 6, 12,754 registers proved, `frozen` 7 of 7 (run record 28) |
+| mutants, coverage | 29/30, 17/20; 99.3 / 98.5% | bars held, no weaker than release 1.3 | 29/30, 17/20; 99.30 / 98.55% |
+| own checks (floorplan, scan shift, capture pulses, reset X, skew, SLVT, equivalence, hold classes) | pass | pass, on the spin | all pass; 12,730 scan flops on 16 chains, SE high at every scan flop on 914 shift pulses |
+
+The hold slack is 0.5 ps above its target. The 1,007 hold cells on SRAM
+inputs are the largest class now (Status).
 
 ### Release 1.3 targets
 
@@ -84,12 +104,11 @@ report and its layout equal those of run 18, the whole `signoff run
 figures are in run records 15 and 16. Rows marked *estimate* rest on the
 SRAM macros' views: their timing views are typical only and are used at
 every corner with a doubled derate, and their power is the specification's
-assumed figure per instance. Release 1.3 keeps every one of these targets.
-Its own figures are in the table of release 1.3's targets above and in run
-record 25 (sign-off's report, and the own checks for skew, SLVT share and
-scan): among them 12,730 scan flops, SLVT 4.9%, `clk_link` 30.8 / 243.5 ps
-with a clock pin slew of 43.2 ps, gate-level 24 of 24, 348 of 41,516 rtl
-points on random runs and `equiv` open.
+assumed figure per instance. Release 1.4 keeps every one of these targets.
+Its own figures are in the table of release 1.4's targets above and in run
+record 29: among them 12,730 scan flops, SLVT 5.5%, crossings 14 of 14,
+gate-level 24 of 24, 348 of 41,516 rtl points on random runs, placement
+at 52.6% starting utilization, drc 3 of 3 and lvs 7 of 7.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -134,94 +153,119 @@ are unchanged.
 ## Status
 
 Closed: the specification and interface with credit overruns defined, the
-review table (C1, C2 and E1 to E5 added), the protocol models and the
-reference model, the RTL change and its two proofs, the bench (twelve
-runs, 1.0 micropacket per link cycle each way, coverage 99.30% of lines
-and 98.55% of branches, mutants 29 of 30 and 17 of 20), constraints for
-the three modes, the functional ECO stage from release 1.2's final DEF,
-its sign-off configuration, a flow that builds a routed, streamed block
-with hand-off views from an empty build folder, and the release run of 1.3
-with its record (run 25, on a fresh clone of `2d99dab`). The release
-figures are that run's. Later commits change nothing that the ECO layout
-or sign-off is made of: the flow scripts that they touch (shared
-procedures for the final files, the routed-stage reports and the
-wires removed before an incremental route) were run
-again from the floorplan through the ECO and wrote the same layouts,
-reports and hand-off files byte for byte. They add CI's environment check and `make bench-seeds`
-(the bench with seeds 1 to 5 and random starts, 110 runs, in CI), give
-the older ECO round (`make eco`) the finishing stage's final files (same
-files before and after, on the full build), let the gate-level and reset
-benches share one instance of the block (same lines on the release
-netlist, failing cases still failing), record run 26 and correct the
-integration and verification notes.
+review table (F1 to F5 added for release 1.4), the protocol models and the
+reference model, the RTL and its bench (twelve runs, 1.0 micropacket per
+link cycle each way, coverage 99.30% of lines and 98.55% of branches,
+mutants 29 of 30 and 17 of 20), constraints for the three modes, a flow
+that builds the routed block and its hand-off views from an empty build
+folder, synthesis with kept unit borders and its unit trial (run record
+27), the ECO trial with sign-off's `equiv` passing (run record 28), spare
+cells with their check, and the spin's whole sign-off, which passed with a
+new record (run 29). The figures are run 29's, on the build of commit
+`9f3252b`; later commits change only documents and run records.
 
 Open:
 
-- Sign-off's `equiv` check of the ECO layout, pending as a fault of the
-  command (`signoff/pending`): it leaves the ECRC bits of the transmit
-  scheduler's entries undecided, 178 to 179 registers at the
-  configuration's patience of 1, where it stops on its time-out, and 61
-  at patience 4 and 67 at 16, where its solver ends on its conflict limit
-  (176 with a resynthesis that took release 1.2's operator choices, run
-  record 22), because the ECO keeps release
-  1.2's synthesis of that XOR logic and the resynthesized netlist builds
-  it in another order. Stand-in: `make eco-equivalence` proves the final
-  netlist equal to the resynthesized netlist register by register (12,754
-  pairs, 28,800 points) with a checked certificate, and sign-off's `rtl`
-  check proves it against the RTL. The release run (run 25) tried the
-  check again with the same result, so release 1.3's target of a PASS
-  verdict is not met.
+- The release run of 1.4: `make signoff` on a fresh clone of the release
+  commit with an empty build folder, started at the start of a session,
+  with its figures equal to run 29's and its hand-off checksums equal to
+  those in run record 29. It has not run, so release 1.4 has no release
+  record and no release commit yet.
+- `make checks-fails` has one miss: `overrun-off-equivalence-fails` ends
+  its bad case (every word on channel 3 refused) with no answer instead of
+  a counterexample, because the kept border of the count synchronizer
+  keeps the overrun count's synchronizer registers, which have no partner
+  in the commit before the change. The check still fails on that input,
+  and its other two bad inputs give their expected lines (run record 29).
 
 Weaknesses, listed:
 
-- Four mutants survive the bench (verification notes, Results): the
-  receive buffer's full-queue flag, which no far end can reach now that
-  the checker refuses first; a full receive FIFO, which the stated clocks
-  rule out; the reset value of the register block's context write flag,
-  which every request loads before use; and a repeated context access with
-  the same effect.
-- 348 of 41,516 compare points of sign-off's rtl check rest on random
-  runs, not on a proof. The project's equivalence check (`make
-  equivalence`, in run 25 on the final netlist) proves by a checked
-  certificate that the final netlist's outputs and SRAM pins equal the
-  RTL's for every input sequence, with scan held off and registers not
-  paired one to one; it does not prove those registers' next states one
-  by one.
-- Setup slack, power and IR drop are estimates where they touch the SRAMs
-  (typical-only timing views, assumed macro power).
-- Hold margin is thin: +6.0 ps at FF, 1.0 ps above the target. Flat
+- Hold margin is thin: +5.5 ps at FF, 0.5 ps above the target. Flat
   timing at the chip level can read a few picoseconds worse than the block
   alone.
-- The new registers hang on existing clock leaves, which now take up to 32
-  sinks where the tree built at most 30, and 116 of them moved to within 18 um
-  towards their leaf's buffer; `clk_link` skew rose from 22.5 to 30.8 ps
-  and its insertion from 234.7 to 243.5 ps (`make clock-skew`), and the
-  worst clock pin slew at TT from 29.6 to 43.2 ps (sign-off's 60 ps limit,
-  the plan's 55 ps aim).
-- A full build of the current RTL by the flow's own stages gives a new
-  layout (Release 1.3 below), not release 1.3's; its whole sign-off (run
-  26) failed only on the checks that compare it with the committed
-  release files, so it is not signed off, and its bump feed points differ
-  from the committed ones.
-- Sign-off does not judge reset-domain crossings, such as the domain
-  resets' asynchronous assertion into flops with a synchronous reset (the
-  interface asks for four cycles of reset), nor Gray coding and data
+- One kept border splits a critical cone: the receive buffer's
+  `drain_vc`, straight from a register, feeds deep logic in the
+  scheduled-transfer unit. Synthesis then relaxes both modules' aim, and
+  placement starts at -1.9 ps with ideal clocks (run record 27). Layout
+  repair recovers it (+50.9 ps at sign-off), but the border is not fixed
+  at its cause, which would need a register at the border (an RTL change).
+- A kept module that serves several places is built once against the
+  border times of its places. When a place is added or changes, synthesis
+  builds it anew, and its other places can change with it. In the unit
+  trial the count synchronizer's two older places stayed identical
+  although release 1.3 gave it a third, but that is this pair of runs, not
+  a guarantee (run record 27).
+- No metal-only change has been made with the spare cells. The spare check
+  of every stage reports a spare that a change has used unless the change
+  also updates the spare record (integration notes, Spare cells).
+- Four mutants survive the bench (verification notes, Results), each with
+  its reason.
+- 348 of 41,516 compare points of sign-off's rtl check rest on random
+  runs, not on a proof. The project's equivalence check proves the final
+  netlist's outputs and SRAM pins equal to the RTL's, not each register's
+  next state.
+- Setup slack, power and IR drop are estimates where they touch the SRAMs
+  (typical-only timing views, assumed macro power).
+- Sign-off does not judge reset-domain crossings, Gray coding or data
   stability, which rest on the bench.
-- Hold repair adds 1,992 cells. Three classes are not fixed at their
-  cause: 818 on input paths that the PHY and host hold budgets need in
-  capture and functional mode, 444 on outputs and reset pins held in shift
-  to the tester's 0 ns budget against `clk_scan`'s mean arrival, and 318
-  on scan paths between flops of different leaves, since the chains are
-  stitched by location before the tree.
+- Hold repair adds 2,033 cells, not fixed at their cause: 1,007 on SRAM
+  inputs, 674 on port paths held to the PHY and host budgets in capture
+  and functional mode, and 346 on scan paths between flops of different
+  leaves, since the chains are stitched by location before the tree.
 - The clock-leaf ECO of the flow chooses the registers of a copy by
-  distance and sizes the copy by their mean arrival, not by their setup
-  and hold slack. No leaf needed a split on runs 15, 18 and 20, so it was
-  not exercised.
+  distance, not by slack. No leaf needed a split in run 29, so it was not
+  exercised.
 - The shift protocol asks the tester to change `scan_en` only while
   `clk_scan` is low and within the 4 ns shift budget, so the tester's
   `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
-  constraints draw (integration notes, Scan and capture). No path in shift
-  depends on the falling edge.
+  constraints draw (integration notes, Scan and capture).
+
+## Release 1.4
+
+Release 1.4 is the next full spin of the block. It carries release 1.3's
+RTL (credit overruns refused and counted), keeps the abstract that the
+chip was planned with, and is ready for the late changes that follow. It
+changes no RTL and no limit.
+
+- Synthesis keeps the borders of the seven units and of the small modules
+  at the top (`kept_modules` in `flow/settings.tcl`, each with its
+  reason), builds each kept module once against committed border times
+  (`make synth-borders`), and writes the netlist flat under the same
+  instance paths, so the floorplan, constraints, crossing list and own
+  checks find what they found before. Release 1.2's and the current RTL
+  give 19 identical units in `make unit-trial`, the transmit scheduler
+  among them (run record 27).
+- The ECO trial replays release 1.3's change on release 1.2's RTL built by
+  this flow, with the project's ECO scripts, and sign-off's `equiv` proves
+  it with no undecided register (run record 28). Release 1.3's ECO on the
+  flat build had left 179 undecided.
+- Spare cells: 48 groups of 13 cells (a plain flip-flop, two inverters,
+  NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, XNOR2, a buffer, a tie-high
+  cell, and the tie-low cell that holds the group's inputs), 0.99% of the
+  standard cells, every register within 21.3 um of a whole group, inserted
+  after global placement and checked after every stage (`make
+  spare-cells`). The layout picture shows the groups in yellow.
+- The abstract: release 1.2's die (219.672 x 183.060 um) is a setting and
+  the pins are placed from release 1.2's shapes (`make pin-shapes`), and
+  sign-off's `frozen` check holds outline, pins and pin order against
+  release 1.2's final DEF, which `make eco-start` rebuilds and checks by
+  its checksum. The bump map and the power grid are unchanged, and so are
+  the feed points.
+- The tree builder's skew bound is 40 ps instead of 60 ps, which the kept
+  borders made it spend on setup at the cost of 2,175 hold cells (run
+  record 27).
+- Sign-off: run 29 (run record 29) signed off the spin with a new record
+  of `runs/signoff.csv`; `make signoff` now signs off this full build.
+  Release 1.3's ECO configuration, its frozen table and its pending row
+  are removed, and the ECO scripts read the spin's netlist.
+- For the integrator (integration notes, Kept unit borders, Spare cells,
+  Changes from release 1.3): pins, outline and PLL keep-out are release
+  1.2's, and so are the bump map and power grid. The timing models,
+  netlists, SPEF, DEF, GDS and scan chain description are new, and the
+  tester must take the chains' lengths and inversions from the new
+  description.
+- Rebuilding release 1.3 and 1.2: `git checkout 2d99dab` (or `80a1a17`),
+  then `make signoff` there with an empty build folder.
 
 ## Release 1.3
 
@@ -280,29 +324,18 @@ nothing else of the signed-off layout moves (run record 21):
   new register `OVERRUNS` is at `0x006`. The timing models, netlists,
   SPEF, DEF and GDS are new, and the tester must take the new lengths and
   inversions of chains 11 to 15.
-- Views: `make eco-views` writes them to `build/eco/handoff/` with
-  `SHA256SUMS`; the committed abstract and timing models under `views/`
-  are the ECO layout's.
-- Rebuilding release 1.2: `git checkout 80a1a17`, then `make views` (or
-  `make signoff`) with an empty build folder, or `make eco-start` on
-  `main`.
-- A full build of the new RTL. `make views` on `main` runs the flow's own
-  stages on the new RTL and gives a new layout, not release 1.3's: the
-  larger synthesized netlist sizes the die at 219.996 x 183.330 um
-  (40,332 um2, against 219.672 x 183.060 um), so the pins, the bump feed
-  points, the timing and every view move. Its placement passes the
-  floorplan and scan check and sign-off's early check (CI). Built to the
-  hand-off views on `8e6fd52` (5 min 22 s from the floorplan on 8
-  threads), it has 60,799 cells without taps and fill (macros included), no router
-  violation, and setup +53.6 ps and hold +7.3 ps in the flow's own
-  extraction. Its whole sign-off on `signoff/risle_ll.toml` (run 26)
-  passed every check, `equiv` among them, but the two that compare it with
-  committed files of the releases: `rebuilt` (the committed views and feed
-  points are release 1.3's) and `record` (release 1.2's figures); sign-off
-  gave setup +52.1 ps, hold +6.9 ps, 69.7 mW and a clock pin slew of
-  29.7 ps. It is not signed off. The next full rebuild starts from that
-  layout, with its feed points and views committed anew (`make
-  power-sources`, `make committed-views`) and `make signoff-rebuild`.
+- Views: at `2d99dab`, `make eco-views` writes them to
+  `build/eco/handoff/` with `SHA256SUMS`, and the abstract and timing
+  models committed there under `views/` are the ECO layout's.
+- Rebuilding release 1.3: `git checkout 2d99dab`, then `make signoff` with
+  an empty build folder (it builds release 1.2's DEF from `80a1a17`
+  itself). Its configuration, frozen table and pending row are not in
+  later commits.
+- A full build of the new RTL at release 1.3's commit (run 26) gave a new
+  layout with a die sized from its own synthesis (219.996 x 183.330 um),
+  setup +52.1 ps and hold +6.9 ps in sign-off, and failed only `rebuilt`
+  and `record`, which compared it with release 1.3's files. Release 1.4
+  is the full spin that replaced it.
 
 ## Release 1.2
 
@@ -452,30 +485,30 @@ change (`make overrun-off-equivalence`, `make overrun-read-proof`),
 synthesis through global and detailed placement with scan, the floorplan
 and scan check (and its failing case), the equivalence check of the placed
 netlist against the RTL, and sign-off's early check of the constraints on
-the placed design, and ends with a line `N passed, N failed`. The
-placement is that of a full build of the current RTL, not release 1.3's
-ECO layout.
+the placed design, and ends with a line `N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the release: builds release 1.2's layout from `80a1a17` (`make eco-start`), the new RTL's synthesis, the functional ECO (`make eco-functional`), its GDS and hand-off views (`make eco-views`), runs the whole `signoff` on `signoff/risle_ll_eco.toml`, the floorplan check on the start's placed design, the project's own checks on the ECO's final netlist and `make eco-equivalence` |
-| `make signoff-rebuild` | the same for a full build of the current RTL by the flow's own stages, on `signoff/risle_ll.toml` |
-| `make eco-start`, `make eco-patch`, `make eco-functional`, `make eco-views` | the ECO's start DEF (checked against release 1.2's checksum), its patch (`build/eco/patch.rpt`), the ECO stage (`build/eco/`) and its hand-off folder `build/eco/handoff/` |
-| `make eco-equivalence`, `make eco-picture` | the ECO's final netlist proved equal to the resynthesized netlist register by register; `runs/layout_eco_patch.png` |
+| `make signoff` | the release: every stage from synthesis to the hand-off views (`make views`), release 1.2's final DEF rebuilt from `80a1a17` and checked by its checksum (`make eco-start`, the start of the `frozen` check), the whole `signoff` on `signoff/risle_ll.toml`, the floorplan check, the project's own checks on the final netlist and the spare cells |
+| `make unit-trial` | synthesizes release 1.2's RTL with the current script and border file and compares it with the current RTL's synthesis unit by unit (`make units-compare`, `scripts/compare_units.py`); the units whose RTL is the same must come out identical |
+| `make eco-trial-build`, `make eco-functional`, `make eco-frozen-table`, `make eco-trial-signoff` | the ECO trial: release 1.2's RTL through the current flow (`build/eco_trial/flow`), release 1.3's change replayed on it with the project's ECO scripts (`build/eco_trial/eco`), its generated frozen table, and sign-off's `equiv` and `frozen` on `signoff/risle_ll_eco_trial.toml` |
+| `make eco-equivalence`, `make eco-picture` | the ECO trial's final netlist proved equal to the current RTL's synthesis register by register; `runs/layout_eco_trial.png` |
+| `make spare-cells` | the spare cells of the final layout: count by kind, share of the standard cells, groups, ties, and the farthest register from a group that holds every kind (bar 25 um) |
+| `make synth-borders`, `make pin-shapes` | write the committed border times of the kept modules (`tools/synth_borders.txt`) from a synthesis of the current RTL, or the committed pin shapes (`flow/pin_shapes.txt`) from release 1.2's final DEF |
 | `make overrun-off-equivalence`, `make overrun-read-proof` | the RTL change held off proved equal to the RTL of `e91d12a`; the `OVERRUNS` read path and its synchronizer proved by properties |
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
-| `make views` | for a full build of the current RTL, the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
+| `make views` | the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
 | `make bench-seeds` | the bench's eleven tests on the RTL in the four-state simulator, each with seeds 1 to 5, and each again with the block started in a random two-state state (110 runs, about two minutes) |
 | `make rtl-change-equivalence` | synthesizes the RTL of a base commit (`RTL_CHANGE_BASE`, default `fd27fc3`) and proves its netlist equal, register by register, to that of the current RTL |
-| `make hold-classes` | hold cells of the release layout (the ECO's, with release 1.2's stages) by path class, stage and mode (`build/checks/hold_classes.rpt`); `HOLD_*` name another layout |
-| `make clock-tree-report` | each fast domain's tree of the release layout: cells by size, leaves by fanout, clock net capacitance and the timer's power estimate (`build/checks/clock_tree.rpt`); `TREE_LAYOUT` names another |
-| `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones (`FLOW_DIR=build/eco` for release 1.3's) |
+| `make hold-classes` | hold cells of the final layout by path class, stage and mode (`build/checks/hold_classes.rpt`); `HOLD_*` name another layout |
+| `make clock-tree-report` | each fast domain's tree of the final layout: cells by size, leaves by fanout, clock net capacitance and the timer's power estimate (`build/checks/clock_tree.rpt`); `TREE_LAYOUT` names another |
+| `make committed-views`, `make check-committed-views` | copy the abstract and timing models to `views/`, or compare them byte for byte with the built ones |
 | `make model-figures` | `doc/model_figures.rst` from the committed timing models |
 | `make model` | the two Murphi models of the link protocol (outside CI; needs Debian's `rumur`) |
-| `make layout-picture` | `runs/layout.png` of the full build (`FLOW_DIR=build/eco` for release 1.3's, the committed one) |
+| `make layout-picture` | `runs/layout.png` of the final layout, the spare cell groups in yellow |
 
 `build/` holds every result and is never committed; it may be a link to a
 folder elsewhere.
@@ -486,7 +519,7 @@ The project needs `signoff` (the project's sign-off command), the team's
 synthesis, layout, simulation and equivalence tools (named, with their
 versions and the step each one runs, in [tools/README.rst](tools/README.rst)),
 OpenROAD, Verilator, KLayout, Python 3, Yosys with SymbiYosys (`sby`) for
-the property proofs, Git for the ECO's start and, for `make model`, Rumur. Only
+the property proofs, Git for release 1.2's DEF and the ECO trial's RTL and, for `make model`, Rumur. Only
 `tools/` names the four team tools. The flow and the checks read the ASAP7
 platform of the installed OpenROAD flow scripts from the environment
 variable `FLOW_HOME`; `.ci/run` stops at once when it is unset or names a
@@ -502,7 +535,7 @@ folder without that platform.
 | `constraints/` | one SDC per mode and the shared clock, port, register-port and crossing files |
 | `flow/` | the flow library, one file per stage, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks and the scripts the flow and CI call |
-| `signoff/` | the sign-off configurations (`risle_ll_eco.toml` for the release's ECO layout with its generated `[frozen]` table, `risle_ll.toml` for a full build, both including `risle_ll.checks.toml`), the specification's limits, the bump feed points, and the pending list when an item is open |
+| `signoff/` | the sign-off configurations (`risle_ll.toml` for the release, with a `[frozen]` table that keeps release 1.2's outline and pins, and `risle_ll_eco_trial.toml` for the ECO trial with its generated `[frozen]` table, both including `risle_ll.checks.toml`), the specification's limits, the bump feed points, and the pending list (empty) |
 | `views/` | the hand-off abstract and timing models, generated by `make committed-views` and held equal to the build by sign-off's rebuilt check |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol model, verification, integration notes |
 | `runs/` | the table of runs, their records, report excerpts, the layout picture, and `signoff.csv` (written by `signoff run --record`) |
