@@ -245,7 +245,8 @@ if {[llength $chains] != $scan_chain_count} {
     fail "[llength $chains] chains traced, not $scan_chain_count"
 }
 
-# Every scan flop lies on exactly one chain
+# Every scan flop lies on exactly one chain. The spare cells' flops are plain flops, which stay off the chains
+# and are not counted here.
 set scan_flops 0
 set stray {}
 foreach inst [$block getInsts] {

@@ -98,7 +98,8 @@ module scan_shift_tb;
   endtask
 
   // Scan-enable pin of every scan flop at each of its shift pulses. Shift mode has no timing on the scan flops'
-  // D pins, which holds only while every flop selects SI at every pulse.
+  // D pins, which holds only while every flop selects SI at every pulse. The probes list scan flops only, so the
+  // spare cells' plain flops, which are on no chain and clocked by nothing, are left out.
   `include "scan_enable_probes.vh"
 
   reg     shifting = 1'b0;
