@@ -127,20 +127,22 @@ hold-classes``, ``make clock-tree-report`` (``clk_link`` 135 tree cells,
 116 leaves; ``clk_host`` 417 cells, 387 leaves) and ``make
 check-committed-views`` all passed.
 
-``make checks-fails`` stopped at one miss: ``overrun-off-equivalence-fails``
-no longer ends with "is not equivalent". Its bad input (every word on
-channel 3 refused) now ends with no answer, since the kept border of the
-count synchronizer keeps the overrun count's synchronizer registers,
-which have no partner in the commit before the change, and the checker
-finds no trace to the difference it reports at the receive FIFO's write
-enables. The check still fails on that input (exit 2), so it cannot pass
-it, but the case no longer shows a counterexample. It stays in the list
-as a miss. Every other case passed: the 15 before it in the list, its
-own two other inputs (the condition left live, and an edit that changes
-nothing), which were run by hand and gave their expected FAIL lines, and
-``overrun-read-proof-fails``, ``bench-seeds-fails``,
-``spare-cells-fails`` and ``units-compare-fails``, run on their own after
-it.
+``make checks-fails`` stopped at first at one case:
+``overrun-off-equivalence-fails`` ended its bad input (every word on
+channel 3 refused) with no answer instead of "is not equivalent". The
+cause was a stale file, not the check: the synthesized netlist of the
+commit before the change (``e91d12a``), against which the held-off RTL is
+proved, had been written by the flat synthesis of an earlier session, and
+its rule named no input, so make did not write it again when synthesis
+changed. The candidate, synthesized with kept borders, then kept the
+overrun count's synchronizer registers, which had no partner, and the
+checker found no trace to the difference. The rules of both netlists now
+depend on the synthesis script, its border file, the settings and the
+constraints. With both netlists from the current synthesis the bad input
+ends with "is not equivalent" again, and ``make checks-fails`` passed all
+26 of its cases on the same build (2 min 27 s, at ``a9141d3`` with that
+dependency added). The good case, ``make overrun-off-equivalence`` in CI,
+passed on either base.
 
 Hand-off views
 --------------

@@ -288,6 +288,15 @@ and macros unless noted.
      - 0
      - 0
      - 63,183 placed (sign-off)
+   * - 30
+     - release 1.4 rehearsal: ``make signoff`` on a fresh clone of ``5b106af`` with an empty build folder, 35 min 38 s, SIGNOFF PASS with 31 passed (``record`` 18 of 18 against run 29), hand-off files equal to run 29's, own checks passed
+     - synthesis to views; sign-off; own checks
+     - sign-off +50.9 ps
+     - 0
+     - sign-off +5.5 ps
+     - 0
+     - 0
+     - 63,183 placed (sign-off)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

@@ -85,7 +85,7 @@ RTL_CHANGE_NETLIST ?= $(FLOW_DIR)/1_synth.v
 RTL_CHANGE_PROOF ?= proof
 
 .PHONY: rtl-change-equivalence rtl-change-equivalence-fails
-$(RTL_CHANGE_DIR)/base.v:
+$(RTL_CHANGE_DIR)/base.v: tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl $(SDC_FILES)
 	rm -rf $(RTL_CHANGE_DIR)/base && mkdir -p $(RTL_CHANGE_DIR)/base
 	git archive $(RTL_CHANGE_BASE) rtl | tar -x -C $(RTL_CHANGE_DIR)/base
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(RTL_CHANGE_DIR)/base/flow \
@@ -392,7 +392,7 @@ OVERRUN_OFF_EDIT ?= tests/proof/overrun_off.sed
 OVERRUN_OFF_EDITED ?= rx_checker.v reg_block.v
 OVERRUN_OFF_COPY ?= $(OVERRUN_OFF_DIR)/$(basename $(notdir $(OVERRUN_OFF_EDIT)))
 
-$(OVERRUN_OFF_COPY)/candidate.v: $(RTL_FILES) $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
+$(OVERRUN_OFF_COPY)/candidate.v: $(RTL_FILES) $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl
 	rm -rf $(OVERRUN_OFF_COPY) && mkdir -p $(OVERRUN_OFF_COPY)
 	cp -r rtl $(OVERRUN_OFF_COPY)/rtl
 	sed -i -f $(OVERRUN_OFF_EDIT) $(addprefix $(OVERRUN_OFF_COPY)/,$(RTL_FILES))

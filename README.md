@@ -162,7 +162,9 @@ folder, synthesis with kept unit borders and its unit trial (run record
 27), the ECO trial with sign-off's `equiv` passing (run record 28), spare
 cells with their check, and the spin's whole sign-off, which passed with a
 new record (run 29). The figures are run 29's, on the build of commit
-`9f3252b`; later commits change only documents and run records.
+`9f3252b`; later commits change documents, run records and comments,
+and make two synthesized netlists of the own RTL-change checks depend on
+the synthesis script and its border file (run record 29).
 
 Open:
 
@@ -170,13 +172,11 @@ Open:
   commit with an empty build folder, started at the start of a session,
   with its figures equal to run 29's and its hand-off checksums equal to
   those in run record 29. It has not run, so release 1.4 has no release
-  record and no release commit yet.
-- `make checks-fails` has one miss: `overrun-off-equivalence-fails` ends
-  its bad case (every word on channel 3 refused) with no answer instead of
-  a counterexample, because the kept border of the count synchronizer
-  keeps the overrun count's synchronizer registers, which have no partner
-  in the commit before the change. The check still fails on that input,
-  and its other two bad inputs give their expected lines (run record 29).
+  record and no release commit yet. Its rehearsal, the same command on a
+  fresh clone of `5b106af` with an empty build folder in the middle of a
+  session (run 30, 35 min 38 s), ended SIGNOFF PASS with 31 checks passed,
+  `record` 18 of 18 against run 29, hand-off files equal to run 29's and
+  every own check passed.
 
 Weaknesses, listed:
 
@@ -255,7 +255,9 @@ changes no RTL and no limit.
   borders made it spend on setup at the cost of 2,175 hold cells (run
   record 27).
 - Sign-off: run 29 (run record 29) signed off the spin with a new record
-  of `runs/signoff.csv`; `make signoff` now signs off this full build.
+  of `runs/signoff.csv`; `make signoff` now signs off this full build, and
+  its rehearsal on a fresh clone passed with the same figures and views
+  (run record 30).
   Release 1.3's ECO configuration, its frozen table and its pending row
   are removed, and the ECO scripts read the spin's netlist.
 - For the integrator (integration notes, Kept unit borders, Spare cells,
