@@ -164,7 +164,9 @@ cells with their check, and the spin's whole sign-off, which passed with a
 new record (run 29). The figures are run 29's, on the build of commit
 `9f3252b`; later commits change documents, run records and comments,
 and make two synthesized netlists of the own RTL-change checks depend on
-the synthesis script and its border file (run record 29).
+the synthesis script and its border file (run record 29). CI (`.ci/run`)
+passed 11 of 11 on a fresh clone of `25108bb` with an empty `HOME` in
+9 min 49 s, and `make checks-fails` passed its 26 cases on the spin.
 
 Open:
 
