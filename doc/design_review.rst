@@ -302,8 +302,9 @@ sign-off of the release 1.4 build, and its results are in run record 29.
      - serious
      - Retired at this commit. Release 1.3 rebuilds from ``2d99dab`` (check
        out the commit and run ``make signoff`` there).
-     - ``make signoff`` at the release commit (run 29, and the release run,
-       planned).
+     - The whole sign-off of the spin at ``9f3252b`` (run 29), ``make
+       signoff`` on a fresh clone of ``5b106af`` (run 30, rehearsal), and
+       the release run (planned).
    * - F5
      - A full spin's ``equiv`` passes whatever synthesis does (6 of 6 in
        run 26), and the unit trial compares netlists without a patch, so nothing

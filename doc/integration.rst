@@ -232,7 +232,7 @@ on ``clk_scan``) and 10 ps hold uncertainty. Against these budgets
 sign-off's worst slack in |run| is +50.9 ps of setup (slow corner) and
 +5.5 ps of hold (fast corner), over every mode and corner. By the router's own
 extraction, the layout that run 29 signs off has +45.3 ps of setup and
-+6.5 ps of hold slack at worst.
++6.4 ps of hold slack at worst (+6.5 ps in functional mode).
 
 Timing models against the budgets
 ---------------------------------
@@ -260,9 +260,16 @@ left out of these limits.
 With the PHY's 1000 ps period and 350 ps of input and output delay, the
 setup limit is 650 ps less ``L`` and the clock-to-output runs from ``L``
 to ``L`` plus 650 ps. With the host's 952 ps and 475 ps, they are 477 ps
-less ``L`` and ``L`` to ``L`` plus 477 ps. Run record 29 gives the mean
-arrivals of release 1.4 at both corners (Clocks), the limits that follow
-from them and the models' figures against those limits.
+less ``L`` and ``L`` to ``L`` plus 477 ps. With release 1.4's mean
+arrivals from the router's clock report of the layout that |run| signs
+off (197.2 ps slow and 117.4 ps fast on ``clk_link``, 245.5 ps and
+149.0 ps on ``clk_host``), the setup limits at the slow corner are
+452.8 ps for the PHY inputs and 231.5 ps for the host inputs, against
+the models' 90.8 ps and 220.7 ps, and the hold limits at the fast corner
+are 117.4 ps and 149.0 ps, against 100.0 ps and 131.3 ps. The largest
+unloaded clock-to-output at the slow corner is 440.6 ps on the PHY side
+(limit 847.2 ps) and 581.2 ps on the host side (limit 722.5 ps), and the
+smallest at the fast corner is 168.8 ps and 195.5 ps, above ``L``.
 
 The largest clock-to-output of a model is taken over its whole table, up
 to the table's largest load, so it can exceed the limit for a load far
@@ -406,7 +413,7 @@ hand-off scan chain description lists each chain's domain, capture clock,
 length and inversion, then its flops in shift order. Release 1.4's chains
 were stitched on its own placement, so the tester must take them from
 release 1.4's description: 16 chains with 12,730 scan flops, three link
-chains of 850 flops and thirteen host chains of 783 or 784. The spare
+chains of 850 flops and thirteen host chains of 783 or 784 (|run|). The spare
 flops (Spare cells) are plain flops and lie on no chain.
 ``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
@@ -716,7 +723,7 @@ draining channel (``drain_vc``) to the scheduled-transfer unit, whose logic
 behind it is deep, and the border splits that cone in two, each side with
 a guessed share of the period. With the tree builder's skew bound lowered
 from 60 to 40 ps, the router's figures of the layout that run 29 signs off
-are +45.3 ps of setup and +6.5 ps of hold slack, with 2,033 hold cells
+are +45.3 ps of setup and +6.4 ps of hold slack, with 2,033 hold cells
 (``make hold-classes``).
 
 Spare cells
@@ -844,8 +851,9 @@ Changes from release 1.3
 
 Release 1.4 keeps the RTL, ports, function, registers, clocks, modes,
 budgets, outline, keep-out, pins, pin order, bump map and shift rules of
-release 1.3. It was built again from an empty build folder with kept unit
-borders and spare cells, so every view is new. The abstract is release
+release 1.3. It is a new build with kept unit borders and spare cells
+(built again from an empty build folder with equal hand-off files in run
+30), so every view is new. The abstract is release
 1.3's up to its obstructions, and only the obstructions inside the PLL
 keep-out differ, since they follow the new routing there.
 
@@ -873,9 +881,9 @@ keep-out differ, since they follow the new routing there.
    * - scan flops
      - 12,730
      - 12,730
-   * - clock mean arrival, slow and fast
+   * - clock mean arrival, slow and fast (router's clock report)
      - ``clk_link`` 209.5 / 128.7 ps, ``clk_host`` 275.9 / 174.4 ps
-     - ``clk_link`` 197.5 / 117.8 ps, ``clk_host`` 246.7 / 150.3 ps
+     - ``clk_link`` 197.2 / 117.4 ps, ``clk_host`` 245.5 / 149.0 ps
    * - skew and insertion, slow (``make clock-skew``)
      - ``clk_link`` 30.8 / 243.5 ps, ``clk_host`` 33.7 / 309.4 ps
      - ``clk_link`` 28.7 / 230.8 ps, ``clk_host`` 25.0 / 278.7 ps

@@ -72,7 +72,10 @@ one input moved to another net and on a line that it does not read.
 
 The 19 units whose RTL is the same in both come out identical, the
 transmit scheduler among them. For each of them the netlist lines that
-carry its prefix are also equal as text. The register block, the receive
+carry its prefix are also equal as text once the top-level nets at the
+unit's border, which synthesis numbers anew, are renamed one to one (a
+check of these two netlists found such a renaming for all 19). The
+register block, the receive
 checker and the top's own logic (23 cells of reset gating) changed in
 release 1.3 and differ, as expected.
 
@@ -118,13 +121,13 @@ starting utilization at the outline     52.2%         52.6%         52.6%
 placement worst setup (ideal clocks)    +66.2 ps      -1.9 ps       -1.9 ps
 tree skew after routing, link / host    19.5 / 28.1   39.1 / 44.3   27.0 / 24.0
 final worst setup, router's extraction  +53.6 ps      +29.4 ps      +45.3 ps
-final worst hold, router's extraction   +7.3 ps       +5.8 ps       +6.5 ps
+final worst hold, router's extraction   +7.3 ps       +5.8 ps       +6.4 ps
 hold cells (``make hold-classes``)      1,992 (1.3)   2,175         2,033
 ======================================  ============  ============  ============
 
 The outline is release 1.2's (219.672 x 183.060 um), and both netlists
 are within the floorplan check's 52 +- 1% band; the kept borders add
-145 um2 of the 290 um2 that the band leaves above the flat netlist. The
+145 um2 of the about 307 um2 that the band leaves above the flat netlist. The
 kept-border columns include the spare cells. Skew is that of the flow's
 own clock report of the final stage (SS, functional mode). The flat
 column's skew is release 1.2's and its hold cells those of release 1.3,
@@ -163,4 +166,5 @@ Not checked
 The comparison shows equal colour classes, not a proof of isomorphism. Two
 outputs of one kind that trade places at a unit's border are not seen,
 since nets that leave a unit have no identity. The text comparison above
-covers that for this pair of netlists.
+covers that for this pair of netlists, with the border nets renamed one
+to one.

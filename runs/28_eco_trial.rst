@@ -46,6 +46,10 @@ Patch
     ECO changes: 1714 cells added, 474 swept, 0 start cells moved or resized,
                  7088 fill cells dropped, 2852 nets routed again
 
+The patch's cells and new registers lie in the link half, around the
+receive checker (``runs/layout_eco_trial.png``, ``make eco-picture``:
+1,522 patch cells and 192 new registers drawn over the start's cells).
+
 Verdict
 -------
 

@@ -8,7 +8,7 @@ working folder from synthesis to the hand-off views (``make views``, 8
 threads), and ``signoff run signoff/risle_ll.toml --record -j 8`` judged
 it in 23 min 23 s and wrote the ``risle_ll`` rows of ``runs/signoff.csv``
 anew. This is not the release run, which must start from a fresh clone
-with an empty build folder at the start of a session.
+with an empty build folder.
 
 What differs from release 1.2's flow
 ------------------------------------
@@ -96,17 +96,19 @@ IR drop VDD / VSS (estimates)               1.38% / 1.40%           1.39% / 1.33
 skew / insertion, ``make clock-skew``, SS   22.5 / 234.7,           28.7 / 230.8,           80 / 350 ps
 (``clk_link``, ``clk_host``)                32.7 / 308.5 ps         25.0 / 278.7 ps
 clock pin slew at TT                        29.6 ps                 30.5 ps                 60 ps (plan 55)
-port register skew, worst                   not recorded            11.6 ps                 in ``clocks``
+port register skew, worst                   11.4 ps                 11.6 ps (shift),        in ``clocks``
+                                                                    11.4 ps (functional)
 SLVT share (``make slvt-share``)            4.3%                    5.5%                    at most 25%
 synthesized cells (sign-off's count)        50,058                  52,407
-placed cells, taps and fill excluded        57,484                  63,183 (624 spares)
+final standard cells (sign-off's count)     59,891                  63,183 (624 spares)
 mutants, coverage (lines / branches)        29/30, 17/20;           29/30, 17/20;           bars held
                                             99.3 / 98.5%            99.30 / 98.55%
 ==========================================  ======================  ======================  ================
 
 Setup is worst from ``host_rx_ready`` to the transfer unit's output
-register (``u_st_unit.rx_out_data_q[87]``), hold at FF on a scan path
-inside the transfer unit. The 2,033 hold cells are 674 on port paths, 346
+register (``u_st_unit.rx_out_data_q[87]``), hold at FF into a data input
+of the receive buffer's side SRAM (``u_rx_buffer.u_bank0_side``, from
+``write_word_q[275]``). The 2,033 hold cells are 674 on port paths, 346
 on scan paths, 1,007 on SRAM inputs, 2 on crossings and 4 functional
 (``make hold-classes``), where release 1.2 had 1,262, 317 and 382 of
 these three classes: with the tighter tree the padding moved from the
@@ -117,7 +119,7 @@ them was not measured here.
 Own checks
 ----------
 
-On the same build, after the sign-off run: ``make check-floorplan``
+On the same build, beside the sign-off run: ``make check-floorplan``
 (starting utilization 52.6%, 1,392 pins on their edges and layers, 24
 macros, 12,730 scan flops on 16 chains), ``make checks`` (equivalence of
 the final netlist with the RTL, scan shift with SE high at all 12,730

@@ -3,13 +3,12 @@ Run 30: release 1.4 rehearsal on a fresh clone
 
 ``make signoff`` on a fresh clone of ``5b106af`` beside the working
 folder, with its ``build`` linked to an empty folder, 8 threads. It is a
-rehearsal of the release run, which must start at the start of a session,
-and it ran in the middle of one while CI ran beside it at low priority.
+rehearsal of the release run.
 
 The run took 35 min 38 s and exited 0. The spin went from synthesis to the
 hand-off views in 3 min 20 s, release 1.2 was rebuilt from ``80a1a17``
-and checked by its checksum in 3 min, the sign-off run took about 25 min,
-and the floorplan check, the own checks and the spare cells 4 min.
+and checked by its checksum in 3 min, the sign-off run took about 27 min,
+and the floorplan check, the own checks and the spare cells 2 min.
 
 ::
 
@@ -34,4 +33,6 @@ skew in func and capture, SLVT share) and so did ``make spare-cells``.
 
 Not run: ``make checks-fails``, ``make hold-classes`` and ``make
 clock-tree-report`` were not run on the clone. The commits after
-``5b106af`` change comments and documents only.
+``5b106af`` change comments and documents, and in ``25108bb`` the
+prerequisites of two netlists of the own RTL-change checks, which this
+command does not build.

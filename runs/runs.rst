@@ -263,7 +263,7 @@ and macros unless noted.
      - 60,775 placed (sign-off)
    * - 27
      - kept unit borders: release 1.2's and the current RTL synthesized with the same border file, 19 unchanged units identical (``make unit-trial``); kept-border cost against run 26's flat synthesis
-     - synthesis, placement
+     - synthesis, placement, routing
      - -1.9 ps placed (ideal clocks)
      - -4.0 ps
      - -

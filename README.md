@@ -53,7 +53,7 @@ that a read of `0x006` returns the count (`make overrun-read-proof`).
 
 The figures of release 1.4 are run 29's (run record 29), but for the two
 trials (run records 27 and 28) and the own checks, which ran on the same
-build after it.
+build beside it.
 
 | figure | release 1.2 (run 20) | target | release 1.4 (run 29) |
 |---|---|---|---|
@@ -162,7 +162,8 @@ folder, synthesis with kept unit borders and its unit trial (run record
 27), the ECO trial with sign-off's `equiv` passing (run record 28), spare
 cells with their check, and the spin's whole sign-off, which passed with a
 new record (run 29). The figures are run 29's, on the build of commit
-`9f3252b`; later commits change documents, run records and comments,
+`9f3252b`; later commits change documents, run records and comments, add
+the ECO trial's generated frozen table,
 and make two synthesized netlists of the own RTL-change checks depend on
 the synthesis script and its border file (run record 29). CI (`.ci/run`)
 passed 11 of 11 on a fresh clone of `25108bb` with an empty `HOME` in
@@ -171,14 +172,13 @@ passed 11 of 11 on a fresh clone of `25108bb` with an empty `HOME` in
 Open:
 
 - The release run of 1.4: `make signoff` on a fresh clone of the release
-  commit with an empty build folder, started at the start of a session,
-  with its figures equal to run 29's and its hand-off checksums equal to
+  commit with an empty build folder, with its figures equal to run 29's and its hand-off checksums equal to
   those in run record 29. It has not run, so release 1.4 has no release
   record and no release commit yet. Its rehearsal, the same command on a
-  fresh clone of `5b106af` with an empty build folder in the middle of a
-  session (run 30, 35 min 38 s), ended SIGNOFF PASS with 31 checks passed,
-  `record` 18 of 18 against run 29, hand-off files equal to run 29's and
-  every own check passed.
+  fresh clone of `5b106af` with an empty build folder (run 30, 35 min
+  38 s), ended SIGNOFF PASS with 31 checks passed, `record` 18 of 18
+  against run 29 and hand-off files equal to run 29's, and the floorplan
+  check, `make checks` and `make spare-cells` passed.
 
 Weaknesses, listed:
 
@@ -244,7 +244,8 @@ changes no RTL and no limit.
 - Spare cells: 48 groups of 13 cells (a plain flip-flop, two inverters,
   NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, XNOR2, a buffer, a tie-high
   cell, and the tie-low cell that holds the group's inputs), 0.99% of the
-  standard cells, every register within 21.3 um of a whole group, inserted
+  standard cells, every register within 21.3 um of a whole group (run
+  29's layout, `make spare-cells`), inserted
   after global placement and checked after every stage (`make
   spare-cells`). The layout picture shows the groups in yellow.
 - The abstract: release 1.2's die (219.672 x 183.060 um) is a setting and
@@ -265,7 +266,8 @@ changes no RTL and no limit.
 - For the integrator (integration notes, Kept unit borders, Spare cells,
   Changes from release 1.3): pins, outline and PLL keep-out are release
   1.2's, and so are the bump map and power grid. The timing models,
-  netlists, SPEF, DEF, GDS and scan chain description are new, and the
+  netlists, SPEF, DEF, GDS, scan chain description and the abstract's
+  obstructions over the PLL keep-out are new, and the
   tester must take the chains' lengths and inversions from the new
   description.
 - Rebuilding release 1.3 and 1.2: `git checkout 2d99dab` (or `80a1a17`),
@@ -298,7 +300,7 @@ nothing else of the signed-off layout moves (run record 21):
   only the patch's nets, routes the changed nets incrementally and keeps
   the start's fill where no new cell stands. No start cell moved or was
   resized, and no router violation remained.
-- The sign-off. `signoff/risle_ll_eco.toml` includes the same locked limits
+- The sign-off. At `2d99dab`, `signoff/risle_ll_eco.toml` included the same locked limits
   and every check of the flow's configuration (`signoff/risle_ll.checks.toml`),
   with `files.synth` the resynthesized netlist and a `[frozen]` table that
   keeps ports, pins, pin order, outline, placement and the clock tree
