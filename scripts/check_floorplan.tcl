@@ -1,16 +1,7 @@
 # Holds a placed layout (DEF) and the flow's settings to the floorplan and scan targets.
 # Run in openroad from the project root with PLACED_DEF and SYNTH_NETLIST set. Exits 1 on any failure.
 
-set failures 0
-proc check {condition what} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $what"
-    } else {
-        puts "FAIL $what"
-        incr failures
-    }
-}
+source scripts/check_lines.tcl
 
 source flow/settings.tcl
 set placed_def $::env(PLACED_DEF)

@@ -1,18 +1,7 @@
 # Spare cells of a layout (SPARE_LAYOUT, a DEF) against the spare settings of flow/settings.tcl. Run in openroad
 # from the project root. Exits 1 on any failure.
 
-set checks 0
-set failures 0
-proc check {condition what} {
-    global checks failures
-    incr checks
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS $what"
-    } else {
-        puts "FAIL $what"
-        incr failures
-    }
-}
+source scripts/check_lines.tcl
 proc examples {items} {
     expr {[llength $items] ? ": [join [lrange $items 0 4] {; }][expr {[llength $items] > 5 ? {; ...} : {}}]" : ""}
 }
