@@ -163,7 +163,8 @@ folder, synthesis with kept unit borders and its unit trial (run record
 cells with their check, and the spin's whole sign-off, which passed with a
 new record (run 29). The figures are run 29's, on the build of commit
 `9f3252b`; later commits change documents, run records and comments, add
-the ECO trial's generated frozen table,
+the ECO trial's generated frozen table, let two check scripts share one
+check procedure and the two synthesis rules one call (same outputs),
 and make two synthesized netlists of the own RTL-change checks depend on
 the synthesis script and its border file (run record 29). CI (`.ci/run`)
 passed 11 of 11 on a fresh clone of `25108bb` with an empty `HOME` in
