@@ -207,7 +207,22 @@ Runs
        after the request held across a host reset. Sixteen link resets are
        released at phases spread over both clocks, and after each of them
        the link must stay down for the discard time of one replay timeout.
-     - R7, S3, S4, S5, discard time
+       Then, with a replay timeout of 100, eight messages are cut. The host
+       holds its drain while the far end sends a one-micropacket message and
+       9 of the 12 micropackets of another, all acknowledged. A link reset or
+       an INIT from the far end follows 40 cycles later, and the host drains
+       again 60 cycles after that. The host must get the first message and
+       then the next new one on that channel, with no beat or address of the
+       cut one. The cut messages are plain ones on channels 0 and 2 and
+       scheduled transfers on channels 1 to 3 whose context is already
+       held in a match entry, in some cases with the first message taken
+       before the host holds, and in two of them the transfer ends inside
+       the cut message. ``CONTEXT`` words 4 and 5 must count none of the cut
+       message's data, and when it is resent whole the transfer must count
+       each data micropacket once, with its completion record after its own
+       last data beat. The usual leniency after a reset does not apply to
+       the channel under test.
+     - R7, S3, S4, S5, discard time, messages cut by a reset
    * - ``capture``
      - After a shift, two captures with both resets low, then a register
        read and alternate captures of each domain. See below.

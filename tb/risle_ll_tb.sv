@@ -1149,6 +1149,204 @@ module risle_ll_tb;
     rst_host_n = 1;
   endtask
 
+  // Messages cut by a reset
+
+  function automatic string beat_name(input beat_t beat);
+    case (beat.side[5:4])
+      KIND_PARAMETER: return "parameter micropacket";
+      KIND_ST_DATA: return "data micropacket";
+      KIND_COMPLETION: return $sformatf("completion record (count %0d)", beat.data[223:192]);
+      default: return beat.side[2] ? "HEADER" : (beat.side[7] ? "DATA with st_error" : "DATA");
+    endcase
+  endfunction
+
+  function automatic int find_beat(input beat_t beats[$], input logic [255:0] data);
+    foreach (beats[index])
+      if (beats[index].data == data)
+        return index;
+    return -1;
+  endfunction
+
+  // The beats and addresses taken while the channel was watched. No beat of the cut message may appear, and
+  // the others must be exactly those expected.
+  task automatic check_watched(input beat_t expected[$], input beat_t cut[$], input string what);
+    string leaked;
+    int count;
+    beat_t others[$];
+    logic [63:0] addresses[$];
+
+    // beats of the cut message
+    leaked = "";
+    count = 0;
+    foreach (rx_watched[index])
+      if (find_beat(cut, rx_watched[index].data) >= 0) begin
+        leaked = {leaked, count > 0 ? ", " : "", $sformatf("micropacket %0d as %s", find_beat(cut, rx_watched[index].data),
+                                                         beat_name(rx_watched[index]))};
+        count++;
+      end
+    if (count > 0)
+      fail($sformatf("%s: %0d beats of the cut message reached host_rx: %s", what, count, leaked));
+
+    // exact sequence of the rest
+    foreach (rx_watched[index])
+      if (find_beat(cut, rx_watched[index].data) < 0)
+        others.push_back(rx_watched[index]);
+    for (int index = 0; index < expected.size() || index < others.size(); index++) begin
+      if (index >= others.size()) begin
+        fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d, the next a %s %h", what,
+                       others.size(), rx_watch_vc, expected.size(), beat_name(expected[index]), expected[index].data));
+        break;
+      end
+      if (index >= expected.size()) begin
+        fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d; beat %0d is a %s %h", what,
+                       others.size(), rx_watch_vc, expected.size(), index, beat_name(others[index]),
+                       others[index].data));
+        break;
+      end
+      if (others[index].data !== expected[index].data
+          || (others[index].side & expected[index].side_mask) !== (expected[index].side & expected[index].side_mask)) begin
+        fail($sformatf("%s: beat %0d on channel %0d is a %s %h (side %h), expected a %s %h (side %h)", what, index,
+                       rx_watch_vc, beat_name(others[index]), others[index].data, others[index].side,
+                       beat_name(expected[index]), expected[index].data, expected[index].side));
+        break;
+      end
+    end
+
+    // addresses
+    foreach (expected[index])
+      if (expected[index].has_address)
+        addresses.push_back(expected[index].address);
+    foreach (wa_watched[index]) begin
+      bit cut_address;
+      cut_address = 0;
+      foreach (cut[position])
+        cut_address |= cut[position].has_address && cut[position].address == wa_watched[index];
+      if (index >= addresses.size() || wa_watched[index] !== addresses[index]) begin
+        fail($sformatf("%s: host_wa address %0d is %h%s, expected %s", what, index, wa_watched[index],
+                       cut_address ? " of the cut message" : "",
+                       index < addresses.size() ? $sformatf("%h", addresses[index]) : "none"));
+        break;
+      end
+    end
+    if (wa_watched.size() < addresses.size())
+      fail($sformatf("%s: host_wa gave %0d addresses, expected %0d", what, wa_watched.size(), addresses.size()));
+  endtask
+
+  // With the host holding its drain, the far end sends a one-micropacket message and nine micropackets of a
+  // twelve-micropacket one, all acknowledged. A link reset or a far-end restart then cuts the second. The host
+  // must get the first message and then the next new one, and where a row is given, its transfer must count
+  // no data of the cut message. The cut message is then resent whole and must count once. With kept_taken the
+  // host takes the first message before it holds, which leaves the block room to pass on more of the cut one.
+  task automatic cut_message(input int vc, input int row, input int transfer_beats, input bit by_init,
+                             input bit kept_taken, input string what);
+    logic [255:0] beats[$];
+    logic [255:0] header;
+    beat_t expected[$];
+    beat_t cut[$];
+    logic [31:0] tid;
+    logic [31:0] left_before;
+    logic [31:0] delivered_before;
+    logic [31:0] left;
+    logic [31:0] delivered;
+    int restarts_before;
+    int given;
+    int waited;
+
+    // the transfer, loaded into a match entry by a first message, and the messages
+    if (row >= 0) begin
+      tid = 32'h0000_0E00 | 32'(row);
+      st_transfer(row, tid, 64'h0000_0300_0000_0000 + (64'(row) << 24), 10, 7, (transfer_beats + 1) * 32);
+      scoreboard::far_st_message(vc, tid, 1, 0, 0, 1, 0);
+      wait_quiet(2000, {what, ", first message of the transfer"});
+      left_before = st_table[row][4];
+      delivered_before = st_table[row][5];
+      header = scoreboard::unique_data(0);
+      header[0] = 1'b1;
+      beats.push_back(header);
+      beats.push_back(scoreboard::parameter_data(tid, 2, 64, 1, 10 * 32));
+      for (int index = 0; index < 10; index++)
+        beats.push_back(scoreboard::unique_data(0));
+    end else
+      for (int index = 0; index < 12; index++)
+        beats.push_back(scoreboard::unique_data(index == 0));
+    host_rx_hold = 1;
+    host_rx_take = kept_taken;
+    rx_watched.delete();
+    wa_watched.delete();
+    rx_watch_vc = vc;
+    scoreboard::far_message(vc, 1, 0);
+    expected.push_back(far_queue[vc][$].expect_beat);
+    scoreboard::far_send(vc, beats, 0);
+    for (int index = 1; index < far_queue[vc].size(); index++) begin
+      cut.push_back(far_queue[vc][index].expect_beat);
+      if (far_queue[vc][index].has_completion)
+        cut.push_back(far_queue[vc][index].completion);
+    end
+
+    // ten micropackets sent and acknowledged
+    far_pause_after[vc] = 10;
+    waited = 0;
+    while ((far_pause_after[vc] > 0 || far_unacked > 0 || host_rx_take > 0) && waited < 1000) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (far_pause_after[vc] > 0 || far_unacked > 0 || host_rx_take > 0)
+      fail($sformatf("%s: %0d micropackets unsent, %0d unacknowledged and %0d beats to take before the cut", what,
+                     far_pause_after[vc], far_unacked, host_rx_take));
+    link_cycles(40);
+
+    // the cut
+    restarts_before = far_restarts;
+    if (by_init)
+      far_restart_request = 1;
+    else
+      link_reset_pulse(8);
+    link_cycles(60);
+    if (far_restarts == restarts_before || far_queue[vc].size() != 0)
+      fail($sformatf("%s: the far end did not restart and drop the rest of the cut message", what));
+    far_pause_after[vc] = -1;
+    if (row >= 0) begin
+      st_table[row][4] = left_before;
+      st_table[row][5] = delivered_before;
+    end
+
+    // the host drains, and a new message follows the relink
+    host_rx_hold = 0;
+    wait_relink(restarts_before, 3000, what);
+    scoreboard::far_message(vc, 2, 0);
+    expected.push_back(far_queue[vc][0].expect_beat);
+    expected.push_back(far_queue[vc][1].expect_beat);
+    wait_quiet(3000, what);
+    check_watched(expected, cut, what);
+    if (row >= 0) begin
+      given = 0;
+      foreach (rx_watched[index])
+        given += rx_watched[index].side[5:4] == KIND_ST_DATA && rx_watched[index].side[13:8] == row;
+      read_register(REG_CONTEXT + 10'(row * 8 + 4), left);
+      read_register(REG_CONTEXT + 10'(row * 8 + 5), delivered);
+      if (left !== st_table[row][4] || delivered !== st_table[row][5])
+        fail($sformatf("%s: context %0d counts %0d bytes left and %0d data micropackets delivered, expected %0d and %0d (the host took %0d of the cut message)",
+                       what, row, left, delivered, st_table[row][4], st_table[row][5], given));
+    end
+
+    // the cut message resent whole
+    rx_watched.delete();
+    wa_watched.delete();
+    expected.delete();
+    cut.delete();
+    scoreboard::far_send(vc, beats, 0);
+    for (int index = 0; index < far_queue[vc].size(); index++) begin
+      expected.push_back(far_queue[vc][index].expect_beat);
+      if (far_queue[vc][index].has_completion)
+        expected.push_back(far_queue[vc][index].completion);
+    end
+    wait_quiet(3000, {what, ", resent"});
+    check_watched(expected, cut, {what, ", resent"});
+    if (row >= 0)
+      check_context(row);
+    rx_watch_vc = -1;
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] status;
@@ -1328,6 +1526,16 @@ module risle_ll_tb;
       wait_relink(restarts_before, 1000, $sformatf("link reset %0d of the phase sweep", episode));
       check_discard_time(released, 100, $sformatf("link reset %0d of the phase sweep", episode));
     end
+
+    // messages cut by a link reset or a far-end restart
+    cut_message(0, -1, 0, 0, 0, "link reset, message on channel 0");
+    cut_message(2, -1, 0, 1, 0, "far-end restart, message on channel 2");
+    cut_message(1, 20, 10, 0, 0, "link reset, transfer on channel 1");
+    cut_message(3, 21, 10, 1, 0, "far-end restart, transfer on channel 3");
+    cut_message(2, 22, 10, 0, 1, "link reset, transfer on channel 2, first message taken");
+    cut_message(1, 23, 10, 1, 1, "far-end restart, transfer on channel 1, first message taken");
+    cut_message(3, 24, 3, 0, 1, "link reset, transfer ending inside the cut message on channel 3");
+    cut_message(2, 25, 3, 1, 1, "far-end restart, transfer ending inside the cut message on channel 2");
   endtask
 
   // Capture mode: each pattern pulses one domain twice.

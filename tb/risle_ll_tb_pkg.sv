@@ -253,6 +253,11 @@ package risle_ll_tb_pkg;
   event register_kick;
   int register_gap_ps = 1500;
 
+  // Beats taken on host_rx of one channel and every address taken on host_wa, while a test watches them
+  int rx_watch_vc = -1;
+  beat_t rx_watched[$];
+  logic [63:0] wa_watched[$];
+
   // Workload measurement
   longint measure_start = -1;
   longint measure_end = -1;
@@ -512,6 +517,12 @@ package risle_ll_tb_pkg;
       int vc;
       beat_t beat;
       vc = side[1:0];
+      if (vc == rx_watch_vc) begin
+        beat = '{default: '0};
+        beat.data = data;
+        beat.side = side;
+        rx_watched.push_back(beat);
+      end
       found = match_beat(1, vc, data, side[2], $sformatf("host_rx, channel %0d", vc));
       if (found < 0)
         return;
@@ -551,6 +562,8 @@ package risle_ll_tb_pkg;
     endfunction
 
     static function void host_wa_delivered(input logic [63:0] address);
+      if (rx_watch_vc >= 0)
+        wa_watched.push_back(address);
       wa_seen.push_back(address);
       wa_delivered++;
       compare_addresses();
