@@ -23,7 +23,9 @@ Structure
        expected tseq arrives, cumulative credits with 128 slots per channel,
        the INIT handshake, LCRC generation and checking, and error
        injection in both directions. On request it sends words beyond its
-       credits on a channel, or rseq values of the test's choosing.
+       credits on a channel, or rseq values of the test's choosing. It can
+       also ignore INITs for a discard time of its own after it restarts,
+       and open with a few IDLEs or ready INITs once it is up.
    * - host agent (tb/host_agent.sv)
      - Offers per-channel messages on ``host_tx_*`` and takes beats on
        ``host_rx_*`` and addresses on ``host_wa_*`` with programmable
@@ -262,8 +264,13 @@ Runs
        same oldest one, and start at the time that the last in-window
        acknowledgment or replay start gives. The same holds for rseq values
        sent while nothing is unacknowledged, the next tseq included. Traffic
-       in both directions follows, with no replay.
-     - the acknowledgment window, the replay timer
+       in both directions follows, with no replay. Four link resets then
+       leave the block ready before the far end, whose discard time is twice
+       the replay timeout. The far end goes up on the block's ready INIT
+       and sends two one-micropacket messages at once, or after one IDLE,
+       two IDLEs or one more ready INIT. Both must be accepted without a
+       replay, each acknowledged within 10 link cycles of its capture.
+     - the acknowledgment window, the replay timer, link-up
 
 The known-bad rules of the protocol model check (tests/cases/
 model_variants.txt) map onto these checks as follows.
@@ -291,7 +298,8 @@ model_variants.txt) map onto these checks as follows.
      - forbidden beats and the acknowledgment window (``resets``)
    * - running traffic does not end initialization
      - the slow far end, which leaves the block sending ready INITs until
-       an IDLE arrives (``resets``)
+       an IDLE arrives (``resets``), and the far end that goes up after the
+       block and sends at once (``rseq_window``)
    * - replay pointer not moved to the oldest entry
      - each replay begins at the oldest unacknowledged tseq and resends
        the whole window (``rseq_window``), and a replay restarted by an

@@ -223,6 +223,8 @@ module far_end (
       sent_t item;
       item = unacked.pop_front();
       far_acked_count[item.vc]++;
+      if (far_acked_at[item.tseq] < 0)
+        far_acked_at[item.tseq] = link_cycle;
       // latency of micropackets sent once, with no acknowledgment hidden by corruption
       if (!item.replayed && item.sent_cycle > last_corruption_cycle) begin
         int latency;
@@ -292,10 +294,13 @@ module far_end (
     // initialization: ready after any INIT, up on a ready INIT or on anything else once ready
     if (far_state != LINK_UP) begin
       if (kind == TYPE_INIT) begin
-        if (mpkt[5]) begin
+        if (mpkt[5])
           dut_ready_inits++;
+        if (link_cycle - down_since < far_discard)
+          return;
+        if (mpkt[5])
           link_up("ready INIT");
-        end else if (link_cycle - down_since >= far_ready_delay)
+        else if (link_cycle - down_since >= far_ready_delay)
           far_state = LINK_READY;
         return;
       end
@@ -410,6 +415,17 @@ module far_end (
     fresh = 0;
     if (far_state != LINK_UP)
       return control(TYPE_INIT, 0, far_state == LINK_READY, 0, 0, scoreboard::unique_data(0));
+
+    // lead-in after going up
+    if (far_lead_inits > 0) begin
+      far_lead_inits--;
+      return control(TYPE_INIT, 0, 1, 0, 0, scoreboard::unique_data(0));
+    end
+    if (far_lead_idles > 0) begin
+      far_lead_idles--;
+      return control(TYPE_IDLE, 0, 0, 0, 0, scoreboard::unique_data(0));
+    end
+
     if (error_state == 1) begin
       error_state = 2;
       far_errors_sent++;
@@ -450,6 +466,8 @@ module far_end (
           item.ecrc = next.ecrc;
           item.data = next.data;
           item.sent_cycle = link_cycle;
+          far_sent_at[next_tseq] = link_cycle;
+          far_acked_at[next_tseq] = -1;
           unacked.push_back(item);
           far_unacked = unacked.size();
           if (unacked.size() == 1)

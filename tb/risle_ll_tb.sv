@@ -2058,6 +2058,63 @@ module risle_ll_tb;
       link_cycles(1);
   endtask
 
+  // After a link reset the block is ready first, because the far end's discard time is longer. The far end
+  // goes up on the block's ready INIT and sends the given lead-in, then two one-micropacket messages back to
+  // back. Each must be accepted at once, its rseq launched within 10 link cycles of its capture.
+  task automatic block_ready_first(input int lead_inits, input int lead_idles, input int timeout, input string what);
+    int restarts_before;
+    int ready_before;
+    int replays_before;
+    int waited;
+
+    // far end slower to initialize
+    restarts_before = far_restarts;
+    replays_before = far_replays;
+    far_discard = 2 * timeout;
+    link_reset_pulse(8);
+    waited = 0;
+    while (far_restarts == restarts_before && waited < 100) begin
+      link_cycles(1);
+      waited++;
+    end
+
+    // lead-in and messages queued while the far end is down
+    far_lead_inits = lead_inits;
+    far_lead_idles = lead_idles;
+    ready_before = dut_ready_inits;
+    scoreboard::far_message(0, 1, 0);
+    scoreboard::far_message(0, 1, 0);
+    wait_link_up(4 * timeout, what);
+    far_discard = 0;
+    link_cycles(lead_inits + lead_idles + 3);
+    if (dut_ready_inits - ready_before < 2)
+      fail($sformatf("%s: the block sent %0d ready INITs before the far end went up, so it was not ready first",
+                     what, dut_ready_inits - ready_before));
+    if (far_sent_at[0] - far_up_cycle != lead_inits + lead_idles || far_sent_at[1] != far_sent_at[0] + 1)
+      fail($sformatf("%s: the far end sent tseq 0 and 1 %0d and %0d link cycles after going up, meant %0d and %0d",
+                     what, far_sent_at[0] - far_up_cycle, far_sent_at[1] - far_up_cycle, lead_inits + lead_idles,
+                     lead_inits + lead_idles + 1));
+
+    // both acknowledged in time, without a replay
+    waited = 0;
+    while (far_acked_at[1] < 0 && waited < far_timeout + 100) begin
+      link_cycles(1);
+      waited++;
+    end
+    for (int tseq = 0; tseq < 2; tseq++)
+      if (far_acked_at[tseq] < 0)
+        fail($sformatf("%s: tseq %0d not acknowledged %0d link cycles after its capture", what, tseq,
+                       link_cycle - far_sent_at[tseq] - 1));
+      else if (far_acked_at[tseq] - far_sent_at[tseq] - 1 > 10)
+        fail($sformatf("%s: rseq for tseq %0d launched %0d link cycles after its capture, limit 10", what, tseq,
+                       far_acked_at[tseq] - far_sent_at[tseq] - 1));
+    if (far_replays != replays_before)
+      fail($sformatf("%s: the far end had to replay %0d times", what, far_replays - replays_before));
+    note($sformatf("%s: tseq 0 and 1 acknowledged %0d and %0d link cycles after their capture", what,
+                   far_acked_at[0] - far_sent_at[0] - 1, far_acked_at[1] - far_sent_at[1] - 1));
+    wait_quiet(2000, what);
+  endtask
+
   task automatic test_rseq_window();
     int timeout;
     longint oldest;
@@ -2187,6 +2244,12 @@ module risle_ll_tb;
     link_cycles(2 * timeout);
     if (dut_replay_starts.size() != replays_before)
       fail($sformatf("%0d replays with acknowledgments running", dut_replay_starts.size() - replays_before));
+
+    // the micropacket that brings the link up, and the one after it
+    block_ready_first(0, 0, timeout, "block ready first, HEADER at once");
+    block_ready_first(0, 1, timeout, "block ready first, IDLE then HEADER");
+    block_ready_first(0, 2, timeout, "block ready first, two IDLEs then HEADER");
+    block_ready_first(1, 0, timeout, "block ready first, ready INIT then HEADER");
   endtask
 
   initial begin

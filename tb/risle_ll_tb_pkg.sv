@@ -191,6 +191,11 @@ package risle_ll_tb_pkg;
   bit host_wa_hold = 0;
   // words the far end may send on a channel beyond its credits
   int far_overrun[4] = '{default: 0};
+  // link cycles after a restart in which the far end ignores every INIT (its discard time)
+  int far_discard = 0;
+  // ready INITs, then IDLEs, that the far end sends first once it is up
+  int far_lead_inits = 0;
+  int far_lead_idles = 0;
   // the next few micropackets carry this rseq instead of the far end's own
   int far_rseq_inject = 0;
   logic [7:0] far_rseq_value = 0;
@@ -221,6 +226,9 @@ package risle_ll_tb_pkg;
   int dut_replay_length[$];
   int dut_replay_gaps = 0;
   longint far_up_cycle = -1;
+  // link cycle in which the far end last sent each tseq as new, and in which the block acknowledged it
+  longint far_sent_at[256] = '{default: -1};
+  longint far_acked_at[256] = '{default: -1};
 
   // Far-end words sent beyond the credits, and the replays that its timeout
   // started, by the channel of the first word resent. Both replay counts
