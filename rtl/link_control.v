@@ -14,7 +14,10 @@ module link_control (
   input      init_received,
   input      init_ready_received,
   input      good_received,
+  input      check_init_ready,
+  input      check_good_other,
   output reg link_up,
+  output     link_up_now,
   output reg send_init_ready,
   output     restart_request
 );
@@ -33,6 +36,15 @@ module link_control (
   wire far_restarted = link_up & init_received & ~init_ready_received;
 
   wire comes_up = started & (init_ready_received | (send_init_ready & good_received));
+
+  // The receive checker must handle the micropacket that brings the link up,
+  // and the one after it, while link_up is still low. So it is told a cycle
+  // ahead what comes_up will be, from the micropacket in its check stage.
+  wire started_next = started | may_start;
+  wire ready_next = send_init_ready | (started & init_received);
+  wire comes_up_next = started_next & (check_init_ready | (ready_next & check_good_other));
+
+  assign link_up_now = link_up | comes_up | comes_up_next;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -49,6 +49,9 @@ module risle_ll (
 
   // link domain
   wire         link_up;
+  wire         link_up_now;
+  wire         check_init_ready;
+  wire         check_good_other;
   wire         send_init_ready;
   wire         restart_request;
   wire         settings_valid;
@@ -106,6 +109,7 @@ module risle_ll (
   wire [3:0]   channel_ready;
   wire         drain_accept;
   wire [3:0]   drain_rewind;
+  wire [3:0]   drain_cut;
   wire         context_request;
   wire         context_write;
   wire [5:0]   context_row;
@@ -248,7 +252,10 @@ module risle_ll (
     .init_received       (init_received),
     .init_ready_received (init_ready_received),
     .good_received       (good_received),
+    .check_init_ready    (check_init_ready),
+    .check_good_other    (check_good_other),
     .link_up             (link_up),
+    .link_up_now         (link_up_now),
     .send_init_ready     (send_init_ready),
     .restart_request     (restart_request)
   );
@@ -258,7 +265,9 @@ module risle_ll (
     .rst                 (link_domain_reset),
     .phy_rx_valid        (phy_rx_valid),
     .phy_rx_data         (phy_rx_data),
-    .link_up             (link_up),
+    .link_up_now         (link_up_now),
+    .check_init_ready    (check_init_ready),
+    .check_good_other    (check_good_other),
     .fifo_write          (rx_fifo_write),
     .fifo_wdata          (rx_fifo_wdata),
     .fifo_ready          (rx_fifo_ready),
@@ -314,6 +323,7 @@ module risle_ll (
     .drain_ecrc_error (drain_ecrc_error),
     .drain_data       (drain_data),
     .drain_next_tid   (drain_next_tid),
+    .drain_cut        (drain_cut),
     .channel_ready    (channel_ready),
     .drain_accept     (drain_accept),
     .drain_rewind     (drain_rewind)
@@ -330,6 +340,7 @@ module risle_ll (
     .drain_ecrc_error (drain_ecrc_error),
     .drain_data       (drain_data),
     .drain_next_tid   (drain_next_tid),
+    .drain_cut        (drain_cut),
     .drain_accept     (drain_accept),
     .drain_rewind     (drain_rewind),
     .channel_ready    (channel_ready),

@@ -23,6 +23,7 @@ module rx_buffer (
   output         drain_ecrc_error,
   output [255:0] drain_data,
   output [31:0]  drain_next_tid,
+  output [3:0]   drain_cut,
   input  [3:0]   channel_ready,
   input          drain_accept,
   input  [3:0]   drain_rewind
@@ -40,6 +41,7 @@ module rx_buffer (
   reg  [15:0]  crc_speculative_q [0:3];
   reg  [15:0]  crc_taken_q [0:3];
   reg  [7:0]   drop_q [0:3];
+  reg  [3:0]   cut_q;
   reg          xrst_q;
   reg          empty_q;
   reg  [1:0]   grant_q;
@@ -378,6 +380,20 @@ module rx_buffer (
     end
   end
 
+  // Channels whose queue holds no tail. If st_unit has taken the start of a
+  // message on such a channel, that message is cut, and the beats of it that
+  // st_unit still holds must go too. Told once, in the second cycle of a
+  // crossing reset, when nothing has moved since it began.
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (xrst_q) begin
+        cut_q[channel] <= 1'b0;
+      end else begin
+        cut_q[channel] <= partial_q[channel] >= tail_q[channel] - head_q[channel];
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       xrst_q <= 1'b0;
@@ -408,5 +424,6 @@ module rx_buffer (
   assign drain_ecrc_error = offer_error;
   assign drain_data = term_data_q;
   assign drain_next_tid = data_q[159:128];
+  assign drain_cut = cut_q & {4{xrst & xrst_q}};
 
 endmodule

@@ -11,7 +11,9 @@ module rx_checker (
   input              rst,
   input              phy_rx_valid,
   input      [319:0] phy_rx_data,
-  input              link_up,
+  input              link_up_now,
+  output             check_init_ready,
+  output             check_good_other,
   output             fifo_write,
   output     [275:0] fifo_wdata,
   input              fifo_ready,
@@ -145,12 +147,15 @@ module rx_checker (
     check_data <= sum_data;
   end
 
+  assign check_init_ready = check_init & check_tail;
+  assign check_good_other = check_good & ~check_init;
+
   // Sequence check and FIFO write
   integer   channel;
   reg [7:0] expected_tseq;
   reg       error_sent;
 
-  wire in_order = check_sequenced & link_up & (check_tseq == expected_tseq);
+  wire in_order = check_sequenced & link_up_now & (check_tseq == expected_tseq);
   wire no_free_slot;
   wire accept = in_order & fifo_ready & ~no_free_slot;
 
@@ -170,9 +175,9 @@ module rx_checker (
       end
       if (accept)
         error_sent <= 1'b0;
-      else if (check_bad & link_up)
+      else if (check_bad & link_up_now)
         error_sent <= 1'b1;
-      error_request <= check_bad & link_up & ~error_sent;
+      error_request <= check_bad & link_up_now & ~error_sent;
     end
   end
 
@@ -187,9 +192,9 @@ module rx_checker (
       good_received <= 1'b0;
       lcrc_error_count <= 8'd0;
     end else begin
-      ack_valid <= check_good & link_up;
+      ack_valid <= check_good & link_up_now;
       ack_rseq <= check_rseq;
-      error_received <= check_error & link_up;
+      error_received <= check_error & link_up_now;
       init_received <= check_init;
       init_ready_received <= check_init & check_tail;
       good_received <= check_good & ~check_init;
@@ -221,7 +226,7 @@ module rx_checker (
 
   always @(posedge clk) begin
     for (channel = 0; channel < 4; channel = channel + 1) begin
-      if (rst | ~link_up)
+      if (rst | ~link_up_now)
         accepted_count[8*channel +: 8] <= freed_count[8*channel +: 8];
       else if (accept && (check_vc == channel))
         accepted_count[8*channel +: 8] <= accepted_count[8*channel +: 8] + 8'd1;
@@ -256,7 +261,7 @@ module rx_checker (
   endgenerate
 
   always @(posedge clk) begin
-    if (rst | ~link_up) begin
+    if (rst | ~link_up_now) begin
       credit_target <= 32'd0;
       far_freed <= 32'd0;
     end else begin

@@ -6,7 +6,8 @@
 // parameter micropacket is refused, its context fetched, and the channel read
 // again from it. Any slot that cannot be delivered when offered is refused the
 // same way, so a channel waiting for a fetch or for host_wa_ready never blocks
-// the others.
+// the others. A message cut by a crossing reset loses the beats of it still
+// held here, with their addresses and their place in the transfer's counts.
 module st_unit #(
   parameter MATCH_ENTRIES = 8
 ) (
@@ -20,6 +21,7 @@ module st_unit #(
   input          drain_ecrc_error,
   input  [255:0] drain_data,
   input  [31:0]  drain_next_tid,
+  input  [3:0]   drain_cut,
   output         drain_accept,
   output [3:0]   drain_rewind,
   output [3:0]   channel_ready,
@@ -240,6 +242,57 @@ module st_unit #(
   reg                   ecrc_event_q;
   reg                   st_event_q;
 
+  // messages cut by a crossing reset
+  reg  [1:0]            message_tag_q [0:3];
+  reg  [1:0]            beat_serial_q;
+  wire [1:0]            push_tag;
+  reg  [3:0]            cut_open;
+  reg  [1:0]            extra_tag_q;
+  reg  [1:0]            extra_serial_q;
+  reg                   extra_dead_q;
+  reg  [1:0]            rx_skid_tag_q;
+  reg  [1:0]            rx_skid_serial_q;
+  reg                   rx_skid_dead_q;
+  reg  [1:0]            rx_out_tag_q;
+  reg  [1:0]            rx_out_serial_q;
+  wire [1:0]            rx_push_tag;
+  wire [1:0]            rx_push_serial;
+  wire                  rx_push_dead;
+  reg  [1:0]            address_serial_q;
+  reg  [1:0]            wa_fifo_serial_q [0:1];
+  reg  [1:0]            wa_fifo_dead_q;
+  wire [1:0]            wa_fifo_used;
+  wire                  wa_head_dead;
+  wire                  wa_head_waiting;
+  wire                  wa_discard;
+  wire                  out_address_pending;
+  wire                  out_match;
+  wire                  skid_match;
+  wire                  extra_match;
+  wire                  out_data_dead;
+  wire                  skid_data_dead;
+  wire                  extra_data_dead;
+  reg  [3:0]            data_cut;
+  wire                  out_dead;
+  wire                  skid_dead;
+  wire                  extra_dead;
+  wire                  skid_dead_now;
+  wire                  extra_dead_now;
+  reg  [3:0]            rollback;
+  reg  [1:0]            cut_beats [0:3];
+  reg  [3:0]            cut_completion;
+  reg  [3:0]            rollback_pending_q;
+  reg  [1:0]            rollback_beats_q [0:3];
+  reg  [3:0]            rollback_revive_q;
+  wire                  rollback_go;
+  reg  [1:0]            rollback_channel;
+  reg                   count_rollback_q;
+  reg  [1:0]            count_channel_q;
+  reg  [1:0]            count_beats_q;
+  reg                   count_revive_q;
+  wire [31:0]           restored_bytes;
+  wire [31:0]           restored_delivered;
+
   integer               index;
   integer               other;
   integer               channel;
@@ -448,6 +501,12 @@ module st_unit #(
       if (fetch_resolve && fetch_vc_q == channel[1:0] && channel_state_q[channel] == CHANNEL_FETCH) begin
         channel_next[channel] = fetch_ok ? CHANNEL_HELD : CHANNEL_MISSED;
       end
+      if (cut_open[channel] && !(rollback[channel] && cut_beats[channel] != 2'd0)) begin
+        channel_next[channel] = CHANNEL_IDLE;
+      end
+      if (count_rollback_q && count_channel_q == channel[1:0]) begin
+        channel_next[channel] = CHANNEL_IDLE;
+      end
     end
   end
 
@@ -589,7 +648,8 @@ module st_unit #(
   end
 
   always @(posedge clk) begin
-    address_vc_q <= vc;
+    address_vc_q     <= vc;
+    address_serial_q <= beat_serial_q;
   end
 
   always @(*) begin
@@ -611,9 +671,20 @@ module st_unit #(
   end
 
   // addresses waiting for the host_wa skid, counted from the slot on
+  // An address leaves only once its data beat has reached the host_rx output
+  // register, so that a beat dropped with its cut message takes its address
+  // with it. The serial number pairs them; a dropped address is discarded.
   assign wa_fifo_empty = wa_write_q == wa_read_q;
-  assign wa_pop = ~wa_fifo_empty & ~wa_skid_full_q;
-  assign wa_room = (wa_reserved_q < 2'd2) | wa_pop;
+  assign wa_fifo_used[0] = (wa_write_q - wa_read_q == 2'd2) | (~wa_fifo_empty & ~wa_read_q[0]);
+  assign wa_fifo_used[1] = (wa_write_q - wa_read_q == 2'd2) | (~wa_fifo_empty & wa_read_q[0]);
+  assign wa_head_dead = wa_fifo_dead_q[wa_read_q[0]];
+  assign wa_head_waiting = (rx_skid_full_q & ~rx_skid_dead_q & (rx_skid_side_q[5:4] == KIND_DATA)
+                            & (rx_skid_serial_q == wa_fifo_serial_q[wa_read_q[0]]))
+                         | (extra_full_q & ~extra_dead_q & (extra_side_q[5:4] == KIND_DATA)
+                            & (extra_serial_q == wa_fifo_serial_q[wa_read_q[0]]));
+  assign wa_discard = ~wa_fifo_empty & wa_head_dead;
+  assign wa_pop = ~wa_fifo_empty & ~wa_head_dead & ~wa_head_waiting & ~wa_skid_full_q & ~(|drain_cut);
+  assign wa_room = (wa_reserved_q < 2'd2) | wa_pop | wa_discard;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -624,16 +695,32 @@ module st_unit #(
       if (address_valid_q) begin
         wa_write_q <= wa_write_q + 2'd1;
       end
-      if (wa_pop) begin
+      if (wa_pop | wa_discard) begin
         wa_read_q <= wa_read_q + 2'd1;
       end
-      wa_reserved_q <= wa_reserved_q + {1'b0, push_address} - {1'b0, wa_pop};
+      wa_reserved_q <= wa_reserved_q + {1'b0, push_address} - {1'b0, wa_pop | wa_discard};
     end
   end
 
   always @(posedge clk) begin
     if (address_valid_q) begin
       wa_fifo_q[wa_write_q[0]] <= address;
+      wa_fifo_serial_q[wa_write_q[0]] <= address_serial_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (index = 0; index < 2; index = index + 1) begin
+      if (rst) begin
+        wa_fifo_dead_q[index] <= 1'b0;
+      end else if (address_valid_q && wa_write_q[0] == index[0]) begin
+        wa_fifo_dead_q[index] <= 1'b0;
+      end else if (wa_fifo_used[index]
+                   && ((out_data_dead && wa_fifo_serial_q[index] == rx_out_serial_q)
+                       || (skid_data_dead && wa_fifo_serial_q[index] == rx_skid_serial_q)
+                       || (extra_data_dead && wa_fifo_serial_q[index] == extra_serial_q))) begin
+        wa_fifo_dead_q[index] <= 1'b1;
+      end
     end
   end
 
@@ -645,16 +732,30 @@ module st_unit #(
     if (rst) begin
       count_valid_q <= 1'b0;
     end else begin
-      count_valid_q <= update;
+      count_valid_q <= update | rollback_go;
     end
   end
 
+  // A rollback of a cut message's data beats borrows the stage, which is
+  // idle then because nothing is drained during a crossing reset.
   always @(posedge clk) begin
-    count_entry_q <= entry;
+    if (rst) begin
+      count_rollback_q <= 1'b0;
+    end else begin
+      count_rollback_q <= rollback_go;
+    end
+    count_entry_q   <= rollback_go ? channel_entry_q[rollback_channel] : entry;
+    count_channel_q <= rollback_channel;
+    count_beats_q   <= rollback_beats_q[rollback_channel];
+    count_revive_q  <= rollback_revive_q[rollback_channel];
   end
 
   assign count_bytes = {entry_bytes_q[count_entry_q][31:5] - 27'd1, entry_bytes_q[count_entry_q][4:0]};
   assign count_delivered = entry_delivered_q[count_entry_q] + 32'd1;
+
+  // kept apart from the counts above, which feed the completion record
+  assign restored_bytes = {entry_bytes_q[count_entry_q][31:5] + {25'd0, count_beats_q}, entry_bytes_q[count_entry_q][4:0]};
+  assign restored_delivered = entry_delivered_q[count_entry_q] - {30'd0, count_beats_q};
 
   // ------------------------------------------------------------------
   // Extra register in front of the host_rx skid: the skid takes one slot a
@@ -666,6 +767,9 @@ module st_unit #(
   assign completion_data = {entry_tid_q[count_entry_q], count_delivered, 192'd0};
   assign rx_push_data = extra_full_q ? (extra_fill_q ? completion_data : extra_data_q) : push0_data;
   assign rx_push_side = extra_full_q ? extra_side_q : push0_side;
+  assign rx_push_tag = extra_full_q ? extra_tag_q : push_tag;
+  assign rx_push_serial = extra_full_q ? extra_serial_q : beat_serial_q;
+  assign rx_push_dead = extra_full_q & extra_dead_now;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -681,20 +785,35 @@ module st_unit #(
     end
   end
 
+  // the extra register stays put only while the skid is full
+  always @(posedge clk) begin
+    if (rst) begin
+      extra_dead_q <= 1'b0;
+    end else begin
+      extra_dead_q <= extra_full_q & rx_skid_full_q & extra_dead_now;
+    end
+  end
+
   always @(posedge clk) begin
     if (extra_full_q) begin
       if (!rx_skid_full_q) begin
-        extra_data_q <= push0_data;
-        extra_side_q <= push0_side;
+        extra_data_q   <= push0_data;
+        extra_side_q   <= push0_side;
+        extra_tag_q    <= push_tag;
+        extra_serial_q <= beat_serial_q;
       end else if (extra_fill_q) begin
         extra_data_q <= completion_data;
       end
     end else if (!rx_skid_full_q) begin
-      extra_data_q <= push1_data;
-      extra_side_q <= push1_side;
+      extra_data_q   <= push1_data;
+      extra_side_q   <= push1_side;
+      extra_tag_q    <= push_tag;
+      extra_serial_q <= beat_serial_q;
     end else begin
-      extra_data_q <= push0_data;
-      extra_side_q <= push0_side;
+      extra_data_q   <= push0_data;
+      extra_side_q   <= push0_side;
+      extra_tag_q    <= push_tag;
+      extra_serial_q <= beat_serial_q;
     end
   end
 
@@ -970,8 +1089,23 @@ module st_unit #(
           end
         end
         if (count_valid_q && count_entry_q == index[INDEX_BITS-1:0]) begin
-          entry_bytes_q[index]     <= count_bytes;
-          entry_delivered_q[index] <= count_delivered;
+          entry_bytes_q[index]     <= count_rollback_q ? restored_bytes : count_bytes;
+          entry_delivered_q[index] <= count_rollback_q ? restored_delivered : count_delivered;
+        end
+
+        // A rollback moves the flags up by the beats given back, from 1 to 3.
+        // A completion dropped with the beats opens the transfer again; the
+        // entry is still the channel's, since a channel in CHANNEL_DATA
+        // holds it.
+        if (count_rollback_q && count_entry_q == index[INDEX_BITS-1:0]) begin
+          entry_zero_q[index] <= 1'b0;
+          entry_one_q[index]  <= entry_zero_q[index] & (count_beats_q == 2'd1);
+          entry_two_q[index]  <= (entry_zero_q[index] & (count_beats_q == 2'd2))
+                               | (entry_one_q[index] & (count_beats_q == 2'd1));
+          if (count_revive_q && !channel_lost_q[count_channel_q]) begin
+            entry_valid_q[index]   <= 1'b1;
+            entry_pending_q[index] <= 1'b0;
+          end
         end
 
         // evicted for a fetch, written back, then free
@@ -1034,8 +1168,10 @@ module st_unit #(
       rx_out_full_q  <= 1'b0;
       rx_out_valid_q <= 1'b0;
       rx_skid_full_q <= 1'b0;
+      rx_skid_dead_q <= 1'b0;
       rx_out_side_q  <= 24'd0;
     end else begin
+      // a dropped beat is let go as it would enter the output register
       if (rx_out_free) begin
         if (rx_skid_full_q) begin
           rx_out_side_q  <= rx_skid_side_q;
@@ -1043,13 +1179,22 @@ module st_unit #(
         end else if (rx_push) begin
           rx_out_side_q <= rx_push_side;
         end
-        rx_out_full_q  <= rx_skid_full_q | rx_push;
-        rx_out_valid_q <= (rx_skid_full_q | rx_push) & ~xrst;
+        rx_out_full_q  <= rx_skid_full_q ? ~skid_dead_now : rx_push & ~rx_push_dead;
+        rx_out_valid_q <= (rx_skid_full_q ? ~skid_dead_now : rx_push & ~rx_push_dead) & ~xrst;
       end else begin
         if (rx_push) begin
           rx_skid_full_q <= 1'b1;
         end
-        rx_out_valid_q <= ~xrst;
+        if (out_dead) begin
+          rx_out_full_q <= 1'b0;
+        end
+        rx_out_valid_q <= ~xrst & ~out_dead;
+      end
+
+      if (!rx_out_free && rx_push) begin
+        rx_skid_dead_q <= rx_push_dead;
+      end else if (skid_dead) begin
+        rx_skid_dead_q <= 1'b1;
       end
     end
   end
@@ -1057,13 +1202,19 @@ module st_unit #(
   always @(posedge clk) begin
     if (rx_out_free) begin
       if (rx_skid_full_q) begin
-        rx_out_data_q <= rx_skid_data_q;
+        rx_out_data_q   <= rx_skid_data_q;
+        rx_out_tag_q    <= rx_skid_tag_q;
+        rx_out_serial_q <= rx_skid_serial_q;
       end else if (rx_push) begin
-        rx_out_data_q <= rx_push_data;
+        rx_out_data_q   <= rx_push_data;
+        rx_out_tag_q    <= rx_push_tag;
+        rx_out_serial_q <= rx_push_serial;
       end
     end else if (rx_push) begin
-      rx_skid_data_q <= rx_push_data;
-      rx_skid_side_q <= rx_push_side;
+      rx_skid_data_q   <= rx_push_data;
+      rx_skid_side_q   <= rx_push_side;
+      rx_skid_tag_q    <= rx_push_tag;
+      rx_skid_serial_q <= rx_push_serial;
     end
   end
 
@@ -1100,6 +1251,118 @@ module st_unit #(
       end
     end else if (wa_pop) begin
       wa_skid_addr_q <= wa_fifo_q[wa_read_q[0]];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Messages cut by a crossing reset. Every beat pushed carries its message's
+  // tag, and every data beat a serial number shared with its address. When
+  // rx_buffer reports a channel cut, the beats still held here that belong to
+  // the open message on it are dropped, with their addresses. A data beat in
+  // the output register whose address has left stays, and so does a
+  // completion record whose last data beat has.
+  // ------------------------------------------------------------------
+
+  assign push_tag = message_tag_q[vc] + {1'b0, drain_first};
+
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (rst) begin
+        message_tag_q[channel] <= 2'd0;
+      end else if (accept && drain_first && vc == channel[1:0]) begin
+        message_tag_q[channel] <= message_tag_q[channel] + 2'd1;
+      end
+    end
+    if (rst) begin
+      beat_serial_q <= 2'd0;
+    end else if (push_address) begin
+      beat_serial_q <= beat_serial_q + 2'd1;
+    end
+  end
+
+  always @(*) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      cut_open[channel] = drain_cut[channel] & (channel_state_q[channel] != CHANNEL_IDLE);
+    end
+  end
+
+  assign out_match = rx_out_full_q & cut_open[rx_out_side_q[1:0]]
+                   & (rx_out_tag_q == message_tag_q[rx_out_side_q[1:0]]);
+  assign skid_match = rx_skid_full_q & ~rx_skid_dead_q & cut_open[rx_skid_side_q[1:0]]
+                    & (rx_skid_tag_q == message_tag_q[rx_skid_side_q[1:0]]);
+  assign extra_match = extra_full_q & ~extra_dead_q & cut_open[extra_side_q[1:0]]
+                     & (extra_tag_q == message_tag_q[extra_side_q[1:0]]);
+
+  assign out_address_pending = (wa_fifo_used[0] & ~wa_fifo_dead_q[0] & (wa_fifo_serial_q[0] == rx_out_serial_q))
+                             | (wa_fifo_used[1] & ~wa_fifo_dead_q[1] & (wa_fifo_serial_q[1] == rx_out_serial_q));
+
+  assign out_data_dead = out_match & (rx_out_side_q[5:4] == KIND_DATA) & out_address_pending;
+  assign skid_data_dead = skid_match & (rx_skid_side_q[5:4] == KIND_DATA);
+  assign extra_data_dead = extra_match & (extra_side_q[5:4] == KIND_DATA);
+
+  always @(*) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      data_cut[channel] = (out_data_dead & (rx_out_side_q[1:0] == channel[1:0]))
+                        | (skid_data_dead & (rx_skid_side_q[1:0] == channel[1:0]))
+                        | (extra_data_dead & (extra_side_q[1:0] == channel[1:0]));
+    end
+  end
+
+  assign out_dead = out_match & ((rx_out_side_q[5:4] == KIND_DATA) ? out_address_pending
+                               : (rx_out_side_q[5:4] != KIND_COMPLETION) | data_cut[rx_out_side_q[1:0]]);
+  assign skid_dead = skid_match & ((rx_skid_side_q[5:4] != KIND_COMPLETION) | data_cut[rx_skid_side_q[1:0]]);
+  assign extra_dead = extra_match & ((extra_side_q[5:4] != KIND_COMPLETION) | data_cut[extra_side_q[1:0]]);
+  assign skid_dead_now = rx_skid_dead_q | skid_dead;
+  assign extra_dead_now = extra_dead_q | extra_dead;
+
+  // data beats to take off the counts, per channel, done one channel a cycle
+  // through the counting stage
+  always @(*) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      rollback[channel] = cut_open[channel] & (channel_state_q[channel] == CHANNEL_DATA) & ~channel_lost_q[channel];
+      cut_beats[channel] = {1'b0, out_data_dead & (rx_out_side_q[1:0] == channel[1:0])}
+                         + {1'b0, skid_data_dead & (rx_skid_side_q[1:0] == channel[1:0])}
+                         + {1'b0, extra_data_dead & (extra_side_q[1:0] == channel[1:0])};
+      cut_completion[channel] = (out_dead & (rx_out_side_q[5:4] == KIND_COMPLETION) & (rx_out_side_q[1:0] == channel[1:0]))
+                              | (skid_dead & (rx_skid_side_q[5:4] == KIND_COMPLETION) & (rx_skid_side_q[1:0] == channel[1:0]))
+                              | (extra_dead & (extra_side_q[5:4] == KIND_COMPLETION) & (extra_side_q[1:0] == channel[1:0]));
+    end
+    rollback_channel = 2'd0;
+    for (channel = 3; channel >= 0; channel = channel - 1) begin
+      if (rollback_pending_q[channel]) begin
+        rollback_channel = channel[1:0];
+      end
+    end
+  end
+
+  assign rollback_go = (rollback_pending_q != 4'd0) & ~update;
+
+  always @(posedge clk) begin
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      if (rst) begin
+        rollback_pending_q[channel] <= 1'b0;
+      end else if (rollback[channel] && cut_beats[channel] != 2'd0) begin
+        rollback_pending_q[channel] <= 1'b1;
+      end else if (rollback_go && rollback_channel == channel[1:0]) begin
+        rollback_pending_q[channel] <= 1'b0;
+      end
+      if (cut_open[channel]) begin
+        rollback_beats_q[channel]  <= cut_beats[channel];
+        rollback_revive_q[channel] <= cut_completion[channel];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && (rollback_pending_q != 4'd0 || count_rollback_q)) begin
+      rollback_quiet : assert (!update);
+    end
+  end
+
+  // nothing is taken, counted or addressed in the cycle of a cut
+  always @(posedge clk) begin
+    if (!rst && drain_cut != 4'd0) begin
+      cut_settled : assert (!accept && !count_valid_q && !address_valid_q);
     end
   end
 
