@@ -71,6 +71,16 @@ Outcome of a reset of one domain alone:
        sends INIT, and initializes again only once the host side has sent
        its settings and enabled the link
 
+A message is cut when a crossing reset comes before its tail has reached
+the receive buffer. Its beats that the host has not taken are then dropped,
+whether they were still queued or already offered on ``host_rx``, and its
+data micropackets among them are taken off context words 4 and 5 again.
+One exception keeps beats and addresses paired: a scheduled-transfer data
+beat already offered on ``host_rx`` whose address has left for ``host_wa``
+is kept, and so is the completion record that may follow it. The host sees
+the next beat of that channel with first set. Beats the host took before
+the reset stay taken.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``host_tx_ready``, ``host_rx_valid`` and ``host_wa_valid`` are low during
 a host or crossing reset, ``reg_ack`` is low during a host reset, and
@@ -309,7 +319,9 @@ Once they hold, the block sets the ready flag as soon as it receives an
 INIT with a good LCRC from the far end. It goes up when, with the
 conditions holding, it receives an INIT with the ready flag set, or when,
 while it is sending ready INITs, it receives any good HEADER, DATA, IDLE or
-ERROR. Because the far end sets its flag
+ERROR. That micropacket, and every one after it, is handled as on a running
+link, so a HEADER or DATA with tseq 0 that brings the link up is accepted
+at once. Because the far end sets its flag
 only under the same conditions, neither end sends a sequenced micropacket
 before both have confirmed each other's initialization. Once up, the block
 ignores INITs with the ready flag set, which the far end keeps sending for
@@ -374,7 +386,8 @@ Every output is driven by a register. ``host_rx_ready`` and
 load enable of its output register and of the skid register behind it,
 which is why they are budgeted from their 475 ps input delay and never
 stall a beat. A beat once offered stays on the outputs, unchanged, until
-it is taken. A channel with credits streams one beat per host cycle
+it is taken or a crossing reset drops it. An address is offered on
+``host_wa`` no earlier than its data beat on ``host_rx``. A channel with credits streams one beat per host cycle
 with ``host_tx_ready`` high throughout.
 
 Transmit sideband

@@ -323,7 +323,10 @@ context or the new one and never a mix.
 The first data micropacket after a parameter micropacket gets the address
 that the formula gives, and each following one of the message lies 32
 bytes further on. The 64-bit add is pipelined. Addresses leave on
-``host_wa_*`` in the same order as their data on ``host_rx_*``.
+``host_wa_*`` in the same order as their data on ``host_rx_*``. An
+address waits in its FIFO until its data beat has reached the ``host_rx``
+output register, so that a crossing reset which drops the beat drops its
+address too.
 
 Link protocol
 -------------
@@ -618,7 +621,14 @@ A reset of the link domain alone clears the link side and takes the link
 down. Unacknowledged micropackets are lost. The host domain keeps its
 registers, the context table, the match entries and the complete messages
 in the receive buffer. Partial messages are dropped in both directions,
-and the host data ports accept nothing while the crossing reset lasts.
+and the host data ports accept nothing while the crossing reset lasts. On
+the receive side the buffer drops the queued slots of each message whose
+tail has not arrived, and in the second cycle of the crossing reset tells
+the scheduled-transfer unit which channels were cut. The unit then drops
+the beats of those messages that it still holds in its output registers,
+with their addresses, and gives the dropped data micropackets back to
+their transfer's bytes left and delivered count through its counting
+stage.
 After it ends, the kept complete messages drain to the host, but their
 slots are not counted as freed, because the far end starts again from 128
 credits per channel. The host side sends all link settings across again.
