@@ -218,6 +218,8 @@ its rseq and credit fields taken, whatever its tseq.
 
 One replay timer runs while any micropacket is unacknowledged. It restarts
 when the received rseq frees at least one entry and when a replay starts.
+A new ``REPLAY_TIMEOUT`` applies from the timer's next restart, and a run in
+progress keeps its value.
 When it reaches the replay timeout (register ``REPLAY_TIMEOUT``, in link
 cycles), or when an ERROR with a good LCRC is received, the block stops
 taking new words, goes back to the oldest unacknowledged micropacket and
@@ -226,6 +228,13 @@ rseq, credit fields and a fresh LCRC, then resumes new words. An
 acknowledgment that arrives during a replay frees entries at once; entries
 that it frees before the replay reaches them are not resent. An ERROR
 received during a replay restarts the replay from its own point.
+
+At the pins, a freeing rseq restarts the timer 4 link cycles after the
+edge that captures it, and a new micropacket sent with nothing
+unacknowledged starts it 2 cycles before its launch. The first replayed
+micropacket is launched ``REPLAY_TIMEOUT`` + 4 cycles after the timer's last
+restart (0 counting as 1). An expiry in the cycle of a freeing
+acknowledgment still starts the replay if anything stays unacknowledged.
 
 The acknowledgment latency, from the rising edge that captures a
 micropacket at ``phy_rx_data`` to the edge that launches its rseq on
@@ -314,6 +323,11 @@ received before then are ignored:
 * one replay timeout (``REPLAY_TIMEOUT`` link cycles) has passed since the
   settings arrived, so that micropackets which the far end sent before it
   heard this end's INIT have drained from the link (the discard time).
+
+The discard time starts when the settings sent after the reset arrive.
+Later writes of ``CONTROL`` or ``REPLAY_TIMEOUT`` do not restart it, and it
+ends once as many link cycles as the ``REPLAY_TIMEOUT`` in force have
+passed.
 
 Once they hold, the block sets the ready flag as soon as it receives an
 INIT with a good LCRC from the far end. It goes up when, with the
@@ -471,7 +485,9 @@ Scheduled transfers
 
 A message on channel 1, 2 or 3 whose HEADER has data bit 64 set (flag bit 0
 of the header, the first data byte's least significant bit being bit 64)
-is a scheduled-transfer data operation. Its second micropacket is the
+is a scheduled-transfer data operation. A
+one-micropacket message with the flag set is an ordinary message (kind 0).
+A data operation's second micropacket is the
 parameter micropacket, laid out as in the reference document
 *HIPPI-6400 technology dissemination*, section 3.1, most significant field
 first in data bits 319 down to 64:
@@ -522,7 +538,8 @@ table. A context is eight 32-bit words:
      - buffer shift: each buffer is ``2**shift`` bytes
    * - 1
      - ``[20:16]``
-     - block shift: each block is ``2**shift`` bytes
+     - block shift: each block is ``2**shift`` bytes. The other bits of
+       word 1 are kept and read back as written.
    * - 2, 3
      - ``[31:0]``
      - host base address, low word then high word
@@ -545,7 +562,8 @@ and each following one of the same message 32 bytes further on (all modulo
 delivered. When bytes left reaches zero the block posts a completion
 record on ``host_rx`` right after that transfer's last data beat, on the
 same channel: kind 3, first and last set, context index, and data bits
-``[255:224]`` T-id, ``[223:192]`` delivered count, the rest zero. A
+``[255:224]`` T-id, ``[223:192]`` delivered count, the rest zero.
+ecrc_error and st_error are 0 on a completion record. A
 data micropacket that arrives when bytes left is already zero is delivered
 as kind 0 with st_error set.
 
@@ -598,7 +616,8 @@ arrives. It performs the access, drives ``reg_rdata`` and then raises
 ``reg_ack``. The controller lowers ``reg_req``; the block lowers
 ``reg_ack`` once it sees ``reg_req`` low. A new request may start only
 after ``reg_ack`` has fallen. ``reg_rdata`` keeps the last read value
-while ``reg_ack`` is low, and is 0 after a host reset.
+while ``reg_ack`` is low, and is 0 after a host reset. A write leaves
+``reg_rdata`` unchanged.
 
 A request is taken only after the block has seen ``reg_req`` low since its
 last host reset, so a request raised during a host reset is not answered:
@@ -626,7 +645,8 @@ Register map
      - ``CONTROL``
      - read, write
      - 0
-     - ``[0]`` link_enable
+     - ``[0]`` link_enable, which gates initialization only. Clearing it
+       does not take a running link down.
    * - ``0x002``
      - ``REPLAY_TIMEOUT``
      - read, write
@@ -635,22 +655,27 @@ Register map
    * - ``0x003``
      - ``STATUS``
      - read
-     - 0
+     - ``0x0000_0002``
      - ``[0]`` link_up, ``[1]`` receive queues empty, ``[15:8]``
        link_restarts, ``[23:16]`` replays started, ``[31:24]`` LCRC errors
-       received (each modulo 256)
+       received (each modulo 256). LCRC errors are counted whether the link
+       is up or not, except during a link or crossing reset. A crossing
+       reset still under way when a host reset ends is not counted in
+       link_restarts.
    * - ``0x004``
      - ``ERRORS``
      - read
      - 0
      - ``[15:0]`` ECRC errors, ``[31:16]`` messages delivered with st_error
-       set (a transfer-ID miss, or data past the end of its transfer),
-       each saturating
+       set (a transfer-ID miss, data past the end of its transfer, or a
+       message whose context was replaced by ``CONTEXT_COMMIT``), each
+       saturating
    * - ``0x005``
      - ``CREDITS``
      - read
      - 0
-     - ``[8*v+7:8*v]`` credits available on channel v
+     - ``[8*v+7:8*v]`` credits available on channel v, 0 on every channel
+       while the link is down
    * - ``0x006``
      - ``OVERRUNS``
      - read
@@ -675,6 +700,8 @@ Register map
      - word ``a[2:0]`` of row ``a[8:3]``
 
 Any other address reads 0 and ignores writes; every access is acknowledged.
+Unused bits of ``CONTROL`` and ``REPLAY_TIMEOUT`` read 0. ``CONTEXT_COMMIT``
+reads 0, takes bits 5:0 and leaves ``CONTEXT_STAGE`` unchanged.
 Writes to ``ID``, ``STATUS``, ``ERRORS``, ``CREDITS``, ``OVERRUNS`` and
 ``CONTEXT`` are ignored.
 
@@ -685,15 +712,21 @@ Requests that meet on one resource:
   waits for a context fetch or write-back in progress to finish, and no
   fetch can start between its two halves, so a miss never loads a mix of
   old and new words. A message in progress on that transfer then finds no
-  entry; its next parameter micropacket loads the new context.
+  entry, its remaining micropackets are delivered as kind 0 with st_error
+  set, and the message is counted once in ``ERRORS``. Its next parameter
+  micropacket loads the new context.
 * A read of ``CONTEXT`` row k is served from the match entry that holds k,
   if any, else from the table. It waits for a fetch or write-back in
   progress to finish.
 * A commit or read during a link reset is answered normally. During a host
   reset no request is taken.
 * Settings written to ``CONTROL`` and ``REPLAY_TIMEOUT`` reach the link
-  domain through a toggle handshake a few cycles later. The last value
-  written wins. After every crossing reset the host side sends both again.
+  domain through a toggle handshake. A written setting is in use from the
+  fifth rising edge of ``clk_link`` after ``reg_ack`` rises at the latest,
+  or from the eleventh when the write waits for the previous handshake to
+  finish. Both bounds allow one extra cycle in each synchronizer. The last
+  value written wins. After every crossing reset the host side sends both
+  again.
 
 Scan and test ports (south edge, ``clk_scan``)
 -----------------------------------------------

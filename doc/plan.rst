@@ -278,11 +278,18 @@ clock. At full link rate a backlog therefore shrinks by one slot in about
 cycles to clear. Every drain cycle that frees no slot comes out of the
 same margin. Such cycles are completion records (extra beats on
 ``host_rx``), slots read again because they could not be delivered when
-first offered, and context fetches while no other channel has data. A
-completion alone needs a transfer of at least 20 data micropackets
-(640 bytes) to fit at full link rate. Shorter transfers fill the buffer
-until the credits slow the far end down, which costs throughput but loses
-nothing.
+first offered, and context fetches. A completion alone needs a transfer of
+at least 20 data micropackets (640 bytes) to fit at full link rate. A
+transfer-ID miss costs about two host cycles without output, even while
+another channel has a backlog, so transfers that each need a fetch fit
+less well. With release 1.4's RTL, measured at the ports, six misses beside
+a 100-beat backlog on channel 0 cost 12 idle cycles more than twenty hits,
+and transfers of 20 data micropackets that each need a fetch are received
+at 0.82 to 0.84 micropackets per link cycle (0.81 when a parameter-only
+message loads each entry ahead). Nine transfers in rotation, one more than
+the match entries, carry 0.75, and eight carry 1.0. Shorter transfers and
+misses fill the buffer until the credits slow the far end down, which
+costs throughput but loses nothing.
 
 Scheduled transfers
 -------------------

@@ -241,13 +241,14 @@ ones that the plan left open (2, 6, 8, 9, 12, 13, 14 and 15 to 20).
 Receiving
 
 1. A micropacket with a bad LCRC is not used at all. A running end sends
-   ERROR for it unless it has already sent ERROR since the expected tseq last
-   arrived. An initializing end sends nothing for it.
+   ERROR for it unless it has already sent ERROR since a micropacket with the
+   expected tseq was last accepted. An initializing end sends nothing for it.
 2. A micropacket with a good LCRC always has its rseq and credit field used,
    whatever its tseq. A HEADER or DATA micropacket whose tseq is not the
    expected one (a duplicate after a replay, or a gap) is then dropped
    silently, and a gap is left to the far end's timer.
-3. Receiving the expected tseq with a good LCRC allows ERROR again (rule 1).
+3. Accepting a micropacket with the expected tseq allows ERROR again (rule
+   1). One refused for a full channel or a full receive FIFO does not.
 
 Acknowledgment and replay
 
