@@ -1151,200 +1151,309 @@ module risle_ll_tb;
 
   // Messages cut by a reset
 
-  function automatic string beat_name(input beat_t beat);
-    case (beat.side[5:4])
-      KIND_PARAMETER: return "parameter micropacket";
-      KIND_ST_DATA: return "data micropacket";
-      KIND_COMPLETION: return $sformatf("completion record (count %0d)", beat.data[223:192]);
-      default: return beat.side[2] ? "HEADER" : (beat.side[7] ? "DATA with st_error" : "DATA");
-    endcase
+  function automatic logic [31:0] cut_tid(input int row);
+    return 32'h0000_0E00 | 32'(row);
   endfunction
 
-  function automatic int find_beat(input beat_t beats[$], input logic [255:0] data);
-    foreach (beats[index])
-      if (beats[index].data == data)
-        return index;
-    return -1;
-  endfunction
-
-  // The beats and addresses taken while the channel was watched. No beat of the cut message may appear, and
-  // the others must be exactly those expected.
-  task automatic check_watched(input beat_t expected[$], input beat_t cut[$], input string what);
-    string leaked;
-    int count;
-    beat_t others[$];
-    logic [63:0] addresses[$];
-
-    // beats of the cut message
-    leaked = "";
-    count = 0;
-    foreach (rx_watched[index])
-      if (find_beat(cut, rx_watched[index].data) >= 0) begin
-        leaked = {leaked, count > 0 ? ", " : "", $sformatf("micropacket %0d as %s", find_beat(cut, rx_watched[index].data),
-                                                         beat_name(rx_watched[index]))};
-        count++;
-      end
-    if (count > 0)
-      fail($sformatf("%s: %0d beats of the cut message reached host_rx: %s", what, count, leaked));
-
-    // exact sequence of the rest
-    foreach (rx_watched[index])
-      if (find_beat(cut, rx_watched[index].data) < 0)
-        others.push_back(rx_watched[index]);
-    for (int index = 0; index < expected.size() || index < others.size(); index++) begin
-      if (index >= others.size()) begin
-        fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d, the next a %s %h", what,
-                       others.size(), rx_watch_vc, expected.size(), beat_name(expected[index]), expected[index].data));
-        break;
-      end
-      if (index >= expected.size()) begin
-        fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d; beat %0d is a %s %h", what,
-                       others.size(), rx_watch_vc, expected.size(), index, beat_name(others[index]),
-                       others[index].data));
-        break;
-      end
-      if (others[index].data !== expected[index].data
-          || (others[index].side & expected[index].side_mask) !== (expected[index].side & expected[index].side_mask)) begin
-        fail($sformatf("%s: beat %0d on channel %0d is a %s %h (side %h), expected a %s %h (side %h)", what, index,
-                       rx_watch_vc, beat_name(others[index]), others[index].data, others[index].side,
-                       beat_name(expected[index]), expected[index].data, expected[index].side));
-        break;
-      end
-    end
-
-    // addresses
-    foreach (expected[index])
-      if (expected[index].has_address)
-        addresses.push_back(expected[index].address);
-    foreach (wa_watched[index]) begin
-      bit cut_address;
-      cut_address = 0;
-      foreach (cut[position])
-        cut_address |= cut[position].has_address && cut[position].address == wa_watched[index];
-      if (index >= addresses.size() || wa_watched[index] !== addresses[index]) begin
-        fail($sformatf("%s: host_wa address %0d is %h%s, expected %s", what, index, wa_watched[index],
-                       cut_address ? " of the cut message" : "",
-                       index < addresses.size() ? $sformatf("%h", addresses[index]) : "none"));
-        break;
-      end
-    end
-    if (wa_watched.size() < addresses.size())
-      fail($sformatf("%s: host_wa gave %0d addresses, expected %0d", what, wa_watched.size(), addresses.size()));
+  // A transfer with beats_left data micropackets left, its context committed and loaded into a match entry
+  // by a first message of one data micropacket
+  task automatic st_loaded(input int vc, input int row, input int beats_left, input string what);
+    st_transfer(row, cut_tid(row), 64'h0000_0300_0000_0000 + (64'(row) << 24), 10, 7, (beats_left + 1) * 32);
+    scoreboard::far_st_message(vc, cut_tid(row), 1, 0, 0, 1, 0);
+    wait_quiet(2000, {what, ", first message of the transfer"});
   endtask
 
-  // With the host holding its drain, the far end sends a one-micropacket message and nine micropackets of a
-  // twelve-micropacket one, all acknowledged. A link reset or a far-end restart then cuts the second. The host
-  // must get the first message and then the next new one, and where a row is given, its transfer must count
-  // no data of the cut message. The cut message is then resent whole and must count once. With kept_taken the
-  // host takes the first message before it holds, which leaves the block room to pass on more of the cut one.
-  task automatic cut_message(input int vc, input int row, input int transfer_beats, input bit by_init,
-                             input bit kept_taken, input string what);
-    logic [255:0] beats[$];
+  // HEADER, parameter micropacket and ten data micropackets
+  function automatic void st_cut_beats(input int row, inout logic [255:0] beats[$]);
     logic [255:0] header;
-    beat_t expected[$];
-    beat_t cut[$];
-    logic [31:0] tid;
-    logic [31:0] left_before;
-    logic [31:0] delivered_before;
-    logic [31:0] left;
-    logic [31:0] delivered;
-    int restarts_before;
-    int given;
+    header = scoreboard::unique_data(0);
+    header[0] = 1'b1;
+    beats.push_back(header);
+    beats.push_back(scoreboard::parameter_data(cut_tid(row), 2, 64, 1, 10 * 32));
+    for (int index = 0; index < 10; index++)
+      beats.push_back(scoreboard::unique_data(0));
+  endfunction
+
+  // Waits until the far end has sent the micropackets it was let send, all acknowledged, and the host has
+  // taken the beats it was let take
+  task automatic wait_sent(input string what);
+    int unsent;
     int waited;
-
-    // the transfer, loaded into a match entry by a first message, and the messages
-    if (row >= 0) begin
-      tid = 32'h0000_0E00 | 32'(row);
-      st_transfer(row, tid, 64'h0000_0300_0000_0000 + (64'(row) << 24), 10, 7, (transfer_beats + 1) * 32);
-      scoreboard::far_st_message(vc, tid, 1, 0, 0, 1, 0);
-      wait_quiet(2000, {what, ", first message of the transfer"});
-      left_before = st_table[row][4];
-      delivered_before = st_table[row][5];
-      header = scoreboard::unique_data(0);
-      header[0] = 1'b1;
-      beats.push_back(header);
-      beats.push_back(scoreboard::parameter_data(tid, 2, 64, 1, 10 * 32));
-      for (int index = 0; index < 10; index++)
-        beats.push_back(scoreboard::unique_data(0));
-    end else
-      for (int index = 0; index < 12; index++)
-        beats.push_back(scoreboard::unique_data(index == 0));
-    host_rx_hold = 1;
-    host_rx_take = kept_taken;
-    rx_watched.delete();
-    wa_watched.delete();
-    rx_watch_vc = vc;
-    scoreboard::far_message(vc, 1, 0);
-    expected.push_back(far_queue[vc][$].expect_beat);
-    scoreboard::far_send(vc, beats, 0);
-    for (int index = 1; index < far_queue[vc].size(); index++) begin
-      cut.push_back(far_queue[vc][index].expect_beat);
-      if (far_queue[vc][index].has_completion)
-        cut.push_back(far_queue[vc][index].completion);
-    end
-
-    // ten micropackets sent and acknowledged
-    far_pause_after[vc] = 10;
     waited = 0;
-    while ((far_pause_after[vc] > 0 || far_unacked > 0 || host_rx_take > 0) && waited < 1000) begin
+    do begin
+      unsent = 0;
+      for (int vc = 0; vc < 4; vc++)
+        unsent += far_pause_after[vc] > 0 ? far_pause_after[vc] : 0;
+      if (unsent == 0 && far_unacked == 0 && host_rx_take == 0)
+        break;
       link_cycles(1);
       waited++;
-    end
-    if (far_pause_after[vc] > 0 || far_unacked > 0 || host_rx_take > 0)
+    end while (waited < 1000);
+    if (unsent > 0 || far_unacked > 0 || host_rx_take > 0)
       fail($sformatf("%s: %0d micropackets unsent, %0d unacknowledged and %0d beats to take before the cut", what,
-                     far_pause_after[vc], far_unacked, host_rx_take));
-    link_cycles(40);
+                     unsent, far_unacked, host_rx_take));
+  endtask
 
-    // the cut
+  // What the case must have reached at the cut: the host took exactly the beats given, host_rx offers
+  // micropacket offered of the cut message (if not -1), and the block took at least block_least micropackets
+  // of the cut message from its receive buffer. The credits it returned since freed_before count these and,
+  // first, earlier micropackets of other messages.
+  task automatic check_before_cut(input int vc, input beat_t taken[$], input beat_t cut[$], input int offered,
+                                  input logic [7:0] freed_before, input int earlier, input int block_least,
+                                  input string what);
+    beat_t none[$];
+    int block_taken;
+    cut_watch::check(vc, taken, none, {what, ", before the cut"});
+    if (offered >= 0 && (host_rx_valid !== 1'b1 || host_rx_data !== cut[offered].data))
+      fail($sformatf("%s: host_rx offers %s at the cut, expected micropacket %0d of the cut message", what,
+                     host_rx_valid === 1'b1 ? $sformatf("%h", host_rx_data) : "nothing", offered));
+    block_taken = int'(8'(dut_freed_seen[vc] - freed_before)) - earlier;
+    if (block_taken < block_least)
+      fail($sformatf("%s: the block took %0d micropackets of the cut message from its receive buffer before the cut, expected at least %0d",
+                     what, block_taken, block_least));
+    rx_watched[vc].delete();
+  endtask
+
+  // A link reset or a far-end restart, after which the far end must have dropped the rest of every cut message
+  task automatic cut_link(input bit by_init, input bit [3:0] channels, output int restarts_before,
+                          input string what);
     restarts_before = far_restarts;
     if (by_init)
       far_restart_request = 1;
     else
       link_reset_pulse(8);
     link_cycles(60);
-    if (far_restarts == restarts_before || far_queue[vc].size() != 0)
-      fail($sformatf("%s: the far end did not restart and drop the rest of the cut message", what));
-    far_pause_after[vc] = -1;
-    if (row >= 0) begin
-      st_table[row][4] = left_before;
-      st_table[row][5] = delivered_before;
+    for (int vc = 0; vc < 4; vc++)
+      if (channels[vc] && far_queue[vc].size() != 0)
+        fail($sformatf("%s: the far end did not drop the rest of the cut message on channel %0d", what, vc));
+    if (far_restarts == restarts_before)
+      fail($sformatf("%s: the far end did not restart", what));
+    for (int vc = 0; vc < 4; vc++)
+      if (channels[vc])
+        far_pause_after[vc] = -1;
+  endtask
+
+  // CONTEXT words 4 and 5 after the relink, against the model's counts from before the cut message
+  task automatic check_counts(input int vc, input int row, input beat_t taken[$], input string what);
+    logic [31:0] left;
+    logic [31:0] delivered;
+    read_register(REG_CONTEXT + 10'(row * 8 + 4), left);
+    read_register(REG_CONTEXT + 10'(row * 8 + 5), delivered);
+    if (left !== st_table[row][4] || delivered !== st_table[row][5])
+      fail($sformatf("%s: context %0d counts %0d bytes left and %0d data micropackets delivered, expected %0d and %0d (the host took %0d of the cut message)",
+                     what, row, left, delivered, st_table[row][4], st_table[row][5],
+                     cut_watch::data_beats(taken, row) + cut_watch::data_beats(rx_watched[vc], row)));
+  endtask
+
+  // The cut message resent whole must reach the host as the model gives it
+  task automatic resend_cut(input int vc, input int row, input logic [255:0] beats[$], input string what);
+    beat_t expected[$];
+    beat_t none[$];
+    rx_watched[vc].delete();
+    wa_watched.delete();
+    scoreboard::far_send(vc, beats, 0);
+    cut_watch::far_expected(vc, expected);
+    wait_quiet(3000, what);
+    cut_watch::check(vc, expected, none, what);
+    if (row >= 0)
+      check_context(row);
+  endtask
+
+  // One cut message (see cut_message)
+  typedef struct {
+    int vc;
+    int row;
+    int transfer_beats;
+    bit by_init;
+    int taken;
+    string what;
+    bit wa_low;
+    int offered;
+    int block_least;
+    int paired_backlog;
+  } cut_case_t;
+
+  function automatic cut_case_t cut_case(input int vc, input int row, input int transfer_beats, input bit by_init,
+                                         input int taken, input string what, input bit wa_low = 0,
+                                         input int offered = -1, input int block_least = 0,
+                                         input int paired_backlog = 0);
+    return '{vc, row, transfer_beats, by_init, taken, what, wa_low, offered, block_least, paired_backlog};
+  endfunction
+
+  // With the host holding its drain, the far end sends a one-micropacket message and nine micropackets of a
+  // twelve-micropacket one on channel vc, all acknowledged. The host takes the first taken of these beats
+  // before it holds, and with wa_low it holds host_wa_ready low until the relink. With paired_backlog the
+  // other channel of the pair then queues a complete message of that many micropackets, which must stay in
+  // the receive buffer across the cut. A link reset (by_init clear) or a far-end restart then cuts the second
+  // message. The host must then get the first message, if it has not, and the next new one, and where a row
+  // is given, the transfer there (transfer_beats data micropackets left before the cut message) must count no
+  // data of the cut message. The cut message is then resent whole and must count once. offered and
+  // block_least are checked at the cut as check_before_cut describes.
+  task automatic cut_message(input cut_case_t c);
+    logic [255:0] beats[$];
+    beat_t sent[$];
+    beat_t host_took[$];
+    beat_t expected[$];
+    beat_t cut[$];
+    logic [31:0] left_before;
+    logic [31:0] delivered_before;
+    logic [7:0] freed_before;
+    int restarts_before;
+    int vc;
+    int paired;
+
+    // the transfer, loaded into a match entry by a first message, and the messages
+    vc = c.vc;
+    paired = vc ^ 1;
+    if (c.row >= 0) begin
+      st_loaded(vc, c.row, c.transfer_beats, c.what);
+      left_before = st_table[c.row][4];
+      delivered_before = st_table[c.row][5];
+      st_cut_beats(c.row, beats);
+    end else
+      for (int index = 0; index < 12; index++)
+        beats.push_back(scoreboard::unique_data(index == 0));
+    freed_before = dut_freed_seen[vc];
+    host_rx_hold = 1;
+    host_rx_take = c.taken;
+    host_wa_hold = c.wa_low;
+    rx_watched[vc].delete();
+    wa_watched.delete();
+    rx_watch[vc] = 1;
+    scoreboard::far_message(vc, 1, 0);
+    scoreboard::far_send(vc, beats, 0);
+    cut_watch::far_expected(vc, sent);
+    cut = sent[1:$];
+    for (int index = 0; index < c.taken; index++)
+      host_took.push_back(sent[index]);
+    if (c.taken == 0)
+      expected.push_back(sent[0]);
+
+    // ten micropackets sent and acknowledged
+    far_pause_after[vc] = 10;
+    wait_sent(c.what);
+    if (c.paired_backlog > 0) begin
+      scoreboard::far_message(paired, c.paired_backlog, 0);
+      far_pause_after[paired] = c.paired_backlog;
+      wait_sent(c.what);
+    end
+    link_cycles(40);
+    check_before_cut(vc, host_took, cut, c.offered, freed_before, 1, c.block_least, c.what);
+    wa_watched.delete();
+
+    // the cut
+    cut_link(c.by_init, 4'(1 << vc) | 4'(c.paired_backlog > 0) << paired, restarts_before, c.what);
+    for (int index = 0; index < rx_expect[paired].size(); index++)
+      rx_expect[paired][index].droppable = 0;
+    if (c.row >= 0) begin
+      st_table[c.row][4] = left_before;
+      st_table[c.row][5] = delivered_before;
     end
 
     // the host drains, and a new message follows the relink
     host_rx_hold = 0;
-    wait_relink(restarts_before, 3000, what);
+    host_wa_hold = 0;
+    wait_relink(restarts_before, 3000, c.what);
     scoreboard::far_message(vc, 2, 0);
-    expected.push_back(far_queue[vc][0].expect_beat);
-    expected.push_back(far_queue[vc][1].expect_beat);
-    wait_quiet(3000, what);
-    check_watched(expected, cut, what);
-    if (row >= 0) begin
-      given = 0;
-      foreach (rx_watched[index])
-        given += rx_watched[index].side[5:4] == KIND_ST_DATA && rx_watched[index].side[13:8] == row;
-      read_register(REG_CONTEXT + 10'(row * 8 + 4), left);
-      read_register(REG_CONTEXT + 10'(row * 8 + 5), delivered);
-      if (left !== st_table[row][4] || delivered !== st_table[row][5])
-        fail($sformatf("%s: context %0d counts %0d bytes left and %0d data micropackets delivered, expected %0d and %0d (the host took %0d of the cut message)",
-                       what, row, left, delivered, st_table[row][4], st_table[row][5], given));
+    cut_watch::far_expected(vc, expected);
+    wait_quiet(3000, c.what);
+    cut_watch::check(vc, expected, cut, c.what);
+    if (c.row >= 0)
+      check_counts(vc, c.row, host_took, c.what);
+
+    resend_cut(vc, c.row, beats, {c.what, ", resent"});
+    rx_watch[vc] = 0;
+  endtask
+
+  task automatic cut_messages(input cut_case_t cases[$]);
+    foreach (cases[index])
+      cut_message(cases[index]);
+  endtask
+
+  // Transfers on channels 1 and 3 (rows row and row + 1) cut by one reset, with data micropackets of both
+  // held in the block. The host takes the HEADER and parameter micropacket on channel 1 and the HEADER on
+  // channel 3, and holds. Three data micropackets then follow on each channel, of which the block takes one
+  // of each behind the parameter micropacket of channel 3 on host_rx. Neither transfer may count data of its
+  // cut message, and each resend must complete its transfer once, channel 1's with its last data micropacket
+  // and channel 3's inside it.
+  task automatic cut_two_transfers(input int row, input bit by_init, input string what);
+    int channels[2];
+    int rows[2];
+    logic [255:0] beats[2][$];
+    beat_t cut[2][$];
+    beat_t host_took[2][$];
+    beat_t expected[2][$];
+    logic [31:0] left_before[2];
+    logic [31:0] delivered_before[2];
+    logic [7:0] freed_before[2];
+    int restarts_before;
+
+    // both transfers loaded, and their messages
+    channels = '{1, 3};
+    rows = '{row, row + 1};
+    st_loaded(1, rows[0], 10, what);
+    st_loaded(3, rows[1], 4, what);
+    far_pause_after[1] = 0;
+    far_pause_after[3] = 0;
+    host_rx_hold = 1;
+    wa_watched.delete();
+    for (int pair = 0; pair < 2; pair++) begin
+      left_before[pair] = st_table[rows[pair]][4];
+      delivered_before[pair] = st_table[rows[pair]][5];
+      freed_before[pair] = dut_freed_seen[channels[pair]];
+      st_cut_beats(rows[pair], beats[pair]);
+      scoreboard::far_send(channels[pair], beats[pair], 0);
+      cut_watch::far_expected(channels[pair], cut[pair]);
+      rx_watched[channels[pair]].delete();
+      rx_watch[channels[pair]] = 1;
+    end
+    host_took[0] = cut[0][0:1];
+    host_took[1] = cut[1][0:0];
+
+    // HEADER and parameter micropacket on channel 1, both taken
+    far_pause_after[1] = 2;
+    host_rx_take = 2;
+    wait_sent(what);
+
+    // HEADER and parameter micropacket on channel 3, the HEADER taken
+    far_pause_after[3] = 2;
+    host_rx_take = 1;
+    wait_sent(what);
+
+    // three data micropackets on each channel
+    far_pause_after[1] = 3;
+    far_pause_after[3] = 3;
+    wait_sent(what);
+    link_cycles(40);
+    for (int pair = 0; pair < 2; pair++)
+      check_before_cut(channels[pair], host_took[pair], cut[pair], pair == 1 ? 1 : -1, freed_before[pair], 0, 3,
+                       $sformatf("%s, channel %0d", what, channels[pair]));
+    wa_watched.delete();
+
+    // the cut
+    cut_link(by_init, 4'b1010, restarts_before, what);
+    for (int pair = 0; pair < 2; pair++) begin
+      st_table[rows[pair]][4] = left_before[pair];
+      st_table[rows[pair]][5] = delivered_before[pair];
     end
 
-    // the cut message resent whole
-    rx_watched.delete();
-    wa_watched.delete();
-    expected.delete();
-    cut.delete();
-    scoreboard::far_send(vc, beats, 0);
-    for (int index = 0; index < far_queue[vc].size(); index++) begin
-      expected.push_back(far_queue[vc][index].expect_beat);
-      if (far_queue[vc][index].has_completion)
-        expected.push_back(far_queue[vc][index].completion);
+    // the host drains, and a new message follows the relink on each channel
+    host_rx_hold = 0;
+    wait_relink(restarts_before, 3000, what);
+    for (int pair = 0; pair < 2; pair++) begin
+      scoreboard::far_message(channels[pair], 2, 0);
+      cut_watch::far_expected(channels[pair], expected[pair]);
     end
-    wait_quiet(3000, {what, ", resent"});
-    check_watched(expected, cut, {what, ", resent"});
-    if (row >= 0)
-      check_context(row);
-    rx_watch_vc = -1;
+    wait_quiet(3000, what);
+    for (int pair = 0; pair < 2; pair++) begin
+      cut_watch::check(channels[pair], expected[pair], cut[pair], $sformatf("%s, channel %0d", what, channels[pair]));
+      check_counts(channels[pair], rows[pair], host_took[pair], $sformatf("%s, channel %0d", what, channels[pair]));
+    end
+
+    // each resent whole, one after the other
+    for (int pair = 0; pair < 2; pair++)
+      resend_cut(channels[pair], rows[pair], beats[pair], $sformatf("%s, channel %0d resent", what, channels[pair]));
+    rx_watch = 0;
   endtask
 
   task automatic test_resets();
@@ -1354,6 +1463,7 @@ module risle_ll_tb;
     int counted_before;
     int ready_before;
     longint released;
+    cut_case_t cases[$];
     bring_up(1024);
     message_max = 6;
 
@@ -1528,14 +1638,61 @@ module risle_ll_tb;
     end
 
     // messages cut by a link reset or a far-end restart
-    cut_message(0, -1, 0, 0, 0, "link reset, message on channel 0");
-    cut_message(2, -1, 0, 1, 0, "far-end restart, message on channel 2");
-    cut_message(1, 20, 10, 0, 0, "link reset, transfer on channel 1");
-    cut_message(3, 21, 10, 1, 0, "far-end restart, transfer on channel 3");
-    cut_message(2, 22, 10, 0, 1, "link reset, transfer on channel 2, first message taken");
-    cut_message(1, 23, 10, 1, 1, "far-end restart, transfer on channel 1, first message taken");
-    cut_message(3, 24, 3, 0, 1, "link reset, transfer ending inside the cut message on channel 3");
-    cut_message(2, 25, 3, 1, 1, "far-end restart, transfer ending inside the cut message on channel 2");
+    cases.push_back(cut_case(0, -1, 0, 0, 0, "link reset, message on channel 0"));
+    cases.push_back(cut_case(2, -1, 0, 1, 0, "far-end restart, message on channel 2"));
+    cases.push_back(cut_case(1, 20, 10, 0, 0, "link reset, transfer on channel 1"));
+    cases.push_back(cut_case(3, 21, 10, 1, 0, "far-end restart, transfer on channel 3"));
+    cases.push_back(cut_case(2, 22, 10, 0, 1, "link reset, transfer on channel 2, first message taken"));
+    cases.push_back(cut_case(1, 23, 10, 1, 1, "far-end restart, transfer on channel 1, first message taken"));
+    cases.push_back(cut_case(3, 24, 3, 0, 1, "link reset, transfer ending inside the cut message on channel 3"));
+    cases.push_back(cut_case(2, 25, 3, 1, 1, "far-end restart, transfer ending inside the cut message on channel 2"));
+
+    // plain messages whose HEADER is offered on host_rx at the cut
+    cases.push_back(cut_case(0, -1, 0, 0, 1, "link reset, message on channel 0, HEADER offered", 0, 0));
+    cases.push_back(cut_case(3, -1, 0, 1, 1, "far-end restart, message on channel 3, HEADER offered", 0, 0));
+    cut_messages(cases);
+    cases.delete();
+
+    // Cuts on all four channels after the other channel of the pair has carried some 40 to 60 micropackets
+    // more, or fewer. A host reset first starts the receive buffer's queues from zero, so that the counts
+    // are known. Channels 0 and 2 carry 60 micropackets each before the first cut.
+    restarts_before = far_restarts;
+    host_reset_pulse(10);
+    write_register(REG_REPLAY_TIMEOUT, 100);
+    write_register(REG_CONTROL, 1);
+    wait_relink(restarts_before, 3000, "host reset before the cuts on paired channels");
+    for (int message = 0; message < 6; message++) begin
+      scoreboard::far_message(0, 10, 0);
+      scoreboard::far_message(2, 10, 0);
+    end
+    wait_quiet(3000, "60 micropackets on channels 0 and 2");
+    cases.push_back(cut_case(1, 26, 10, 0, 1, "link reset, transfer on channel 1, channel 0 ahead"));
+    cases.push_back(cut_case(0, -1, 0, 1, 0, "far-end restart, message on channel 0, channel 1 behind"));
+    cases.push_back(cut_case(3, 27, 10, 1, 0, "far-end restart, transfer on channel 3, channel 2 ahead"));
+    cases.push_back(cut_case(2, -1, 0, 0, 1, "link reset, message on channel 2, channel 3 behind"));
+
+    // the other channel of the pair holds a complete message in the receive buffer at the cut
+    cases.push_back(cut_case(0, -1, 0, 0, 1, "link reset, message on channel 0, channel 1 holding a message", 0, -1,
+                             0, 16));
+    cases.push_back(cut_case(1, 36, 10, 1, 1, "far-end restart, transfer on channel 1, channel 0 holding a message",
+                             0, -1, 0, 16));
+    cases.push_back(cut_case(2, -1, 0, 1, 0, "far-end restart, message on channel 2, channel 3 holding a message", 0,
+                             -1, 0, 16));
+    cases.push_back(cut_case(3, 37, 10, 0, 0, "link reset, transfer on channel 3, channel 2 holding a message", 0, -1,
+                             0, 16));
+
+    // The transfer's last data micropacket and its completion record held in the block: one data
+    // micropacket is left, and the host takes the HEADER and holds with the parameter micropacket offered.
+    cases.push_back(cut_case(1, 28, 1, 0, 2, "link reset, completion record held", 0, 1, 3));
+    cases.push_back(cut_case(2, 29, 1, 1, 2, "far-end restart, completion record held", 0, 1, 3));
+    cases.push_back(cut_case(3, 30, 1, 0, 2, "link reset, completion record held, host_wa_ready low", 1, 1, 3));
+    cases.push_back(cut_case(1, 31, 1, 1, 2, "far-end restart, completion record held, host_wa_ready low", 1, 1, 3));
+    cut_messages(cases);
+
+    // two transfers cut at once
+    for (int by_init = 0; by_init < 2; by_init++)
+      cut_two_transfers(32 + 2 * by_init, by_init, {by_init ? "far-end restart" : "link reset",
+                                                    ", transfers on channels 1 and 3"});
   endtask
 
   // Capture mode: each pattern pulses one domain twice.

@@ -261,9 +261,9 @@ package risle_ll_tb_pkg;
   event register_kick;
   int register_gap_ps = 1500;
 
-  // Beats taken on host_rx of one channel and every address taken on host_wa, while a test watches them
-  int rx_watch_vc = -1;
-  beat_t rx_watched[$];
+  // Beats taken on host_rx of the watched channels and every address taken on host_wa while any is watched
+  bit [3:0] rx_watch = 0;
+  beat_t rx_watched[4][$];
   logic [63:0] wa_watched[$];
 
   // Workload measurement
@@ -525,11 +525,11 @@ package risle_ll_tb_pkg;
       int vc;
       beat_t beat;
       vc = side[1:0];
-      if (vc == rx_watch_vc) begin
+      if (rx_watch[vc]) begin
         beat = '{default: '0};
         beat.data = data;
         beat.side = side;
-        rx_watched.push_back(beat);
+        rx_watched[vc].push_back(beat);
       end
       found = match_beat(1, vc, data, side[2], $sformatf("host_rx, channel %0d", vc));
       if (found < 0)
@@ -570,7 +570,7 @@ package risle_ll_tb_pkg;
     endfunction
 
     static function void host_wa_delivered(input logic [63:0] address);
-      if (rx_watch_vc >= 0)
+      if (rx_watch != 0)
         wa_watched.push_back(address);
       wa_seen.push_back(address);
       wa_delivered++;
@@ -718,6 +718,110 @@ package risle_ll_tb_pkg;
       count = 0;
       for (int vc = 0; vc < 4; vc++)
         count += host_queue[vc].size() + undelivered(0, vc);
+      return count;
+    endfunction
+
+  endclass
+
+  // Checks of messages cut by a reset, kept out of line for the same reason
+  class cut_watch;
+
+    static function string beat_name(input beat_t beat);
+      case (beat.side[5:4])
+        KIND_PARAMETER: return "parameter micropacket";
+        KIND_ST_DATA: return "data micropacket";
+        KIND_COMPLETION: return $sformatf("completion record (count %0d)", beat.data[223:192]);
+        default: return beat.side[2] ? "HEADER" : (beat.side[7] ? "DATA with st_error" : "DATA");
+      endcase
+    endfunction
+
+    static function int find_beat(input beat_t beats[$], input logic [255:0] data);
+      foreach (beats[index])
+        if (beats[index].data == data)
+          return index;
+      return -1;
+    endfunction
+
+    // The beats taken on the channel and the addresses taken while it was watched. No beat of the cut
+    // message may appear, and the others must be exactly those expected.
+    static function void check(input int vc, input beat_t expected[$], input beat_t cut[$], input string what);
+      string leaked;
+      int count;
+      beat_t others[$];
+      logic [63:0] addresses[$];
+
+      // beats of the cut message
+      leaked = "";
+      count = 0;
+      for (int index = 0; index < rx_watched[vc].size(); index++)
+        if (find_beat(cut, rx_watched[vc][index].data) >= 0) begin
+          leaked = {leaked, count > 0 ? ", " : "", $sformatf("micropacket %0d as %s",
+                                                           find_beat(cut, rx_watched[vc][index].data),
+                                                           beat_name(rx_watched[vc][index]))};
+          count++;
+        end
+      if (count > 0)
+        fail($sformatf("%s: %0d beats of the cut message reached host_rx: %s", what, count, leaked));
+
+      // exact sequence of the rest
+      for (int index = 0; index < rx_watched[vc].size(); index++)
+        if (find_beat(cut, rx_watched[vc][index].data) < 0)
+          others.push_back(rx_watched[vc][index]);
+      for (int index = 0; index < expected.size() || index < others.size(); index++) begin
+        if (index >= others.size()) begin
+          fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d, the next a %s %h", what,
+                         others.size(), vc, expected.size(), beat_name(expected[index]), expected[index].data));
+          break;
+        end
+        if (index >= expected.size()) begin
+          fail($sformatf("%s: host_rx gave %0d other beats on channel %0d, expected %0d; beat %0d is a %s %h", what,
+                         others.size(), vc, expected.size(), index, beat_name(others[index]), others[index].data));
+          break;
+        end
+        if (others[index].data !== expected[index].data
+            || (others[index].side & expected[index].side_mask) !== (expected[index].side & expected[index].side_mask)) begin
+          fail($sformatf("%s: beat %0d on channel %0d is a %s %h (side %h), expected a %s %h (side %h)", what, index,
+                         vc, beat_name(others[index]), others[index].data, others[index].side,
+                         beat_name(expected[index]), expected[index].data, expected[index].side));
+          break;
+        end
+      end
+
+      // addresses
+      foreach (expected[index])
+        if (expected[index].has_address)
+          addresses.push_back(expected[index].address);
+      foreach (wa_watched[index]) begin
+        bit cut_address;
+        cut_address = 0;
+        foreach (cut[position])
+          cut_address |= cut[position].has_address && cut[position].address == wa_watched[index];
+        if (index >= addresses.size() || wa_watched[index] !== addresses[index]) begin
+          fail($sformatf("%s: host_wa address %0d is %h%s, expected %s", what, index, wa_watched[index],
+                         cut_address ? " of the cut message" : "",
+                         index < addresses.size() ? $sformatf("%h", addresses[index]) : "none"));
+          break;
+        end
+      end
+      if (wa_watched.size() < addresses.size())
+        fail($sformatf("%s: host_wa gave %0d addresses, expected %0d", what, wa_watched.size(), addresses.size()));
+    endfunction
+
+    // The far end's queue of the channel as the beats the host must get, completion records included
+    static function void far_expected(input int vc, inout beat_t beats[$]);
+      for (int index = 0; index < far_queue[vc].size(); index++) begin
+        beats.push_back(far_queue[vc][index].expect_beat);
+        if (far_queue[vc][index].has_completion)
+          beats.push_back(far_queue[vc][index].completion);
+      end
+    endfunction
+
+    // Data micropackets of the row among the beats
+    static function int data_beats(input beat_t beats[$], input int row);
+      int count;
+      count = 0;
+      foreach (beats[index])
+        count += beats[index].side[5:4] == KIND_ST_DATA && beats[index].side[13:8] == row;
       return count;
     endfunction
 
