@@ -30,8 +30,14 @@ CELL_MODELS := $(or $(CELL_MODELS),$(CHECKS_DIR)/cells/missing)
 checks: equivalence scan-shift capture-pulses reset-xcheck clock-skew slvt-share
 checks-fails: equivalence-fails scan-shift-fails capture-pulses-fails reset-xcheck-fails clock-skew-fails slvt-share-fails \
     scan-chains-fails model-figures-fails handoff-gds-fails hold-classes-fails clock-tree-report-fails \
-    eco-equivalence-fails overrun-off-equivalence-fails overrun-read-proof-fails bench-seeds-fails spare-cells-fails \
-    units-compare-fails
+    overrun-off-equivalence-fails overrun-read-proof-fails bench-seeds-fails spare-cells-fails units-compare-fails
+
+# The ECO trial's failing case. The trial replays on release 1.2's RTL the change from it to the current RTL, which
+# was release 1.3's change only while the RTL was release 1.3's (up to 57e3be5, last run at 9f3252b); with the
+# receive-path mends in the patch too, the trial's ECO stage stops in global routing, so this case is kept apart
+# from checks-fails and runs where the trial runs.
+.PHONY: eco-trial-fails
+eco-trial-fails: eco-equivalence-fails
 
 $(CHECKS_DIR)/%.v: $(FLOW_DIR)/%.def scripts/write_netlist.tcl scripts/read_layout.tcl
 	mkdir -p $(@D)
@@ -385,20 +391,24 @@ overrun-off-equivalence-fails overrun-read-proof-fails: CHECKS_DIR := $(OVERRUN_
 # out is synthesized as the flow does and proved equal, register by register, to the synthesized RTL of the commit
 # before the change. The new registers then drive nothing, and synthesis leaves them out. A register in one
 # netlist only is ignored by the proof while it reaches no output, register or SRAM pin, and leaves the proof
-# without an answer otherwise, so the check cannot pass on one that matters.
+# without an answer otherwise, so the check cannot pass on one that matters. The copy is of the RTL at
+# OVERRUN_OFF_HEAD, the last commit whose RTL differs from the base by the credit overrun change alone; later
+# changes (the receive-path mends of release 1.5) add registers that the base cannot pair, and the bench checks them.
 OVERRUN_OFF_BASE ?= e91d12a
+OVERRUN_OFF_HEAD ?= 57e3be5
 OVERRUN_OFF_DIR ?= $(OVERRUN_CHECKS_DIR)/off
 OVERRUN_OFF_EDIT ?= tests/proof/overrun_off.sed
 OVERRUN_OFF_EDITED ?= rx_checker.v reg_block.v
 OVERRUN_OFF_COPY ?= $(OVERRUN_OFF_DIR)/$(basename $(notdir $(OVERRUN_OFF_EDIT)))
 
-$(OVERRUN_OFF_COPY)/candidate.v: $(RTL_FILES) $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl
-	rm -rf $(OVERRUN_OFF_COPY) && mkdir -p $(OVERRUN_OFF_COPY)
-	cp -r rtl $(OVERRUN_OFF_COPY)/rtl
+$(OVERRUN_OFF_COPY)/candidate.v: $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl
+	rm -rf $(OVERRUN_OFF_COPY) && mkdir -p $(OVERRUN_OFF_COPY)/head
+	git archive $(OVERRUN_OFF_HEAD) rtl | tar -x -C $(OVERRUN_OFF_COPY)/head
+	cp -r $(OVERRUN_OFF_COPY)/head/rtl $(OVERRUN_OFF_COPY)/rtl
 	sed -i -f $(OVERRUN_OFF_EDIT) $(addprefix $(OVERRUN_OFF_COPY)/,$(RTL_FILES))
 	for file in $(OVERRUN_OFF_EDITED); do \
-	    ! cmp -s rtl/$$file $(OVERRUN_OFF_COPY)/rtl/$$file \
-	        || { echo "FAIL overrun-off-equivalence: $(OVERRUN_OFF_EDIT) no longer changes rtl/$$file"; exit 1; }; \
+	    ! cmp -s $(OVERRUN_OFF_COPY)/head/rtl/$$file $(OVERRUN_OFF_COPY)/rtl/$$file \
+	        || { echo "FAIL overrun-off-equivalence: $(OVERRUN_OFF_EDIT) no longer changes rtl/$$file of $(OVERRUN_OFF_HEAD)"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(OVERRUN_OFF_COPY)/flow \
 	    RTL_FILES="$(addprefix $(OVERRUN_OFF_COPY)/,$(RTL_FILES))"
