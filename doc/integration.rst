@@ -1,13 +1,14 @@
 Risle-LL integration notes
 ==========================
 
-.. Release 1.4 is a new build of the current RTL, and run 29 is the whole sign-off of that build (signoff run
-   --record). Figures of the build's own reports and of the project's own checks are given with their source,
-   and sign-off's figures are run 29's.
+.. Release 1.5 is a full build of the RTL with the receive-path mends, and run 32 is its release run (make signoff
+   on a fresh clone of f437412), whose sign-off report is compared with the record that run 31 wrote. Figures of
+   the build's own reports and of the project's own checks are given with their source, and sign-off's figures
+   are run 32's.
 
-.. run that signs off the release 1.4 layout
-.. |run| replace:: run 29
-.. die area of release 1.2's outline, which releases 1.3 and 1.4 keep (sign-off figure die_area_um2 of runs 20
+.. run that signs off the release 1.5 layout
+.. |run| replace:: run 32
+.. die area of release 1.2's outline, which releases 1.3 to 1.5 keep (sign-off figure die_area_um2 of runs 20
    and 25)
 .. |die_area| replace:: 40,213 um2
 
@@ -18,15 +19,18 @@ management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture.
 
-Release 1.4 is a new build of release 1.3's RTL, which has not changed, so
-the function, the registers and ``ID`` (``0x524C_0100``) are those of
-release 1.3. Synthesis now keeps the borders of the units, and the layout
-carries spare cells for later metal-only changes (Kept unit borders and
-Spare cells). The outline, the pins and their order are release 1.2's,
-which release 1.3 kept as well, so the chip keeps the outline and pins
-that it was planned with. Sign-off's figures of the release 1.4 layout come from
-|run|, its whole sign-off (run record 29). The figures of releases 1.3, 1.2 and 1.1 are in their release
-records (runs 25, 20 and 16).
+Release 1.5 mends two faults of the receive path in release 1.4's RTL: a
+message cut by a crossing reset no longer reaches the host in part, and the
+micropacket that brings the link up is handled as on a running link
+(Changes from release 1.4). The registers and ``ID`` (``0x524C_0100``)
+are unchanged. The block is built in full again by release 1.4's flow:
+synthesis keeps the borders of the units, and the layout carries spare
+cells for later metal-only changes (Kept unit borders and Spare cells).
+The outline, the pins and their order are release 1.2's, which releases
+1.3 and 1.4 kept as well, so the chip keeps the outline and pins that it
+was planned with. Sign-off's figures of the release 1.5 layout come from
+|run|, its release run (run record 32). The figures of releases 1.4, 1.3,
+1.2 and 1.1 are in their run records (runs 29, 25, 20 and 16).
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +41,10 @@ records (runs 25, 20 and 16).
      - 219.672 x 183.060 um (|die_area|), origin at the southwest corner,
        release 1.2's
    * - cells
-     - 52,431 synthesized, macros included (run record 27), and 63,183
+     - 53,326 synthesized, macros included (run record 31), and 63,856
        placed standard cells, taps and fill excluded, in |run|
    * - spare cells
-     - 624 in 48 groups, 0.99% of the final standard cells, in the layout
+     - 611 in 47 groups, 0.96% of the final standard cells, in the layout
        of |run| (Spare cells)
    * - supplies
      - ``VDD`` and ``VSS``, 0.63 V at the slow corner, 0.77 V at the fast
@@ -229,10 +233,10 @@ drivers or loads. A stronger load or a weaker driver uses up the same
 budget. The constraints apply 5% on-chip variation to cells and wires and
 3% setup uncertainty (30 ps on ``clk_link``, 29 ps on ``clk_host``, 300 ps
 on ``clk_scan``) and 10 ps hold uncertainty. Against these budgets
-sign-off's worst slack in |run| is +50.9 ps of setup (slow corner) and
-+5.5 ps of hold (fast corner), over every mode and corner. By the router's own
-extraction, the layout that run 29 signs off has +45.3 ps of setup and
-+6.4 ps of hold slack at worst (+6.5 ps in functional mode).
+sign-off's worst slack in |run| is +54.0 ps of setup (slow corner) and
++5.6 ps of hold (fast corner), over every mode and corner. By the router's own
+extraction, the layout that |run| signs off has +40.7 ps of setup and
++6.3 ps of hold slack at worst (run record 31).
 
 Timing models against the budgets
 ---------------------------------
@@ -260,16 +264,16 @@ left out of these limits.
 With the PHY's 1000 ps period and 350 ps of input and output delay, the
 setup limit is 650 ps less ``L`` and the clock-to-output runs from ``L``
 to ``L`` plus 650 ps. With the host's 952 ps and 475 ps, they are 477 ps
-less ``L`` and ``L`` to ``L`` plus 477 ps. With release 1.4's mean
-arrivals from the router's clock report of the layout that |run| signs
-off (197.2 ps slow and 117.4 ps fast on ``clk_link``, 245.5 ps and
-149.0 ps on ``clk_host``), the setup limits at the slow corner are
-452.8 ps for the PHY inputs and 231.5 ps for the host inputs, against
-the models' 90.8 ps and 220.7 ps, and the hold limits at the fast corner
-are 117.4 ps and 149.0 ps, against 100.0 ps and 131.3 ps. The largest
-unloaded clock-to-output at the slow corner is 440.6 ps on the PHY side
-(limit 847.2 ps) and 581.2 ps on the host side (limit 722.5 ps), and the
-smallest at the fast corner is 168.8 ps and 195.5 ps, above ``L``.
+less ``L`` and ``L`` to ``L`` plus 477 ps. With the mean arrivals from
+the router's clock report of the layout that |run| signs off (217.5 ps
+slow and 131.1 ps fast on ``clk_link``, 282.2 ps and 177.0 ps on
+``clk_host``), the setup limits at the slow corner are 432.5 ps for the
+PHY inputs and 194.8 ps for the host inputs, against the models' 71.2 ps
+and 126.7 ps, and the hold limits at the fast corner are 131.1 ps and
+177.0 ps, against 111.4 ps and 154.2 ps. The largest unloaded
+clock-to-output at the slow corner is 494.1 ps on the PHY side (limit
+867.5 ps) and 636.7 ps on the host side (limit 759.2 ps), and the
+smallest at the fast corner is 194.0 ps and 228.4 ps, above ``L``.
 
 The largest clock-to-output of a model is taken over its whole table, up
 to the table's largest load, so it can exceed the limit for a load far
@@ -315,17 +319,17 @@ for a faster host clock. Each functional clock passes through its clock
 controller and its own tree. The specification allows 350 ps of insertion
 and 80 ps of skew per domain in functional and capture mode.
 
-The trees of release 1.4 are new. The tree builder was bounded at 40 ps of
-skew, and the router's report of the layout that run 29 signs off gives
-27.0 ps on ``clk_link`` and 24.0 ps on ``clk_host`` at the slow corner in
+The trees are new in every spin. The tree builder is bounded at 40 ps of
+skew, and the router's report of the layout that |run| signs off gives
+20.2 ps on ``clk_link`` and 36.8 ps on ``clk_host`` at the slow corner in
 ``func``. The project's own measure of insertion and skew at the slow
 corner, from the clock port through the controller to every register and
-macro clock pin at the late arrival (``make clock-skew``), gives 230.8 ps
-and 28.7 ps on ``clk_link`` and 278.7 ps and 25.0 ps on ``clk_host`` in
+macro clock pin at the late arrival (``make clock-skew``), gives 243.9 ps
+and 23.3 ps on ``clk_link`` and 318.9 ps and 41.3 ps on ``clk_host`` in
 functional and capture mode. Sign-off's mean arrival at the port
-registers in |run| is 197.5 ps (slow) and 117.8 ps (fast) on ``clk_link``
-and 246.7 ps and 150.3 ps on ``clk_host``, and its worst clock pin slew
-at the typical corner is 30.5 ps. The chip's clock distribution
+registers in |run| is 217.3 ps (slow) and 131.3 ps (fast) on ``clk_link``
+and 284.8 ps and 179.9 ps on ``clk_host``, and its worst clock pin slew
+at the typical corner is 29.9 ps. The chip's clock distribution
 must be balanced against these mean arrivals. The models carry the same
 trees as clock tree paths (Timing models against the budgets).
 
@@ -410,10 +414,11 @@ The block has full scan with 16 chains, none of which mixes the two
 domains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and all
 chains shift on ``clk_scan`` with ``scan_mode`` and ``scan_en`` high. The
 hand-off scan chain description lists each chain's domain, capture clock,
-length and inversion, then its flops in shift order. Release 1.4's chains
-were stitched on its own placement, so the tester must take them from
-release 1.4's description: 16 chains with 12,730 scan flops, three link
-chains of 850 flops and thirteen host chains of 783 or 784 (|run|). The spare
+length and inversion, then its flops in shift order. The chains are
+stitched on each spin's own placement, so the tester must take them from
+the description of the layout that |run| signs off: 16 chains with 12,788
+scan flops, three link chains of 850 flops and thirteen host chains of 787
+or 788. The spare
 flops (Spare cells) are plain flops and lie on no chain.
 ``scan_out`` is gated by ``scan_en`` and stays low outside shift.
 
@@ -509,9 +514,9 @@ Power
 
 The block has one supply for logic and macros. Sign-off measures its power
 and the static IR drop of each rail on the workload run at the slow corner
-(0.63 V). In |run| the power is 69.8 mW, of it 6.3 mW in the clock
-trees and 37.8 mW in the macros, and the drop is 1.39% on ``VDD`` and
-1.33% on ``VSS`` (*estimates*, Estimates). The
+(0.63 V). In |run| the power is 69.6 mW, of it 6.5 mW in the clock
+trees and 37.6 mW in the macros, and the drop is 1.37% on ``VDD`` and
+1.32% on ``VSS`` (*estimates*, Estimates). The
 specification's IR drop limit is 2.5% per rail, and it is the block's share
 only. The package, the bumps
 and any chip-level grid add to it, so the chip's budget must leave 2.5% per
@@ -583,23 +588,23 @@ the west edge lie south of the square.
 The abstract (``risle_ll.lef``) obstructs every used layer over the whole
 block except this square, from (0, 146.448) to (36.612, 183.060) um. Inside
 it each layer is obstructed only by what the final database has there,
-clipped to the square, and the cut layers by the via cuts there. Release
-1.4 was routed anew, so these obstructions follow its own wires and vias
+clipped to the square, and the cut layers by the via cuts there. Every
+spin is routed anew, so these obstructions follow its own wires and vias
 over the square. The views step lists them by layer
 (``reports/6_abstract_keepout.rpt`` in the build folder).
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of release 1.4 from the final
+``make views`` builds the hand-off views of release 1.5 from the final
 database into build/flow/handoff/, with ``SHA256SUMS`` over all of them
 (names relative to that folder, so ``sha256sum -c SHA256SUMS`` checks them
 there). The abstract and the two Liberty models are also committed under
 views/ (``make committed-views``), each with a first line that names it
 generated. Sign-off's ``rebuilt`` check compares them with the built ones,
 and ``make check-committed-views`` compares them byte for byte. The views
-of releases 1.3 and 1.2 are rebuilt by checking out their commits
-(``2d99dab`` and ``80a1a17``) and running ``make signoff`` there.
+of releases 1.4, 1.3 and 1.2 are rebuilt by checking out ``57e3be5``,
+``2d99dab`` or ``80a1a17`` and running ``make signoff`` there.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +660,7 @@ Synthesis keeps the borders of the units and of the small modules at the
 top. Each kept module is built once for all its places, against the times
 at its ports that the committed border file gives, and nothing is
 optimized across a kept border. The netlist is still written flat under
-the same instance paths as before, so all 12,792 registers, macros and kit
+the same instance paths as before, so all registers, macros and kit
 cells keep their names, and the hand-off netlists hold no hierarchy. A
 unit whose RTL does not change then comes out with the same cells, and
 sign-off's equivalence check can prove a later functional ECO register by
@@ -691,6 +696,14 @@ places is built anew when its places change, as ``count_sync`` was when
 release 1.3 gave it a third place, although its two older places still
 came out identical.
 
+Release 1.5 changes four units (``link_control``, ``rx_checker``,
+``rx_buffer``, ``st_unit``). With the committed border file, its
+synthesis gives those four new cells and keeps the other kept modules'
+border times, and the 17 unchanged units came out identical to release
+1.4's (``make units-compare`` against a synthesis of ``57e3be5``, run
+record 31). A border file written anew (``make synth-borders``) rebuilt
+four of the unchanged units, so it was not taken.
+
 The ECO trial (run record 28) built release 1.2's RTL through the current
 flow and replayed release 1.3's change on it with the project's ECO
 scripts. Sign-off's ``equiv`` passed 6 of 6 with all 12,754 registers
@@ -721,10 +734,13 @@ of the same RTL:
 Most of the setup cost lies at one border. The receive buffer hands its
 draining channel (``drain_vc``) to the scheduled-transfer unit, whose logic
 behind it is deep, and the border splits that cone in two, each side with
-a guessed share of the period. With the tree builder's skew bound lowered
-from 60 to 40 ps, the router's figures of the layout that run 29 signs off
-are +45.3 ps of setup and +6.4 ps of hold slack, with 2,033 hold cells
-(``make hold-classes``).
+a guessed share of the period. Release 1.5's synthesis gives 53,326
+cells and 19,884.9 um2 with the macros, and placement starts at
+52.9% utilization and -80.1 ps of setup with ideal clocks, on the
+transfer unit's sum of a transfer's first address (run record 31). With
+the tree builder's skew bound at 40 ps, the router's figures of the
+layout that |run| signs off are +40.7 ps of setup and +6.3 ps of hold
+slack, with 2,224 hold cells (``make hold-classes``).
 
 Spare cells
 -----------
@@ -767,11 +783,11 @@ below, all RVT (``_ASAP7_75t_R``).
      - constants for a changed input, and the tie of the group's spare
        inputs (``TIELOx1``)
 
-Release 1.4 has 48 groups, 47 on a 30 um grid over the core and one more
-where a register was over 22 um from a group. That is 624 cells, 0.99% of
-the final standard cells without taps and fill, and the farthest register
-lies 21.3 um from a whole group against a bar of 25 um (``make
-spare-cells`` on the layout that run 29 signs off). The check fails when a
+Release 1.5 has 47 groups, all on a 30 um grid over the core, since no
+register was over 22 um from a group. That is 611 cells, 0.96% of the
+final standard cells without taps and fill, and the farthest register
+lies 21.6 um from a whole group against a bar of 25 um (``make
+spare-cells`` on the layout that |run| signs off). The check fails when a
 register lies beyond the bar, and ``make spare-cells-fails`` shows it
 failing. The layout picture (``make layout-picture``) marks the groups in
 yellow.
@@ -843,8 +859,84 @@ therefore estimates too.
      -
      - 33.2 mW
 
-Sign-off's power of the macros in |run| (37.8 mW) is these 33.2 mW plus what
+Sign-off's power of the macros in |run| (37.6 mW) is these 33.2 mW plus what
 the macro views still state, such as leakage.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 keeps the ports, registers, clocks, modes, budgets, outline,
+keep-out, pins, pin order, bump map, power grid and shift rules of release
+1.4. Its RTL mends two faults of the receive path (Risle-LL interface,
+Clocks and resets, Link initialization and Scheduled transfers):
+
+- A message cut by a crossing reset, on ``rst_link_n`` or on an INIT from
+  a far end that restarts, no longer reaches the host in part. Its beats
+  still held in the block's ``host_rx`` output registers are dropped with
+  their addresses, and its data micropackets are taken off context words
+  4 and 5 again, so a resend by the layer above counts once. Release 1.4
+  offered those beats after the reset.
+- The micropacket that brings the link up, and the one after it, are
+  handled as on a running link, so tseq 0 is acknowledged within the
+  10-cycle limit. Release 1.4 dropped both, and tseq 0 waited for the far
+  end's replay timer.
+- A ``host_wa`` address is now offered no earlier than its data beat on
+  ``host_rx``, since it waits in its FIFO until that beat has reached the
+  output register. While ``host_rx_ready`` is high, every address comes at
+  the same cycle as in release 1.4.
+
+It is a new build of the mended RTL by release 1.4's flow and committed
+border file, so every view is new. The abstract is release 1.4's up to the
+obstructions inside the PLL keep-out, which follow the new routing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 (run 29)
+     - release 1.5 (|run|)
+   * - receive path
+     - a cut message's beats already taken from the buffer reach the host
+       after a crossing reset; the micropacket that brings the link up and
+       the next one are dropped
+     - nothing of a cut message reaches the host but the beats it took
+       before the reset; the link-up micropacket is accepted at once
+   * - synthesis, kept unit borders
+     - 52,431 cells with the macros (run record 27)
+     - 53,326 cells with the macros, the 17 unchanged units identical to
+       release 1.4's (run record 31)
+   * - spare cells
+     - 624 in 48 groups
+     - 611 in 47 groups
+   * - hold cells (``make hold-classes``)
+     - 2,033
+     - 2,224
+   * - scan flops
+     - 12,730
+     - 12,788
+   * - clock mean arrival, slow and fast (router's clock report)
+     - ``clk_link`` 197.2 / 117.4 ps, ``clk_host`` 245.5 / 149.0 ps
+     - ``clk_link`` 217.5 / 131.1 ps, ``clk_host`` 282.2 / 177.0 ps
+   * - skew and insertion, slow (``make clock-skew``)
+     - ``clk_link`` 28.7 / 230.8 ps, ``clk_host`` 25.0 / 278.7 ps
+     - ``clk_link`` 23.3 / 243.9 ps, ``clk_host`` 41.3 / 318.9 ps
+   * - sign-off slack, setup and hold
+     - +50.9 and +5.5 ps
+     - +54.0 and +5.6 ps
+   * - power, of it clock
+     - 69.8 mW, 6.3 mW
+     - 69.6 mW, 6.5 mW
+   * - IR drop on ``VDD`` and ``VSS``
+     - 1.39% and 1.33%
+     - 1.37% and 1.32%
+   * - sign-off verdict
+     - SIGNOFF PASS, nothing pending (the spin's whole sign-off)
+     - SIGNOFF PASS, nothing pending (the release run)
+
+The integrator must take every view again, the abstract included. The
+chip's clock distribution must be balanced against release 1.5's mean
+arrivals (Clocks), and the tester must take the chains from release 1.5's
+scan chain description.
 
 Changes from release 1.3
 ------------------------
@@ -862,7 +954,7 @@ keep-out differ, since they follow the new routing there.
 
    * - item
      - release 1.3 (run 25)
-     - release 1.4 (|run|)
+     - release 1.4 (run 29)
    * - layout
      - release 1.2's routed block with a functional ECO
      - a new build of the same RTL
@@ -898,7 +990,8 @@ keep-out differ, since they follow the new routing there.
      - 1.39% and 1.33%
    * - sign-off verdict
      - SIGNOFF OPEN, ``equiv`` pending (179 registers undecided)
-     - SIGNOFF PASS, nothing pending (the release run is still to come)
+     - SIGNOFF PASS, nothing pending (run 29, the spin's whole sign-off;
+       release 1.4 had no release run)
 
 The integrator must take every view again, the abstract included. The
 chip's clock distribution must be balanced against release 1.4's mean

@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``f72645228b887942``
+     - ``7118f931149444b5``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``672727a55b6e5c0a``
+     - ``561654259dce4182``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 90.8 (``phy_rx_data[142]``)
-     - 153.8 (``phy_rx_data[0]``)
-     - 41.0 (``phy_rx_data[142]``)
-     - 100.0 (``phy_rx_data[193]``)
+     - 71.2 (``phy_rx_data[266]``)
+     - 173.6 (``phy_rx_data[54]``)
+     - 28.5 (``phy_rx_data[266]``)
+     - 111.4 (``phy_rx_data[242]``)
    * - host inputs
      - ``clk_host``
-     - 220.7 (``host_rx_ready``)
-     - 227.6 (``host_tx_side[3]``)
-     - 130.9 (``host_rx_ready``)
-     - 131.3 (``host_tx_side[3]``)
+     - 126.7 (``host_wa_ready``)
+     - 246.5 (``host_tx_valid``)
+     - 81.9 (``host_rx_ready``)
+     - 154.2 (``host_tx_valid``)
    * - register port inputs
      - ``clk_host``
-     - 173.0 (``reg_wdata[10]``)
+     - 168.1 (``reg_addr[7]``)
      - none in the model
-     - 65.8 (``reg_wdata[10]``)
+     - 53.2 (``reg_addr[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 263.9 (``rst_host_n``)
+     - 157.2 (``rst_host_n``)
      - none in the model
-     - 104.9 (``rst_host_n``)
+     - 49.4 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 254.3 (``rst_host_n``)
+     - 215.7 (``rst_host_n``)
      - none in the model
-     - 113.2 (``rst_host_n``)
+     - 93.3 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 739.6 (``phy_tx_data[238]``)
-     - 440.6 (``phy_tx_data[199]``)
-     - 305.0 (``phy_tx_data[295]``)
-     - 355.2 (``phy_tx_data[238]``)
-     - 227.9 (``phy_tx_data[238]``)
-     - 168.8 (``phy_tx_data[295]``)
+     - 794.5 (``phy_tx_data[4]``)
+     - 494.1 (``phy_tx_data[4]``)
+     - 349.8 (``phy_tx_data[253]``)
+     - 391.4 (``phy_tx_data[236]``)
+     - 255.6 (``phy_tx_data[4]``)
+     - 194.0 (``phy_tx_data[253]``)
    * - host outputs
      - ``clk_host``
-     - 893.4 (``host_rx_data[143]``)
-     - 581.2 (``host_rx_data[240]``)
-     - 347.4 (``host_wa_addr[3]``)
-     - 598.2 (``host_rx_data[143]``)
-     - 346.1 (``host_rx_data[56]``)
-     - 195.5 (``host_wa_addr[3]``)
+     - 897.1 (``host_wa_valid``)
+     - 636.7 (``host_rx_data[114]``)
+     - 389.3 (``host_wa_addr[39]``)
+     - 519.5 (``host_rx_side[0]``)
+     - 363.6 (``host_rx_valid``)
+     - 228.4 (``host_wa_addr[56]``)
    * - register port outputs
      - ``clk_host``
-     - 919.0 (``reg_ack``)
-     - 616.2 (``reg_ack``)
-     - 405.4 (``reg_rdata[20]``)
-     - 489.9 (``reg_rdata[29]``)
-     - 315.4 (``reg_ack``)
-     - 234.3 (``reg_rdata[19]``)
+     - 1025.5 (``reg_rdata[9]``)
+     - 721.4 (``reg_rdata[9]``)
+     - 439.3 (``reg_rdata[10]``)
+     - 508.3 (``reg_rdata[9]``)
+     - 371.8 (``reg_rdata[9]``)
+     - 258.9 (``reg_rdata[13]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 163.2 to 295.3
-     - 889.2
-     - 103.0 to 189.4
-     - 547.8
+     - 193.0 to 335.9
+     - 911.3
+     - 127.7 to 222.7
+     - 541.3
    * - ``clk_link``
-     - 126.5 to 250.6
-     - 877.3
-     - 79.2 to 159.0
-     - 490.2
+     - 140.5 to 263.1
+     - 846.2
+     - 88.7 to 164.8
+     - 482.5
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.

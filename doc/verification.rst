@@ -460,36 +460,29 @@ up.
 Results
 -------
 
-All runs were last run on the RTL of rtl/files.f, in Verilator and in the
-four-state simulator, which agree, and all pass. The workload figures are
-1.000000 in both directions and an acknowledgment latency of 5 link
-cycles. ``make bench-seeds`` runs each of the eleven tests in the
-four-state simulator with seeds 1 to 5, and each again with the block in
-two states from a random start drawn from the same seed: all 110 runs
-passed on the RTL of ``5a6cbbd`` (CI runs it too, with a failing case
-whose identifier register is one bit off). Sign-off's gate-level check runs the bench on the synthesized and
-the final netlists, from random and fixed start states: 24 of 24 items
-passed in the release run of 1.3 (run 25) and in the whole sign-off of
-the release 1.4 spin (run 29). The capture run checks ``scan_out`` at the end of each
-capture window, while ``scan_en`` is low. It used to check just after
-``scan_en`` rose again, which the RTL passed with ``scan_out`` tied low but
-a stitched netlist could not, since it then passes each chain's last flop.
+All twelve runs were last run on the RTL of rtl/files.f, in Verilator and
+in the four-state simulator, which agree, and all pass. The workload
+figures are 1.000000 in both directions and an acknowledgment latency of 5
+link cycles. ``make bench-seeds`` runs each of the eleven tests (``random`` once,
+with the seed it is given) in the four-state simulator with seeds 1 to 5, and each again
+with the block in two states from a random start drawn from the same seed
+(110 runs; CI runs it too, with a failing case whose identifier register
+is one bit off): all 110 runs passed on the RTL of ``f437412`` (103 s). Sign-off's gate-level check runs the bench on
+the synthesized and the final netlists, from random and fixed start
+states: 24 of 24 items passed in the release run of 1.5 (run 32). The
+capture run checks ``scan_out`` at the end of each capture window, while
+``scan_en`` is low. It used to check just after ``scan_en`` rose again,
+which the RTL passed with ``scan_out`` tied low but a stitched netlist
+could not, since it then passes each chain's last flop.
 
-The ``overrun`` and ``rseq_window`` runs and the exact ``STATUS`` counts
-of ``link_errors`` came with the credit overrun change. All twelve runs
-pass in the four-state simulator and in Verilator. Over the twelve runs
-line and branch coverage is 99.30% and 98.55%, and sign-off's mutant check
-catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
-control logic (sign-off's function checks on the RTL of ``5a6cbbd`` with the
-bench of ``3ea9c04``), and the same figures came out of the release run of
-1.3 (run record 25) and of the release 1.4 spin (run record 29), whose
-gate-level checks ran the bench on the synthesized and the final netlists:
-24 of 24 items passed in each.
+The cases of messages cut by a reset (``resets``) and of the micropacket
+that brings the link up (``rseq_window``) fail on release 1.4's RTL and
+pass on the current RTL (run record 31). Over the twelve runs line and
+branch coverage is 99.36% and 98.68%, and sign-off's mutant check catches
+28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic (run 32, the release run of 1.5).
 
-Four mutants survive, each for the reason below, on the RTL with the
-credit overrun change. The numbers are those of sign-off's draw in the
-release run of 1.3 (run 25), and run 29 drew the same four under the
-same numbers; another draw numbers them afresh.
+Three mutants survive, each for the reason below. The numbers are those
+of sign-off's draw in run 32; another draw numbers them afresh.
 
 .. list-table::
    :header-rows: 1
@@ -497,45 +490,35 @@ same numbers; another draw numbers them afresh.
 
    * - mutant
      - why no run catches it
-   * - ``u_rx_buffer.write_full`` stuck at 0 (108, ``rtl/rx_buffer.v`` line
-       129)
-     - No far end can make the receive buffer find a channel's queue full
-       when it writes a word. The receive checker keeps ``accepted``, the
-       freed count at link-up plus the words accepted since, and accepts
-       a word only while ``accepted - freed`` is below 128, where *freed* is
-       the freed count in the link domain. That count is a delayed copy of
-       the buffer's own, which steps once for every slot that the buffer
-       frees, and the link comes up only with the queues empty of older
-       slots. The words in the buffer and on their way to it are therefore
-       at most ``accepted - freed`` minus what was freed during the
-       synchronizer's delay, so at most 127 when a word is accepted, and
-       the queue holds at most 127 slots when that word is written. The
-       stuck-at-0 flag then changes nothing. The ``overrun`` run sends past
-       the credits on every channel and checks that the buffer's
-       ``queue_overflow`` assertion stays quiet.
-   * - ``u_rx_fifo.write_ready_q`` stuck at 1 (100, ``rtl/cdc_fifo.v`` line
-       43)
-     - A full receive FIFO cannot occur at the stated clocks, because the
-       receive buffer takes a word from it in every cycle of the faster
-       host clock (see Not tested).
-   * - reset value of the register block's context write flag inverted
-       (97, ``rtl/reg_block.v`` line 182)
-     - Every request loads the flag before it is used.
+   * - ``u_link_control.link_up_now`` stuck at 1 where the receive checker
+       reloads its accepted counts (4, ``rtl/rx_checker.v`` line 229)
+     - The counts are then reloaded from the freed counts on the link
+       domain's reset alone, not also while the link is down. The link goes
+       down only through a crossing reset (``rst_link_n``, ``rst_host_n`` or
+       an INIT from a far end that restarts), which is part of that reset
+       and clears the freed counts. Until the link is up again nothing is
+       accepted, and the slots of messages kept across the reset are drained
+       without being counted as freed, so both counts stay 0 with or
+       without the mutant. This rests on reading the RTL, not on a proof.
    * - ``u_reg_block.state_q[0]`` inverted where the context table answers
-       (28, ``rtl/reg_block.v`` line 158)
+       (30, ``rtl/reg_block.v`` line 158)
      - The register block asks again for a context read or commit that the
        busy context table answered late. The repeat reads the same row, or
        writes the same staged words, before ``reg_ack`` rises.
+   * - ``u_rx_fifo.write_ready_q`` stuck at 1 (102, control draw,
+       ``rtl/cdc_fifo.v`` line 43)
+     - A full receive FIFO cannot occur at the stated clocks, because the
+       receive buffer takes a word from it in every cycle of the faster
+       host clock (see Not tested).
 
 Not tested
 ----------
 
 * ``ERRORS`` saturation, which needs 65,535 errors.
 * A commit to a row while a message of its transfer is in progress. The
-  interface says only that the message then finds no match entry and that
-  its next parameter micropacket loads the new context, not where the data
-  words before that parameter go, so only a commit between messages is
-  tested.
+  interface gives the outcome (the message's remaining micropackets go out
+  as kind 0 with st_error set and are counted once in ``ERRORS``), but
+  only a commit between messages is tested.
 * A full receive FIFO. The receive buffer takes a word from it in every
   cycle of the faster host clock, so it cannot fill in functional operation
   at the stated clocks, and the dropped micropacket that the interface

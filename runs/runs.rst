@@ -297,6 +297,24 @@ and macros unless noted.
      - 0
      - 0
      - 63,183 placed (sign-off)
+   * - 31
+     - release 1.5 spin (cut messages and the link-up micropacket mended, committed border file, 611 spare cells): whole ``signoff run --record``, SIGNOFF FAIL on ``rebuilt`` alone (views not yet committed), then ``--only rebuilt`` 4 of 4
+     - sign-off
+     - sign-off +54.0 ps
+     - 0
+     - sign-off +5.6 ps
+     - 0
+     - 0
+     - 63,856 placed (sign-off)
+   * - 32
+     - release 1.5 release run: ``make signoff`` on a fresh clone of ``f437412`` with an empty build folder, 36 min 44 s, SIGNOFF PASS with 31 passed (``record`` 18 of 18 against run 31), hand-off files equal to run 31's, own checks passed
+     - synthesis to views; sign-off; own checks
+     - sign-off +54.0 ps
+     - 0
+     - sign-off +5.6 ps
+     - 0
+     - 0
+     - 63,856 placed (sign-off)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

@@ -14,40 +14,63 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.4 is a full spin of the current RTL (see Release 1.4 below):
-synthesis that keeps the units' borders, so that a unit whose RTL does not
-change comes out the same, spare cells for metal-only changes, and release
-1.2's outline, pins and pin order kept. Its figures are run 29's, a whole
-`signoff run --record` of the spin built at commit `9f3252b`, which ended
-**SIGNOFF PASS** with 30 checks passed, `frozen` among them, and nothing
-pending (run record 29). Its release run, `make signoff` on a fresh clone
-of the release commit with an empty build folder, has not run yet, so
-release 1.4 has no release record yet.
+Release 1.5 mends two faults of the receive path in release 1.4's RTL and
+is a full spin of the mended RTL by release 1.4's flow, with the units'
+borders kept, spare cells, and release 1.2's outline, pins and pin order
+(see Release 1.5 below). Its figures are run 32's, the release run: `make
+signoff` on a fresh clone of `f437412` with an empty build folder, which
+ended **SIGNOFF PASS** with 31 checks passed, `frozen` and `record` among
+them, and nothing pending (run record 32). Later commits change
+documents, run records and two rules of the project's own checks, which
+no input of the layout or of sign-off reads (run record 32).
 
-Release 1.3 is commit `2d99dab`, release 1.2 is commit `80a1a17`, release
-1.1 is commit `ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3
-(release 1.2's routed block with a functional ECO) is not signed off: its
-release run (run 25) ended SIGNOFF OPEN, with `equiv` leaving 179
-registers of unchanged XOR logic undecided. Release 1.2 is signed off
-(run 20, SIGNOFF PASS). Each rebuilds from its own commit.
+Release 1.4 is the spin of release 1.3's RTL whose whole sign-off, run 29
+on the build of `9f3252b`, ended SIGNOFF PASS (run record 29); it had no
+release run, and it rebuilds from `57e3be5`. Release 1.3 is commit
+`2d99dab`, release 1.2 is commit `80a1a17`, release 1.1 is commit
+`ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3 (release 1.2's
+routed block with a functional ECO) is not signed off: its release run
+(run 25) ended SIGNOFF OPEN, with `equiv` leaving 179 registers of
+unchanged XOR logic undecided. Release 1.2 is signed off (run 20, SIGNOFF
+PASS). Each rebuilds from its own commit.
 
-**The RTL changed at commit `5a6cbbd`.** The interface left undefined what
-happens when a far end breaks the credit rule. The checker accepted a
-HEADER or DATA for a channel whose 128 slots were all taken, and the
-receive buffer dropped it after the sequence numbers had advanced, so the
-word was lost without a count: a message lost its first beat, its tail or
-a data word, data could be written at another transfer's address, and the
-channel lost a credit until a link restart. The checker now judges each
-channel's free slots from the words it accepted and the freed counts it
-sends, refuses an overrunning word as it refuses one that the receive FIFO
-cannot take, so that the far end's replay resends it, and counts each
-refusal in the new register `OVERRUNS` (`0x006`). With the full-channel
-condition held false and the new read left out, the new RTL synthesizes to
-a netlist proved equal, register by register, to that of the frozen RTL of
-`e91d12a` (`make overrun-off-equivalence`), and a property proof shows
-that a read of `0x006` returns the count (`make overrun-read-proof`).
+**The RTL changed at commit `941686b`.** A message cut by a crossing
+reset (a pulse on `rst_link_n`, or INIT from a far end that restarts)
+reached the host in part: the beats that the scheduled-transfer unit had
+already taken from the receive buffer were offered after the reset, with
+their `host_wa` addresses, and stayed counted in their transfer's context.
+They are now dropped with their addresses and taken off the context's
+counts again. The micropacket that brings the link up was judged against a
+link-up register that rose two cycles late, so it and the next were
+dropped and tseq 0 waited for the far end's replay; the check stage now
+sees the link as up from that micropacket on, and counts it in its
+channel. The bench's new cases in the `resets` and `rseq_window` runs fail
+on release 1.4's RTL and pass on the new one (run record 31).
 
 ## Targets and results
+
+### Release 1.5 targets
+
+The figures of release 1.5 are run 32's (run record 32) but for synthesis
+and the unit comparison (run record 31) and the hold classes, which ran
+on the release clone after the run (the hand-off files of runs 31 and 32
+are equal byte for byte).
+
+| figure | release 1.4 (run 29) | target | release 1.5 (run 32) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 30 passed, the spin's whole sign-off | SIGNOFF PASS in a release run, nothing pending, `frozen` among the passed checks | SIGNOFF PASS, 31 passed, `frozen` 4 of 4, `record` 18 of 18 against run 31, `signoff/pending` empty |
+| cut messages, link-up micropacket | both faults present | a bench case for each that fails on release 1.4's RTL and passes on the mended RTL | the `resets` and `rseq_window` cases fail on release 1.4's RTL and pass (run record 31); all twelve runs pass |
+| setup / hold slack, every mode and corner | +50.9 / +5.5 ps | at least +20 / +5 ps | +54.0 / +5.6 ps |
+| hold cells (`make hold-classes`) | 2,033 | at most 2,100 (the release's own budget) | 2,224: **missed** by 124 (Status) |
+| power, clock power, IR drop per rail (goals, *estimates*) | 69.8, 6.3 mW, 1.39 / 1.33% | at most 71.5, 8.0 mW, 2.0% | 69.6, 6.5 mW, 1.37 / 1.32% (goals 7 of 7) |
+| skew / insertion per fast domain, func and capture (`make clock-skew`, SS) | `clk_link` 28.7 / 230.8, `clk_host` 25.0 / 278.7 ps | within 80 / 350 ps | `clk_link` 23.3 / 243.9, `clk_host` 41.3 / 318.9 ps |
+| worst clock pin slew at TT | 30.5 ps | at most 55 ps | 29.9 ps |
+| SLVT share | 5.5% | at most 25% | 4.8% |
+| outline, pins, pin order | 219.672 x 183.060 um | unchanged (`frozen`) | unchanged: `frozen` 4 of 4 against release 1.2's final DEF |
+| spare cells | 624 in 48 groups, 0.99%, 21.3 um | about 1% of placed cells, every kind within 25 um of every register | 611 in 47 groups, 0.96% of 63,856 standard cells, farthest register 21.6 um (`make spare-cells`) |
+| units whose RTL is unchanged | 19 of 19 identical to release 1.2's (run record 27) | identical to release 1.4's | 17 of 17 identical (run record 31); starting utilization 52.9% |
+| mutants, coverage | 29/30, 17/20; 99.30 / 98.55% | bars held (26/30, 14/20, 90%) | 28/30, 19/20; 99.36 / 98.68% |
+| own checks (floorplan, scan shift, capture pulses, reset X, skew, SLVT, equivalence) | pass | pass, on the release layout | all pass; 12,788 scan flops on 16 chains, SE high at every scan flop on 914 shift pulses |
 
 ### Release 1.4 targets
 
@@ -57,7 +80,7 @@ build beside it.
 
 | figure | release 1.2 (run 20) | target | release 1.4 (run 29) |
 |---|---|---|---|
-| sign-off verdict | PASS | SIGNOFF PASS, nothing pending, `frozen` among the passed checks | SIGNOFF PASS, 30 passed, `frozen` 4 of 4, `signoff/pending` empty; the release run on a fresh clone is still to come |
+| sign-off verdict | PASS | SIGNOFF PASS, nothing pending, `frozen` among the passed checks | SIGNOFF PASS, 30 passed, `frozen` 4 of 4, `signoff/pending` empty; no release run was made |
 | setup / hold slack, every mode and corner | +47.3 / +6.0 ps | at least +20 / +5 ps | +50.9 / +5.5 ps |
 | hold cells (`make hold-classes`) | 1,991 | at most 2,100 | 2,033 |
 | power, clock power, IR drop per rail (goals, *estimates*) | 68.9, 6.4 mW, 1.38 / 1.40% | at most 71.5, 8.0 mW, 2.0% | 69.8, 6.3 mW, 1.39 / 1.33% (goals 7 of 7) |
@@ -71,8 +94,8 @@ build beside it.
 | mutants, coverage | 29/30, 17/20; 99.3 / 98.5% | bars held, no weaker than release 1.3 | 29/30, 17/20; 99.30 / 98.55% |
 | own checks (floorplan, scan shift, capture pulses, reset X, skew, SLVT, equivalence, hold classes) | pass | pass, on the spin | all pass; 12,730 scan flops on 16 chains, SE high at every scan flop on 914 shift pulses |
 
-The hold slack is 0.5 ps above its target. The 1,007 hold cells on SRAM
-inputs are the largest class now (Status).
+The hold slack was 0.5 ps above its target, and the 1,007 hold cells on
+SRAM inputs were the largest class.
 
 ### Release 1.3 targets
 
@@ -104,11 +127,11 @@ report and its layout equal those of run 18, the whole `signoff run
 figures are in run records 15 and 16. Rows marked *estimate* rest on the
 SRAM macros' views: their timing views are typical only and are used at
 every corner with a doubled derate, and their power is the specification's
-assumed figure per instance. Release 1.4 keeps every one of these targets.
-Its own figures are in the table of release 1.4's targets above and in run
-record 29: among them 12,730 scan flops, SLVT 5.5%, crossings 14 of 14,
-gate-level 24 of 24, 348 of 41,516 rtl points on random runs, placement
-at 52.6% starting utilization, drc 3 of 3 and lvs 7 of 7.
+assumed figure per instance. Release 1.5 keeps every one of these targets.
+Its own figures are in the table of release 1.5's targets above and in run
+record 32: among them 12,788 scan flops, SLVT 4.8%, crossings 14 of 14,
+gate-level 24 of 24, 348 of 41,690 rtl points on random runs, placement
+at 52.9% starting utilization, drc 3 of 3 and lvs 7 of 7.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -152,58 +175,65 @@ are unchanged.
 
 ## Status
 
-Closed: the specification and interface with credit overruns defined, the
-review table (F1 to F5 added for release 1.4), the protocol models and the
-reference model, the RTL and its bench (twelve runs, 1.0 micropacket per
-link cycle each way, coverage 99.30% of lines and 98.55% of branches,
-mutants 29 of 30 and 17 of 20), constraints for the three modes, a flow
-that builds the routed block and its hand-off views from an empty build
-folder, synthesis with kept unit borders and its unit trial (run record
-27), the ECO trial with sign-off's `equiv` passing (run record 28), spare
-cells with their check, and the spin's whole sign-off, which passed with a
-new record (run 29). The figures are run 29's, on the build of commit
-`9f3252b`; later commits change documents, run records and comments, add
-the ECO trial's generated frozen table, let two check scripts share one
-check procedure and the two synthesis rules one call (same outputs),
-and make two synthesized netlists of the own RTL-change checks depend on
-the synthesis script and its border file (run record 29). CI (`.ci/run`)
-passed 11 of 11 on a fresh clone of `25108bb` with an empty `HOME` in
-9 min 49 s, and `make checks-fails` passed its 26 cases on the spin.
+Closed: the specification and interface (with what a crossing reset
+leaves of a cut message and the micropacket that brings the link up), the
+review table, the protocol models and the reference model, the RTL and its
+bench (twelve runs, 1.0 micropacket per link cycle each way,
+coverage 99.36% of lines and 98.68% of branches, mutants 28 of 30 and 19 of 20), constraints for the three modes, a flow that
+builds the routed block and its hand-off views from an empty build
+folder, synthesis with kept unit borders (the 17 units whose RTL did not
+change came out identical to release 1.4's, run record 31), spare cells
+with their check, and release 1.5's release run, which signed off the
+spin (run 32, SIGNOFF PASS). The figures are run 32's, on a fresh clone
+of `f437412`; later commits change documents, run records and two check rules (run record 32).
 
 Open:
 
-- The release run of 1.4: `make signoff` on a fresh clone of the release
-  commit with an empty build folder, with its figures equal to run 29's and its hand-off checksums equal to
-  those in run record 29. It has not run, so release 1.4 has no release
-  record and no release commit yet. Its rehearsal, the same command on a
-  fresh clone of `5b106af` with an empty build folder (run 30, 35 min
-  38 s), ended SIGNOFF PASS with 31 checks passed, `record` 18 of 18
-  against run 29 and hand-off files equal to run 29's, and the floorplan
-  check, `make checks` and `make spare-cells` passed.
+- Hold cells: 2,224, over the budget of 2,100 that release 1.4 set
+  itself (not a limit of the specification, which sign-off holds). The
+  port class grew from 674 to 1,652, while the SRAM class fell from 1,007
+  to 243 and the scan class from 346 to 320 (`make hold-classes`, run
+  record 31). The `clk_host` tree's skew rose from 25.0 to 41.3 ps, which
+  may account for part of the port class's growth; the cause has not been
+  traced.
+- The ECO trial (`make eco-trial-build` to `make eco-trial-signoff`)
+  replays on release 1.2's RTL the change from it to the current RTL. That
+  was release 1.3's change up to `57e3be5`, and the trial passed at
+  `9f3252b` (run record 28). At release 1.5 the patch also carries the
+  receive-path mends (250 new registers, 9,724 cells copied), and its ECO
+  stage stops in global routing on the release clone (run record
+  32). Its scripts stay in the tree, outside `make signoff` and CI, and its
+  failing case moved from `make checks-fails` to `make eco-trial-fails`.
 
 Weaknesses, listed:
 
-- Hold margin is thin: +5.5 ps at FF, 0.5 ps above the target. Flat
+- Hold margin is thin: +5.6 ps at FF, 0.6 ps above the target. Flat
   timing at the chip level can read a few picoseconds worse than the block
   alone.
-- One kept border splits a critical cone: the receive buffer's
-  `drain_vc`, straight from a register, feeds deep logic in the
-  scheduled-transfer unit. Synthesis then relaxes both modules' aim, and
-  placement starts at -1.9 ps with ideal clocks (run record 27). Layout
-  repair recovers it (+50.9 ps at sign-off), but the border is not fixed
-  at its cause, which would need a register at the border (an RTL change).
+- A scheduled-transfer data beat that was offered on `host_rx` when the
+  crossing reset came, and whose address had already left on `host_wa`,
+  is kept with its completion record, as the interface states, so that
+  beats and addresses stay paired. A layer above that resends the whole
+  cut message sends that data micropacket again, and the context then
+  counts it twice. The bench checks the counts only in cases where no
+  such beat is kept.
+- Placement starts at -80.1 ps with ideal clocks, on the
+  scheduled-transfer unit's 64-bit sum of a transfer's first address (run
+  record 31), and layout repair recovers it. The receive buffer's
+  `drain_vc`, straight from a register, still feeds deep logic across a
+  kept border, which only a register at the border (an RTL change) would
+  fix at its cause.
 - A kept module that serves several places is built once against the
   border times of its places. When a place is added or changes, synthesis
-  builds it anew, and its other places can change with it. In the unit
-  trial the count synchronizer's two older places stayed identical
-  although release 1.3 gave it a third, but that is this pair of runs, not
-  a guarantee (run record 27).
+  builds it anew, and its other places can change with it. A border file
+  written anew for release 1.5 rebuilt four unchanged units, so the
+  committed one was kept (run record 31).
 - No metal-only change has been made with the spare cells. The spare check
   of every stage reports a spare that a change has used unless the change
   also updates the spare record (integration notes, Spare cells).
-- Four mutants survive the bench (verification notes, Results), each with
+- Three mutants survive the bench (verification notes, Results), each with
   its reason.
-- 348 of 41,516 compare points of sign-off's rtl check rest on random
+- 348 of 41,690 compare points of sign-off's rtl check rest on random
   runs, not on a proof. The project's equivalence check proves the final
   netlist's outputs and SRAM pins equal to the RTL's, not each register's
   next state.
@@ -211,24 +241,77 @@ Weaknesses, listed:
   (typical-only timing views, assumed macro power).
 - Sign-off does not judge reset-domain crossings, Gray coding or data
   stability, which rest on the bench.
-- Hold repair adds 2,033 cells, not fixed at their cause: 1,007 on SRAM
-  inputs, 674 on port paths held to the PHY and host budgets in capture
-  and functional mode, and 346 on scan paths between flops of different
-  leaves, since the chains are stitched by location before the tree.
 - The clock-leaf ECO of the flow chooses the registers of a copy by
-  distance, not by slack. No leaf needed a split in run 29, so it was not
-  exercised.
+  distance, not by slack. No leaf needed a split in run 32's layout, so it
+  was not exercised.
 - The shift protocol asks the tester to change `scan_en` only while
   `clk_scan` is low and within the 4 ns shift budget, so the tester's
   `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
   constraints draw (integration notes, Scan and capture).
 
+## Release 1.5
+
+Release 1.5 mends two faults of release 1.4's RTL in the receive path and
+lays the block out again. It adds no feature and changes no port,
+register, limit or budget.
+
+- Cut messages (`rtl/rx_buffer.v`, `rtl/st_unit.v`). In the second cycle
+  of a crossing reset the receive buffer tells the scheduled-transfer unit
+  which channels have no tail queued. The unit tags each beat it holds
+  with its message (two bits a channel) and each data beat with a serial
+  number that its address shares, drops the cut message's beats still
+  held in its extra, skid and output registers together with their
+  addresses, returns the channel to idle, and gives the dropped data
+  micropackets back to their context's bytes left and delivered count
+  through its counting stage, one channel a cycle. A completion record
+  dropped with its data makes its match entry valid again. An address now
+  leaves its FIFO only once its data beat has reached the `host_rx` output
+  register.
+- The link-up micropacket (`rtl/link_control.v`, `rtl/rx_checker.v`). The
+  link control gives the check stage `link_up_now`: up, coming up, or
+  coming up next cycle from the micropacket in the check stage.
+  Acceptance, acknowledgments, ERROR requests, received ERRORs, the
+  per-channel accepted counts and the far-end credit counts use it.
+- Tests: the `resets` run cuts plain messages and scheduled transfers by
+  a link reset or a far end's INIT, on every channel, some with the
+  HEADER offered at the cut, some with a last data micropacket and its
+  completion record held in the block, two at once, and checks that
+  nothing of them reaches the host, that context words 4 and 5 count none
+  of their data, and that a message resent whole counts each data
+  micropacket once. The `rseq_window` run leaves the block ready before
+  the far end, which goes up on the block's ready INIT and sends two
+  messages at once or after one IDLE, two IDLEs or one more ready INIT;
+  both must be accepted without a replay and acknowledged within 10 link
+  cycles. Both runs fail on release 1.4's RTL (run record 31).
+- Layout: a full run, not an ECO. The mend spans four units, the check
+  stage among them, and adds registers and adders to the transfer unit's
+  output path; the flow builds it as release 1.4 was built, with the
+  committed border file, so the 17 unchanged units come out identical
+  (run record 31). The ECO scripts of release 1.3 and of the ECO trial
+  stay in the tree, outside `make signoff` and CI; they were last run at
+  `2d99dab` (release 1.3's ECO, run record 25) and at `9f3252b` (the ECO
+  trial, run record 28).
+- Sign-off: run 31 judged the first build of the mended RTL with `signoff
+  run --record` and wrote `runs/signoff.csv` anew (setup +54.0 / hold
+  +5.6 ps, 69.6 mW); the release run (run 32) passed with `record` 18 of
+  18 against it and hand-off files equal to run 31's byte for byte.
+- For the integrator (integration notes, Changes from release 1.4): pins,
+  outline, PLL keep-out, bump map and power grid are unchanged. The timing
+  models, netlists, SPEF, DEF, GDS, scan chain description and the
+  abstract's obstructions over the PLL keep-out are new, the mean clock
+  arrivals are later (`clk_host` by about 37 ps at the slow corner), and
+  the tester must take the chains' lengths and inversions from the new
+  description.
+
 ## Release 1.4
 
-Release 1.4 is the next full spin of the block. It carries release 1.3's
-RTL (credit overruns refused and counted), keeps the abstract that the
-chip was planned with, and is ready for the late changes that follow. It
-changes no RTL and no limit.
+Release 1.4 rebuilds from `57e3be5` (`make signoff` there with an empty
+build folder). Run 29, the whole sign-off of its spin built at `9f3252b`,
+ended SIGNOFF PASS, and its rehearsal on a fresh clone of `5b106af` (run
+30) passed with the same figures and views; no release run was made, since
+release 1.5 followed. It is a full spin of release 1.3's RTL (credit
+overruns refused and counted), keeps the abstract that the chip was
+planned with, and changes no RTL and no limit.
 
 - Synthesis keeps the borders of the seven units and of the small modules
   at the top (`kept_modules` in `flow/settings.tcl`, each with its
@@ -259,9 +342,7 @@ changes no RTL and no limit.
   borders made it spend on setup at the cost of 2,175 hold cells (run
   record 27).
 - Sign-off: run 29 (run record 29) signed off the spin with a new record
-  of `runs/signoff.csv`; `make signoff` now signs off this full build, and
-  its rehearsal on a fresh clone passed with the same figures and views
-  (run record 30).
+  of `runs/signoff.csv`, and `make signoff` signs off the full build.
   Release 1.3's ECO configuration, its frozen table and its pending row
   are removed, and the ECO scripts read the spin's netlist.
 - For the integrator (integration notes, Kept unit borders, Spare cells,
@@ -502,9 +583,10 @@ Other targets:
 | `make unit-trial` | synthesizes release 1.2's RTL with the current script and border file and compares it with the current RTL's synthesis unit by unit (`make units-compare`, `scripts/compare_units.py`); the units whose RTL is the same must come out identical |
 | `make eco-trial-build`, `make eco-functional`, `make eco-frozen-table`, `make eco-trial-signoff` | the ECO trial: release 1.2's RTL through the current flow (`build/eco_trial/flow`), release 1.3's change replayed on it with the project's ECO scripts (`build/eco_trial/eco`), its generated frozen table, and sign-off's `equiv` and `frozen` on `signoff/risle_ll_eco_trial.toml` |
 | `make eco-equivalence`, `make eco-picture` | the ECO trial's final netlist proved equal to the current RTL's synthesis register by register; `runs/layout_eco_trial.png` |
+| `make eco-trial-fails` | the failing case of `make eco-equivalence`, kept out of `make checks-fails` since the ECO trial runs only where the RTL is release 1.3's (last at `9f3252b`) |
 | `make spare-cells` | the spare cells of the final layout: count by kind, share of the standard cells, groups, ties, and the farthest register from a group that holds every kind (bar 25 um) |
 | `make synth-borders`, `make pin-shapes` | write the committed border times of the kept modules (`tools/synth_borders.txt`) from a synthesis of the current RTL, or the committed pin shapes (`flow/pin_shapes.txt`) from release 1.2's final DEF |
-| `make overrun-off-equivalence`, `make overrun-read-proof` | the RTL change held off proved equal to the RTL of `e91d12a`; the `OVERRUNS` read path and its synchronizer proved by properties |
+| `make overrun-off-equivalence`, `make overrun-read-proof` | the credit overrun change held off in the RTL of `57e3be5` (the last commit with that change alone) proved equal to the RTL of `e91d12a`; the `OVERRUNS` read path and its synchronizer proved by properties on the current RTL |
 | `make route`, `make eco-clock`, `make finish`, `make gds` | one stage of the flow, restarting from the database of the stage before |
 | `make views` | the hand-off folder `build/flow/handoff/`: GDS with the SRAM abstracts, DEF, netlists with and without supply pins, abstract, timing models and SPEF per corner, SDC per mode, scan chain description, `SHA256SUMS` |
 | `make checks` | the project's own checks (scan shift, capture pulses, four-state reset, clock skew, SLVT share, equivalence) |
