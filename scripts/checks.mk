@@ -401,7 +401,7 @@ OVERRUN_OFF_EDIT ?= tests/proof/overrun_off.sed
 OVERRUN_OFF_EDITED ?= rx_checker.v reg_block.v
 OVERRUN_OFF_COPY ?= $(OVERRUN_OFF_DIR)/$(basename $(notdir $(OVERRUN_OFF_EDIT)))
 
-$(OVERRUN_OFF_COPY)/candidate.v: $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl
+$(OVERRUN_OFF_COPY)/candidate.v: $(OVERRUN_OFF_EDIT) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS) flow/settings.tcl scripts/checks.mk
 	rm -rf $(OVERRUN_OFF_COPY) && mkdir -p $(OVERRUN_OFF_COPY)/head
 	git archive $(OVERRUN_OFF_HEAD) rtl | tar -x -C $(OVERRUN_OFF_COPY)/head
 	cp -r $(OVERRUN_OFF_COPY)/head/rtl $(OVERRUN_OFF_COPY)/rtl
