@@ -882,8 +882,9 @@ Clocks and resets, Link initialization and Scheduled transfers):
   end's replay timer.
 - A ``host_wa`` address is now offered no earlier than its data beat on
   ``host_rx``, since it waits in its FIFO until that beat has reached the
-  output register. While ``host_rx_ready`` is high, every address comes at
-  the same cycle as in release 1.4.
+  output register. While ``host_rx`` is stalled, an address can therefore
+  come later than in release 1.4; the run record of the spin (run 31)
+  found no change of an address's timing in streaming.
 
 It is a new build of the mended RTL by release 1.4's flow and committed
 border file, so every view is new. The abstract is release 1.4's up to the

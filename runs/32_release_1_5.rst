@@ -100,6 +100,14 @@ On the clone after the run
   netlist) and ``make overrun-off-equivalence-fails`` passed its three
   cases.
 
+- With those two changes (``2b2d976``, and ``8167da5``, which rebuilds the
+  candidate when its rule changes, since the clone's folder still held the
+  one that the earlier rule had made), ``make checks-fails`` on the clone
+  at ``8167da5`` and on the same build passed all 25 cases in 173 s.
+- CI (``.ci/run``) on a fresh clone with an empty build folder and an
+  empty ``HOME`` passed 11 of 11 at ``8db371a`` (11 min 56 s) and at
+  ``8167da5`` (11 min 11 s).
+
 The later commits that follow from this run change the overrun check's
 source RTL and the list of ``make checks-fails``, and documents and run
 records; none changes an input of the layout or of sign-off.

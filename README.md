@@ -185,7 +185,10 @@ folder, synthesis with kept unit borders (the 17 units whose RTL did not
 change came out identical to release 1.4's, run record 31), spare cells
 with their check, and release 1.5's release run, which signed off the
 spin (run 32, SIGNOFF PASS). The figures are run 32's, on a fresh clone
-of `f437412`; later commits change documents, run records and two check rules (run record 32).
+of `f437412`; later commits change documents, run records and two check
+rules (run record 32). CI (`.ci/run`) passed 11 of 11 on a fresh clone of
+`8167da5` with an empty `HOME` in 11 min 11 s, and `make checks-fails`
+passed its 25 cases on the release clone's build.
 
 Open:
 
