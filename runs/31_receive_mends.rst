@@ -1,5 +1,5 @@
 Run 31: cut messages and the link-up micropacket mended, spin signed off with a new record
-=========================================================================================
+==========================================================================================
 
 Two receive-path faults of release 1.4's RTL are mended in commit
 ``941686b``, and the block is laid out again as a full run of the release
