@@ -223,7 +223,8 @@ inside the block without reference to a clock.
 
 ``host_rx_ready`` and ``host_wa_ready`` are the only interface inputs that
 are not registered at their pins. Each drives the load enables of an output
-register and its skid register, so the pair must meet the same 475 ps
+register and its skid register (``host_rx_ready`` also the st_error count
+of ``ERRORS``), so the pair must meet the same 475 ps
 input delay as the rest. Every other PHY and host port is registered next
 to its pin.
 

@@ -396,11 +396,12 @@ Host interface (east edge, ``clk_host``)
        and ``host_wa_ready`` are both high
 
 Every output is driven by a register. ``host_rx_ready`` and
-``host_wa_ready`` are not registered at the pins: each drives only the
+``host_wa_ready`` are not registered at the pins. Each drives only the
 load enable of its output register and of the skid register behind it,
-which is why they are budgeted from their 475 ps input delay and never
-stall a beat. A beat once offered stays on the outputs, unchanged, until
-it is taken or a crossing reset drops it. An address is offered on
+and ``host_rx_ready`` also the st_error count of ``ERRORS``, which counts
+a message when the host takes its first beat with st_error set. Both are
+therefore budgeted from their 475 ps input delay and never stall a beat.
+A beat once offered stays on the outputs, unchanged, until it is taken or a crossing reset drops it. An address is offered on
 ``host_wa`` no earlier than its data beat on ``host_rx``. A channel with credits streams one beat per host cycle
 with ``host_tx_ready`` high throughout.
 

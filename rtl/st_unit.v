@@ -98,7 +98,6 @@ module st_unit #(
   reg  [3:0]            channel_fetched_q;
   reg  [3:0]            channel_lost_q;
   reg  [3:0]            channel_retry_q;
-  reg  [3:0]            channel_reported_q;
   reg  [3:0]            channel_rewind_q;
   reg  [3:0]            channel_ready_q;
   reg  [255:0]          channel_header_q [1:3];
@@ -142,7 +141,6 @@ module st_unit #(
   reg                   push_address;
   reg                   update;
   reg                   completes;
-  reg                   raise_st_error;
 
   // first address and host_wa pipeline
   reg                      sum_valid_q;
@@ -241,6 +239,8 @@ module st_unit #(
 
   reg                   ecrc_event_q;
   reg                   st_event_q;
+  reg  [3:0]            st_reported_q;
+  wire                  rx_take_first;
 
   // messages cut by a crossing reset
   reg  [1:0]            message_tag_q [0:3];
@@ -357,7 +357,6 @@ module st_unit #(
     push_address = 1'b0;
     update = 1'b0;
     completes = 1'b0;
-    raise_st_error = 1'b0;
 
     if (offered) begin
       if (drain_first) begin
@@ -398,7 +397,6 @@ module st_unit #(
               if (queue_room == 2'd2) begin
                 accept = 1'b1;
                 push_count = 2'd2;
-                raise_st_error = 1'b1;
                 set_state = 1'b1;
                 state_next = drain_last ? CHANNEL_IDLE : CHANNEL_ERROR;
               end else begin
@@ -420,7 +418,6 @@ module st_unit #(
             if (queue_room == 2'd2) begin
               accept = 1'b1;
               push_count = 2'd2;
-              raise_st_error = 1'b1;
               set_state = 1'b1;
               state_next = drain_last ? CHANNEL_IDLE : CHANNEL_ERROR;
             end else begin
@@ -448,7 +445,6 @@ module st_unit #(
               if (queue_room != 2'd0) begin
                 accept = 1'b1;
                 push_count = 2'd1;
-                raise_st_error = ~channel_reported_q[vc];
               end else begin
                 decline = 1'b1;
               end
@@ -519,7 +515,6 @@ module st_unit #(
         channel_fetched_q[channel]  <= 1'b0;
         channel_lost_q[channel]     <= 1'b0;
         channel_retry_q[channel]    <= 1'b0;
-        channel_reported_q[channel] <= 1'b0;
         channel_rewind_q[channel]   <= 1'b0;
       end else begin
         channel_state_q[channel]  <= channel_next[channel];
@@ -530,13 +525,8 @@ module st_unit #(
           channel_retry_q[channel] <= (state == CHANNEL_HELD) & ~hit & ~fetch_free;
         end
 
-        if (accept && vc == channel[1:0]) begin
-          if (drain_first) begin
-            channel_reported_q[channel] <= 1'b0;
-            channel_fetched_q[channel]  <= 1'b0;
-          end else if (raise_st_error) begin
-            channel_reported_q[channel] <= 1'b1;
-          end
+        if (accept && drain_first && vc == channel[1:0]) begin
+          channel_fetched_q[channel] <= 1'b0;
         end
 
         // the entry of a fetch is held until its parameter micropacket is taken
@@ -1366,14 +1356,24 @@ module st_unit #(
     end
   end
 
-  // event pulses for the error counters
+  // Event pulses for the error counters. A message with st_error counts
+  // when the host takes its first beat with st_error, since a crossing reset
+  // may still drop the beats held here.
+  assign rx_take_first = rx_out_side_q[2] & (rx_out_side_q[5:4] != KIND_COMPLETION);
+
   always @(posedge clk) begin
     if (rst) begin
-      ecrc_event_q <= 1'b0;
-      st_event_q   <= 1'b0;
+      ecrc_event_q  <= 1'b0;
+      st_event_q    <= 1'b0;
+      st_reported_q <= 4'd0;
     end else begin
       ecrc_event_q <= accept & drain_last & drain_ecrc_error;
-      st_event_q   <= accept & raise_st_error;
+      st_event_q   <= rx_take & rx_out_side_q[7] & (rx_take_first | ~st_reported_q[rx_out_side_q[1:0]]);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (rx_take && rx_out_side_q[1:0] == channel[1:0]) begin
+          st_reported_q[channel] <= rx_out_side_q[7] | (st_reported_q[channel] & ~rx_take_first);
+        end
+      end
     end
   end
 
