@@ -215,25 +215,36 @@ Runs
        an INIT from the far end follows 40 cycles later, and the host drains
        again 60 cycles after that. The host must get the first message and
        then the next new one on that channel, with no beat or address of the
-       cut one. The cut messages are plain ones and scheduled transfers
-       whose context is already held in a match entry, in some cases with
-       the first message taken before the host holds, and in two of them the
-       transfer ends inside the cut message. In two plain cases the cut
-       message's HEADER is offered on ``host_rx`` at the cut. After a host
-       reset, every channel is cut once when the other channel of its pair
-       has carried some 50 micropackets more or fewer, and once while that
-       channel holds a complete message in the receive buffer, which must
-       still be delivered. In four cases the transfer has one data
+       cut one but those kept below. The cut messages are plain ones and
+       scheduled transfers whose context is already held in a match entry, in
+       some cases with the first message taken before the host holds, and in
+       two of them the transfer ends inside the cut message. In two plain
+       cases the cut message's HEADER is offered on ``host_rx`` at the cut.
+       After a host reset, every channel is cut once when the other channel
+       of its pair has carried some 50 micropackets more or fewer, and once
+       while that channel holds a complete message in the receive buffer,
+       which must still be delivered. In four cases the transfer has one data
        micropacket left and the host takes only the HEADER, so that its last
        data micropacket and completion record are held in the block, two of
-       them with ``host_wa_ready`` low. Last, transfers on channels 1 and 3
-       are cut by one reset, each with a data micropacket held. Where a case
-       depends on it, the beat on ``host_rx`` and the credits returned at
-       the cut must show that the case reached its state. ``CONTEXT`` words
-       4 and 5 must count none of the cut message's data, and when it is
-       resent whole the transfer must count each data micropacket once, with
-       its completion record after its own last data beat. The usual leniency after a reset does not
-       apply to the channels under test.
+       them with ``host_wa_ready`` low. In six more the host also takes the
+       parameter micropacket, so that the last data micropacket is offered on
+       ``host_rx`` at the cut with its address taken, or offered on
+       ``host_wa`` where ``host_wa_ready`` is low, and in two of them the
+       host takes that data micropacket too and the completion record is
+       offered. The block must keep the offered beat and any completion
+       record behind it, and deliver them ahead of the new message. Last,
+       transfers on channels 1 and 3 are cut by one reset, each with a data
+       micropacket held. Where a case depends on it, the beat on ``host_rx``
+       and the credits returned at the cut must show that the case reached
+       its state. ``CONTEXT`` words 4 and 5 must count only the cut message's
+       data micropackets that the host took or the block kept, and
+       ``ERRORS[31:16]`` must count a cut message only if the host took one
+       of its beats with st_error, which it never does here. When the message
+       is resent whole the transfer must count each data micropacket inside
+       its end once, with its completion record after its own last data beat,
+       and ``ERRORS`` must count the message once if its data runs past the
+       end. The usual leniency after a reset does not apply to the channels
+       under test.
      - R7, S3, S4, S5, discard time, messages cut by a reset
    * - ``capture``
      - After a shift, two captures with both resets low, then a register

@@ -1194,16 +1194,16 @@ module risle_ll_tb;
                      unsent, far_unacked, host_rx_take));
   endtask
 
-  // What the case must have reached at the cut: the host took exactly the beats given, host_rx offers
-  // micropacket offered of the cut message (if not -1), and the block took at least block_least micropackets
-  // of the cut message from its receive buffer. The credits it returned since freed_before count these and,
-  // first, earlier micropackets of other messages.
-  task automatic check_before_cut(input int vc, input beat_t taken[$], input beat_t cut[$], input int offered,
-                                  input logic [7:0] freed_before, input int earlier, input int block_least,
-                                  input string what);
+  // What the case must have reached at the cut: the host took exactly the beats and addresses given, host_rx
+  // offers micropacket offered of the cut message (if not -1), and the block took at least block_least
+  // micropackets of the cut message from its receive buffer. The credits it returned since freed_before count
+  // these and, first, earlier micropackets of other messages.
+  task automatic check_before_cut(input int vc, input beat_t taken[$], input logic [63:0] addresses[$],
+                                  input beat_t cut[$], input int offered, input logic [7:0] freed_before,
+                                  input int earlier, input int block_least, input string what);
     beat_t none[$];
     int block_taken;
-    cut_watch::check(vc, taken, none, {what, ", before the cut"});
+    cut_watch::check(vc, taken, addresses, none, {what, ", before the cut"});
     if (offered >= 0 && (host_rx_valid !== 1'b1 || host_rx_data !== cut[offered].data))
       fail($sformatf("%s: host_rx offers %s at the cut, expected micropacket %0d of the cut message", what,
                      host_rx_valid === 1'b1 ? $sformatf("%h", host_rx_data) : "nothing", offered));
@@ -1245,18 +1245,37 @@ module risle_ll_tb;
                      cut_watch::data_beats(taken, row) + cut_watch::data_beats(rx_watched[vc], row)));
   endtask
 
-  // The cut message resent whole must reach the host as the model gives it
-  task automatic resend_cut(input int vc, input int row, input logic [255:0] beats[$], input string what);
+  // ERRORS[31:16] against the messages with st_error that the host has taken. After a mismatch the count
+  // read becomes the expected one, so that the next check judges only its own messages.
+  task automatic check_st_errors(inout int unsigned expected, input string what);
+    logic [31:0] value;
+    read_register(REG_ERRORS, value);
+    if (value[31:16] !== 16'(expected)) begin
+      fail($sformatf("%s: ERRORS counts %0d messages with st_error, expected %0d", what, value[31:16], expected));
+      expected = value[31:16];
+    end
+  endtask
+
+  // The cut message resent whole must reach the host as the model gives it, and ERRORS must count it as the
+  // model does on top of st_errors
+  task automatic resend_cut(input int vc, input int row, input logic [255:0] beats[$], inout int unsigned st_errors,
+                            input string what);
     beat_t expected[$];
     beat_t none[$];
+    logic [63:0] addresses[$];
+    int unsigned counted_before;
     rx_watched[vc].delete();
     wa_watched.delete();
+    counted_before = st_error_messages_sent;
     scoreboard::far_send(vc, beats, 0);
     cut_watch::far_expected(vc, expected);
+    cut_watch::add_addresses(expected, addresses);
     wait_quiet(3000, what);
-    cut_watch::check(vc, expected, none, what);
+    cut_watch::check(vc, expected, addresses, none, what);
     if (row >= 0)
       check_context(row);
+    st_errors += st_error_messages_sent - counted_before;
+    check_st_errors(st_errors, what);
   endtask
 
   // One cut message (see cut_message)
@@ -1285,22 +1304,32 @@ module risle_ll_tb;
   // before it holds, and with wa_low it holds host_wa_ready low until the relink. With paired_backlog the
   // other channel of the pair then queues a complete message of that many micropackets, which must stay in
   // the receive buffer across the cut. A link reset (by_init clear) or a far-end restart then cuts the second
-  // message. The host must then get the first message, if it has not, and the next new one, and where a row
-  // is given, the transfer there (transfer_beats data micropackets left before the cut message) must count no
-  // data of the cut message. The cut message is then resent whole and must count once. offered and
-  // block_least are checked at the cut as check_before_cut describes.
+  // message. The host must then get the first message, if it has not, the beats of the cut message that the
+  // block keeps, and the next new one. Where a row is given, the transfer there (transfer_beats data
+  // micropackets left before the cut message) must count only the data micropackets of the cut message that
+  // the host took or the block kept. ERRORS must count the cut message only if the host took a beat of it
+  // with st_error. The cut message is then resent whole and must count once. offered and block_least are
+  // checked at the cut as check_before_cut describes.
   task automatic cut_message(input cut_case_t c);
     logic [255:0] beats[$];
     beat_t sent[$];
     beat_t host_took[$];
     beat_t expected[$];
     beat_t cut[$];
+    beat_t kept[$];
+    beat_t reached[$];
+    logic [63:0] addresses[$];
+    logic [63:0] addresses_before[$];
+    logic [63:0] addresses_after[$];
+    logic [31:0] value;
     logic [31:0] left_before;
     logic [31:0] delivered_before;
     logic [7:0] freed_before;
+    int unsigned st_errors;
     int restarts_before;
     int vc;
     int paired;
+    int delivered;
 
     // the transfer, loaded into a match entry by a first message, and the messages
     vc = c.vc;
@@ -1313,6 +1342,8 @@ module risle_ll_tb;
     end else
       for (int index = 0; index < 12; index++)
         beats.push_back(scoreboard::unique_data(index == 0));
+    read_register(REG_ERRORS, value);
+    st_errors = value[31:16];
     freed_before = dut_freed_seen[vc];
     host_rx_hold = 1;
     host_rx_take = c.taken;
@@ -1329,6 +1360,24 @@ module risle_ll_tb;
     if (c.taken == 0)
       expected.push_back(sent[0]);
 
+    // A data micropacket offered at the cut, its address gone, stays with its completion record, and so does
+    // a completion record offered after the host took its data micropacket.
+    if (c.offered >= 0 && cut[c.offered].side[5:4] == KIND_ST_DATA) begin
+      kept.push_back(cut[c.offered]);
+      if (c.offered + 1 < cut.size() && cut[c.offered + 1].side[5:4] == KIND_COMPLETION)
+        kept.push_back(cut[c.offered + 1]);
+    end else if (c.offered >= 0 && cut[c.offered].side[5:4] == KIND_COMPLETION)
+      kept.push_back(cut[c.offered]);
+    expected = {expected, kept};
+    reached = {host_took, kept};
+
+    // every address of the beats that reach the host, all taken before the cut unless host_wa_ready is low
+    cut_watch::add_addresses(reached, addresses);
+    if (!c.wa_low)
+      addresses_before = addresses;
+    else
+      addresses_after = addresses;
+
     // ten micropackets sent and acknowledged
     far_pause_after[vc] = 10;
     wait_sent(c.what);
@@ -1338,7 +1387,10 @@ module risle_ll_tb;
       wait_sent(c.what);
     end
     link_cycles(40);
-    check_before_cut(vc, host_took, cut, c.offered, freed_before, 1, c.block_least, c.what);
+    check_before_cut(vc, host_took, addresses_before, cut, c.offered, freed_before, 1, c.block_least, c.what);
+    if (c.wa_low && addresses.size() > 0 && (host_wa_valid !== 1'b1 || host_wa_addr !== addresses[0]))
+      fail($sformatf("%s: host_wa offers %s at the cut, expected %h", c.what,
+                     host_wa_valid === 1'b1 ? $sformatf("%h", host_wa_addr) : "nothing", addresses[0]));
     wa_watched.delete();
 
     // the cut
@@ -1346,8 +1398,9 @@ module risle_ll_tb;
     for (int index = 0; index < rx_expect[paired].size(); index++)
       rx_expect[paired][index].droppable = 0;
     if (c.row >= 0) begin
-      st_table[c.row][4] = left_before;
-      st_table[c.row][5] = delivered_before;
+      delivered = cut_watch::data_beats(reached, c.row);
+      st_table[c.row][4] = left_before - 32 * delivered;
+      st_table[c.row][5] = delivered_before + delivered;
     end
 
     // the host drains, and a new message follows the relink
@@ -1357,11 +1410,13 @@ module risle_ll_tb;
     scoreboard::far_message(vc, 2, 0);
     cut_watch::far_expected(vc, expected);
     wait_quiet(3000, c.what);
-    cut_watch::check(vc, expected, cut, c.what);
+    cut_watch::check(vc, expected, addresses_after, cut, c.what);
     if (c.row >= 0)
       check_counts(vc, c.row, host_took, c.what);
+    st_errors += cut_watch::st_error_taken(host_took, cut) || cut_watch::st_error_taken(rx_watched[vc], cut);
+    check_st_errors(st_errors, c.what);
 
-    resend_cut(vc, c.row, beats, {c.what, ", resent"});
+    resend_cut(vc, c.row, beats, st_errors, {c.what, ", resent"});
     rx_watch[vc] = 0;
   endtask
 
@@ -1375,7 +1430,7 @@ module risle_ll_tb;
   // channel 3, and holds. Three data micropackets then follow on each channel, of which the block takes one
   // of each behind the parameter micropacket of channel 3 on host_rx. Neither transfer may count data of its
   // cut message, and each resend must complete its transfer once, channel 1's with its last data micropacket
-  // and channel 3's inside it.
+  // and channel 3's inside it. ERRORS must count neither cut message, and each resend as the model does.
   task automatic cut_two_transfers(input int row, input bit by_init, input string what);
     int channels[2];
     int rows[2];
@@ -1383,9 +1438,13 @@ module risle_ll_tb;
     beat_t cut[2][$];
     beat_t host_took[2][$];
     beat_t expected[2][$];
+    logic [63:0] addresses[2][$];
+    logic [63:0] none[$];
+    logic [31:0] value;
     logic [31:0] left_before[2];
     logic [31:0] delivered_before[2];
     logic [7:0] freed_before[2];
+    int unsigned st_errors;
     int restarts_before;
 
     // both transfers loaded, and their messages
@@ -1395,6 +1454,8 @@ module risle_ll_tb;
     st_loaded(3, rows[1], 4, what);
     far_pause_after[1] = 0;
     far_pause_after[3] = 0;
+    read_register(REG_ERRORS, value);
+    st_errors = value[31:16];
     host_rx_hold = 1;
     wa_watched.delete();
     for (int pair = 0; pair < 2; pair++) begin
@@ -1426,8 +1487,8 @@ module risle_ll_tb;
     wait_sent(what);
     link_cycles(40);
     for (int pair = 0; pair < 2; pair++)
-      check_before_cut(channels[pair], host_took[pair], cut[pair], pair == 1 ? 1 : -1, freed_before[pair], 0, 3,
-                       $sformatf("%s, channel %0d", what, channels[pair]));
+      check_before_cut(channels[pair], host_took[pair], none, cut[pair], pair == 1 ? 1 : -1, freed_before[pair], 0,
+                       3, $sformatf("%s, channel %0d", what, channels[pair]));
     wa_watched.delete();
 
     // the cut
@@ -1443,16 +1504,22 @@ module risle_ll_tb;
     for (int pair = 0; pair < 2; pair++) begin
       scoreboard::far_message(channels[pair], 2, 0);
       cut_watch::far_expected(channels[pair], expected[pair]);
+      cut_watch::add_addresses(expected[pair], addresses[pair]);
     end
     wait_quiet(3000, what);
     for (int pair = 0; pair < 2; pair++) begin
-      cut_watch::check(channels[pair], expected[pair], cut[pair], $sformatf("%s, channel %0d", what, channels[pair]));
+      cut_watch::check(channels[pair], expected[pair], addresses[pair], cut[pair],
+                       $sformatf("%s, channel %0d", what, channels[pair]));
       check_counts(channels[pair], rows[pair], host_took[pair], $sformatf("%s, channel %0d", what, channels[pair]));
+      st_errors += cut_watch::st_error_taken(host_took[pair], cut[pair])
+                   || cut_watch::st_error_taken(rx_watched[channels[pair]], cut[pair]);
     end
+    check_st_errors(st_errors, what);
 
     // each resent whole, one after the other
     for (int pair = 0; pair < 2; pair++)
-      resend_cut(channels[pair], rows[pair], beats[pair], $sformatf("%s, channel %0d resent", what, channels[pair]));
+      resend_cut(channels[pair], rows[pair], beats[pair], st_errors,
+                 $sformatf("%s, channel %0d resent", what, channels[pair]));
     rx_watch = 0;
   endtask
 
@@ -1687,6 +1754,16 @@ module risle_ll_tb;
     cases.push_back(cut_case(2, 29, 1, 1, 2, "far-end restart, completion record held", 0, 1, 3));
     cases.push_back(cut_case(3, 30, 1, 0, 2, "link reset, completion record held, host_wa_ready low", 1, 1, 3));
     cases.push_back(cut_case(1, 31, 1, 1, 2, "far-end restart, completion record held, host_wa_ready low", 1, 1, 3));
+
+    // The same transfer, with the host taking the parameter micropacket too, so that the last data micropacket
+    // is offered on host_rx with its address gone to host_wa. The block keeps it and its completion record,
+    // also when the host has taken the data micropacket and the completion record is offered.
+    cases.push_back(cut_case(1, 38, 1, 0, 3, "link reset, data micropacket kept", 0, 2, 3));
+    cases.push_back(cut_case(2, 39, 1, 1, 3, "far-end restart, data micropacket kept", 0, 2, 3));
+    cases.push_back(cut_case(3, 40, 1, 0, 3, "link reset, data micropacket kept, host_wa_ready low", 1, 2, 3));
+    cases.push_back(cut_case(1, 41, 1, 1, 3, "far-end restart, data micropacket kept, host_wa_ready low", 1, 2, 3));
+    cases.push_back(cut_case(3, 42, 1, 1, 4, "far-end restart, completion record kept", 0, 3, 3));
+    cases.push_back(cut_case(2, 43, 1, 0, 4, "link reset, completion record kept, host_wa_ready low", 1, 3, 3));
     cut_messages(cases);
 
     // two transfers cut at once

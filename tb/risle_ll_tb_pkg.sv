@@ -742,19 +742,20 @@ package risle_ll_tb_pkg;
       return -1;
     endfunction
 
-    // The beats taken on the channel and the addresses taken while it was watched. No beat of the cut
-    // message may appear, and the others must be exactly those expected.
-    static function void check(input int vc, input beat_t expected[$], input beat_t cut[$], input string what);
+    // The beats taken on the channel and the addresses taken while it was watched. A beat of the cut message
+    // may appear only where it is expected (one that the block keeps), and the beats and addresses taken
+    // must be exactly those expected.
+    static function void check(input int vc, input beat_t expected[$], input logic [63:0] addresses[$],
+                               input beat_t cut[$], input string what);
       string leaked;
       int count;
       beat_t others[$];
-      logic [63:0] addresses[$];
 
       // beats of the cut message
       leaked = "";
       count = 0;
       for (int index = 0; index < rx_watched[vc].size(); index++)
-        if (find_beat(cut, rx_watched[vc][index].data) >= 0) begin
+        if (find_beat(cut, rx_watched[vc][index].data) >= 0 && find_beat(expected, rx_watched[vc][index].data) < 0) begin
           leaked = {leaked, count > 0 ? ", " : "", $sformatf("micropacket %0d as %s",
                                                            find_beat(cut, rx_watched[vc][index].data),
                                                            beat_name(rx_watched[vc][index]))};
@@ -765,7 +766,7 @@ package risle_ll_tb_pkg;
 
       // exact sequence of the rest
       for (int index = 0; index < rx_watched[vc].size(); index++)
-        if (find_beat(cut, rx_watched[vc][index].data) < 0)
+        if (find_beat(cut, rx_watched[vc][index].data) < 0 || find_beat(expected, rx_watched[vc][index].data) >= 0)
           others.push_back(rx_watched[vc][index]);
       for (int index = 0; index < expected.size() || index < others.size(); index++) begin
         if (index >= others.size()) begin
@@ -788,9 +789,6 @@ package risle_ll_tb_pkg;
       end
 
       // addresses
-      foreach (expected[index])
-        if (expected[index].has_address)
-          addresses.push_back(expected[index].address);
       foreach (wa_watched[index]) begin
         bit cut_address;
         cut_address = 0;
@@ -805,6 +803,20 @@ package risle_ll_tb_pkg;
       end
       if (wa_watched.size() < addresses.size())
         fail($sformatf("%s: host_wa gave %0d addresses, expected %0d", what, wa_watched.size(), addresses.size()));
+    endfunction
+
+    static function void add_addresses(input beat_t beats[$], inout logic [63:0] addresses[$]);
+      foreach (beats[index])
+        if (beats[index].has_address)
+          addresses.push_back(beats[index].address);
+    endfunction
+
+    // Whether a beat of the cut message with st_error is among the beats taken
+    static function bit st_error_taken(input beat_t taken[$], input beat_t cut[$]);
+      foreach (taken[index])
+        if (taken[index].side[7] && find_beat(cut, taken[index].data) >= 0)
+          return 1;
+      return 0;
     endfunction
 
     // The far end's queue of the channel as the beats the host must get, completion records included
