@@ -872,11 +872,12 @@ keep-out, pins, pin order, bump map, power grid and shift rules of release
 Clocks and resets, Link initialization and Scheduled transfers):
 
 - A message cut by a crossing reset, on ``rst_link_n`` or on an INIT from
-  a far end that restarts, no longer reaches the host in part. Its beats
-  still held in the block's ``host_rx`` output registers are dropped with
-  their addresses, and its data micropackets are taken off context words
-  4 and 5 again, so a resend by the layer above counts once. Release 1.4
-  offered those beats after the reset.
+  a far end that restarts, is handled as the interface states (Risle-LL
+  interface, Clocks and resets). Its beats that the host has not taken are
+  dropped with their addresses and taken off context words 4 and 5, but for
+  a data beat already offered whose address has left and the completion
+  record after it. Release 1.4 offered every beat held in the block after
+  the reset and kept them counted.
 - The micropacket that brings the link up, and the one after it, are
   handled as on a running link, so tseq 0 is acknowledged within the
   10-cycle limit. Release 1.4 dropped both, and tseq 0 waited for the far
@@ -901,8 +902,10 @@ obstructions inside the PLL keep-out, which follow the new routing there.
      - a cut message's beats already taken from the buffer reach the host
        after a crossing reset; the micropacket that brings the link up and
        the next one are dropped
-     - nothing of a cut message reaches the host but the beats it took
-       before the reset; the link-up micropacket is accepted at once
+     - a cut message's beats that the host has not taken are dropped, but
+       for a data beat offered with its address gone and its completion
+       record (Risle-LL interface, Clocks and resets); the link-up
+       micropacket is accepted at once
    * - synthesis, kept unit borders
      - 52,431 cells with the macros (run record 27)
      - 53,326 cells with the macros, the 17 unchanged units identical to

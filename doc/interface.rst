@@ -77,8 +77,9 @@ whether they were still queued or already offered on ``host_rx``, and its
 data micropackets among them are taken off context words 4 and 5 again.
 One exception keeps beats and addresses paired: a scheduled-transfer data
 beat already offered on ``host_rx`` whose address has left for ``host_wa``
-is kept, and so is the completion record that may follow it. The host sees
-the next beat of that channel with first set. Beats the host took before
+is kept, and so is the completion record that may follow it. A completion
+record is dropped only with the data beat that completed its transfer. The
+host sees the next beat of that channel with first set. Beats the host took before
 the reset stay taken.
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -282,11 +282,11 @@ first offered, and context fetches. A completion alone needs a transfer of
 at least 20 data micropackets (640 bytes) to fit at full link rate. A
 transfer-ID miss costs about two host cycles without output, even while
 another channel has a backlog, so transfers that each need a fetch fit
-less well. With release 1.4's RTL, measured at the ports, six misses beside
-a 100-beat backlog on channel 0 cost 12 idle cycles more than twenty hits,
-and transfers of 20 data micropackets that each need a fetch are received
-at 0.82 to 0.84 micropackets per link cycle (0.81 when a parameter-only
-message loads each entry ahead). Nine transfers in rotation, one more than
+less well. Measured at the ports, six misses beside a 100-beat backlog on
+channel 0 cost 12 idle cycles more than twenty hits, and transfers of 20
+data micropackets that each need a fetch are received at 0.83 to 0.84
+micropackets per link cycle (0.81 to 0.83 when a parameter-only message
+loads each entry ahead). Nine transfers in rotation, one more than
 the match entries, carry 0.75, and eight carry 1.0. Shorter transfers and
 misses fill the buffer until the credits slow the far end down, which
 costs throughput but loses nothing.
@@ -635,7 +635,9 @@ the scheduled-transfer unit which channels were cut. The unit then drops
 the beats of those messages that it still holds in its output registers,
 with their addresses, and gives the dropped data micropackets back to
 their transfer's bytes left and delivered count through its counting
-stage.
+stage. A data beat in the output register whose address has already left
+stays, and so does the completion record after it (Risle-LL interface,
+Clocks and resets).
 After it ends, the kept complete messages drain to the host, but their
 slots are not counted as freed, because the far end starts again from 128
 credits per channel. The host side sends all link settings across again.
