@@ -240,6 +240,7 @@ module st_unit #(
   reg                   ecrc_event_q;
   reg                   st_event_q;
   reg  [3:0]            st_reported_q;
+  wire                  rx_taken;
   wire                  rx_take_first;
 
   // messages cut by a crossing reset
@@ -1358,7 +1359,10 @@ module st_unit #(
 
   // Event pulses for the error counters. A message with st_error counts
   // when the host takes its first beat with st_error, since a crossing reset
-  // may still drop the beats held here.
+  // may still drop the beats held here. The take is read from the output
+  // register's load enable, which equals rx_take while the register is valid,
+  // so that host_rx_ready reaches no new gate ahead of that enable.
+  assign rx_taken = rx_out_free & rx_out_valid_q;
   assign rx_take_first = rx_out_side_q[2] & (rx_out_side_q[5:4] != KIND_COMPLETION);
 
   always @(posedge clk) begin
@@ -1368,12 +1372,18 @@ module st_unit #(
       st_reported_q <= 4'd0;
     end else begin
       ecrc_event_q <= accept & drain_last & drain_ecrc_error;
-      st_event_q   <= rx_take & rx_out_side_q[7] & (rx_take_first | ~st_reported_q[rx_out_side_q[1:0]]);
+      st_event_q   <= rx_taken & rx_out_side_q[7] & (rx_take_first | ~st_reported_q[rx_out_side_q[1:0]]);
       for (channel = 0; channel < 4; channel = channel + 1) begin
-        if (rx_take && rx_out_side_q[1:0] == channel[1:0]) begin
+        if (rx_taken && rx_out_side_q[1:0] == channel[1:0]) begin
           st_reported_q[channel] <= rx_out_side_q[7] | (st_reported_q[channel] & ~rx_take_first);
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      rx_valid_full : assert (!rx_out_valid_q || rx_out_full_q);
     end
   end
 
