@@ -122,8 +122,9 @@ CHECK_FLOORPLAN = openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v PLACED_DEF=$(FLOW_DIR)/3_place.def $(CHECK_FLOORPLAN)
 
-# The check must reject a layout with a macro in the keep-out, a mirrored macro and a pin on the wrong edge
-check-floorplan-fails: | $(FLOW_DIR)/logs
+# The check must reject a layout with a macro in the keep-out, a mirrored macro and a pin on the wrong edge, and
+# the placed design with scan chain 3 cut off from its scan_out gate
+check-floorplan-fails: $(FLOW_DIR)/3_place.odb | $(FLOW_DIR)/logs
 	@SYNTH_NETLIST=tests/cases/floorplan_bad/synth.v PLACED_DEF=tests/cases/floorplan_bad/placed.def \
 	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; \
 	status=$$?; \
@@ -132,6 +133,16 @@ check-floorplan-fails: | $(FLOW_DIR)/logs
 	grep -q "^FAIL .* pins on their edges and layers: {phy_rx_valid north M5}" $(FLOW_DIR)/logs/check_floorplan_bad.log && \
 	test $$status -ne 0 || { echo "check_floorplan missed a fault of tests/cases/floorplan_bad"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/logs/check_floorplan_bad.log
+	@sed -f tests/cases/floorplan_bad/chain.sed $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/check_floorplan_chain_bad.def
+	@! cmp -s $(FLOW_DIR)/3_place.def $(FLOW_DIR)/check_floorplan_chain_bad.def \
+	    || { echo "tests/cases/floorplan_bad/chain.sed no longer changes $(FLOW_DIR)/3_place.def"; exit 1; }
+	@SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v PLACED_DEF=$(FLOW_DIR)/check_floorplan_chain_bad.def \
+	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_chain_bad.log 2>&1; \
+	status=$$?; \
+	grep -q "^FAIL chains in one domain, gated, none ending on a first stage: {chain 3 does not reach scan_out.3. through" \
+	    $(FLOW_DIR)/logs/check_floorplan_chain_bad.log && \
+	test $$status -ne 0 || { echo "check_floorplan missed the cut chain of tests/cases/floorplan_bad/chain.sed"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/logs/check_floorplan_chain_bad.log
 	@echo "check_floorplan rejected tests/cases/floorplan_bad as it should"
 
 # Release 1.2's pin shapes, which every later floorplan keeps, are committed as flow/pin_shapes.txt

@@ -177,23 +177,18 @@ proc source_ports {net {depth 0}} {
     }
     set port_memo($key) [lsort -unique $found]
 }
-# The net and the nets behind buffers and inverter pairs that repair may have put on it
-proc fanout_nets {net} {
-    set nets [list $net]
+# The net and the nets of the same polarity behind the buffers and inverters that repair may have put on it,
+# such as an inverter, a buffer and a second inverter
+proc fanout_nets {net {inverted 0}} {
+    set nets [expr {$inverted ? {} : [list $net]}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^BUF} $master]} {
-            lappend nets {*}[fanout_nets [[$inst findITerm Y] getNet]]
-        } elseif {[regexp {^INV} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-            foreach second [[[$inst findITerm Y] getNet] getITerms] {
-                set pair [$second getInst]
-                if {[$second isInputSignal] && [regexp {^INV} [[$pair getMaster] getName]]} {
-                    lappend nets {*}[fanout_nets [[$pair findITerm Y] getNet]]
-                }
-            }
-        }
+        if {![regexp {^(BUF|INV)} $master kind]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend nets {*}[fanout_nets $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
     }
     return $nets
 }
