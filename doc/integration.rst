@@ -1,14 +1,14 @@
 Risle-LL integration notes
 ==========================
 
-.. Release 1.5 is a full build of the RTL with the receive-path mends, and run 32 is its release run (make signoff
-   on a fresh clone of f437412), whose sign-off report is compared with the record that run 31 wrote. Figures of
-   the build's own reports and of the project's own checks are given with their source, and sign-off's figures
-   are run 32's.
+.. Release 1.6 is a full build of the RTL with the st_error count mend, and run 35 is its release run (make
+   signoff on a fresh clone of 56768a1), whose sign-off report is compared with the record that run 34 wrote.
+   Figures of the build's own reports and of the project's own checks are given with their source, and sign-off's
+   figures are run 35's.
 
-.. run that signs off the release 1.5 layout
-.. |run| replace:: run 32
-.. die area of release 1.2's outline, which releases 1.3 to 1.5 keep (sign-off figure die_area_um2 of runs 20
+.. run that signs off the release 1.6 layout
+.. |run| replace:: run 35
+.. die area of release 1.2's outline, which releases 1.3 to 1.6 keep (sign-off figure die_area_um2 of runs 20
    and 25)
 .. |die_area| replace:: 40,213 um2
 
@@ -19,18 +19,19 @@ management controller on the north edge and the tester on the south edge.
 Its ports, formats and registers are defined in Risle-LL interface, and the
 reasons for the sizes and budgets below are in Risle-LL architecture.
 
-Release 1.5 mends two faults of the receive path in release 1.4's RTL: a
-message cut by a crossing reset no longer reaches the host in part, and the
-micropacket that brings the link up is handled as on a running link
-(Changes from release 1.4). The registers and ``ID`` (``0x524C_0100``)
-are unchanged. The block is built in full again by release 1.4's flow:
-synthesis keeps the borders of the units, and the layout carries spare
-cells for later metal-only changes (Kept unit borders and Spare cells).
-The outline, the pins and their order are release 1.2's, which releases
-1.3 and 1.4 kept as well, so the chip keeps the outline and pins that it
-was planned with. Sign-off's figures of the release 1.5 layout come from
-|run|, its release run (run record 32). The figures of releases 1.4, 1.3,
-1.2 and 1.1 are in their run records (runs 29, 25, 20 and 16).
+Release 1.6 mends the st_error count of ``ERRORS`` in release 1.5's RTL,
+which counted a message that a crossing reset cut before any of its
+st_error beats reached the host (Changes from release 1.5). Release 1.5
+mended two faults of the receive path (Changes from release 1.4). The
+registers and ``ID`` (``0x524C_0100``) are unchanged. The block is built
+in full again by release 1.4's flow: synthesis keeps the borders of the
+units, and the layout carries spare cells for later metal-only changes
+(Kept unit borders and Spare cells). The outline, the pins and their
+order are release 1.2's, which every later release kept, so the chip
+keeps the outline and pins that it was planned with. Sign-off's figures
+of the release 1.6 layout come from |run|, its release run (run record
+35). The figures of releases 1.5, 1.4, 1.3, 1.2 and 1.1 are in their run
+records (runs 32, 29, 25, 20 and 16).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ was planned with. Sign-off's figures of the release 1.5 layout come from
      - 219.672 x 183.060 um (|die_area|), origin at the southwest corner,
        release 1.2's
    * - cells
-     - 53,326 synthesized, macros included (run record 31), and 63,856
+     - 53,528 synthesized, macros included (run record 33), and 63,922
        placed standard cells, taps and fill excluded, in |run|
    * - spare cells
      - 611 in 47 groups, 0.96% of the final standard cells, in the layout
@@ -223,8 +224,8 @@ inside the block without reference to a clock.
 
 ``host_rx_ready`` and ``host_wa_ready`` are the only interface inputs that
 are not registered at their pins. Each drives the load enables of an output
-register and its skid register (``host_rx_ready`` also the st_error count
-of ``ERRORS``), so the pair must meet the same 475 ps
+register and its skid register (the ``host_rx`` enable also feeds the
+st_error count of ``ERRORS``), so the pair must meet the same 475 ps
 input delay as the rest. Every other PHY and host port is registered next
 to its pin.
 
@@ -234,10 +235,10 @@ drivers or loads. A stronger load or a weaker driver uses up the same
 budget. The constraints apply 5% on-chip variation to cells and wires and
 3% setup uncertainty (30 ps on ``clk_link``, 29 ps on ``clk_host``, 300 ps
 on ``clk_scan``) and 10 ps hold uncertainty. Against these budgets
-sign-off's worst slack in |run| is +54.0 ps of setup (slow corner) and
-+5.6 ps of hold (fast corner), over every mode and corner. By the router's own
-extraction, the layout that |run| signs off has +40.7 ps of setup and
-+6.3 ps of hold slack at worst (run record 31).
+sign-off's worst slack in |run| is +42.2 ps of setup (slow corner) and
++5.8 ps of hold (fast corner), over every mode and corner. By the router's own
+extraction, the layout that |run| signs off has +33.1 ps of setup and
++5.9 ps of hold slack at worst (run record 33).
 
 Timing models against the budgets
 ---------------------------------
@@ -266,15 +267,19 @@ With the PHY's 1000 ps period and 350 ps of input and output delay, the
 setup limit is 650 ps less ``L`` and the clock-to-output runs from ``L``
 to ``L`` plus 650 ps. With the host's 952 ps and 475 ps, they are 477 ps
 less ``L`` and ``L`` to ``L`` plus 477 ps. With the mean arrivals from
-the router's clock report of the layout that |run| signs off (217.5 ps
-slow and 131.1 ps fast on ``clk_link``, 282.2 ps and 177.0 ps on
-``clk_host``), the setup limits at the slow corner are 432.5 ps for the
-PHY inputs and 194.8 ps for the host inputs, against the models' 71.2 ps
-and 126.7 ps, and the hold limits at the fast corner are 131.1 ps and
-177.0 ps, against 111.4 ps and 154.2 ps. The largest unloaded
-clock-to-output at the slow corner is 494.1 ps on the PHY side (limit
-867.5 ps) and 636.7 ps on the host side (limit 759.2 ps), and the
-smallest at the fast corner is 194.0 ps and 228.4 ps, above ``L``.
+the router's clock report of the layout that |run| signs off (201.8 ps
+slow and 119.3 ps fast on ``clk_link``, 242.3 ps and 147.7 ps on
+``clk_host``), the setup limits at the slow corner are 448.2 ps for the
+PHY inputs and 234.7 ps for the host inputs, against the models' 88.5 ps
+and 234.8 ps, and the hold limits at the fast corner are 119.3 ps and
+147.7 ps, against 99.0 ps and 134.6 ps. The host figure is
+``host_rx_ready``'s at the model's largest input transition (320 ps), and
+it meets the limit only at transitions under about 300 ps. At the 16 ps
+that sign-off computes for the assumed driver it is about 157 ps, and the
+chip must drive ``host_rx_ready`` with a sharp edge. The largest unloaded
+clock-to-output at the slow corner is 449.3 ps on the PHY side (limit
+851.8 ps) and 603.3 ps on the host side (limit 719.3 ps), and the
+smallest at the fast corner is 177.2 ps and 193.9 ps, above ``L``.
 
 The largest clock-to-output of a model is taken over its whole table, up
 to the table's largest load, so it can exceed the limit for a load far
@@ -322,15 +327,15 @@ and 80 ps of skew per domain in functional and capture mode.
 
 The trees are new in every spin. The tree builder is bounded at 40 ps of
 skew, and the router's report of the layout that |run| signs off gives
-20.2 ps on ``clk_link`` and 36.8 ps on ``clk_host`` at the slow corner in
+25.5 ps on ``clk_link`` and 28.1 ps on ``clk_host`` at the slow corner in
 ``func``. The project's own measure of insertion and skew at the slow
 corner, from the clock port through the controller to every register and
-macro clock pin at the late arrival (``make clock-skew``), gives 243.9 ps
-and 23.3 ps on ``clk_link`` and 318.9 ps and 41.3 ps on ``clk_host`` in
+macro clock pin at the late arrival (``make clock-skew``), gives 232.8 ps
+and 28.1 ps on ``clk_link`` and 279.7 ps and 29.0 ps on ``clk_host`` in
 functional and capture mode. Sign-off's mean arrival at the port
-registers in |run| is 217.3 ps (slow) and 131.3 ps (fast) on ``clk_link``
-and 284.8 ps and 179.9 ps on ``clk_host``, and its worst clock pin slew
-at the typical corner is 29.9 ps. The chip's clock distribution
+registers in |run| is 202.5 ps (slow) and 119.9 ps (fast) on ``clk_link``
+and 244.0 ps and 149.3 ps on ``clk_host``, and its worst clock pin slew
+at the typical corner is 31.5 ps. The chip's clock distribution
 must be balanced against these mean arrivals. The models carry the same
 trees as clock tree paths (Timing models against the budgets).
 
@@ -515,9 +520,9 @@ Power
 
 The block has one supply for logic and macros. Sign-off measures its power
 and the static IR drop of each rail on the workload run at the slow corner
-(0.63 V). In |run| the power is 69.6 mW, of it 6.5 mW in the clock
-trees and 37.6 mW in the macros, and the drop is 1.37% on ``VDD`` and
-1.32% on ``VSS`` (*estimates*, Estimates). The
+(0.63 V). In |run| the power is 69.7 mW, of it 6.4 mW in the clock
+trees and 37.7 mW in the macros, and the drop is 1.38% on ``VDD`` and
+1.31% on ``VSS`` (*estimates*, Estimates). The
 specification's IR drop limit is 2.5% per rail, and it is the block's share
 only. The package, the bumps
 and any chip-level grid add to it, so the chip's budget must leave 2.5% per
@@ -597,7 +602,7 @@ over the square. The views step lists them by layer
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of release 1.5 from the final
+``make views`` builds the hand-off views of release 1.6 from the final
 database into build/flow/handoff/, with ``SHA256SUMS`` over all of them
 (names relative to that folder, so ``sha256sum -c SHA256SUMS`` checks them
 there). The abstract and the two Liberty models are also committed under
@@ -705,6 +710,14 @@ border times, and the 17 unchanged units came out identical to release
 record 31). A border file written anew (``make synth-borders``) rebuilt
 four of the unchanged units, so it was not taken.
 
+Release 1.6 changes ``st_unit`` alone. The committed border file holds no
+times for the four units that release 1.5 changed, so synthesis derives
+their border times from the whole design, and the transfer unit's new
+logic moved those of ``rx_buffer``, whose ``drain_*`` ports it drives.
+Against a synthesis of release 1.5's RTL (``f437412``), 17 of the 18
+unchanged units come out identical and ``rx_buffer`` does not (5,461
+cells in release 1.5, 5,432 in release 1.6, run record 33).
+
 The ECO trial (run record 28) built release 1.2's RTL through the current
 flow and replayed release 1.3's change on it with the project's ECO
 scripts. Sign-off's ``equiv`` passed 6 of 6 with all 12,754 registers
@@ -735,13 +748,13 @@ of the same RTL:
 Most of the setup cost lies at one border. The receive buffer hands its
 draining channel (``drain_vc``) to the scheduled-transfer unit, whose logic
 behind it is deep, and the border splits that cone in two, each side with
-a guessed share of the period. Release 1.5's synthesis gives 53,326
-cells and 19,884.9 um2 with the macros, and placement starts at
-52.9% utilization and -80.1 ps of setup with ideal clocks, on the
-transfer unit's sum of a transfer's first address (run record 31). With
+a guessed share of the period. Release 1.6's synthesis gives 53,528
+cells and 19,893.0 um2 with the macros, and placement starts at
+52.9% utilization and -59.8 ps of setup with ideal clocks, on the
+transfer unit's sum of a transfer's first address (run record 33). With
 the tree builder's skew bound at 40 ps, the router's figures of the
-layout that |run| signs off are +40.7 ps of setup and +6.3 ps of hold
-slack, with 2,224 hold cells (``make hold-classes``).
+layout that |run| signs off are +33.1 ps of setup and +5.9 ps of hold
+slack, with 2,008 hold cells (``make hold-classes``).
 
 Spare cells
 -----------
@@ -784,10 +797,10 @@ below, all RVT (``_ASAP7_75t_R``).
      - constants for a changed input, and the tie of the group's spare
        inputs (``TIELOx1``)
 
-Release 1.5 has 47 groups, all on a 30 um grid over the core, since no
+Release 1.6 has 47 groups, all on a 30 um grid over the core, since no
 register was over 22 um from a group. That is 611 cells, 0.96% of the
 final standard cells without taps and fill, and the farthest register
-lies 21.6 um from a whole group against a bar of 25 um (``make
+lies 21.7 um from a whole group against a bar of 25 um (``make
 spare-cells`` on the layout that |run| signs off). The check fails when a
 register lies beyond the bar, and ``make spare-cells-fails`` shows it
 failing. The layout picture (``make layout-picture``) marks the groups in
@@ -860,8 +873,72 @@ therefore estimates too.
      -
      - 33.2 mW
 
-Sign-off's power of the macros in |run| (37.6 mW) is these 33.2 mW plus what
+Sign-off's power of the macros in |run| (37.7 mW) is these 33.2 mW plus what
 the macro views still state, such as leakage.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 keeps the ports, registers, clocks, modes, budgets, outline,
+keep-out, pins, pin order, bump map, power grid and shift rules of release
+1.5. Its RTL changes when the st_error count of ``ERRORS`` (bits 31:16)
+counts a message: when the host takes the message's first beat with
+st_error set, no longer when the scheduled-transfer unit takes that beat
+from the receive buffer. A message that a crossing reset cuts before any
+of its st_error beats reached the host is therefore not counted, as the
+register map states (Risle-LL interface, Register map). Every delivered
+message is counted as before, but only once the host has taken that beat,
+so a read of ``ERRORS`` follows the host's pace rather than the receive
+side's.
+
+It is a new build by the same flow and committed border file, so every
+view is new. The abstract is release 1.5's up to the obstructions inside
+the PLL keep-out, which follow the new routing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 (run 32)
+     - release 1.6 (|run|)
+   * - ``ERRORS[31:16]``
+     - counts a cut message whose st_error beats were dropped at the reset
+     - counts a message when the host takes its first st_error beat
+   * - synthesis, kept unit borders
+     - 53,326 cells with the macros
+     - 53,528 cells with the macros, 17 of the 18 unchanged units
+       identical to release 1.5's (run record 33)
+   * - hold cells (``make hold-classes``)
+     - 2,224
+     - 2,008
+   * - clock mean arrival, slow and fast (router's clock report)
+     - ``clk_link`` 217.5 / 131.1 ps, ``clk_host`` 282.2 / 177.0 ps
+     - ``clk_link`` 201.8 / 119.3 ps, ``clk_host`` 242.3 / 147.7 ps
+   * - skew and insertion, slow (``make clock-skew``)
+     - ``clk_link`` 23.3 / 243.9 ps, ``clk_host`` 41.3 / 318.9 ps
+     - ``clk_link`` 28.1 / 232.8 ps, ``clk_host`` 29.0 / 279.7 ps
+   * - largest setup in the slow model, host inputs
+     - 126.7 ps (``host_wa_ready``)
+     - 234.8 ps (``host_rx_ready``, at a 320 ps transition)
+   * - sign-off slack, setup and hold
+     - +54.0 and +5.6 ps
+     - +42.2 and +5.8 ps
+   * - power, of it clock
+     - 69.6 mW, 6.5 mW
+     - 69.7 mW, 6.4 mW
+   * - IR drop on ``VDD`` and ``VSS``
+     - 1.37% and 1.32%
+     - 1.38% and 1.31%
+   * - sign-off verdict
+     - SIGNOFF PASS, nothing pending (the release run)
+     - SIGNOFF PASS, nothing pending (the release run)
+
+The integrator must take every view again, the abstract included. The
+chip's clock distribution must be balanced against release 1.6's mean
+arrivals, which are earlier than release 1.5's (``clk_host`` by about
+40 ps at the slow corner), ``host_rx_ready`` must be driven with a sharp
+edge (Timing models against the budgets), and the tester must take the
+chains from release 1.6's scan chain description.
 
 Changes from release 1.4
 ------------------------
@@ -897,7 +974,7 @@ obstructions inside the PLL keep-out, which follow the new routing there.
 
    * - item
      - release 1.4 (run 29)
-     - release 1.5 (|run|)
+     - release 1.5 (run 32)
    * - receive path
      - a cut message's beats already taken from the buffer reach the host
        after a crossing reset; the micropacket that brings the link up and

@@ -398,9 +398,10 @@ Host interface (east edge, ``clk_host``)
 
 Every output is driven by a register. ``host_rx_ready`` and
 ``host_wa_ready`` are not registered at the pins. Each drives only the
-load enable of its output register and of the skid register behind it,
-and ``host_rx_ready`` also the st_error count of ``ERRORS``, which counts
-a message when the host takes its first beat with st_error set. Both are
+load enable of its output register and of the skid register behind it.
+The ``host_rx`` enable also feeds the st_error count of ``ERRORS``, which
+counts a message when the host takes its first beat with st_error set.
+Both are
 therefore budgeted from their 475 ps input delay and never stall a beat.
 A beat once offered stays on the outputs, unchanged, until it is taken or a crossing reset drops it. An address is offered on
 ``host_wa`` no earlier than its data beat on ``host_rx``. A channel with credits streams one beat per host cycle

@@ -14,12 +14,12 @@ Figures of the block's timing models, in ps (the models' ``time_unit``), counted
      - ``views/risle_ll_slow.lib``
      - ``risle_ll_slow``
      - 0.63 V, 100.0 C
-     - ``7118f931149444b5``
+     - ``342ffbeab6de88ca``
    * - fast
      - ``views/risle_ll_fast.lib``
      - ``risle_ll_fast``
      - 0.77 V, 0.0 C
-     - ``561654259dce4182``
+     - ``15e26d488c470e0b``
 
 Interface groups, by prefix and direction:
 
@@ -84,33 +84,33 @@ Inputs: largest setup and hold constraint (ps) against the related clock
      - hold, fast
    * - PHY inputs
      - ``clk_link``
-     - 71.2 (``phy_rx_data[266]``)
-     - 173.6 (``phy_rx_data[54]``)
-     - 28.5 (``phy_rx_data[266]``)
-     - 111.4 (``phy_rx_data[242]``)
+     - 88.5 (``phy_rx_data[131]``)
+     - 155.0 (``phy_rx_data[295]``)
+     - 40.7 (``phy_rx_data[131]``)
+     - 99.0 (``phy_rx_data[295]``)
    * - host inputs
      - ``clk_host``
-     - 126.7 (``host_wa_ready``)
-     - 246.5 (``host_tx_valid``)
-     - 81.9 (``host_rx_ready``)
-     - 154.2 (``host_tx_valid``)
+     - 234.8 (``host_rx_ready``)
+     - 226.2 (``host_tx_valid``)
+     - 153.2 (``host_rx_ready``)
+     - 134.6 (``host_tx_valid``)
    * - register port inputs
      - ``clk_host``
-     - 168.1 (``reg_addr[7]``)
+     - 169.7 (``reg_addr[7]``)
      - none in the model
-     - 53.2 (``reg_addr[7]``)
+     - 71.5 (``reg_addr[7]``)
      - none in the model
    * - resets
      - ``clk_host``
-     - 157.2 (``rst_host_n``)
+     - 201.6 (``rst_host_n``)
      - none in the model
-     - 49.4 (``rst_host_n``)
+     - 74.7 (``rst_host_n``)
      - none in the model
    * - resets
      - ``clk_link``
-     - 215.7 (``rst_host_n``)
+     - 193.5 (``rst_host_n``)
      - none in the model
-     - 93.3 (``rst_host_n``)
+     - 81.7 (``rst_host_n``)
      - none in the model
 
 Outputs: clock-to-output delay (ps) from the related clock
@@ -128,28 +128,28 @@ Outputs: clock-to-output delay (ps) from the related clock
      - smallest, fast
    * - PHY outputs
      - ``clk_link``
-     - 794.5 (``phy_tx_data[4]``)
-     - 494.1 (``phy_tx_data[4]``)
-     - 349.8 (``phy_tx_data[253]``)
-     - 391.4 (``phy_tx_data[236]``)
-     - 255.6 (``phy_tx_data[4]``)
-     - 194.0 (``phy_tx_data[253]``)
+     - 742.9 (``phy_tx_data[236]``)
+     - 449.3 (``phy_tx_data[110]``)
+     - 324.8 (``phy_tx_data[237]``)
+     - 362.0 (``phy_tx_data[236]``)
+     - 234.7 (``phy_tx_data[236]``)
+     - 177.2 (``phy_tx_data[237]``)
    * - host outputs
      - ``clk_host``
-     - 897.1 (``host_wa_valid``)
-     - 636.7 (``host_rx_data[114]``)
-     - 389.3 (``host_wa_addr[39]``)
-     - 519.5 (``host_rx_side[0]``)
-     - 363.6 (``host_rx_valid``)
-     - 228.4 (``host_wa_addr[56]``)
+     - 891.9 (``host_rx_data[136]``)
+     - 603.3 (``host_rx_data[212]``)
+     - 345.9 (``host_wa_addr[4]``)
+     - 507.3 (``host_rx_data[212]``)
+     - 349.8 (``host_rx_data[212]``)
+     - 193.9 (``host_wa_addr[4]``)
    * - register port outputs
      - ``clk_host``
-     - 1025.5 (``reg_rdata[9]``)
-     - 721.4 (``reg_rdata[9]``)
-     - 439.3 (``reg_rdata[10]``)
-     - 508.3 (``reg_rdata[9]``)
-     - 371.8 (``reg_rdata[9]``)
-     - 258.9 (``reg_rdata[13]``)
+     - 966.3 (``reg_rdata[25]``)
+     - 656.2 (``reg_rdata[25]``)
+     - 405.6 (``reg_rdata[13]``)
+     - 621.6 (``reg_rdata[8]``)
+     - 332.7 (``reg_rdata[25]``)
+     - 229.9 (``reg_rdata[13]``)
 
 Clock pins: clock tree path from the pin to the registers, shortest to longest over the table, and minimum period (ps)
 
@@ -162,14 +162,14 @@ Clock pins: clock tree path from the pin to the registers, shortest to longest o
      - tree path, fast
      - minimum period, fast
    * - ``clk_host``
-     - 193.0 to 335.9
-     - 911.3
-     - 127.7 to 222.7
-     - 541.3
+     - 185.3 to 295.2
+     - 890.0
+     - 119.6 to 188.6
+     - 536.1
    * - ``clk_link``
-     - 140.5 to 263.1
-     - 846.2
-     - 88.7 to 164.8
-     - 482.5
+     - 129.5 to 254.0
+     - 834.0
+     - 80.7 to 160.6
+     - 502.8
 
 Setup and hold say "none in the model" where the constraints cut that check (hold of the register port and reset inputs). No arcs in either model, which are extracted in functional mode: scan and test inputs, scan outputs, ``clk_scan``.

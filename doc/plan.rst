@@ -1049,9 +1049,10 @@ learn a cycle late whether the host took a beat, and it would either lose
 or repeat beats or offer one only every other cycle. Each of them drives
 only the load enable of its output register and of the skid register
 behind it, which is about 560 enable pins for ``host_rx_ready`` and 130 for
-``host_wa_ready``. ``host_rx_ready`` also reaches the five registers that
-raise the st_error count of ``ERRORS`` when the host takes a beat. A buffer tree of four levels and the enable multiplexer
-take about 150 ps of the 448 ps.
+``host_wa_ready``. The ``host_rx`` enable also feeds the five registers
+that raise the st_error count of ``ERRORS`` when the host takes a beat. A
+buffer tree of four levels and the enable multiplexer take about 150 ps of
+the 448 ps.
 
 The register port is asynchronous. ``reg_req`` reaches the first stage of
 its synchronizer at an unknown phase, and the second stage rises one to

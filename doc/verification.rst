@@ -478,9 +478,9 @@ link cycles. ``make bench-seeds`` runs each of the eleven tests (``random`` once
 with the seed it is given) in the four-state simulator with seeds 1 to 5, and each again
 with the block in two states from a random start drawn from the same seed
 (110 runs; CI runs it too, with a failing case whose identifier register
-is one bit off): all 110 runs passed on the RTL of ``f437412`` (103 s). Sign-off's gate-level check runs the bench on
+is one bit off): all 110 runs passed on the RTL of ``9284ed6``. Sign-off's gate-level check runs the bench on
 the synthesized and the final netlists, from random and fixed start
-states: 24 of 24 items passed in the release run of 1.5 (run 32). The
+states: 24 of 24 items passed (runs 34 and 35). The
 capture run checks ``scan_out`` at the end of each capture window, while
 ``scan_en`` is low. It used to check just after ``scan_en`` rose again,
 which the RTL passed with ``scan_out`` tied low but a stitched netlist
@@ -488,12 +488,15 @@ could not, since it then passes each chain's last flop.
 
 The cases of messages cut by a reset (``resets``) and of the micropacket
 that brings the link up (``rseq_window``) fail on release 1.4's RTL and
-pass on the current RTL (run record 31). Over the twelve runs line and
-branch coverage is 99.36% and 98.68%, and sign-off's mutant check catches
-28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic (run 32, the release run of 1.5).
+pass on the current RTL (run record 31). The ``ERRORS`` count around the
+cut messages and the six cuts that keep a data beat or its completion
+record fail on release 1.5's RTL and pass on the current RTL (run record
+33). Over the twelve runs line and branch coverage is 99.36% and 98.68%,
+and sign-off's mutant check catches 28 of the 30 mutants drawn over all
+modules and 18 of the 20 in control logic (runs 34 and 35).
 
-Three mutants survive, each for the reason below. The numbers are those
-of sign-off's draw in run 32; another draw numbers them afresh.
+Four mutants survive, each for the reason below. The numbers are those
+of sign-off's draw in run 34; another draw numbers them afresh.
 
 .. list-table::
    :header-rows: 1
@@ -512,10 +515,16 @@ of sign-off's draw in run 32; another draw numbers them afresh.
        without being counted as freed, so both counts stay 0 with or
        without the mutant. This rests on reading the RTL, not on a proof.
    * - ``u_reg_block.state_q[0]`` inverted where the context table answers
-       (30, ``rtl/reg_block.v`` line 158)
+       (29, ``rtl/reg_block.v`` line 158)
      - The register block asks again for a context read or commit that the
        busy context table answered late. The repeat reads the same row, or
        writes the same staged words, before ``reg_ack`` rises.
+   * - reset value of ``u_reg_block.context_write_q`` inverted (99, control
+       draw, ``rtl/reg_block.v`` line 182)
+     - The register is loaded on every access that starts a context
+       request, in the same cycle as the request, and is read only while a
+       request is open, so its reset value is never seen. This rests on
+       reading the RTL, not on a proof.
    * - ``u_rx_fifo.write_ready_q`` stuck at 1 (102, control draw,
        ``rtl/cdc_fifo.v`` line 43)
      - A full receive FIFO cannot occur at the stated clocks, because the

@@ -315,6 +315,33 @@ and macros unless noted.
      - 0
      - 0
      - 63,856 placed (sign-off)
+   * - 33
+     - st_error count taken at the host, first form (``265f51a``): ``signoff run --only parasitics,slack`` on its build, the port path from ``host_rx_ready`` 63 ps worse than release 1.5's
+     - sign-off's slack only
+     - sign-off +22.0 ps
+     - 0
+     - sign-off +4.2 ps
+     - 0
+     - 0
+     - -
+   * - 34
+     - release 1.6 spin (``9284ed6``, the take read from the output register's load enable): whole ``signoff run --record``, SIGNOFF PASS with 30 passed, views committed first
+     - sign-off
+     - sign-off +42.2 ps
+     - 0
+     - sign-off +5.8 ps
+     - 0
+     - 0
+     - 63,922 placed (sign-off)
+   * - 35
+     - release 1.6 release run: ``make signoff`` on a fresh clone of ``56768a1`` with an empty build folder, 36 min 28 s, SIGNOFF PASS with 31 passed (``record`` 18 of 18 against run 34), hand-off files equal to run 34's, own checks passed
+     - synthesis to views; sign-off; own checks
+     - sign-off +42.2 ps
+     - 0
+     - sign-off +5.8 ps
+     - 0
+     - 0
+     - 63,922 placed (sign-off)
 
 Run 00's placement figures are for clk_host with ideal clocks and no timing
 repair; runs 01 to 05 are after the tree and repair. Run 06 is sign-off's

@@ -14,40 +14,59 @@ macros, full scan and three modes (`func`, `shift`, `capture`).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.5 mends two faults of the receive path in release 1.4's RTL and
-is a full spin of the mended RTL by release 1.4's flow, with the units'
-borders kept, spare cells, and release 1.2's outline, pins and pin order
-(see Release 1.5 below). Its figures are run 32's, the release run: `make
-signoff` on a fresh clone of `f437412` with an empty build folder, which
+Release 1.6 mends the st_error count of `ERRORS` in release 1.5's RTL and
+is a full spin of the mended RTL by the same flow, with the units' borders
+kept, spare cells, and release 1.2's outline, pins and pin order (see
+Release 1.6 below). Its figures are run 35's, the release run: `make
+signoff` on a fresh clone of `56768a1` with an empty build folder, which
 ended **SIGNOFF PASS** with 31 checks passed, `frozen` and `record` among
-them, and nothing pending (run record 32). Later commits change
-documents, run records and two rules of the project's own checks, which
-no input of the layout or of sign-off reads (run record 32).
+them, and nothing pending (run record 35). Later commits change documents
+and run records only (run record 35).
 
-Release 1.4 is the spin of release 1.3's RTL whose whole sign-off, run 29
-on the build of `9f3252b`, ended SIGNOFF PASS (run record 29); it had no
-release run, and it rebuilds from `57e3be5`. Release 1.3 is commit
-`2d99dab`, release 1.2 is commit `80a1a17`, release 1.1 is commit
+Release 1.5 is commit `f437412`, signed off by its release run (run 32,
+SIGNOFF PASS). Release 1.4 is the spin of release 1.3's RTL whose whole
+sign-off, run 29 on the build of `9f3252b`, ended SIGNOFF PASS (run record
+29); it had no release run, and it rebuilds from `57e3be5`. Release 1.3 is
+commit `2d99dab`, release 1.2 is commit `80a1a17`, release 1.1 is commit
 `ba5967b` and release 1.0 is commit `fd27fc3`. Release 1.3 (release 1.2's
 routed block with a functional ECO) is not signed off: its release run
 (run 25) ended SIGNOFF OPEN, with `equiv` leaving 179 registers of
 unchanged XOR logic undecided. Release 1.2 is signed off (run 20, SIGNOFF
 PASS). Each rebuilds from its own commit.
 
-**The RTL changed at commit `941686b`.** A message cut by a crossing
-reset (a pulse on `rst_link_n`, or INIT from a far end that restarts)
-reached the host in part: the beats that the scheduled-transfer unit had
-already taken from the receive buffer were offered after the reset, with
-their `host_wa` addresses, and stayed counted in their transfer's context.
-They are now dropped with their addresses and taken off the context's
-counts again. The micropacket that brings the link up was judged against a
-link-up register that rose two cycles late, so it and the next were
-dropped and tseq 0 waited for the far end's replay; the check stage now
-sees the link as up from that micropacket on, and counts it in its
-channel. The bench's new cases in the `resets` and `rseq_window` runs fail
-on release 1.4's RTL and pass on the new one (run record 31).
+**The RTL changed at commits `265f51a` and `9284ed6`.** `ERRORS[31:16]`
+counted a message with st_error when the scheduled-transfer unit took its
+first such beat from the receive buffer. A crossing reset that cut the
+message could then drop that beat before the host took it, and the
+message stayed counted although none of its st_error beats was delivered.
+The count now comes from the `host_rx` output register, when the host
+takes the message's first beat with st_error set. The bench's new cases
+in the `resets` run fail on release 1.5's RTL and pass on the new one (run
+record 33).
 
 ## Targets and results
+
+### Release 1.6 targets
+
+The figures of release 1.6 are run 35's (run record 35) but for synthesis,
+the unit comparison and the own checks, which ran on run 34's build (run
+record 33); the hand-off files of runs 34 and 35 are equal byte for byte.
+
+| figure | release 1.5 (run 32) | target | release 1.6 (run 35) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 31 passed, the release run | SIGNOFF PASS in a release run, nothing pending, `frozen` among the passed checks | SIGNOFF PASS, 31 passed, `frozen` 4 of 4, `record` 18 of 18 against run 34, `signoff/pending` empty |
+| `ERRORS[31:16]` after a cut message | counts a cut message none of whose st_error beats reached the host | a bench case that fails on release 1.5's RTL and passes on the mended RTL | six new cuts of the `resets` run fail on release 1.5's RTL and pass (run record 33); all twelve runs pass |
+| setup / hold slack, every mode and corner | +54.0 / +5.6 ps | at least +20 / +5 ps | +42.2 / +5.8 ps |
+| hold cells (`make hold-classes`) | 2,224 | at most 2,100 (release 1.4's own budget) | 2,008 |
+| power, clock power, IR drop per rail (goals, *estimates*) | 69.6, 6.5 mW, 1.37 / 1.32% | at most 71.5, 8.0 mW, 2.0% | 69.7, 6.4 mW, 1.38 / 1.31% (goals 7 of 7) |
+| skew / insertion per fast domain, func and capture (`make clock-skew`, SS) | `clk_link` 23.3 / 243.9, `clk_host` 41.3 / 318.9 ps | within 80 / 350 ps | `clk_link` 28.1 / 232.8, `clk_host` 29.0 / 279.7 ps |
+| worst clock pin slew at TT | 29.9 ps | at most 55 ps | 31.5 ps |
+| SLVT share | 4.8% | at most 25% | 4.9% |
+| outline, pins, pin order | 219.672 x 183.060 um | unchanged (`frozen`) | unchanged: `frozen` 4 of 4 against release 1.2's final DEF |
+| spare cells | 611 in 47 groups, 0.96%, 21.6 um | about 1% of placed cells, every kind within 25 um of every register | 611 in 47 groups, 0.96% of 63,922 standard cells, farthest register 21.7 um (`make spare-cells`) |
+| units whose RTL is unchanged | 17 of 17 identical to release 1.4's (run record 31) | identical to release 1.5's | 17 of 18 identical: **missed**, `u_rx_buffer` rebuilt (Status); starting utilization 52.9% |
+| mutants, coverage | 28/30, 19/20; 99.36 / 98.68% | bars held (26/30, 14/20, 90%) | 28/30, 18/20; 99.36 / 98.68% |
+| own checks (floorplan, scan shift, capture pulses, reset X, skew, SLVT, equivalence) | pass | pass, on the release layout | all pass; 12,788 scan flops on 16 chains, SE high at every scan flop on 914 shift pulses |
 
 ### Release 1.5 targets
 
@@ -127,10 +146,10 @@ report and its layout equal those of run 18, the whole `signoff run
 figures are in run records 15 and 16. Rows marked *estimate* rest on the
 SRAM macros' views: their timing views are typical only and are used at
 every corner with a doubled derate, and their power is the specification's
-assumed figure per instance. Release 1.5 keeps every one of these targets.
-Its own figures are in the table of release 1.5's targets above and in run
-record 32: among them 12,788 scan flops, SLVT 4.8%, crossings 14 of 14,
-gate-level 24 of 24, 348 of 41,690 rtl points on random runs, placement
+assumed figure per instance. Release 1.6 keeps every one of these targets.
+Its own figures are in the table of release 1.6's targets above and in run
+record 35: among them 12,788 scan flops, SLVT 4.9%, crossings 14 of 14,
+gate-level 24 of 24, 349 of 41,690 rtl points on random runs, placement
 at 52.9% starting utilization, drc 3 of 3 and lvs 7 of 7.
 
 | target (the specification's) | measured | run |
@@ -176,67 +195,72 @@ are unchanged.
 ## Status
 
 Closed: the specification and interface (with what a crossing reset
-leaves of a cut message and the micropacket that brings the link up), the
-review table, the protocol models and the reference model, the RTL and its
-bench (twelve runs, 1.0 micropacket per link cycle each way,
-coverage 99.36% of lines and 98.68% of branches, mutants 28 of 30 and 19 of 20), constraints for the three modes, a flow that
-builds the routed block and its hand-off views from an empty build
-folder, synthesis with kept unit borders (the 17 units whose RTL did not
-change came out identical to release 1.4's, run record 31), spare cells
-with their check, and release 1.5's release run, which signed off the
-spin (run 32, SIGNOFF PASS). The figures are run 32's, on a fresh clone
-of `f437412`; later commits change documents, run records and two check
-rules (run record 32). CI (`.ci/run`) passed 11 of 11 on a fresh clone of
-`8167da5` with an empty `HOME` in 11 min 11 s, and `make checks-fails`
-passed its 25 cases on the release clone's build.
+leaves of a cut message, the micropacket that brings the link up, and
+when `ERRORS` counts a message with st_error), the review table, the
+protocol models and the reference model, the RTL and its bench (twelve
+runs, 1.0 micropacket per link cycle each way, coverage 99.36% of lines
+and 98.68% of branches, mutants 28 of 30 and 18 of 20), constraints for
+the three modes, a flow that builds the routed block and its hand-off
+views from an empty build folder, synthesis with kept unit borders, spare
+cells with their check, and release 1.6's release run, which signed off
+the spin (run 35, SIGNOFF PASS). The figures are run 35's, on a fresh
+clone of `56768a1`; later commits change documents and run records only
+(run record 35). CI (`.ci/run`) passed 11 of 11 on a fresh clone of
+`CI_COMMIT` with an empty `HOME` in CI_TIME, and `make checks-fails`
+passed its 25 cases on run 34's build (run record 33).
 
 Open:
 
-- Hold cells: 2,224, over the budget of 2,100 that release 1.4 set
-  itself (not a limit of the specification, which sign-off holds). The
-  port class grew from 674 to 1,652, while the SRAM class fell from 1,007
-  to 243 and the scan class from 346 to 320 (`make hold-classes`, run
-  record 31). The `clk_host` tree's skew rose from 25.0 to 41.3 ps, which
-  may account for part of the port class's growth; the cause has not been
-  traced.
+- Unchanged units: `u_rx_buffer`, whose RTL did not change, is not
+  identical to release 1.5's (5,432 cells against 5,461). The committed
+  border file holds no times for the four units that release 1.5 changed,
+  so their border times follow the whole design, and the transfer unit's
+  new logic moved the receive buffer's. A border file written anew would
+  rebuild other units as well (run record 31), and none was taken. The 17
+  other unchanged units are identical (run record 33).
 - The ECO trial (`make eco-trial-build` to `make eco-trial-signoff`)
   replays on release 1.2's RTL the change from it to the current RTL. That
   was release 1.3's change up to `57e3be5`, and the trial passed at
-  `9f3252b` (run record 28). At release 1.5 the patch also carries the
+  `9f3252b` (run record 28). Since release 1.5 the patch also carries the
   receive-path mends (250 new registers, 9,724 cells copied), and its ECO
-  stage stops in global routing on the release clone (run record
-  32). Its scripts stay in the tree, outside `make signoff` and CI, and its
-  failing case moved from `make checks-fails` to `make eco-trial-fails`.
+  stage stops in global routing (run record 32). Its scripts stay in the
+  tree, outside `make signoff` and CI, and its failing case is `make
+  eco-trial-fails`.
 
 Weaknesses, listed:
 
-- Hold margin is thin: +5.6 ps at FF, 0.6 ps above the target. Flat
+- Hold margin is thin: +5.8 ps at FF, 0.8 ps above the target. Flat
   timing at the chip level can read a few picoseconds worse than the block
   alone.
+- The slow model's setup of `host_rx_ready` at its largest input
+  transition (320 ps) is 234.8 ps, 0.1 ps over the 234.7 ps that the
+  budget leaves after the mean clock arrival. At the 16 ps transition of
+  the assumed driver it is about 157 ps, so the chip must drive the pin
+  with a sharp edge (integration notes, Timing models against the
+  budgets).
 - A scheduled-transfer data beat that was offered on `host_rx` when the
   crossing reset came, and whose address had already left on `host_wa`,
   is kept with its completion record, as the interface states, so that
   beats and addresses stay paired. A layer above that resends the whole
   cut message sends that data micropacket again, and the context then
-  counts it twice. The bench checks the counts only in cases where no
-  such beat is kept.
-- Placement starts at -80.1 ps with ideal clocks, on the
+  counts it twice. The bench's cases that keep a beat have one data
+  micropacket left, so their resend runs past the end of the transfer and
+  arrives with st_error; a transfer with more left is not checked.
+- Placement starts at -59.8 ps with ideal clocks, on the
   scheduled-transfer unit's 64-bit sum of a transfer's first address (run
-  record 31), and layout repair recovers it. The receive buffer's
+  record 33), and layout repair recovers it. The receive buffer's
   `drain_vc`, straight from a register, still feeds deep logic across a
   kept border, which only a register at the border (an RTL change) would
   fix at its cause.
 - A kept module that serves several places is built once against the
   border times of its places. When a place is added or changes, synthesis
-  builds it anew, and its other places can change with it. A border file
-  written anew for release 1.5 rebuilt four unchanged units, so the
-  committed one was kept (run record 31).
+  builds it anew, and its other places can change with it.
 - No metal-only change has been made with the spare cells. The spare check
   of every stage reports a spare that a change has used unless the change
   also updates the spare record (integration notes, Spare cells).
-- Three mutants survive the bench (verification notes, Results), each with
-  its reason.
-- 348 of 41,690 compare points of sign-off's rtl check rest on random
+- Four mutants survive the bench (verification notes, Results), each with
+  its reason; two of the reasons rest on reading the RTL.
+- 349 of 41,690 compare points of sign-off's rtl check rest on random
   runs, not on a proof. The project's equivalence check proves the final
   netlist's outputs and SRAM pins equal to the RTL's, not each register's
   next state.
@@ -245,12 +269,50 @@ Weaknesses, listed:
 - Sign-off does not judge reset-domain crossings, Gray coding or data
   stability, which rest on the bench.
 - The clock-leaf ECO of the flow chooses the registers of a copy by
-  distance, not by slack. No leaf needed a split in run 32's layout, so it
+  distance, not by slack. No leaf needed a split in run 35's layout, so it
   was not exercised.
 - The shift protocol asks the tester to change `scan_en` only while
   `clk_scan` is low and within the 4 ns shift budget, so the tester's
   `clk_scan` pulse must be shorter than the 5 ns high phase that the shift
   constraints draw (integration notes, Scan and capture).
+
+## Release 1.6
+
+Release 1.6 mends when `ERRORS` counts a message with st_error and lays
+the block out again. It adds no feature and changes no port, register,
+limit or budget.
+
+- The count (`rtl/st_unit.v`). The count event is raised as the host
+  takes a beat with st_error set from the `host_rx` output register, when
+  that beat starts its message or is the first st_error beat since its
+  channel's last message start (one flag a channel). The take is read
+  from the output register's load enable and valid bit, so
+  `host_rx_ready` reaches no new gate ahead of that enable (run record 33
+  gives the timing that the first form cost).
+- Tests: the `resets` run reads `ERRORS[31:16]` around every cut message
+  and gains six cuts in which the block keeps a data beat offered with its
+  address gone, or its completion record, on channels 1 to 3, by link
+  resets and far-end restarts, with `host_wa_ready` high and low. The six
+  fail on release 1.5's RTL and pass on the new one (run record 33).
+- The floorplan check follows scan chains through buffers and inverters
+  in any order, and `make check-floorplan-fails` shows it failing on a
+  chain cut from its `scan_out` gate (run record 33).
+- Layout: a full run, not an ECO, by the flow and committed border file
+  of release 1.5. The ECO scripts of release 1.3 and of the ECO trial stay
+  in the tree, outside `make signoff` and CI; they were last run at
+  `2d99dab` (release 1.3's ECO, run record 25) and at `9f3252b` (the ECO
+  trial, run record 28).
+- Sign-off: run 34 judged the build of `9284ed6` with `signoff run
+  --record` and wrote `runs/signoff.csv` anew (setup +42.2 / hold +5.8 ps,
+  69.7 mW); the release run (run 35) passed with `record` 18 of 18 against
+  it and hand-off files equal to run 34's byte for byte.
+- For the integrator (integration notes, Changes from release 1.5): pins,
+  outline, PLL keep-out, bump map and power grid are unchanged. The timing
+  models, netlists, SPEF, DEF, GDS, scan chain description and the
+  abstract's obstructions over the PLL keep-out are new, the mean clock
+  arrivals are earlier (`clk_host` by about 40 ps at the slow corner),
+  `host_rx_ready` must be driven with a sharp edge, and the tester must
+  take the chains' lengths and inversions from the new description.
 
 ## Release 1.5
 
