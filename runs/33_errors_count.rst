@@ -148,7 +148,8 @@ followed buffers and adjacent inverter pairs only. It now follows buffers
 and inverters in any order and keeps the nets of the start's polarity
 (``c80776a``), and passes; ``make check-floorplan-fails`` gains a case
 that cuts chain 3 from its gate on the placed design, which the check
-reports.
+reports. ``make checks-fails`` passed its 25 cases on this build in
+3 min 14 s.
 
 Not run on this build: the ECO trial, whose patch no longer applies since
 release 1.5 (README, Status).

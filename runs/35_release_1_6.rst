@@ -75,5 +75,8 @@ ran on run 34's build in the working folder, whose hand-off files are the
 same (run record 33). The layout picture (``make layout-picture``,
 ``runs/layout.png``) was drawn from that build.
 
+CI (``.ci/run``) on a fresh clone of ``839f7cf``, whose build folder
+started empty, with an empty ``HOME``, passed 11 of 11 in 11 min 13 s.
+
 The commits after ``56768a1`` change documents and run records only; none
 changes an input of the layout or of sign-off.

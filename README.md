@@ -206,7 +206,7 @@ cells with their check, and release 1.6's release run, which signed off
 the spin (run 35, SIGNOFF PASS). The figures are run 35's, on a fresh
 clone of `56768a1`; later commits change documents and run records only
 (run record 35). CI (`.ci/run`) passed 11 of 11 on a fresh clone of
-`CI_COMMIT` with an empty `HOME` in CI_TIME, and `make checks-fails`
+`839f7cf` with an empty `HOME` in 11 min 13 s, and `make checks-fails`
 passed its 25 cases on run 34's build (run record 33).
 
 Open:
